@@ -1,0 +1,40 @@
+include = "signoff/rxfe.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/rxfe/base/1_synth.v"
+odb = "build/flow/results/asap7/rxfe/base/6_final.odb"
+gds = "build/flow/results/asap7/rxfe/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxfe.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxfe.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macro_models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macro_models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macro_models/fakeregfile_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added after synthesis, and functional mode holds the test controls at 0"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "adc_rst_n"]
+modes = ["func"]
+reason = "each domain's reset is asynchronous at its pin and enters a two-flop synchroniser in its domain"
