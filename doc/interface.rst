@@ -198,17 +198,17 @@ status snapshot, and counters are 16 bits wide, wrap, and are cleared by a
    * - 0x0C
      - ``PILOT_GAIN``
      - RW
-     - 0x0000_0C06
+     - 0x0000_0F0A
      - bits 4:0 ``kp_shift``, bits 12:8 ``ki_shift``
    * - 0x10
      - ``DELAY``
      - RW
-     - 184
+     - 200
      - bits 9:0, delay line length in beats. Bit 0 is ignored, and 0 acts as 2.
    * - 0x14
      - ``TIMING_GAIN``
      - RW
-     - 0x0000_0C06
+     - 0x0000_0D07
      - bits 4:0 ``kp_shift``, bits 12:8 ``ki_shift``
    * - 0x18
      - ``TIMING_RATE``

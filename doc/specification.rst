@@ -249,8 +249,9 @@ is:
 with ``psi`` of a block before the clear taken as 0. ``theta`` takes effect
 together with ``C``, on beat ``32k + 56``, and is 0 before the first block
 has delivered one. A delayed sample that leaves on beat ``b + D`` is rotated
-by the ``theta`` in effect on beat ``b + D``. With the default
-``D = 184``, the samples of block ``k - 4`` are rotated by ``theta(k)``.
+by the ``theta`` in effect on beat ``b + D``. With the default ``D = 200``,
+``theta(k)`` rotates the 32 beats centred on the first beat of block
+``k - 4``, which is where the filter output of block ``k`` is centred.
 
 With ``t = theta[31:20]``, ``c = cos(t)`` and ``s = sin(t)`` from ``S``, both
 samples of the beat are rotated:
@@ -346,7 +347,8 @@ takes positions 1,008 to 1,039. The midamble is the 32 QPSK symbols given by
 the constant ``0x1B9E_4C27_D8A3_65F0``: symbol ``k`` (sent ``k``-th) has the
 decision bits ``(bit 2k + 1, bit 2k)``.
 
-On each symbol the correlator counts, for each of the four rotations by
+After a clear the correlator's history holds the decision (0, 0). On each
+symbol the correlator counts, for each of the four rotations by
 multiples of 90 degrees, how many of the last 32 decisions equal the rotated
 midamble (a rotation by +90 degrees maps ``(sI, sQ)`` to ``(not sQ, sI)``).
 The metric is the largest count, and its rotation (0 to 3, the lowest one on

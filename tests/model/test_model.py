@@ -1,0 +1,190 @@
+#!/usr/bin/env python3
+# Reference model tests
+
+import argparse
+import math
+import os
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, ROOT)
+sys.path.insert(0, os.path.join(ROOT, "tests", "cases"))
+
+import numpy
+
+from model import rxfe_model
+from model.waveform import TestSignal
+
+import gen_vectors
+
+FAULTS = ("pilot_sign", "gardner_sign", "midamble_order", "theta_sign")
+
+
+def apply_fault(name):
+    if name == "pilot_sign":
+        loop_step = rxfe_model.PilotLoop.step
+        rxfe_model.PilotLoop.step = lambda self, error: loop_step(self, -error)
+    elif name == "gardner_sign":
+        gardner = rxfe_model.TimingRecovery._gardner
+        rxfe_model.TimingRecovery._gardner = (
+            lambda self, beat, pair, y_a, y_b: gardner(self, beat, pair, y_a, (-y_b[0], -y_b[1])))
+    elif name == "midamble_order":
+        decisions = rxfe_model.midamble_decisions
+        rxfe_model.midamble_decisions = (
+            lambda rotation=0: [((d & 1) << 1) | (d >> 1) for d in decisions(rotation)])
+    elif name == "theta_sign":
+        rotate = rxfe_model.Derotator.rotate
+        rxfe_model.Derotator.rotate = staticmethod(lambda samples, theta: rotate(samples, -theta))
+
+
+def stream_frames(stream):
+    frames = []
+    index = 0
+    while index + 2050 <= len(stream):
+        header = [stream[index][2], stream[index + 1][2]]
+        words = stream[index + 2:index + 2050]
+        if stream[index][0] != 1 or stream[index + 1][0] != 1 or words[-1][1] != 1:
+            raise AssertionError("frame at word %d is malformed" % index)
+        frames.append((header, [word[2] for word in words]))
+        index += 2050
+    if index != len(stream):
+        raise AssertionError("%d words after the last whole frame" % (len(stream) - index))
+    return frames
+
+
+def decision_errors(stream, signal):
+    results = []
+    for header, words in stream_frames(stream):
+        rotation = (header[1] >> 16) & 3
+        received = [((word >> 15) & 1, (word >> 31) & 1) for word in words]
+        best = None
+        for frame in range(len(signal.frames)):
+            sent = signal.frame_decisions(frame, rotation)
+            errors = sum(1 for a, b in zip(received, sent) if a != b)
+            if best is None or errors < best[1]:
+                best = (frame, errors)
+        results.append((header[0] & 0xFFFF, rotation) + best)
+    return results
+
+
+def symbol_phase_errors(symbols):
+    values = numpy.array(symbols, dtype=float)
+    phase = numpy.angle(values[:, 0] + 1j * values[:, 1])
+    return numpy.degrees(phase % (math.pi / 2) - math.pi / 4)
+
+
+def test_phase_step():
+    frame_offset = 450
+    step_symbol = frame_offset + 2048 + 600
+    timing_offset = 1.3
+    config = rxfe_model.Config(gen_vectors.registers(gen_vectors.MAIN_COEFFICIENTS, delay=184))
+    signal = TestSignal(9000, seed=21, frame_offset=frame_offset, timing_offset=timing_offset,
+                        signal_rms=36.0, pilot_amplitude=8.0, snr_db=40.0,
+                        frequency_offset=250e3, phase_step=30.0,
+                        step_sample=int(timing_offset + 3 * step_symbol))
+    print("  running %d words, step at symbol %d" % (len(signal.words), step_symbol))
+    model = rxfe_model.Rxfe(config).run(signal.words)
+    stored = [entry for entry in model.frame_log if entry[0] == "stored"]
+    if not stored:
+        print("  no frame stored, log %s" % model.frame_log)
+        return False
+
+    # map transmitted symbols to received ones through the first stored frame
+    shift = stored[0][3] - (frame_offset + 2048)
+    step = step_symbol + shift
+    errors = symbol_phase_errors(model.symbols)
+    smooth = numpy.convolve(errors, numpy.ones(32) / 32, mode="valid")
+    before = errors[step - 1000:step]
+    after = errors[step:step + 1500]
+    settled = errors[step + 300:step + 1500]
+    worst = numpy.max(numpy.abs(smooth[step - 16:step + 1500]))
+    print("  phase error before step: mean %+.2f rms %.2f deg" % (before.mean(), numpy.sqrt(numpy.mean(before ** 2))))
+    print("  phase error after step:  max %.2f deg, 32-symbol mean max %.2f deg" % (numpy.max(numpy.abs(after)), worst))
+    print("  phase error from 300 symbols after: mean %+.2f rms %.2f deg" % (settled.mean(), numpy.sqrt(numpy.mean(settled ** 2))))
+
+    # check that the pilot loop holds the offset
+    control = rxfe_model.wrap32(model.nco.control)
+    ideal = 250e3 / gen_vectors.SAMPLE_RATE * 2 ** 32
+    print("  pilot control word %d, %.1f%% of the 250 kHz offset" % (control, 100.0 * control / ideal))
+    return (abs(control / ideal - 1.0) < 0.05 and numpy.max(numpy.abs(after)) < 30.0 and worst < 16.0
+            and abs(settled.mean()) < 3.0 and numpy.sqrt(numpy.mean(settled ** 2)) < 5.0)
+
+
+def test_frames_and_rate():
+    cases = [(150, 0.2, 0.0, 31), (777, 2.7, 40.0, 32), (1290, 1.5, -40.0, 33)]
+    config = rxfe_model.Config(gen_vectors.registers(gen_vectors.MAIN_COEFFICIENTS))
+    good = True
+    for frame_offset, timing_offset, clock_ppm, seed in cases:
+        words = int((frame_offset + 3 * 2048 + 200) * 1.5) + config.delay
+        signal = TestSignal(words, seed=seed, frame_offset=frame_offset, timing_offset=timing_offset,
+                            clock_ppm=clock_ppm, signal_rms=36.0, pilot_amplitude=8.0, snr_db=20.0,
+                            frequency_offset=200e3, linewidth=10e3)
+        model = rxfe_model.Rxfe(config).run(signal.words)
+        stream = model.drain()
+        status = model.status()
+        frames = stream_frames(stream)
+        matched = [entry[2] for entry in decision_errors(stream, signal)]
+
+        # measure the symbol rate after lock
+        beats = model.symbol_beats
+        start = len(beats) // 3
+        rate = (len(beats) - 1 - start) / (beats[-1] - beats[start])
+        expected = 2.0 / (3.0 * (1.0 + clock_ppm * 1e-6))
+        print("  frame offset %4d, timing offset %.1f, %+3.0f ppm: %d frames (tx %s), dropped %d, misses %d, "
+              "%.5f symbols per beat, %.4f per cycle at 0.9 beats per cycle" % (
+                  frame_offset, timing_offset, clock_ppm, len(frames), matched,
+                  status["FRAMES_DROPPED"], status["MIDAMBLE_MISSES"], rate, 0.9 * rate))
+        good &= len(frames) == 2 and matched == [1, 2]
+        good &= status["FRAMES_DROPPED"] == 0 and status["MIDAMBLE_MISSES"] == 0
+        good &= abs(rate - expected) < 1e-3 and abs(0.9 * rate - 0.6) < 1e-3
+    return good
+
+
+def test_decisions():
+    good = True
+    for name, scenario in gen_vectors.SCENARIOS.items():
+        words = rxfe_model.read_hex(os.path.join(ROOT, "tests", "cases", name, "adc_words.hex"))
+        config = rxfe_model.Config(scenario["registers"])
+        settings = scenario["signal"]
+        estimate = int((settings["frame_offset"] + (scenario["frames"] + 1.5) * 2048) * 1.5) + config.delay + 2000
+        signal = gen_vectors.make_signal(settings, estimate)
+        if signal.words[:len(words)] != words:
+            print("  %s: adc_words.hex does not match the generator" % name)
+            good = False
+        model = rxfe_model.Rxfe(config).run(words)
+        stream = model.drain()
+        results = decision_errors(stream, signal)
+        expected = [1 + index for index in range(scenario["frames"])]
+        errors = sum(result[3] for result in results)
+        print("  %-13s frames (sequence, rotation, tx frame, errors) %s" % (name, results))
+        good &= [result[2] for result in results] == expected and errors == 0
+        good &= [result[0] for result in results] == list(range(scenario["frames"]))
+    return good
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--fault", choices=FAULTS, help="break the model on purpose")
+    arguments = parser.parse_args()
+    if arguments.fault:
+        print("fault injected: %s" % arguments.fault)
+        apply_fault(arguments.fault)
+
+    tests = [("phase step", test_phase_step), ("frames and rate", test_frames_and_rate),
+             ("decisions", test_decisions)]
+    passed = 0
+    failed = 0
+    for name, test in tests:
+        print("test %s" % name)
+        if test():
+            print("  PASS")
+            passed += 1
+        else:
+            print("  FAIL")
+            failed += 1
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
