@@ -332,9 +332,9 @@ When the outputs of pair ``m + 1`` are known, the Gardner detector gives
     v     = integ + (G >> TIMING_GAIN.kp_shift)           (32-bit wrapping)
     W     = clamp(TIMING_RATE + v, 1.25, 1.75)            (16 fraction bits)
 
-The loop has a fixed latency of 20 beats: the error from the pair whose
-second interpolant is made on delayed beat ``j`` sets ``W`` from beat
-``j + 20`` on. At 0.9 beats per ``clk_core`` cycle, 20 beats take at most 24
+The loop has a fixed latency of 20 beats. ``g(m)`` belongs to pair
+``m + 1``, the pair that completes it: if that pair's second interpolant is
+made on delayed beat ``j``, the new ``W`` is used from beat ``j + 20`` on. At 0.9 beats per ``clk_core`` cycle, 20 beats take at most 24
 cycles. The ``W`` that a beat uses is the one in effect on that beat, and
 ``W = TIMING_RATE`` until the first update after a clear.
 
@@ -360,8 +360,10 @@ a tie) goes into the frame header.
   it in ``WAIT`` and then tracks.
 * ``TRACK``: symbols are numbered 0 to 2,047 in the frame and stored. At
   position 1,039 a metric below the threshold is a midamble miss, counted in
-  ``MIDAMBLE_MISSES``: the frame is dropped and counted, and after
-  ``SYNC.miss_limit`` misses in a row frame sync returns to ``SEARCH``.
+  ``MIDAMBLE_MISSES`` alone. The frame is not stored, the next frame goes to
+  the same half of the buffer, and after ``SYNC.miss_limit`` misses in a row
+  frame sync returns to ``SEARCH``. A frame already dropped for a full bank
+  that also misses its midamble counts in both counters.
 
 Frame buffer
 ~~~~~~~~~~~~
