@@ -225,37 +225,37 @@ status snapshot, and counters are 16 bits wide, wrap, and are cleared by a
      - RW
      - 0x7FFF for k = (MF_TAPS - 1) / 2, else 0
      - bits 15:0, coefficient ``h(k)``, k = 0 to MF_TAPS - 1
-   * - 0x80
+   * - 0xC0
      - ``STATUS``
      - RO
      - 0
      - bit 0 frame sync tracking, bit 1 FIFO live, bit 2 delay line filled
-   * - 0x84
+   * - 0xC4
      - ``LOST_WORDS``
      - RO
      - 0
      - words lost before the FIFO
-   * - 0x88
+   * - 0xC8
      - ``FRAMES_SENT``
      - RO
      - 0
      - frames whose last word has left
-   * - 0x8C
+   * - 0xCC
      - ``FRAMES_DROPPED``
      - RO
      - 0
      - frames dropped whole: buffer full or data-path clear
-   * - 0x90
+   * - 0xD0
      - ``MIDAMBLE_MISSES``
      - RO
      - 0
      - frames dropped for a missed midamble
-   * - 0x94
+   * - 0xD4
      - ``PILOT_CONTROL``
      - RO
      - 0
      - pilot loop control word ``C``
-   * - 0x98
+   * - 0xD8
      - ``TIMING_STEP``
      - RO
      - 0x0001_8000

@@ -62,13 +62,13 @@ def midamble_decisions(rotation=0):
 
 class Config:
 
-    def __init__(self, registers=None, mf_taps=13):
+    def __init__(self, registers=None, mf_taps=9):
         self.mf_taps = mf_taps
         values = {
             0x08: 0x55555555,
-            0x0C: 0x00000C06,
-            0x10: 184,
-            0x14: 0x00000C06,
+            0x0C: 0x00000F0A,
+            0x10: 200,
+            0x14: 0x00000D07,
             0x18: 0x00018000,
             0x1C: 0x0000021C,
         }

@@ -16,7 +16,7 @@ from model.waveform import SAMPLE_RATE, TestSignal, root_raised_cosine
 TRAILING_BEATS = 256
 
 
-def rrc_coefficients(peak, roll_off=0.2, shift=0.0, taps=13):
+def rrc_coefficients(peak, roll_off=0.2, shift=0.0, taps=9):
     t = (numpy.arange(taps) - (taps - 1) / 2 + shift) / 2.0
     pulse = root_raised_cosine(t, roll_off)
     return [int(round(value)) for value in pulse / pulse.max() * peak]

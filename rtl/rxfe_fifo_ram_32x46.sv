@@ -1,0 +1,26 @@
+// Sample FIFO storage
+
+module rxfe_fifo_ram_32x46 (
+    input  logic        write_clock,
+    input  logic        write_enable,
+    input  logic [4:0]  write_address,
+    input  logic [45:0] write_data,
+    input  logic        read_clock,
+    input  logic        read_enable,
+    input  logic [4:0]  read_address,
+    output logic [45:0] read_data
+);
+
+    fakeregfile_32x46 macro (
+        .wclk      (write_clock),
+        .wen_in    (write_enable),
+        .waddr_in  (write_address),
+        .wdata_in  (write_data),
+        .wmask_in  ({46{1'b1}}),
+        .rclk      (read_clock),
+        .ren_in    (read_enable),
+        .raddr_in  (read_address),
+        .rdata_out (read_data)
+    );
+
+endmodule
