@@ -95,7 +95,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_adc",
+      "+test=reset_cfg",
+      "+test=reset_all +seed=1",
+      "+test=reset_all +seed=2",
+      "+test=clock_stop",
+      "+test=backpressure +seed=3",
+      "+test=registers",
+      "+test=phase_step",
+      "+test=coefficients"
     ]
   },
   "spec": "doc/specification.rst",

@@ -225,8 +225,10 @@ delayed stream, while beat ``b + D`` is entering.
 The delayed stream is valid only once ``D`` beats have been written since the
 last clear. Before that, timing recovery, the matched filter and frame sync
 see no beats at all, so old or random contents of the macros never reach
-them. The back half of the data path therefore advances on beat ``b + D``
-with the sample of beat ``b``.
+them. The back half of the data path therefore takes the sample of beat
+``b`` as its beat ``b``, once beat ``b + D`` has entered. The de-rotation
+pipeline adds a fixed lag of at most 16 beats, which is visible only in
+``TIMING_STEP``.
 
 De-rotation
 ~~~~~~~~~~~

@@ -68,7 +68,8 @@ module rxfe_pilot_fir (
             end
         end
 
-        // Add the new block to the taps summed in advance, and form -f as well
+        // Add the new block to the taps summed in advance. The CORDIC also needs -f, which
+        // is (63 - partial - 2 v) >> 6 so that it equals the negated floor exactly.
         assign sum = partial + 24'(level) * 2;
         assign negated_sum = negated_partial - 24'(level) * 2;
 

@@ -41,8 +41,10 @@ module rxfe_pilot_nco (
     assign term_proportional = update ? update_proportional : '0;
     assign frequency_sum = term_base + term_integral + term_proportional;
 
-    // Keep P + F in its own accumulator so that the odd phase needs no adder of its own.
-    // On a loop update the new frequency is summed from its terms in the same cycle.
+    // Form the odd phase P + F from the next P and the next F, so that it leaves a
+    // register like the even phase. On a loop update the new F is summed from its terms
+    // in the same cycle. Between updates F follows PILOT_FREQ + C one beat late, so a
+    // new PILOT_FREQ reaches the phase on the second beat after the commit.
     always_ff @(posedge gated_clk) begin
         if (clear) begin
             phase <= '0;

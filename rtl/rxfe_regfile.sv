@@ -133,11 +133,11 @@ module rxfe_regfile #(
     always_ff @(posedge clk) begin
         if (reset) begin
             pilot_freq <= 32'h5555_5555;
-            pilot_kp <= 5'd6;
-            pilot_ki <= 5'd12;
-            delay <= 10'd184;
-            timing_kp <= 5'd6;
-            timing_ki <= 5'd12;
+            pilot_kp <= 5'd10;
+            pilot_ki <= 5'd15;
+            delay <= 10'd200;
+            timing_kp <= 5'd7;
+            timing_ki <= 5'd13;
             timing_rate <= 18'h1_8000;
             sync_threshold <= 6'h1C;
             sync_miss_limit <= 3'd2;

@@ -246,11 +246,19 @@ module rxfe_timing_recovery #(
         end
     end
 
-    // Judge only windows of steady ADC traffic, in which no two cycles in a row lack a beat.
+    // Judge only windows of steady ADC traffic, at most 3 cycles without a beat in the last 24.
     // A pause of the ADC stretches any loop, and the bound is stated for the full ADC rate.
-    logic steady_traffic;
+    logic [4:0] missing_beats;
+    logic       steady_traffic;
 
-    assign steady_traffic = (({beat_history, beat} | {1'b1, beat_history}) & 24'hFF_FFFF) == 24'hFF_FFFF;
+    always_comb begin
+        missing_beats = 5'(!beat);
+        for (int i = 0; i < 23; i++) begin
+            missing_beats = missing_beats + 5'(!beat_history[i]);
+        end
+    end
+
+    assign steady_traffic = missing_beats <= 5'd3;
 
     // Check every step update after the first
     always @(posedge clk) begin

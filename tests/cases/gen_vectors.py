@@ -68,10 +68,38 @@ def make_signal(settings, words):
     return TestSignal(words, signal_rms=36.0, pilot_amplitude=8.0, snr_db=20.0, **arguments)
 
 
-def run_model(config, words):
-    model = rxfe_model.Rxfe(config)
+def run_model(config, words, tracer=None):
+    model = rxfe_model.Rxfe(config, tracer)
     model.run(words)
     return model
+
+
+class StepRecorder:
+
+    def __init__(self):
+        self.updates = []
+
+    def write(self, unit, *fields):
+        if unit == "gardner":
+            self.updates.append((fields[6], fields[5]))
+
+    def close(self):
+        pass
+
+
+# Back-half beats whose step the bench accepts, since the de-rotation pipeline may hold a few
+LAG_BEATS = 16
+
+
+def final_steps(config, words):
+    recorder = StepRecorder()
+    model = run_model(config, words, recorder)
+    last = len(words) - 1 - config.delay
+    steps = []
+    for beat in range(last - LAG_BEATS + 1, last + 1):
+        in_effect = [value for effect, value in recorder.updates if effect <= beat]
+        steps.append(in_effect[-1] if in_effect else config.timing_rate)
+    return steps
 
 
 def build(name, scenario):
@@ -117,6 +145,9 @@ def build(name, scenario):
         for key in ("FRAMES_SENT", "FRAMES_DROPPED", "MIDAMBLE_MISSES", "PILOT_CONTROL",
                     "TIMING_STEP"):
             handle.write("%08x\n" % status[key])
+    with open(os.path.join(folder, "expected_steps.hex"), "w") as handle:
+        for step in final_steps(config, signal.words[:end]):
+            handle.write("%08x\n" % step)
 
     found = [entry[1] for entry in model.frame_log if entry[0] == "found"]
     print("%-13s %6d words  %d frames  found at symbol %s  clipped %d  status %s" % (

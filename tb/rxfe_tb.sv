@@ -1,0 +1,1472 @@
+// Top-level testbench
+
+`timescale 1ns / 1ps
+
+module rxfe_tb;
+
+    localparam int FRAME_WORDS = 2050;
+    localparam int SYMBOLS_PER_FRAME = 2048;
+    localparam int MAX_WORDS = 1 << 18;
+    localparam int MAX_STREAM = 1 << 17;
+    localparam int MAX_CONFIG = 256;
+    localparam int STATUS_ENTRIES = 5;
+    localparam int STEP_ENTRIES = 16;
+    localparam int ERROR_LIMIT = 40;
+
+    // Register map
+    localparam logic [7:0] REG_ID = 8'h00;
+    localparam logic [7:0] REG_CONTROL = 8'h04;
+    localparam logic [7:0] REG_PILOT_FREQ = 8'h08;
+    localparam logic [7:0] REG_PILOT_GAIN = 8'h0C;
+    localparam logic [7:0] REG_DELAY = 8'h10;
+    localparam logic [7:0] REG_TIMING_GAIN = 8'h14;
+    localparam logic [7:0] REG_TIMING_RATE = 8'h18;
+    localparam logic [7:0] REG_SYNC = 8'h1C;
+    localparam logic [7:0] REG_MF_COEF = 8'h40;
+    localparam logic [7:0] REG_STATUS = 8'hC0;
+    localparam logic [7:0] REG_LOST_WORDS = 8'hC4;
+    localparam logic [7:0] REG_FRAMES_SENT = 8'hC8;
+    localparam logic [7:0] REG_FRAMES_DROPPED = 8'hCC;
+    localparam logic [7:0] REG_MIDAMBLE_MISSES = 8'hD0;
+    localparam logic [7:0] REG_PILOT_CONTROL = 8'hD4;
+    localparam logic [7:0] REG_TIMING_STEP = 8'hD8;
+
+    localparam logic [31:0] ID_VALUE = 32'h5258_4645;
+    localparam logic [31:0] RATE_RESET = 32'h0001_8000;
+    localparam logic [31:0] PILOT_GAIN_RESET = 32'h0000_0F0A;
+    localparam logic [31:0] DELAY_RESET = 32'd200;
+    localparam logic [31:0] TIMING_GAIN_RESET = 32'h0000_0D07;
+
+    // Monitor, driver and reset selections
+    localparam int MON_OFF = 0;
+    localparam int MON_EXACT = 1;
+    localparam int MON_FORBID = 2;
+    localparam int MON_FRAMES = 3;
+
+    localparam int ADC_IDLE = 0;
+    localparam int ADC_WORDS = 1;
+    localparam int ADC_RANDOM = 2;
+    localparam int ADC_RANDOM_GAPS = 3;
+
+    localparam int TREADY_HIGH = 0;
+    localparam int TREADY_LOW = 1;
+    localparam int TREADY_RANDOM = 2;
+
+    localparam int RESET_CORE = 1;
+    localparam int RESET_CFG = 2;
+    localparam int RESET_ADC = 4;
+    localparam int RESET_ALL = 7;
+
+    // Ports
+    logic        adc_dclk = 1'b0;
+    logic        adc_rst_n = 1'b0;
+    logic [31:0] adc_data = '0;
+    logic        adc_valid = 1'b0;
+    logic        clk_core = 1'b0;
+    logic        core_rst_n = 1'b0;
+    logic [31:0] m_axis_tdata;
+    logic        m_axis_tvalid;
+    logic        m_axis_tready = 1'b1;
+    logic        m_axis_tlast;
+    logic        m_axis_tuser;
+    logic        clk_cfg = 1'b0;
+    logic        cfg_rst_n = 1'b0;
+    logic [7:0]  s_axil_awaddr = '0;
+    logic        s_axil_awvalid = 1'b0;
+    logic        s_axil_awready;
+    logic [31:0] s_axil_wdata = '0;
+    logic [3:0]  s_axil_wstrb = '0;
+    logic        s_axil_wvalid = 1'b0;
+    logic        s_axil_wready;
+    logic [1:0]  s_axil_bresp;
+    logic        s_axil_bvalid;
+    logic        s_axil_bready = 1'b0;
+    logic [7:0]  s_axil_araddr = '0;
+    logic        s_axil_arvalid = 1'b0;
+    logic        s_axil_arready;
+    logic [31:0] s_axil_rdata;
+    logic [1:0]  s_axil_rresp;
+    logic        s_axil_rvalid;
+    logic        s_axil_rready = 1'b0;
+    logic        scan_clk = 1'b0;
+    logic        scan_en = 1'b0;
+    logic        scan_mode = 1'b0;
+    logic [15:0] scan_in = '0;
+    logic [15:0] scan_out;
+
+    rxfe dut (.*);
+
+    // Run settings
+    string test_name = "workload";
+    string scenario = "";
+    int seed = 1;
+    real period_ns = 1.0;
+    real cfg_period_ns = 2.0;
+    real adc_period_ns = 1.111;
+    real core_drive_ns = 0.2;
+    real cfg_drive_ns = 0.6;
+    real adc_drive_ns = 0.333;
+    real adc_phase_ns = 0.377;
+    real deadline_ns = 1.0e6;
+    int errors = 0;
+    longint core_cycle = 0;
+    bit adc_clock_enable = 1'b1;
+
+    // Scenario data
+    logic [32:0] adc_words [MAX_WORDS];
+    logic [36:0] expected_stream [MAX_STREAM];
+    logic [40:0] config_entries [MAX_CONFIG];
+    logic [32:0] expected_status [STATUS_ENTRIES];
+    logic [32:0] expected_steps [STEP_ENTRIES];
+    int word_count = 0;
+    int stream_count = 0;
+    int config_count = 0;
+    int frame_count = 0;
+    logic [31:0] status_sent = '0;
+    logic [31:0] status_dropped = '0;
+    logic [31:0] status_misses = '0;
+    logic [31:0] status_control = '0;
+    logic [31:0] status_step = '0;
+
+    // Errors and verdict
+    function automatic void fail(input string message);
+        errors++;
+        if (errors <= ERROR_LIMIT)
+            $display("[bench] ERROR at %0.3f ns: %s", $realtime, message);
+        if (errors == ERROR_LIMIT) begin
+            $display("[bench] error limit reached, stopping");
+            $display("BENCH FAIL");
+            $finish;
+        end
+    endfunction
+
+    task automatic finish_run();
+        if (errors == 0) begin
+            $display("[bench] %s finished at %0.1f ns, %0d clk_core cycles", test_name, $realtime, core_cycle);
+            $display("BENCH PASS");
+        end else begin
+            $display("[bench] %s finished with %0d errors", test_name, errors);
+            $display("BENCH FAIL");
+        end
+        $finish;
+    endtask
+
+    // Random numbers
+    int unsigned random_state = 32'h2545_F491;
+
+    function automatic int unsigned random_next();
+        random_state ^= random_state << 13;
+        random_state ^= random_state >> 17;
+        random_state ^= random_state << 5;
+        return random_state;
+    endfunction
+
+    function automatic int random_range(input int low, input int high);
+        return low + int'(random_next() % (high - low + 1));
+    endfunction
+
+    // Clocks
+    task automatic run_core_clocks();
+        forever begin
+            #(period_ns / 2.0);
+            clk_core = 1'b1;
+            clk_cfg = ~clk_cfg;
+            #(period_ns / 2.0);
+            clk_core = 1'b0;
+        end
+    endtask
+
+    // Keep the edge times exact on average because each delay rounds to 1 ps.
+    task automatic run_adc_clock();
+        real next_edge;
+        forever begin
+            wait (adc_clock_enable);
+            next_edge = $realtime + adc_phase_ns;
+            while (adc_clock_enable) begin
+                #(next_edge - $realtime);
+                adc_dclk = 1'b1;
+                next_edge += adc_period_ns / 2.0;
+                #(next_edge - $realtime);
+                adc_dclk = 1'b0;
+                next_edge += adc_period_ns / 2.0;
+            end
+        end
+    endtask
+
+    task automatic run_scan_clock();
+        forever begin
+            #5.0;
+            scan_clk = ~scan_clk;
+        end
+    endtask
+
+    always @(posedge clk_core)
+        core_cycle++;
+
+    // Watchdog
+    initial begin
+        forever begin
+            #1000.0;
+            if ($realtime > deadline_ns) begin
+                $display("[bench] ERROR: watchdog expired at %0.1f ns in %s", $realtime, test_name);
+                $display("BENCH FAIL");
+                $finish;
+            end
+        end
+    end
+
+    // ADC driver
+    int adc_mode = ADC_IDLE;
+    int adc_index = 0;
+    int adc_end = 0;
+    int adc_valid_percent = 50;
+
+    always @(posedge adc_dclk) begin
+        #(adc_drive_ns);
+        case (adc_mode)
+            ADC_WORDS: begin
+                if (adc_index < adc_end) begin
+                    adc_data = adc_words[adc_index][31:0];
+                    adc_valid = 1'b1;
+                    adc_index++;
+                end else begin
+                    adc_valid = 1'b0;
+                    adc_mode = ADC_IDLE;
+                end
+            end
+            ADC_RANDOM: begin
+                adc_data = random_next();
+                adc_valid = 1'b1;
+            end
+            ADC_RANDOM_GAPS: begin
+                adc_data = random_next();
+                adc_valid = random_range(0, 99) < adc_valid_percent;
+            end
+            default: begin
+                adc_valid = 1'b0;
+            end
+        endcase
+    end
+
+    // Stream ready driver
+    int tready_mode = TREADY_HIGH;
+    int tready_percent = 60;
+    int tready_hold = 0;
+
+    always @(posedge clk_core) begin
+        #(core_drive_ns);
+        case (tready_mode)
+            TREADY_LOW: m_axis_tready = 1'b0;
+            TREADY_RANDOM: begin
+                if (tready_hold <= 0) begin
+                    m_axis_tready = random_range(0, 99) < tready_percent;
+                    tready_hold = random_range(1, 12);
+                end
+                tready_hold--;
+            end
+            default: m_axis_tready = 1'b1;
+        endcase
+    end
+
+    // Stream monitor
+    int mon_mode = MON_OFF;
+    int mon_index = 0;
+    int mon_limit = 0;
+    int mon_seq_offset = 0;
+    int words_received = 0;
+    int frames_received = 0;
+    longint first_tlast_cycle = 0;
+    longint last_tlast_cycle = 0;
+    bit stall_pending = 1'b0;
+    logic [33:0] stall_word = '0;
+    logic [33:0] frame_words [FRAME_WORDS];
+    int frame_fill = 0;
+    int frames_delivered = 0;
+    int next_candidate = 0;
+
+    function automatic logic [33:0] expected_word(input int index, input int seq_offset);
+        logic [33:0] word;
+        word = expected_stream[index][33:0];
+        if (index % FRAME_WORDS == 0)
+            word[15:0] = word[15:0] + 16'(seq_offset);
+        return word;
+    endfunction
+
+    function automatic void match_frame();
+        int found;
+        logic [33:0] header;
+        header = {2'b10, 16'hF5A1, 16'(frames_delivered)};
+        if (frame_words[0] != header)
+            fail($sformatf("delivered frame %0d: header 0 is %h, expected %h", frames_delivered, frame_words[0], header));
+        found = -1;
+        for (int frame = next_candidate; frame < frame_count && found < 0; frame++) begin
+            bit same;
+            same = 1'b1;
+            for (int i = 1; i < FRAME_WORDS && same; i++)
+                if (frame_words[i] != expected_stream[frame * FRAME_WORDS + i][33:0])
+                    same = 1'b0;
+            if (same)
+                found = frame;
+        end
+        if (found < 0) begin
+            fail($sformatf("delivered frame %0d equals no expected frame from %0d on", frames_delivered, next_candidate));
+        end else begin
+            $display("[bench] delivered frame %0d equals expected frame %0d", frames_delivered, found);
+            next_candidate = found + 1;
+        end
+        frames_delivered++;
+    endfunction
+
+    function automatic void accept_word(input logic [33:0] word);
+        logic [33:0] expected;
+        words_received++;
+        if (word[32]) begin
+            if (frames_received == 0)
+                first_tlast_cycle = core_cycle;
+            last_tlast_cycle = core_cycle;
+            frames_received++;
+        end
+        case (mon_mode)
+            MON_EXACT: begin
+                if (mon_index >= mon_limit) begin
+                    fail($sformatf("unexpected stream word %h after %0d expected words", word, mon_limit));
+                end else begin
+                    expected = expected_word(mon_index, mon_seq_offset);
+                    if (word != expected)
+                        fail($sformatf("stream word %0d (frame %0d, word %0d) is %h, expected %h", mon_index,
+                                       mon_index / FRAME_WORDS, mon_index % FRAME_WORDS, word, expected));
+                    if (word[32])
+                        $display("[bench] frame %0d received", mon_index / FRAME_WORDS);
+                end
+                mon_index++;
+            end
+            MON_FORBID: begin
+                fail($sformatf("stream word %h where no frame may leave", word));
+            end
+            MON_FRAMES: begin
+                if (frame_fill < FRAME_WORDS)
+                    frame_words[frame_fill] = word;
+                frame_fill++;
+                if (word[32] || frame_fill == FRAME_WORDS) begin
+                    if (!word[32] || frame_fill != FRAME_WORDS)
+                        fail($sformatf("delivered frame %0d has %0d words and tlast %0b", frames_delivered, frame_fill, word[32]));
+                    else
+                        match_frame();
+                    frame_fill = 0;
+                end
+            end
+            default: begin
+            end
+        endcase
+    endfunction
+
+    always @(posedge clk_core) begin
+        logic [33:0] word;
+        word = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+        if (mon_mode == MON_OFF || !core_rst_n) begin
+            stall_pending = 1'b0;
+        end else begin
+            // Check that a stalled word holds still
+            if (stall_pending && (!m_axis_tvalid || word != stall_word))
+                fail($sformatf("stream word changed from %h to %h (tvalid %0b) while stalled", stall_word, word, m_axis_tvalid));
+            stall_pending = m_axis_tvalid && !m_axis_tready;
+            stall_word = word;
+            if (m_axis_tvalid && m_axis_tready)
+                accept_word(word);
+        end
+    end
+
+    task automatic monitor_exact(input int seq_offset, input int limit);
+        mon_index = 0;
+        mon_limit = limit;
+        mon_seq_offset = seq_offset;
+        mon_mode = MON_EXACT;
+    endtask
+
+    // Scenario files
+    task automatic load_scenario(input string name);
+        string directory;
+        directory = {"tests/cases/", name, "/"};
+        for (int i = 0; i < MAX_WORDS; i++)
+            adc_words[i] = 33'h1_0000_0000;
+        for (int i = 0; i < MAX_STREAM; i++)
+            expected_stream[i] = 37'h10_0000_0000;
+        for (int i = 0; i < MAX_CONFIG; i++)
+            config_entries[i] = 41'h100_0000_0000;
+        for (int i = 0; i < STATUS_ENTRIES; i++)
+            expected_status[i] = 33'h1_0000_0000;
+
+        $readmemh({directory, "adc_words.hex"}, adc_words);
+        $readmemh({directory, "expected_stream.hex"}, expected_stream);
+        $readmemh({directory, "config.hex"}, config_entries);
+        $readmemh({directory, "expected_status.hex"}, expected_status);
+        for (int i = 0; i < STEP_ENTRIES; i++)
+            expected_steps[i] = 33'h1_0000_0000;
+        $readmemh({directory, "expected_steps.hex"}, expected_steps);
+        for (int i = 0; i < STEP_ENTRIES; i++)
+            if (expected_steps[i][32])
+                fail($sformatf("scenario %s: expected_steps.hex has fewer than %0d lines", name, STEP_ENTRIES));
+
+        word_count = 0;
+        while (word_count < MAX_WORDS && !adc_words[word_count][32])
+            word_count++;
+        stream_count = 0;
+        while (stream_count < MAX_STREAM && !expected_stream[stream_count][36])
+            stream_count++;
+        config_count = 0;
+        while (config_count < MAX_CONFIG && !config_entries[config_count][40])
+            config_count++;
+        frame_count = stream_count / FRAME_WORDS;
+        for (int i = 0; i < STATUS_ENTRIES; i++)
+            if (expected_status[i][32])
+                fail($sformatf("scenario %s: expected_status.hex has fewer than %0d lines", name, STATUS_ENTRIES));
+        status_sent = expected_status[0][31:0];
+        status_dropped = expected_status[1][31:0];
+        status_misses = expected_status[2][31:0];
+        status_control = expected_status[3][31:0];
+        status_step = expected_status[4][31:0];
+
+        if (word_count == 0)
+            fail($sformatf("scenario %s has no ADC words", name));
+        if (stream_count % FRAME_WORDS != 0)
+            fail($sformatf("scenario %s: expected stream of %0d words is not whole frames", name, stream_count));
+        $display("[bench] scenario %s: %0d ADC words, %0d configuration writes, %0d expected frames", name,
+                 word_count, config_count, frame_count);
+
+        // Allow the run about three times the time that its words take
+        deadline_ns = $realtime + 3.0 * word_count * adc_period_ns + 200000.0;
+    endtask
+
+    // AXI4-Lite master
+    task automatic cfg_align();
+        @(posedge clk_cfg);
+        #(cfg_drive_ns);
+    endtask
+
+    // Sample the handshakes at an edge, and drop the accepted valids at the next drive point
+    bit address_taken = 1'b0;
+    bit data_taken = 1'b0;
+    bit read_taken = 1'b0;
+
+    task automatic cfg_edge();
+        @(posedge clk_cfg);
+        address_taken = s_axil_awvalid && s_axil_awready;
+        data_taken = s_axil_wvalid && s_axil_wready;
+        read_taken = s_axil_arvalid && s_axil_arready;
+    endtask
+
+    task automatic cfg_drive();
+        #(cfg_drive_ns);
+        if (address_taken)
+            s_axil_awvalid = 1'b0;
+        if (data_taken)
+            s_axil_wvalid = 1'b0;
+        if (read_taken)
+            s_axil_arvalid = 1'b0;
+    endtask
+
+    task automatic axi_write_start(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe);
+        s_axil_awaddr = address;
+        s_axil_awvalid = 1'b1;
+        s_axil_wdata = data;
+        s_axil_wstrb = strobe;
+        s_axil_wvalid = 1'b1;
+        s_axil_bready = 1'b1;
+    endtask
+
+    task automatic axi_write_finish(input logic [7:0] address);
+        bit response_done;
+        int cycles;
+        response_done = 1'b0;
+        cycles = 0;
+        while (!response_done) begin
+            cfg_edge();
+            if (s_axil_bvalid && s_axil_bready) begin
+                response_done = 1'b1;
+                if (s_axil_bresp != 2'b00)
+                    fail($sformatf("write to %h: bresp %0d", address, s_axil_bresp));
+            end
+            cycles++;
+            cfg_drive();
+            if (cycles > 64 && !response_done) begin
+                fail($sformatf("write to %h got no response", address));
+                break;
+            end
+        end
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        s_axil_bready = 1'b0;
+    endtask
+
+    task automatic axi_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+        cfg_align();
+        axi_write_start(address, data, strobe);
+        axi_write_finish(address);
+    endtask
+
+    task automatic axi_read_start(input logic [7:0] address);
+        s_axil_araddr = address;
+        s_axil_arvalid = 1'b1;
+        s_axil_rready = 1'b1;
+    endtask
+
+    task automatic axi_read_finish(input logic [7:0] address, output logic [31:0] data);
+        bit response_done;
+        int cycles;
+        response_done = 1'b0;
+        cycles = 0;
+        data = '0;
+        while (!response_done) begin
+            cfg_edge();
+            if (s_axil_rvalid && s_axil_rready) begin
+                response_done = 1'b1;
+                data = s_axil_rdata;
+                if (s_axil_rresp != 2'b00)
+                    fail($sformatf("read of %h: rresp %0d", address, s_axil_rresp));
+            end
+            cycles++;
+            cfg_drive();
+            if (cycles > 64 && !response_done) begin
+                fail($sformatf("read of %h got no response", address));
+                break;
+            end
+        end
+        s_axil_arvalid = 1'b0;
+        s_axil_rready = 1'b0;
+    endtask
+
+    task automatic axi_read(input logic [7:0] address, output logic [31:0] data);
+        cfg_align();
+        axi_read_start(address);
+        axi_read_finish(address, data);
+    endtask
+
+    task automatic check_register(input logic [7:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                                  input string name);
+        logic [31:0] data;
+        axi_read(address, data);
+        if ((data & mask) != (expected & mask))
+            fail($sformatf("%s (%h) reads %h, expected %h under mask %h", name, address, data, expected, mask));
+    endtask
+
+    task automatic axi_idle();
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        s_axil_bready = 1'b0;
+        s_axil_arvalid = 1'b0;
+        s_axil_rready = 1'b0;
+    endtask
+
+    // Resets
+    task automatic check_cfg_ports_idle(input string when);
+        if (s_axil_awready || s_axil_wready || s_axil_arready)
+            fail($sformatf("AXI4-Lite ready high %s (awready %0b wready %0b arready %0b)", when,
+                           s_axil_awready, s_axil_wready, s_axil_arready));
+        if (s_axil_bvalid || s_axil_rvalid)
+            fail($sformatf("AXI4-Lite response pending %s", when));
+    endtask
+
+    task automatic release_after_minimum(input int resets);
+        fork
+            begin
+                if ((resets & RESET_CORE) != 0) begin
+                    repeat (4) @(posedge clk_core);
+                    #(core_drive_ns);
+                    core_rst_n = 1'b1;
+                end
+            end
+            begin
+                if ((resets & RESET_CFG) != 0) begin
+                    repeat (4) @(posedge clk_cfg);
+                    #(cfg_drive_ns);
+                    cfg_rst_n = 1'b1;
+                end
+            end
+            begin
+                if ((resets & RESET_ADC) != 0) begin
+                    repeat (4) @(posedge adc_dclk);
+                    #(adc_drive_ns);
+                    adc_rst_n = 1'b1;
+                end
+            end
+        join
+    endtask
+
+    // Assert resets together at the current time and release each after its minimum length
+    task automatic pulse_resets(input int resets);
+        if ((resets & RESET_CORE) != 0)
+            core_rst_n = 1'b0;
+        if ((resets & RESET_CFG) != 0) begin
+            cfg_rst_n = 1'b0;
+            axi_idle();
+        end
+        if ((resets & RESET_ADC) != 0)
+            adc_rst_n = 1'b0;
+        release_after_minimum(resets);
+    endtask
+
+    task automatic core_reset_pulse();
+        @(posedge clk_core);
+        #(core_drive_ns);
+        core_rst_n = 1'b0;
+        repeat (4) @(posedge clk_core);
+        if (m_axis_tvalid)
+            fail("m_axis_tvalid high in the last cycle of the core reset");
+        #(core_drive_ns);
+        core_rst_n = 1'b1;
+
+        // Check that the port stays closed while the synchroniser releases
+        repeat (2) begin
+            @(posedge clk_core);
+            if (m_axis_tvalid)
+                fail("m_axis_tvalid high while the core reset synchroniser is asserted");
+        end
+    endtask
+
+    task automatic adc_reset_pulse();
+        @(posedge adc_dclk);
+        #(adc_drive_ns);
+        adc_rst_n = 1'b0;
+        repeat (4) @(posedge adc_dclk);
+        #(adc_drive_ns);
+        adc_rst_n = 1'b1;
+    endtask
+
+    // Pulse cfg_rst_n and start a write or a read in the first clk_cfg cycle after it
+    task automatic cfg_reset_with_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                         output logic [31:0] read_data);
+        read_data = '0;
+        cfg_align();
+        cfg_rst_n = 1'b0;
+        axi_idle();
+        repeat (4) @(posedge clk_cfg);
+        check_cfg_ports_idle("in the last cycle of the cfg reset");
+        #(cfg_drive_ns);
+        cfg_rst_n = 1'b1;
+        if (write)
+            axi_write_start(address, data, 4'hF);
+        else
+            axi_read_start(address);
+        repeat (2) begin
+            @(posedge clk_cfg);
+            check_cfg_ports_idle("while the cfg reset synchroniser is asserted");
+            #(cfg_drive_ns);
+        end
+        if (write)
+            axi_write_finish(address);
+        else
+            axi_read_finish(address, read_data);
+    endtask
+
+    task automatic power_up();
+        mon_mode = MON_OFF;
+        axi_idle();
+        core_rst_n = 1'b0;
+        cfg_rst_n = 1'b0;
+        adc_rst_n = 1'b0;
+        release_after_minimum(RESET_ALL);
+        $display("[bench] resets released at %0.3f ns", $realtime);
+        mon_mode = MON_FORBID;
+        wait_fifo_live();
+    endtask
+
+    task automatic wait_fifo_live();
+        logic [31:0] status;
+        int polls;
+        polls = 0;
+        status = '0;
+        while (status[1] == 1'b0) begin
+            axi_read(REG_STATUS, status);
+            polls++;
+            if (polls > 100) begin
+                fail("STATUS never shows the FIFO live");
+                break;
+            end
+        end
+    endtask
+
+    // Scenario traffic
+    task automatic apply_config();
+        for (int i = 0; i < config_count; i++)
+            axi_write(config_entries[i][39:32], config_entries[i][31:0]);
+        axi_write(REG_CONTROL, 32'h1);
+        $display("[bench] %0d configuration writes applied and committed", config_count);
+        repeat (16) @(posedge clk_core);
+    endtask
+
+    task automatic send_words(input int first, input int last);
+        adc_index = first;
+        adc_end = last;
+        adc_mode = ADC_WORDS;
+    endtask
+
+    task automatic wait_words_sent();
+        wait (adc_mode == ADC_IDLE);
+        repeat (2) @(posedge adc_dclk);
+    endtask
+
+    task automatic wait_stream_drained();
+        int cycles;
+        cycles = 0;
+        while (mon_index < mon_limit && cycles < 20000) begin
+            repeat (10) @(posedge clk_core);
+            cycles += 10;
+        end
+        if (mon_index < mon_limit)
+            fail($sformatf("stream stopped after %0d of %0d expected words", mon_index, mon_limit));
+
+        // Leave time for any extra frame and for the status snapshot
+        repeat (1000) @(posedge clk_core);
+        if (mon_mode == MON_EXACT && mon_index != mon_limit)
+            fail($sformatf("received %0d stream words, expected %0d", mon_index, mon_limit));
+        $display("[bench] %0d stream words received", mon_index);
+    endtask
+
+    task automatic compare_status(input logic [7:0] address, input string name, input logic [31:0] expected);
+        logic [31:0] data;
+        axi_read(address, data);
+        $display("[bench] %s %0d (0x%h), expected %0d (0x%h)", name, data, data, expected, expected);
+        if (data != expected)
+            fail($sformatf("%s reads %h, expected %h", name, data, expected));
+    endtask
+
+    // Accept the step of any of the last back-half beats, which the de-rotation pipeline may still hold
+    task automatic compare_step();
+        logic [31:0] data;
+        logic        found;
+        axi_read(REG_TIMING_STEP, data);
+        found = 1'b0;
+        for (int i = 0; i < STEP_ENTRIES; i++)
+            if (data == expected_steps[i][31:0])
+                found = 1'b1;
+        $display("[bench] TIMING_STEP 0x%h, expected one of the last %0d steps ending 0x%h", data, STEP_ENTRIES,
+                 expected_steps[STEP_ENTRIES-1][31:0]);
+        if (!found)
+            fail($sformatf("TIMING_STEP reads %h, not among the last %0d steps", data, STEP_ENTRIES));
+    endtask
+
+    task automatic check_status(input int sent_extra, input int dropped_extra);
+        logic [31:0] status;
+        compare_status(REG_FRAMES_SENT, "FRAMES_SENT", status_sent + sent_extra);
+        compare_status(REG_FRAMES_DROPPED, "FRAMES_DROPPED", status_dropped + dropped_extra);
+        compare_status(REG_MIDAMBLE_MISSES, "MIDAMBLE_MISSES", status_misses);
+        compare_status(REG_PILOT_CONTROL, "PILOT_CONTROL", status_control);
+        compare_step();
+        compare_status(REG_LOST_WORDS, "LOST_WORDS", 32'h0);
+        axi_read(REG_STATUS, status);
+        if (status[2:1] != 2'b11)
+            fail($sformatf("STATUS %h: FIFO live and delay line filled must both be set", status));
+    endtask
+
+    // Send the whole scenario from its first word and compare every stream word
+    task automatic run_scenario(input int seq_offset);
+        monitor_exact(seq_offset, stream_count);
+        $display("[bench] sending %0d ADC words", word_count);
+        send_words(0, word_count);
+        wait_words_sent();
+        wait_stream_drained();
+    endtask
+
+    task automatic start_scenario(input string name);
+        load_scenario(name);
+        power_up();
+        apply_config();
+    endtask
+
+    // Runs
+    task automatic test_workload();
+        real figure;
+        start_scenario(scenario == "" ? "workload" : scenario);
+        run_scenario(0);
+        check_status(0, 0);
+        if (frames_received < 2) begin
+            fail("the workload gives fewer than two frames, so no throughput figure");
+        end else begin
+            figure = real'((frames_received - 1) * SYMBOLS_PER_FRAME) / real'(last_tlast_cycle - first_tlast_cycle);
+            $display("[bench] %0d symbols in %0d clk_core cycles between the first and the last tlast",
+                     (frames_received - 1) * SYMBOLS_PER_FRAME, last_tlast_cycle - first_tlast_cycle);
+            $display("FIGURE symbols_per_cycle %s", $sformatf("%.3f", figure));
+        end
+    endtask
+
+    task automatic test_scenario();
+        start_scenario(scenario);
+        run_scenario(0);
+        check_status(0, 0);
+    endtask
+
+    task automatic test_reset_core();
+        start_scenario(scenario == "" ? "short" : scenario);
+
+        // Reset in the middle of the first frame's burst
+        monitor_exact(0, stream_count);
+        send_words(0, word_count);
+        wait (mon_index >= 1000 || adc_mode == ADC_IDLE);
+        if (mon_index < 1000)
+            fail("the scenario ended before the first frame left");
+        $display("[bench] core reset %0d words into the first frame, traffic continues", mon_index);
+        core_reset_pulse();
+        mon_mode = MON_FORBID;
+
+        // Check that nothing stale leaves while traffic runs on
+        repeat (2500) @(posedge clk_core);
+        if (adc_mode == ADC_IDLE)
+            $display("[bench] note: the scenario ended during the check after the first core reset");
+
+        // Reset again in traffic, then restart from the first word
+        $display("[bench] second core reset, traffic stops when it ends");
+        @(posedge clk_core);
+        #(core_drive_ns);
+        core_rst_n = 1'b0;
+        adc_mode = ADC_RANDOM;
+        repeat (4) @(posedge clk_core);
+        #(core_drive_ns);
+        core_rst_n = 1'b1;
+        adc_mode = ADC_IDLE;
+        adc_valid = 1'b0;
+        repeat (200) @(posedge clk_core);
+        wait_fifo_live();
+        run_scenario(0);
+        check_status(0, 0);
+    endtask
+
+    task automatic test_reset_adc();
+        logic [31:0] data;
+        start_scenario(scenario == "" ? "short" : scenario);
+
+        // Hold the first frame in the buffer while the second is written
+        tready_mode = TREADY_LOW;
+        monitor_exact(0, FRAME_WORDS);
+        send_words(0, word_count);
+        wait (m_axis_tvalid === 1'b1 || adc_mode == ADC_IDLE);
+        if (!m_axis_tvalid)
+            fail("the scenario ended before the first frame was stored");
+        $display("[bench] first frame stored at word %0d", adc_index);
+        repeat (1000) @(posedge clk_core);
+        if (adc_mode == ADC_IDLE)
+            fail("the scenario ended before the ADC reset");
+
+        // Reset the ADC side in traffic, with words right after it
+        $display("[bench] ADC reset at word %0d, words continue", adc_index);
+        adc_reset_pulse();
+        repeat (300) @(posedge adc_dclk);
+        adc_mode = ADC_IDLE;
+        tready_mode = TREADY_HIGH;
+        wait_stream_drained();
+        axi_read(REG_FRAMES_DROPPED, data);
+        if (data != 32'd1)
+            fail($sformatf("FRAMES_DROPPED is %0d after the ADC reset, expected 1", data));
+        axi_read(REG_FRAMES_SENT, data);
+        if (data != 32'd1)
+            fail($sformatf("FRAMES_SENT is %0d after the stored frame left, expected 1", data));
+
+        // Words during an ADC reset are ignored, and the data path restarts clean
+        mon_mode = MON_FORBID;
+        $display("[bench] ADC reset with random words during it, then the scenario from its first word");
+        @(posedge adc_dclk);
+        adc_mode = ADC_RANDOM;
+        adc_reset_pulse();
+        adc_mode = ADC_IDLE;
+        adc_valid = 1'b0;
+        repeat (200) @(posedge clk_core);
+        run_scenario(1);
+        check_status(1, 1);
+    endtask
+
+    task automatic test_reset_cfg();
+        logic [31:0] data;
+        start_scenario(scenario == "" ? "coefficients" : scenario);
+        monitor_exact(0, stream_count);
+        send_words(0, word_count);
+
+        // Read in the first cycle after a cfg reset
+        wait (adc_index >= word_count / 3);
+        $display("[bench] cfg reset at word %0d, read of PILOT_FREQ right after", adc_index);
+        cfg_reset_with_access(1'b0, REG_PILOT_FREQ, '0, data);
+        if (data != 32'h5555_5555)
+            fail($sformatf("PILOT_FREQ read right after the cfg reset is %h, expected the reset value", data));
+        check_reset_values();
+
+        // Write in the first cycle after a cfg reset
+        wait (adc_index >= 2 * word_count / 3);
+        $display("[bench] cfg reset at word %0d, write of SYNC right after", adc_index);
+        cfg_reset_with_access(1'b1, REG_SYNC, 32'h0000_0318, data);
+        check_register(REG_SYNC, 32'h0000_073F, 32'h0000_0318, "SYNC");
+        check_register(REG_PILOT_GAIN, 32'hFFFF_FFFF, PILOT_GAIN_RESET, "PILOT_GAIN");
+
+        wait_words_sent();
+        wait_stream_drained();
+        check_status(0, 0);
+    endtask
+
+    int mf_taps = 13;
+
+    // Read every register's reset value and find MF_TAPS from the coefficient reset pattern
+    task automatic check_reset_values();
+        logic [31:0] data;
+        int centre;
+        check_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+        check_register(REG_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL");
+        check_register(REG_PILOT_FREQ, 32'hFFFF_FFFF, 32'h5555_5555, "PILOT_FREQ");
+        check_register(REG_PILOT_GAIN, 32'hFFFF_FFFF, PILOT_GAIN_RESET, "PILOT_GAIN");
+        check_register(REG_DELAY, 32'hFFFF_FFFF, DELAY_RESET, "DELAY");
+        check_register(REG_TIMING_GAIN, 32'hFFFF_FFFF, TIMING_GAIN_RESET, "TIMING_GAIN");
+        check_register(REG_TIMING_RATE, 32'hFFFF_FFFF, RATE_RESET, "TIMING_RATE");
+        check_register(REG_SYNC, 32'hFFFF_FFFF, 32'h0000_021C, "SYNC");
+        centre = -1;
+        for (int k = 0; k < 17; k++) begin
+            axi_read(REG_MF_COEF + 8'(4 * k), data);
+            if (data == 32'h0000_7FFF && centre < 0)
+                centre = k;
+            else if (data != 32'h0)
+                fail($sformatf("MF_COEF[%0d] reads %h after reset", k, data));
+        end
+        if (centre < 4 || centre > 8) begin
+            fail($sformatf("no MF_COEF reset pattern for MF_TAPS 9 to 17 (centre %0d)", centre));
+        end else begin
+            mf_taps = 2 * centre + 1;
+            $display("[bench] register reset values checked, MF_TAPS is %0d", mf_taps);
+        end
+    endtask
+
+    // Core-domain outputs of the status snapshot before any traffic
+    task automatic check_idle_status(input bit check_step);
+        logic [31:0] data;
+        for (int address = int'(REG_LOST_WORDS); address <= int'(REG_PILOT_CONTROL); address += 4) begin
+            axi_read(8'(address), data);
+            if (data != 32'h0)
+                fail($sformatf("status register %h reads %h after reset, expected 0", address, data));
+        end
+        if (check_step)
+            check_register(REG_TIMING_STEP, 32'hFFFF_FFFF, RATE_RESET, "TIMING_STEP");
+        check_register(REG_STATUS, 32'h0000_0005, 32'h0, "STATUS");
+    endtask
+
+    task automatic test_clock_stop();
+        logic [31:0] data;
+        start_scenario(scenario == "" ? "short" : scenario);
+
+        // Stop adc_dclk in traffic and reset the core while it is stopped
+        mon_mode = MON_FORBID;
+        send_words(0, word_count);
+        repeat (3000) @(posedge clk_core);
+        $display("[bench] adc_dclk stopped at word %0d", adc_index);
+        adc_clock_enable = 1'b0;
+        repeat (20) @(posedge clk_core);
+        core_reset_pulse();
+        repeat (300) @(posedge clk_core);
+        axi_read(REG_STATUS, data);
+        if (data[1])
+            fail("STATUS shows the FIFO live while adc_dclk is stopped");
+        repeat (300) @(posedge clk_core);
+
+        // Restart at another phase and send the scenario from its first word
+        adc_mode = ADC_IDLE;
+        adc_valid = 1'b0;
+        adc_phase_ns = 0.123 * adc_period_ns;
+        adc_clock_enable = 1'b1;
+        $display("[bench] adc_dclk restarted");
+        repeat (100) @(posedge clk_core);
+        wait_fifo_live();
+        run_scenario(0);
+        check_status(0, 0);
+    endtask
+
+    task automatic test_backpressure();
+        logic [31:0] dropped;
+        logic [31:0] sent;
+        int low_cycles;
+        start_scenario(scenario == "" ? "workload" : scenario);
+        if (frame_count < 5)
+            fail($sformatf("back pressure needs at least five expected frames, the scenario has %0d", frame_count));
+        mon_mode = MON_FRAMES;
+        tready_mode = TREADY_RANDOM;
+        send_words(0, word_count);
+
+        // Stall the output until the buffer is full and the next frame is dropped
+        tready_percent = 70;
+        wait (frames_delivered >= 1 || adc_mode == ADC_IDLE);
+        low_cycles = 4500 + random_range(0, 1500);
+        $display("[bench] tready low for %0d cycles from word %0d", low_cycles, adc_index);
+        tready_mode = TREADY_LOW;
+        repeat (low_cycles) @(posedge clk_core);
+        if (adc_mode == ADC_IDLE)
+            fail("the scenario ended during the stall");
+        tready_mode = TREADY_RANDOM;
+        tready_percent = 80;
+        wait_words_sent();
+        tready_mode = TREADY_HIGH;
+        repeat (6000) @(posedge clk_core);
+
+        axi_read(REG_FRAMES_SENT, sent);
+        axi_read(REG_FRAMES_DROPPED, dropped);
+        $display("[bench] %0d frames delivered, FRAMES_SENT %0d, FRAMES_DROPPED %0d", frames_delivered, sent, dropped);
+        if (frame_fill != 0)
+            fail($sformatf("a frame stopped after %0d words", frame_fill));
+        if (sent != 32'(frames_delivered))
+            fail($sformatf("FRAMES_SENT is %0d, but %0d frames were delivered", sent, frames_delivered));
+        if (dropped <= status_dropped)
+            fail("back pressure dropped no frame");
+        if (status_misses == 0 && frames_delivered + dropped != status_sent + status_dropped)
+            fail($sformatf("%0d delivered and %0d dropped frames, expected %0d in all", frames_delivered, dropped,
+                           status_sent + status_dropped));
+        compare_status(REG_MIDAMBLE_MISSES, "MIDAMBLE_MISSES", status_misses);
+        compare_status(REG_PILOT_CONTROL, "PILOT_CONTROL", status_control);
+        compare_step();
+        compare_status(REG_LOST_WORDS, "LOST_WORDS", 32'h0);
+    endtask
+
+    // Write the same configuration again and commit it while frames flow
+    task automatic recommit_config();
+        for (int i = 0; i < config_count; i++)
+            axi_write(config_entries[i][39:32], config_entries[i][31:0]);
+        axi_write(REG_CONTROL, 32'h1);
+    endtask
+
+    task automatic test_registers();
+        logic [31:0] data;
+        logic [31:0] expected;
+        logic [31:0] pattern;
+        bit mapped;
+        load_scenario(scenario == "" ? "short" : scenario);
+        power_up();
+        check_reset_values();
+        check_idle_status(1'b1);
+
+        // Ignore address bits 1:0
+        check_register(REG_ID | 8'h3, 32'hFFFF_FFFF, ID_VALUE, "ID at offset 3");
+        axi_write(REG_PILOT_FREQ | 8'h2, 32'h0123_4567);
+        check_register(REG_PILOT_FREQ, 32'hFFFF_FFFF, 32'h0123_4567, "PILOT_FREQ written at offset 2");
+
+        // Honour every write strobe
+        $display("[bench] write strobes");
+        expected = 32'h0123_4567;
+        for (int strobe = 0; strobe < 16; strobe++) begin
+            pattern = {4{8'(8'h11 * strobe + 8'h08)}};
+            axi_write(REG_PILOT_FREQ, pattern, 4'(strobe));
+            for (int lane = 0; lane < 4; lane++)
+                if (strobe[lane])
+                    expected[8 * lane +: 8] = pattern[8 * lane +: 8];
+            check_register(REG_PILOT_FREQ, 32'hFFFF_FFFF, expected, $sformatf("PILOT_FREQ after wstrb %h", strobe));
+        end
+
+        // Address before data and data before address
+        $display("[bench] write channel ordering");
+        axi_write_ordered(REG_PILOT_FREQ, 32'hA5A5_0001, 1'b1);
+        check_register(REG_PILOT_FREQ, 32'hFFFF_FFFF, 32'hA5A5_0001, "PILOT_FREQ after address first");
+        axi_write_ordered(REG_PILOT_FREQ, 32'hA5A5_0002, 1'b0);
+        check_register(REG_PILOT_FREQ, 32'hFFFF_FFFF, 32'hA5A5_0002, "PILOT_FREQ after data first");
+
+        // Hold a response and check that nothing new is accepted
+        check_held_responses();
+
+        // Read and write of one register on one edge
+        $display("[bench] read on the edge of a write");
+        write_read_same_edge(REG_PILOT_FREQ, 32'h0BAD_F00D, 32'hA5A5_0002);
+        write_read_same_edge(REG_TIMING_GAIN, 32'h0000_0A03, TIMING_GAIN_RESET);
+
+        // Unmapped addresses read 0 and ignore writes, read-only registers ignore writes
+        $display("[bench] unmapped and read-only addresses");
+        for (int address = 0; address < 256; address += 4) begin
+            mapped = address <= REG_SYNC || (address >= int'(REG_MF_COEF) && address < int'(REG_MF_COEF) + 4 * mf_taps) ||
+                     (address >= REG_STATUS && address <= REG_TIMING_STEP);
+            if (!mapped) begin
+                axi_write(8'(address), 32'hFFFF_FFFF);
+                check_register(8'(address), 32'hFFFF_FFFF, 32'h0, "an unmapped address");
+            end
+        end
+        axi_write(REG_ID, 32'h0);
+        axi_write(REG_CONTROL, 32'hFFFF_FFFE);
+        for (int address = int'(REG_STATUS); address <= int'(REG_TIMING_STEP); address += 4)
+            axi_write(8'(address), 32'hFFFF_FFFF);
+        check_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+        check_register(REG_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL");
+        check_idle_status(1'b1);
+        check_register(REG_PILOT_FREQ, 32'hFFFF_FFFF, 32'h0BAD_F00D, "PILOT_FREQ after unmapped writes");
+        check_register(REG_TIMING_GAIN, 32'hFFFF_FFFF, 32'h0000_0A03, "TIMING_GAIN after unmapped writes");
+        check_register(REG_PILOT_GAIN, 32'hFFFF_FFFF, PILOT_GAIN_RESET, "PILOT_GAIN after unmapped writes");
+        check_register(REG_SYNC, 32'hFFFF_FFFF, 32'h0000_021C, "SYNC after unmapped writes");
+        check_register(REG_DELAY, 32'hFFFF_FFFF, DELAY_RESET, "DELAY after unmapped writes");
+
+        // Fields keep their written bits
+        for (int k = 0; k < mf_taps; k++)
+            axi_write(REG_MF_COEF + 8'(4 * k), 32'h0000_8001 + 32'(k));
+        for (int k = 0; k < mf_taps; k++)
+            check_register(REG_MF_COEF + 8'(4 * k), 32'h0000_FFFF, 32'h0000_8001 + 32'(k), "MF_COEF");
+        axi_write(REG_DELAY, 32'h0000_03FE);
+        check_register(REG_DELAY, 32'h0000_03FE, 32'h0000_03FE, "DELAY");
+        axi_write(REG_TIMING_RATE, 32'h0003_FFFF);
+        check_register(REG_TIMING_RATE, 32'h0003_FFFF, 32'h0003_FFFF, "TIMING_RATE");
+
+        // Restore the reset values, then commit the scenario while it flows
+        $display("[bench] cfg reset, then the scenario with commits while it flows");
+        cfg_align();
+        pulse_resets(RESET_CFG);
+        check_reset_values();
+        apply_config();
+        monitor_exact(0, stream_count);
+        send_words(0, word_count);
+        for (int part = 1; part <= 3; part++) begin
+            wait (adc_index >= part * word_count / 4);
+            $display("[bench] commit of the same values at word %0d", adc_index);
+            recommit_config();
+        end
+        wait_words_sent();
+        wait_stream_drained();
+        check_status(0, 0);
+    endtask
+
+    task automatic axi_write_ordered(input logic [7:0] address, input logic [31:0] data, input bit address_first);
+        cfg_align();
+        if (address_first) begin
+            s_axil_awaddr = address;
+            s_axil_awvalid = 1'b1;
+        end else begin
+            s_axil_wdata = data;
+            s_axil_wstrb = 4'hF;
+            s_axil_wvalid = 1'b1;
+        end
+        s_axil_bready = 1'b1;
+        for (int cycle = 0; cycle < 4; cycle++) begin
+            cfg_edge();
+            if (s_axil_bvalid)
+                fail("write response before the second channel");
+            cfg_drive();
+        end
+        if (s_axil_awvalid || s_axil_wvalid)
+            fail("the first channel of a write was not accepted alone");
+        if (address_first) begin
+            s_axil_wdata = data;
+            s_axil_wstrb = 4'hF;
+            s_axil_wvalid = 1'b1;
+        end else begin
+            s_axil_awaddr = address;
+            s_axil_awvalid = 1'b1;
+        end
+        axi_write_finish(address);
+    endtask
+
+    task automatic check_held_responses();
+        logic [31:0] data;
+
+        // Leave the write response waiting and offer another write
+        $display("[bench] held write and read responses");
+        cfg_align();
+        axi_write_start(REG_PILOT_GAIN, 32'h0000_0B05, 4'hF);
+        s_axil_bready = 1'b0;
+        for (int cycle = 0; cycle < 6; cycle++) begin
+            cfg_edge();
+            cfg_drive();
+        end
+        if (!s_axil_bvalid)
+            fail("no write response after six cycles");
+        s_axil_awaddr = REG_PILOT_GAIN;
+        s_axil_awvalid = 1'b1;
+        s_axil_wdata = 32'h0000_0D07;
+        s_axil_wvalid = 1'b1;
+        for (int cycle = 0; cycle < 3; cycle++) begin
+            @(posedge clk_cfg);
+            if (s_axil_awready || s_axil_wready)
+                fail("a new write was accepted while the response waited");
+            #(cfg_drive_ns);
+        end
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        s_axil_bready = 1'b1;
+        @(posedge clk_cfg);
+        if (!s_axil_bvalid)
+            fail("the held write response was lost");
+        #(cfg_drive_ns);
+        s_axil_bready = 1'b0;
+        check_register(REG_PILOT_GAIN, 32'hFFFF_FFFF, 32'h0000_0B05, "PILOT_GAIN after a held response");
+
+        // Leave the read response waiting and offer another read
+        cfg_align();
+        axi_read_start(REG_PILOT_GAIN);
+        s_axil_rready = 1'b0;
+        for (int cycle = 0; cycle < 4; cycle++) begin
+            cfg_edge();
+            cfg_drive();
+        end
+        if (!s_axil_rvalid || s_axil_rdata != 32'h0000_0B05)
+            fail("no held read response with the PILOT_GAIN value");
+        s_axil_araddr = REG_ID;
+        s_axil_arvalid = 1'b1;
+        for (int cycle = 0; cycle < 3; cycle++) begin
+            @(posedge clk_cfg);
+            if (s_axil_arready)
+                fail("a new read was accepted while the response waited");
+            #(cfg_drive_ns);
+        end
+        s_axil_arvalid = 1'b0;
+        s_axil_rready = 1'b1;
+        @(posedge clk_cfg);
+        if (!s_axil_rvalid || s_axil_rdata != 32'h0000_0B05)
+            fail("the held read response changed");
+        #(cfg_drive_ns);
+        s_axil_rready = 1'b0;
+        axi_write(REG_PILOT_GAIN, PILOT_GAIN_RESET);
+    endtask
+
+    // Let a read be accepted on the edge on which a write takes effect, and expect the old value
+    task automatic write_read_same_edge(input logic [7:0] address, input logic [31:0] data, input logic [31:0] old_value);
+        bit address_done;
+        bit data_done;
+        bit write_done;
+        bit read_done;
+        bit read_accepted;
+        int cycles;
+        logic [31:0] read_data;
+        cfg_align();
+        axi_write_start(address, data, 4'hF);
+        s_axil_araddr = address;
+        s_axil_rready = 1'b1;
+        address_done = 1'b0;
+        data_done = 1'b0;
+        write_done = 1'b0;
+        read_done = 1'b0;
+        read_accepted = 1'b0;
+        read_data = '0;
+        cycles = 0;
+        while (!(write_done && read_done) && cycles < 32) begin
+            @(posedge clk_cfg);
+            if (s_axil_arvalid && s_axil_arready) begin
+                read_accepted = 1'b1;
+                if (!address_done || !data_done)
+                    fail("the read was accepted before both write channels were held");
+            end
+            if (s_axil_awvalid && s_axil_awready)
+                address_done = 1'b1;
+            if (s_axil_wvalid && s_axil_wready)
+                data_done = 1'b1;
+            if (s_axil_bvalid && s_axil_bready)
+                write_done = 1'b1;
+            if (s_axil_rvalid && s_axil_rready) begin
+                read_done = 1'b1;
+                read_data = s_axil_rdata;
+                if (!write_done && !s_axil_bvalid)
+                    fail("the read response came before the write response");
+            end
+            cycles++;
+            #(cfg_drive_ns);
+            if (address_done)
+                s_axil_awvalid = 1'b0;
+            if (data_done)
+                s_axil_wvalid = 1'b0;
+            if (read_accepted)
+                s_axil_arvalid = 1'b0;
+
+            // Offer the read for the edge after the one that holds both channels
+            if (address_done && data_done && !read_accepted && !s_axil_arvalid)
+                s_axil_arvalid = 1'b1;
+        end
+        axi_idle();
+        if (!(write_done && read_done))
+            fail($sformatf("write and read of %h did not both complete", address));
+        else if (read_data != old_value)
+            fail($sformatf("read on the write's edge of %h returned %h, expected the old value %h", address, read_data,
+                           old_value));
+        check_register(address, 32'hFFFF_FFFF, data, "the register after the same-edge write");
+    endtask
+
+    // Random inputs from an unknown state, then all resets at their minimum length
+    task automatic random_inputs(input int cycles);
+        adc_valid_percent = random_range(20, 100);
+        adc_mode = ADC_RANDOM_GAPS;
+        tready_mode = TREADY_RANDOM;
+        tready_percent = random_range(10, 90);
+        for (int cycle = 0; cycle < cycles / 2; cycle++) begin
+            @(posedge clk_cfg);
+            #(cfg_drive_ns);
+            s_axil_awaddr = 8'(random_next());
+            s_axil_awvalid = random_range(0, 3) == 0;
+            s_axil_wdata = random_next();
+            s_axil_wstrb = 4'(random_next());
+            s_axil_wvalid = random_range(0, 3) == 0;
+            s_axil_bready = random_range(0, 1) == 0;
+            s_axil_araddr = 8'(random_next());
+            s_axil_arvalid = random_range(0, 3) == 0;
+            s_axil_rready = random_range(0, 1) == 0;
+        end
+    endtask
+
+    logic [31:0] rate_register = RATE_RESET;
+
+    // Reset at one offset from the start of a write (PILOT_FREQ) or of a commit, then check what survives.
+    // Resets that start together may release the core before the register file has been restored, so the
+    // shadows then hold either the register file's old values or its reset values.
+    task automatic sweep_point(input bit commit, input int resets, input int offset, input logic [31:0] rate,
+                               inout logic [31:0] step);
+        logic [31:0] data;
+        logic [7:0] address;
+        bit aborted;
+        bit response_done;
+        int cycles;
+        address = commit ? REG_CONTROL : REG_PILOT_FREQ;
+        if (commit) begin
+            axi_write(REG_TIMING_RATE, rate);
+            rate_register = rate;
+        end
+        cfg_align();
+        aborted = 1'b0;
+        fork
+            begin
+                #(offset * period_ns);
+                pulse_resets(resets);
+            end
+            begin
+                axi_write_start(address, commit ? 32'h1 : 32'h1234_5678, 4'hF);
+                response_done = 1'b0;
+                cycles = 0;
+                while (!response_done && !aborted && cycles < 64) begin
+                    cfg_edge();
+                    if (!cfg_rst_n)
+                        aborted = 1'b1;
+                    else if (s_axil_bvalid)
+                        response_done = 1'b1;
+                    cycles++;
+                    cfg_drive();
+                end
+                axi_idle();
+                if (!response_done && !aborted)
+                    fail("write in the reset sweep got no response");
+            end
+        join
+        repeat (40) @(posedge clk_core);
+
+        // Check the ports and the registers after the reset
+        if (s_axil_bvalid || s_axil_rvalid)
+            fail($sformatf("AXI4-Lite response left over after the reset sweep point %0d", offset));
+        check_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a reset in a transfer");
+        if ((resets & RESET_CFG) != 0) begin
+            check_register(REG_PILOT_FREQ, 32'hFFFF_FFFF, 32'h5555_5555, "PILOT_FREQ after a cfg reset in a transfer");
+            check_register(REG_TIMING_RATE, 32'hFFFF_FFFF, RATE_RESET, "TIMING_RATE after a cfg reset in a transfer");
+        end else if (!commit) begin
+            check_register(REG_PILOT_FREQ, 32'hFFFF_FFFF, 32'h1234_5678, "PILOT_FREQ after a core reset in a write");
+        end
+        axi_read(REG_TIMING_STEP, data);
+        case (resets)
+            RESET_CORE: begin
+                if (data != rate_register)
+                    fail($sformatf("TIMING_STEP %h after a core reset at offset %0d, expected %h", data, offset,
+                                   rate_register));
+            end
+            RESET_CFG: begin
+                if (commit ? (data != step && data != rate && data != RATE_RESET) : data != step)
+                    fail($sformatf("TIMING_STEP %h after a cfg reset at offset %0d, was %h", data, offset, step));
+            end
+            default: begin
+                if (data != rate_register && data != RATE_RESET)
+                    fail($sformatf("TIMING_STEP %h after all resets at offset %0d, expected %h or %h", data, offset,
+                                   rate_register, RATE_RESET));
+            end
+        endcase
+        if ((resets & RESET_CFG) != 0)
+            rate_register = RATE_RESET;
+        step = data;
+    endtask
+
+    task automatic test_reset_all();
+        logic [31:0] step;
+        logic [31:0] rate;
+        int cycles;
+        load_scenario(scenario == "" ? "short" : scenario);
+
+        // Random inputs from the power-up state, then all resets together
+        mon_mode = MON_OFF;
+        core_rst_n = 1'b1;
+        cfg_rst_n = 1'b1;
+        adc_rst_n = 1'b1;
+        cycles = random_range(100, 600);
+        $display("[bench] random inputs for %0d cycles without reset", cycles);
+        random_inputs(cycles);
+        @(posedge clk_core);
+        #(core_drive_ns + 0.01 * random_range(0, 70));
+        adc_mode = ADC_RANDOM_GAPS;
+        pulse_resets(RESET_ALL);
+        adc_mode = ADC_IDLE;
+        tready_mode = TREADY_HIGH;
+        $display("[bench] all resets released at %0.3f ns", $realtime);
+        mon_mode = MON_FORBID;
+        wait_fifo_live();
+        check_reset_values();
+        check_idle_status(1'b0);
+
+        // Sweep resets over a write and over a commit
+        step = RATE_RESET;
+        $display("[bench] all resets, then the cfg reset alone, swept over a write");
+        for (int offset = 0; offset < 10; offset++)
+            sweep_point(1'b0, RESET_ALL, offset, RATE_RESET, step);
+        for (int offset = 0; offset < 10; offset++)
+            sweep_point(1'b0, RESET_CFG, offset, RATE_RESET, step);
+        $display("[bench] all resets, the core reset alone and the cfg reset alone, swept over a commit");
+        for (int offset = 0; offset < 14; offset++)
+            sweep_point(1'b1, RESET_ALL, offset, 32'h0001_6000, step);
+        for (int offset = 0; offset < 14; offset++) begin
+            rate = offset % 2 == 0 ? 32'h0001_6000 : 32'h0001_A000;
+            sweep_point(1'b1, RESET_CORE, offset, rate, step);
+        end
+        for (int offset = 0; offset < 14; offset++) begin
+            rate = offset % 2 == 0 ? 32'h0001_4000 : 32'h0001_C000;
+            sweep_point(1'b1, RESET_CFG, offset, rate, step);
+        end
+
+        // Finish with all resets and a clean scenario
+        $display("[bench] all resets, then the scenario");
+        cfg_align();
+        pulse_resets(RESET_ALL);
+        wait_fifo_live();
+        check_idle_status(1'b1);
+        apply_config();
+        run_scenario(0);
+        check_status(0, 0);
+    endtask
+
+    // Run selection
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("scenario=%s", scenario));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("period_ns=%f", period_ns));
+        random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+        void'(random_next());
+        cfg_period_ns = 2.0 * period_ns;
+        adc_period_ns = 1.111 * period_ns;
+        core_drive_ns = 0.2 * period_ns;
+        cfg_drive_ns = 0.3 * cfg_period_ns;
+        adc_drive_ns = 0.3 * adc_period_ns;
+        adc_phase_ns = 0.377 * adc_period_ns;
+        $display("[bench] test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
+
+        fork
+            run_core_clocks();
+            run_adc_clock();
+            run_scan_clock();
+        join_none
+
+        case (test_name)
+            "workload": test_workload();
+            "phase_step": begin
+                if (scenario == "")
+                    scenario = "phase_step";
+                test_scenario();
+            end
+            "coefficients": begin
+                if (scenario == "")
+                    scenario = "coefficients";
+                test_scenario();
+            end
+            "scenario": test_scenario();
+            "reset_core": test_reset_core();
+            "reset_adc": test_reset_adc();
+            "reset_cfg": test_reset_cfg();
+            "reset_all": test_reset_all();
+            "clock_stop": test_clock_stop();
+            "backpressure": test_backpressure();
+            "registers": test_registers();
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+        finish_run();
+    end
+
+endmodule
