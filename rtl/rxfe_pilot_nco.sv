@@ -44,18 +44,34 @@ module rxfe_pilot_nco (
     // Form the odd phase P + F from the next P and the next F, so that it leaves a
     // register like the even phase. On a loop update the new F is summed from its terms
     // in the same cycle. Between updates F follows PILOT_FREQ + C one beat late, so a
-    // new PILOT_FREQ reaches the phase on the second beat after the commit.
+    // new PILOT_FREQ committed during traffic reaches the phase on the second beat.
     always_ff @(posedge gated_clk) begin
         if (clear) begin
             phase <= '0;
+        end else begin
+            phase <= phase + (frequency << 1);
+        end
+    end
+
+    // Track PILOT_FREQ + C in every cycle without a beat, so that a commit made while
+    // no samples flow (after a clear, before the first beat) is in use from the next beat
+    logic [31:0] frequency_idle;
+
+    assign frequency_idle = cfg_pilot_freq + control;
+
+    always_ff @(posedge clk) begin
+        if (clear) begin
             phase_odd_high <= cfg_pilot_freq[31:20];
             frequency <= cfg_pilot_freq;
             frequency_next <= cfg_pilot_freq;
-        end else begin
-            phase <= phase + (frequency << 1);
+        end else if (beat) begin
             phase_odd_high <= 12'((phase + (frequency << 1) + frequency_sum) >> 20);
             frequency <= frequency_sum;
-            frequency_next <= update ? frequency_sum : cfg_pilot_freq + control;
+            frequency_next <= update ? frequency_sum : frequency_idle;
+        end else begin
+            phase_odd_high <= 12'((phase + frequency_idle) >> 20);
+            frequency <= frequency_idle;
+            frequency_next <= frequency_idle;
         end
     end
 
