@@ -155,7 +155,7 @@ if {$functional} {
 # edge (-hold 1 -start), so the read register must still hold its old value past the snapshot's
 # coincident edge. The testbench assertion in the snapshot checks that it changes at no other edge.
 if {$functional} {
-    set snapshot_registers [get_cells {u_status_snapshot/snapshot_*}]
+    set snapshot_registers [get_cells {u_status_snapshot/status_*}]
     set_multicycle_path 2 -setup -start -from $snapshot_registers -to [get_clocks clk_cfg]
     set_multicycle_path 1 -hold -start -from $snapshot_registers -to [get_clocks clk_cfg]
 }
