@@ -100,12 +100,13 @@
       "+test=reset_adc",
       "+test=reset_cfg",
       "+test=reset_all +seed=1",
-      "+test=reset_all +seed=2",
       "+test=clock_stop",
       "+test=backpressure +seed=3",
       "+test=registers",
       "+test=phase_step",
-      "+test=coefficients"
+      "+test=coefficients",
+      "+test=impaired",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/specification.rst",

@@ -39,7 +39,7 @@ class TestSignal:
     def __init__(self, words, seed=1, frame_offset=300, timing_offset=0.37, clock_ppm=0.0,
                  snr_db=20.0, signal_rms=28.0, pilot_amplitude=9.0, pilot_freq=0x55555555,
                  frequency_offset=0.0, linewidth=0.0, phase_step=0.0, step_sample=None,
-                 initial_phase=None):
+                 initial_phase=None, data_rotation=0, corrupt_frames=(), corrupt_symbols=16):
         random = numpy.random.RandomState(seed)
         samples = 2 * words
         self.words_count = words
@@ -57,9 +57,20 @@ class TestSignal:
         for frame in range(frame_count):
             start = frame_offset + frame * FRAME_LENGTH
             bits[start + MIDAMBLE_START:start + MIDAMBLE_START + 32] = midamble
+
+            # Invert the first midamble symbols of a corrupted frame. Each inverted symbol matches only
+            # the midamble rotated by 180 degrees, so 16 of them leave a metric of 16.
+            if frame in corrupt_frames:
+                first = start + MIDAMBLE_START
+                bits[first:first + corrupt_symbols] ^= 1
             self.frames.append(bits[start:start + FRAME_LENGTH].copy())
         self.bits = bits
         symbols = ((1 - 2 * bits[:, 0]) + 1j * (1 - 2 * bits[:, 1])) / math.sqrt(2)
+
+        # rotate the data against the pilot
+        self.data_rotation = data_rotation % 4
+        if self.data_rotation:
+            symbols = symbols * (1, 1j, -1, -1j)[self.data_rotation]
 
         # shape with the RRC pulse
         waveform = numpy.zeros(samples, dtype=complex)

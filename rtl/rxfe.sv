@@ -327,6 +327,7 @@ module rxfe #(
         .clk_core               (core_clock),
         .clk_cfg                (cfg_clock),
         .cfg_reset              (cfg_reset),
+        .scan_mode              (scan_mode),
         .tracking               (tracking),
         .fifo_live              (fifo_live),
         .filled                 (filled),

@@ -4,6 +4,7 @@ module rxfe_status_snapshot (
     input  logic        clk_core,
     input  logic        clk_cfg,
     input  logic        cfg_reset,
+    input  logic        scan_mode,
     input  logic        tracking,
     input  logic        fifo_live,
     input  logic        filled,
@@ -69,11 +70,12 @@ module rxfe_status_snapshot (
 
     // Check that the snapshot holds across edges between clk_cfg edges
     // The toggle has not yet changed at a coincident edge, so it still equals
-    // the sample taken one clk_core cycle earlier.
+    // the sample taken one clk_core cycle earlier. Scan mode runs both domains on
+    // scan_clk, where every edge is coincident, so the check is off there.
     assign edge_coincident = cfg_toggle == phase_first;
 
     always_ff @(posedge clk_core) begin
-        if (!edge_coincident) begin
+        if (!edge_coincident && !scan_mode) begin
             assert (snapshot_next == snapshot);
         end
     end

@@ -12,6 +12,7 @@ module rxfe_tb;
     localparam int STATUS_ENTRIES = 5;
     localparam int STEP_ENTRIES = 16;
     localparam int ERROR_LIMIT = 40;
+    localparam real SCAN_PERIOD_NS = 10.0;
 
     // Register map
     localparam logic [7:0] REG_ID = 8'h00;
@@ -96,6 +97,13 @@ module rxfe_tb;
 
     rxfe dut (.*);
 
+    // Clocks that the bench runs on
+    // Each is set in the same step as the port that clocks the DUT, functional or scan_clk, so that
+    // sampling and driving keep their place against the DUT's edges.
+    logic        core_clock = 1'b0;
+    logic        cfg_clock = 1'b0;
+    logic        adc_clock = 1'b0;
+
     // Run settings
     string test_name = "workload";
     string scenario = "";
@@ -171,8 +179,11 @@ module rxfe_tb;
             #(period_ns / 2.0);
             clk_core = 1'b1;
             clk_cfg = ~clk_cfg;
+            core_clock = 1'b1;
+            cfg_clock = clk_cfg;
             #(period_ns / 2.0);
             clk_core = 1'b0;
+            core_clock = 1'b0;
         end
     endtask
 
@@ -185,9 +196,11 @@ module rxfe_tb;
             while (adc_clock_enable) begin
                 #(next_edge - $realtime);
                 adc_dclk = 1'b1;
+                adc_clock = 1'b1;
                 next_edge += adc_period_ns / 2.0;
                 #(next_edge - $realtime);
                 adc_dclk = 1'b0;
+                adc_clock = 1'b0;
                 next_edge += adc_period_ns / 2.0;
             end
         end
@@ -195,12 +208,17 @@ module rxfe_tb;
 
     task automatic run_scan_clock();
         forever begin
-            #5.0;
+            #(SCAN_PERIOD_NS / 2.0);
             scan_clk = ~scan_clk;
+            if (scan_mode) begin
+                core_clock = scan_clk;
+                cfg_clock = scan_clk;
+                adc_clock = scan_clk;
+            end
         end
     endtask
 
-    always @(posedge clk_core)
+    always @(posedge core_clock)
         core_cycle++;
 
     // Watchdog
@@ -220,12 +238,17 @@ module rxfe_tb;
     int adc_index = 0;
     int adc_end = 0;
     int adc_valid_percent = 50;
+    int adc_gap_period = 0;
+    int adc_slot = 0;
 
-    always @(posedge adc_dclk) begin
+    always @(posedge adc_clock) begin
         #(adc_drive_ns);
         case (adc_mode)
             ADC_WORDS: begin
-                if (adc_index < adc_end) begin
+                adc_slot++;
+                if (adc_gap_period > 0 && adc_slot % adc_gap_period == 0) begin
+                    adc_valid = 1'b0;
+                end else if (adc_index < adc_end) begin
                     adc_data = adc_words[adc_index][31:0];
                     adc_valid = 1'b1;
                     adc_index++;
@@ -253,7 +276,7 @@ module rxfe_tb;
     int tready_percent = 60;
     int tready_hold = 0;
 
-    always @(posedge clk_core) begin
+    always @(posedge core_clock) begin
         #(core_drive_ns);
         case (tready_mode)
             TREADY_LOW: m_axis_tready = 1'b0;
@@ -360,7 +383,7 @@ module rxfe_tb;
         endcase
     endfunction
 
-    always @(posedge clk_core) begin
+    always @(posedge core_clock) begin
         logic [33:0] word;
         word = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
         if (mon_mode == MON_OFF || !core_rst_n) begin
@@ -439,7 +462,7 @@ module rxfe_tb;
 
     // AXI4-Lite master
     task automatic cfg_align();
-        @(posedge clk_cfg);
+        @(posedge cfg_clock);
         #(cfg_drive_ns);
     endtask
 
@@ -449,7 +472,7 @@ module rxfe_tb;
     bit read_taken = 1'b0;
 
     task automatic cfg_edge();
-        @(posedge clk_cfg);
+        @(posedge cfg_clock);
         address_taken = s_axil_awvalid && s_axil_awready;
         data_taken = s_axil_wvalid && s_axil_wready;
         read_taken = s_axil_arvalid && s_axil_arready;
@@ -570,21 +593,21 @@ module rxfe_tb;
         fork
             begin
                 if ((resets & RESET_CORE) != 0) begin
-                    repeat (4) @(posedge clk_core);
+                    repeat (4) @(posedge core_clock);
                     #(core_drive_ns);
                     core_rst_n = 1'b1;
                 end
             end
             begin
                 if ((resets & RESET_CFG) != 0) begin
-                    repeat (4) @(posedge clk_cfg);
+                    repeat (4) @(posedge cfg_clock);
                     #(cfg_drive_ns);
                     cfg_rst_n = 1'b1;
                 end
             end
             begin
                 if ((resets & RESET_ADC) != 0) begin
-                    repeat (4) @(posedge adc_dclk);
+                    repeat (4) @(posedge adc_clock);
                     #(adc_drive_ns);
                     adc_rst_n = 1'b1;
                 end
@@ -606,10 +629,10 @@ module rxfe_tb;
     endtask
 
     task automatic core_reset_pulse();
-        @(posedge clk_core);
+        @(posedge core_clock);
         #(core_drive_ns);
         core_rst_n = 1'b0;
-        repeat (4) @(posedge clk_core);
+        repeat (4) @(posedge core_clock);
         if (m_axis_tvalid)
             fail("m_axis_tvalid high in the last cycle of the core reset");
         #(core_drive_ns);
@@ -617,17 +640,17 @@ module rxfe_tb;
 
         // Check that the port stays closed while the synchroniser releases
         repeat (2) begin
-            @(posedge clk_core);
+            @(posedge core_clock);
             if (m_axis_tvalid)
                 fail("m_axis_tvalid high while the core reset synchroniser is asserted");
         end
     endtask
 
     task automatic adc_reset_pulse();
-        @(posedge adc_dclk);
+        @(posedge adc_clock);
         #(adc_drive_ns);
         adc_rst_n = 1'b0;
-        repeat (4) @(posedge adc_dclk);
+        repeat (4) @(posedge adc_clock);
         #(adc_drive_ns);
         adc_rst_n = 1'b1;
     endtask
@@ -639,7 +662,7 @@ module rxfe_tb;
         cfg_align();
         cfg_rst_n = 1'b0;
         axi_idle();
-        repeat (4) @(posedge clk_cfg);
+        repeat (4) @(posedge cfg_clock);
         check_cfg_ports_idle("in the last cycle of the cfg reset");
         #(cfg_drive_ns);
         cfg_rst_n = 1'b1;
@@ -648,7 +671,7 @@ module rxfe_tb;
         else
             axi_read_start(address);
         repeat (2) begin
-            @(posedge clk_cfg);
+            @(posedge cfg_clock);
             check_cfg_ports_idle("while the cfg reset synchroniser is asserted");
             #(cfg_drive_ns);
         end
@@ -691,7 +714,7 @@ module rxfe_tb;
             axi_write(config_entries[i][39:32], config_entries[i][31:0]);
         axi_write(REG_CONTROL, 32'h1);
         $display("[bench] %0d configuration writes applied and committed", config_count);
-        repeat (16) @(posedge clk_core);
+        repeat (16) @(posedge core_clock);
     endtask
 
     task automatic send_words(input int first, input int last);
@@ -702,21 +725,21 @@ module rxfe_tb;
 
     task automatic wait_words_sent();
         wait (adc_mode == ADC_IDLE);
-        repeat (2) @(posedge adc_dclk);
+        repeat (2) @(posedge adc_clock);
     endtask
 
     task automatic wait_stream_drained();
         int cycles;
         cycles = 0;
         while (mon_index < mon_limit && cycles < 20000) begin
-            repeat (10) @(posedge clk_core);
+            repeat (10) @(posedge core_clock);
             cycles += 10;
         end
         if (mon_index < mon_limit)
             fail($sformatf("stream stopped after %0d of %0d expected words", mon_index, mon_limit));
 
         // Leave time for any extra frame and for the status snapshot
-        repeat (1000) @(posedge clk_core);
+        repeat (1000) @(posedge core_clock);
         if (mon_mode == MON_EXACT && mon_index != mon_limit)
             fail($sformatf("received %0d stream words, expected %0d", mon_index, mon_limit));
         $display("[bench] %0d stream words received", mon_index);
@@ -809,22 +832,22 @@ module rxfe_tb;
         mon_mode = MON_FORBID;
 
         // Check that nothing stale leaves while traffic runs on
-        repeat (2500) @(posedge clk_core);
+        repeat (2500) @(posedge core_clock);
         if (adc_mode == ADC_IDLE)
             $display("[bench] note: the scenario ended during the check after the first core reset");
 
         // Reset again in traffic, then restart from the first word
         $display("[bench] second core reset, traffic stops when it ends");
-        @(posedge clk_core);
+        @(posedge core_clock);
         #(core_drive_ns);
         core_rst_n = 1'b0;
         adc_mode = ADC_RANDOM;
-        repeat (4) @(posedge clk_core);
+        repeat (4) @(posedge core_clock);
         #(core_drive_ns);
         core_rst_n = 1'b1;
         adc_mode = ADC_IDLE;
         adc_valid = 1'b0;
-        repeat (200) @(posedge clk_core);
+        repeat (200) @(posedge core_clock);
         wait_fifo_live();
         run_scenario(0);
         check_status(0, 0);
@@ -842,14 +865,14 @@ module rxfe_tb;
         if (!m_axis_tvalid)
             fail("the scenario ended before the first frame was stored");
         $display("[bench] first frame stored at word %0d", adc_index);
-        repeat (1000) @(posedge clk_core);
+        repeat (1000) @(posedge core_clock);
         if (adc_mode == ADC_IDLE)
             fail("the scenario ended before the ADC reset");
 
         // Reset the ADC side in traffic, with words right after it
         $display("[bench] ADC reset at word %0d, words continue", adc_index);
         adc_reset_pulse();
-        repeat (300) @(posedge adc_dclk);
+        repeat (300) @(posedge adc_clock);
         adc_mode = ADC_IDLE;
         tready_mode = TREADY_HIGH;
         wait_stream_drained();
@@ -863,12 +886,12 @@ module rxfe_tb;
         // Words during an ADC reset are ignored, and the data path restarts clean
         mon_mode = MON_FORBID;
         $display("[bench] ADC reset with random words during it, then the scenario from its first word");
-        @(posedge adc_dclk);
+        @(posedge adc_clock);
         adc_mode = ADC_RANDOM;
         adc_reset_pulse();
         adc_mode = ADC_IDLE;
         adc_valid = 1'b0;
-        repeat (200) @(posedge clk_core);
+        repeat (200) @(posedge core_clock);
         run_scenario(1);
         check_status(1, 1);
     endtask
@@ -949,16 +972,16 @@ module rxfe_tb;
         // Stop adc_dclk in traffic and reset the core while it is stopped
         mon_mode = MON_FORBID;
         send_words(0, word_count);
-        repeat (3000) @(posedge clk_core);
+        repeat (3000) @(posedge core_clock);
         $display("[bench] adc_dclk stopped at word %0d", adc_index);
         adc_clock_enable = 1'b0;
-        repeat (20) @(posedge clk_core);
+        repeat (20) @(posedge core_clock);
         core_reset_pulse();
-        repeat (300) @(posedge clk_core);
+        repeat (300) @(posedge core_clock);
         axi_read(REG_STATUS, data);
         if (data[1])
             fail("STATUS shows the FIFO live while adc_dclk is stopped");
-        repeat (300) @(posedge clk_core);
+        repeat (300) @(posedge core_clock);
 
         // Restart at another phase and send the scenario from its first word
         adc_mode = ADC_IDLE;
@@ -966,7 +989,7 @@ module rxfe_tb;
         adc_phase_ns = 0.123 * adc_period_ns;
         adc_clock_enable = 1'b1;
         $display("[bench] adc_dclk restarted");
-        repeat (100) @(posedge clk_core);
+        repeat (100) @(posedge core_clock);
         wait_fifo_live();
         run_scenario(0);
         check_status(0, 0);
@@ -989,14 +1012,14 @@ module rxfe_tb;
         low_cycles = 4500 + random_range(0, 1500);
         $display("[bench] tready low for %0d cycles from word %0d", low_cycles, adc_index);
         tready_mode = TREADY_LOW;
-        repeat (low_cycles) @(posedge clk_core);
+        repeat (low_cycles) @(posedge core_clock);
         if (adc_mode == ADC_IDLE)
             fail("the scenario ended during the stall");
         tready_mode = TREADY_RANDOM;
         tready_percent = 80;
         wait_words_sent();
         tready_mode = TREADY_HIGH;
-        repeat (6000) @(posedge clk_core);
+        repeat (6000) @(posedge core_clock);
 
         axi_read(REG_FRAMES_SENT, sent);
         axi_read(REG_FRAMES_DROPPED, dropped);
@@ -1032,6 +1055,21 @@ module rxfe_tb;
         power_up();
         check_reset_values();
         check_idle_status(1'b1);
+
+        // Commit a rate with bit 17 set and read it back as the step
+        // No word flows while this rate is in use, because the data path has been idle since the core reset.
+        // TIMING_STEP shows TIMING_RATE until the first timing loop update after a clear.
+        $display("[bench] TIMING_RATE 0x2_8000 committed with the data path idle");
+        axi_write(REG_TIMING_RATE, 32'h0002_8000);
+        axi_write(REG_CONTROL, 32'h1);
+        repeat (16) @(posedge core_clock);
+        check_register(REG_TIMING_STEP, 32'hFFFF_FFFF, 32'h0002_8000, "TIMING_STEP after a commit of 0x2_8000");
+
+        // Restore the reset rate
+        axi_write(REG_TIMING_RATE, RATE_RESET);
+        axi_write(REG_CONTROL, 32'h1);
+        repeat (16) @(posedge core_clock);
+        check_register(REG_TIMING_STEP, 32'hFFFF_FFFF, RATE_RESET, "TIMING_STEP after the rate is restored");
 
         // Ignore address bits 1:0
         check_register(REG_ID | 8'h3, 32'hFFFF_FFFF, ID_VALUE, "ID at offset 3");
@@ -1165,7 +1203,7 @@ module rxfe_tb;
         s_axil_wdata = 32'h0000_0D07;
         s_axil_wvalid = 1'b1;
         for (int cycle = 0; cycle < 3; cycle++) begin
-            @(posedge clk_cfg);
+            @(posedge cfg_clock);
             if (s_axil_awready || s_axil_wready)
                 fail("a new write was accepted while the response waited");
             #(cfg_drive_ns);
@@ -1173,7 +1211,7 @@ module rxfe_tb;
         s_axil_awvalid = 1'b0;
         s_axil_wvalid = 1'b0;
         s_axil_bready = 1'b1;
-        @(posedge clk_cfg);
+        @(posedge cfg_clock);
         if (!s_axil_bvalid)
             fail("the held write response was lost");
         #(cfg_drive_ns);
@@ -1193,14 +1231,14 @@ module rxfe_tb;
         s_axil_araddr = REG_ID;
         s_axil_arvalid = 1'b1;
         for (int cycle = 0; cycle < 3; cycle++) begin
-            @(posedge clk_cfg);
+            @(posedge cfg_clock);
             if (s_axil_arready)
                 fail("a new read was accepted while the response waited");
             #(cfg_drive_ns);
         end
         s_axil_arvalid = 1'b0;
         s_axil_rready = 1'b1;
-        @(posedge clk_cfg);
+        @(posedge cfg_clock);
         if (!s_axil_rvalid || s_axil_rdata != 32'h0000_0B05)
             fail("the held read response changed");
         #(cfg_drive_ns);
@@ -1229,7 +1267,7 @@ module rxfe_tb;
         read_data = '0;
         cycles = 0;
         while (!(write_done && read_done) && cycles < 32) begin
-            @(posedge clk_cfg);
+            @(posedge cfg_clock);
             if (s_axil_arvalid && s_axil_arready) begin
                 read_accepted = 1'b1;
                 if (!address_done || !data_done)
@@ -1276,7 +1314,7 @@ module rxfe_tb;
         tready_mode = TREADY_RANDOM;
         tready_percent = random_range(10, 90);
         for (int cycle = 0; cycle < cycles / 2; cycle++) begin
-            @(posedge clk_cfg);
+            @(posedge cfg_clock);
             #(cfg_drive_ns);
             s_axil_awaddr = 8'(random_next());
             s_axil_awvalid = random_range(0, 3) == 0;
@@ -1332,7 +1370,7 @@ module rxfe_tb;
                     fail("write in the reset sweep got no response");
             end
         join
-        repeat (40) @(posedge clk_core);
+        repeat (40) @(posedge core_clock);
 
         // Check the ports and the registers after the reset
         if (s_axil_bvalid || s_axil_rvalid)
@@ -1380,7 +1418,7 @@ module rxfe_tb;
         cycles = random_range(100, 600);
         $display("[bench] random inputs for %0d cycles without reset", cycles);
         random_inputs(cycles);
-        @(posedge clk_core);
+        @(posedge core_clock);
         #(core_drive_ns + 0.01 * random_range(0, 70));
         adc_mode = ADC_RANDOM_GAPS;
         pulse_resets(RESET_ALL);
@@ -1422,6 +1460,56 @@ module rxfe_tb;
         check_status(0, 0);
     endtask
 
+    // Midamble miss, return to SEARCH and a rotated midamble
+    task automatic test_impaired();
+        logic [31:0] status;
+        bit tracking;
+        int losses;
+        start_scenario(scenario == "" ? "impaired" : scenario);
+        for (int frame = 0; frame < frame_count; frame++)
+            $display("[bench] expected frame %0d: rotation %0d, metric %0d", frame,
+                     expected_stream[frame * FRAME_WORDS + 1][17:16], expected_stream[frame * FRAME_WORDS + 1][5:0]);
+        monitor_exact(0, stream_count);
+        $display("[bench] sending %0d ADC words, polling STATUS for the loss of frame sync", word_count);
+        send_words(0, word_count);
+
+        // Count the falls of the tracking bit while the words flow
+        tracking = 1'b0;
+        losses = 0;
+        while (adc_mode != ADC_IDLE) begin
+            axi_read(REG_STATUS, status);
+            if (tracking && !status[0]) begin
+                losses++;
+                $display("[bench] frame sync left TRACK at word %0d", adc_index);
+            end
+            tracking = status[0];
+            repeat (100) @(posedge core_clock);
+        end
+        wait_words_sent();
+        wait_stream_drained();
+        check_status(0, 0);
+
+        if (status_misses == 0)
+            fail("the scenario has no midamble miss");
+        if (losses != 1)
+            fail($sformatf("frame sync left TRACK %0d times, expected once", losses));
+        axi_read(REG_STATUS, status);
+        if (!status[0])
+            fail($sformatf("STATUS %h: frame sync is not tracking at the end", status));
+    endtask
+
+    // Every domain on scan_clk with scan_en low, the functional clocks held low
+    task automatic test_scan_clock();
+        load_scenario(scenario == "" ? "short" : scenario);
+        power_up();
+        apply_config();
+
+        // Leave one idle cycle in ten, since the ADC words now come at the clk_core rate
+        adc_gap_period = 10;
+        run_scenario(0);
+        check_status(0, 0);
+    endtask
+
     // Run selection
     initial begin
         void'($value$plusargs("test=%s", test_name));
@@ -1436,13 +1524,30 @@ module rxfe_tb;
         cfg_drive_ns = 0.3 * cfg_period_ns;
         adc_drive_ns = 0.3 * adc_period_ns;
         adc_phase_ns = 0.377 * adc_period_ns;
-        $display("[bench] test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
+
+        // Select scan_clk before its first edge and hold the functional clocks
+        if (test_name == "scan_clock") begin
+            scan_mode = 1'b1;
+            scan_en = 1'b0;
+            period_ns = SCAN_PERIOD_NS;
+            cfg_period_ns = SCAN_PERIOD_NS;
+            adc_period_ns = SCAN_PERIOD_NS;
+            core_drive_ns = 0.2 * SCAN_PERIOD_NS;
+            cfg_drive_ns = 0.3 * SCAN_PERIOD_NS;
+            adc_drive_ns = 0.3 * SCAN_PERIOD_NS;
+            $display("[bench] test %s, scan_mode 1, scan_en 0, scan_clk period %0.1f ns", test_name, SCAN_PERIOD_NS);
+        end else begin
+            $display("[bench] test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
+        end
 
         fork
-            run_core_clocks();
-            run_adc_clock();
             run_scan_clock();
         join_none
+        if (!scan_mode)
+            fork
+                run_core_clocks();
+                run_adc_clock();
+            join_none
 
         case (test_name)
             "workload": test_workload();
@@ -1464,6 +1569,8 @@ module rxfe_tb;
             "clock_stop": test_clock_stop();
             "backpressure": test_backpressure();
             "registers": test_registers();
+            "impaired": test_impaired();
+            "scan_clock": test_scan_clock();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

@@ -57,6 +57,15 @@ SCENARIOS = {
                             delay=216, timing_gain=0x0C06, timing_rate=0x18020, sync=0x031A),
         signal=dict(seed=14, frame_offset=620, timing_offset=0.9, pilot_freq=0x55800000,
                     frequency_offset=50e3, linewidth=10e3)),
+
+    # frame 2 misses its midamble, frame sync searches again and finds frame 3
+    "impaired": dict(
+        frames=2,
+        sent=(1, 4),
+        misses=1,
+        registers=registers(MAIN_COEFFICIENTS, sync=0x011C),
+        signal=dict(seed=15, frame_offset=150, timing_offset=1.2, clock_ppm=10.0,
+                    frequency_offset=-80e3, linewidth=10e3, data_rotation=1, corrupt_frames=(2,))),
 }
 
 
@@ -66,6 +75,11 @@ def make_signal(settings, words):
     if step_symbol is not None:
         arguments["step_sample"] = int(arguments.get("timing_offset", 0.37) + 3 * step_symbol)
     return TestSignal(words, signal_rms=36.0, pilot_amplitude=8.0, snr_db=20.0, **arguments)
+
+
+def signal_words(scenario, config):
+    last = scenario.get("sent", (scenario["frames"],))[-1]
+    return int((scenario["signal"]["frame_offset"] + (last + 1.5) * 2048) * 1.5) + config.delay + 2000
 
 
 def run_model(config, words, tracer=None):
@@ -108,8 +122,7 @@ def build(name, scenario):
     settings = scenario["signal"]
 
     # size the run from a long signal
-    estimate = int((settings["frame_offset"] + (frames + 1.5) * 2048) * 1.5) + config.delay + 2000
-    signal = make_signal(settings, estimate)
+    signal = make_signal(settings, signal_words(scenario, config))
     model = run_model(config, signal.words)
     stored = [entry for entry in model.frame_log if entry[0] == "stored"]
     if len(stored) < frames:
@@ -129,6 +142,8 @@ def build(name, scenario):
     status = model.status()
     if status["FRAMES_SENT"] != frames:
         raise SystemExit("%s: %d frames sent, expected %d" % (name, status["FRAMES_SENT"], frames))
+    if status["MIDAMBLE_MISSES"] != scenario.get("misses", 0):
+        raise SystemExit("%s: %d midamble misses, log %s" % (name, status["MIDAMBLE_MISSES"], model.frame_log))
 
     folder = os.path.join(HERE, name)
     os.makedirs(folder, exist_ok=True)
@@ -150,8 +165,9 @@ def build(name, scenario):
             handle.write("%08x\n" % step)
 
     found = [entry[1] for entry in model.frame_log if entry[0] == "found"]
-    print("%-13s %6d words  %d frames  found at symbol %s  clipped %d  status %s" % (
-        name, end, frames, found[0] if found else "-", signal.clipped,
+    rotations = sorted(set((word >> 16) & 3 for tuser, tlast, word in stream[1::2050]))
+    print("%-13s %6d words  %d frames  found at symbol %s  rotation %s  clipped %d  status %s" % (
+        name, end, frames, found[0] if found else "-", rotations, signal.clipped,
         " ".join("%s=%08x" % item for item in status.items())))
 
 

@@ -146,15 +146,14 @@ def test_decisions():
         words = rxfe_model.read_hex(os.path.join(ROOT, "tests", "cases", name, "adc_words.hex"))
         config = rxfe_model.Config(scenario["registers"])
         settings = scenario["signal"]
-        estimate = int((settings["frame_offset"] + (scenario["frames"] + 1.5) * 2048) * 1.5) + config.delay + 2000
-        signal = gen_vectors.make_signal(settings, estimate)
+        signal = gen_vectors.make_signal(settings, gen_vectors.signal_words(scenario, config))
         if signal.words[:len(words)] != words:
             print("  %s: adc_words.hex does not match the generator" % name)
             good = False
         model = rxfe_model.Rxfe(config).run(words)
         stream = model.drain()
         results = decision_errors(stream, signal)
-        expected = [1 + index for index in range(scenario["frames"])]
+        expected = list(scenario.get("sent", range(1, scenario["frames"] + 1)))
         errors = sum(result[3] for result in results)
         print("  %-13s frames (sequence, rotation, tx frame, errors) %s" % (name, results))
         good &= [result[2] for result in results] == expected and errors == 0
