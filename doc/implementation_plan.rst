@@ -37,13 +37,14 @@ out.
    * - Clocks (SDC name equals the port)
      - ``clk_core``, ``clk_cfg``, ``adc_dclk``, ``scan_clk``
    * - Sizing parameter
-     - ``MF_TAPS``, 13 planned, any odd value from 9 to 17
+     - ``MF_TAPS``, 9 (13 planned, any odd value from 9 to 17)
    * - Throughput figure
      - ``symbols_per_cycle`` from the workload run, at least 0.6
 
 ``MF_TAPS`` is set at the first synthesis to the odd value whose cell count
 comes nearest to 50,000. It changes area only, since the matched filter
-gives two outputs per pair whatever its length.
+gives two outputs per pair whatever its length. The trial synthesis gave
+169,656 cells at 13 taps and 144,654 at 9 (run r01), so ``MF_TAPS`` is 9.
 
 The constraints file serves three uses, chosen by an environment variable.
 ``SIGNOFF_MODE`` selects ``func`` or ``shift`` for sign-off. With neither
@@ -283,7 +284,13 @@ Core size
      - 16,925 / 0.54
      - 31,340
 
-At 1.6:1 the core is sqrt(31,340 / 1.6) = 140 um tall and 224 um wide. The
+The measured netlist is larger than planned. With the two-stage Booth
+multipliers it has 19,534 um2 of standard cells and 14,365 flops, so the scan
+swap adds 1,049 um2. Cells and taps came to 20,419 um2 at global placement,
+and with the macros the core is 286.0 x 180.4 um at 53.4% utilization and an
+aspect of 1.59 (run r02).
+
+At 1.6:1 the planned core is sqrt(31,340 / 1.6) = 140 um tall and 224 um wide. The
 floorplan script computes the same figures from the synthesized netlist, snaps
 the height to the 2.16 um grid shared by the rows and the M4 tracks, and adds
 a 2.16 um margin between core and die on each side. Sizing from the

@@ -1,0 +1,130 @@
+# rxfe build
+
+NUM_CORES ?= 8
+MF_TAPS ?=
+FLOW_HOME ?= /opt/orfs/flow
+
+BUILD := build/flow
+RESULTS := $(BUILD)/results/asap7/rxfe/base
+LOGS := $(BUILD)/logs/asap7/rxfe/base
+STAMPS := $(BUILD)/stamps
+VIEWS := $(BUILD)/views
+
+# The platform overwrites DONT_USE_CELLS, so it is given on make's command line.
+# Flops without a scan twin are barred so that every flop can become an SDFH later.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	NUM_CORES=$(NUM_CORES) $(if $(MF_TAPS),MF_TAPS=$(MF_TAPS)) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+.PHONY: all synth floorplan place cts route final gds views clean-flow FORCE
+all: final
+
+# Stage inputs
+# A stage is redone only when the content of its inputs changes. Each stamp holds a hash
+# of the stage's files, its settings and the stamp of the stage before, and is rewritten
+# only when that hash changes, so touching a file without changing it redoes nothing.
+SYNTH_INPUTS = design.json $(wildcard rtl/*.sv rtl/*.svh) $(wildcard flow/cells/*) \
+	$(wildcard flow/synth*) $(wildcard constraints/rxfe*.sdc)
+FLOORPLAN_INPUTS = $(STAMPS)/synth.hash $(wildcard flow/floorplan*.tcl flow/macro_placement*.tcl \
+	flow/pin_placement*.tcl flow/pdn*.tcl flow/scan_insert*.tcl)
+PLACE_INPUTS = $(STAMPS)/floorplan.hash $(wildcard flow/placement*.tcl flow/scan_stitch*.tcl)
+CTS_INPUTS = $(STAMPS)/place.hash $(wildcard flow/cts*.tcl)
+ROUTE_INPUTS = $(STAMPS)/cts.hash $(wildcard flow/route*.tcl)
+FINAL_INPUTS = $(STAMPS)/route.hash
+
+STAGE_SETTINGS = MF_TAPS=$(MF_TAPS) DONT_USE_CELLS=$(DONT_USE_CELLS)
+
+# Each stage also hashes flow/config.mk less the sections of later stages. A section
+# starts at a comment line that follows a blank line.
+CONFIG_SECTIONS = previous == "" && /^\# / { drop = (substr($$0, 3) ~ "^(" skip ")$$") } !drop { print } { previous = $$0 }
+
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ for file in $(sort $(1)); do echo "$$file"; cat "$$file"; done; \
+		awk -v skip='$(2)' '$(CONFIG_SECTIONS)' flow/config.mk; echo "$(STAGE_SETTINGS)"; } \
+		| sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+$(STAMPS)/synth.hash: FORCE
+	$(call stamp,$(SYNTH_INPUTS),Floorplan|Placement|Corners|Clock tree|Routing)
+$(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),Clock tree|Routing)
+$(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
+	$(call stamp,$(PLACE_INPUTS),Clock tree|Routing)
+$(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
+	$(call stamp,$(CTS_INPUTS),Routing)
+$(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
+	$(call stamp,$(ROUTE_INPUTS),-)
+$(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
+	$(call stamp,$(FINAL_INPUTS),-)
+
+# Stages
+synth: $(RESULTS)/1_synth.odb
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
+	@echo "Running synthesis with MF_TAPS=$(or $(MF_TAPS),default) on $(NUM_CORES) threads"
+	rm -f $(RESULTS)/1_1_yosys_canonicalize.rtlil $(RESULTS)/clock_period.txt
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@cat $(BUILD)/reports/asap7/rxfe/base/synth_units.txt
+
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash | $(RESULTS)/1_synth.odb
+	$(ORFS) do-floorplan
+
+place: $(RESULTS)/3_place.odb
+$(RESULTS)/3_place.odb: $(STAMPS)/place.hash | $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash | $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/route.hash | $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+final gds: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(STAMPS)/final.hash | $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# Hand-off views
+# Each Liberty corner is written in its own session, because with both corners loaded
+# the fast view takes the slow clock-to-output.
+views: $(RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS)
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	cp $(RESULTS)/6_final.gds $(VIEWS)/rxfe.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/rxfe.v
+	cp $(RESULTS)/6_final.sdc $(VIEWS)/rxfe.sdc
+	cp $(RESULTS)/6_final.spef $(VIEWS)/rxfe.spef
+	cp $(RESULTS)/rxfe.lef $(VIEWS)/rxfe.lef
+	cp $(RESULTS)/rxfe_slow.lib $(RESULTS)/rxfe_fast.lib $(VIEWS)/
+	@echo "Views written to $(VIEWS)"
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# Checks
+# The CI run: model tests, the vectors against their generator, the sign-off command's
+# function checks, the flow through placement, the early sign-off run on the placed
+# database and the floorplan and scan check.
+PLACED := $(RESULTS)/3_place.odb
+
+.PHONY: ci signoff
+ci:
+	python3 tests/model/test_model.py
+	python3 tests/cases/gen_vectors.py
+	git diff --exit-code --stat -- tests/cases
+	signoff run signoff/rxfe.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci-function
+	$(MAKE) place
+	signoff run signoff/rxfe.toml --early $(PLACED) -j $(NUM_CORES) --out build/signoff/ci-early
+	CHECK_DB=$(PLACED) openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Sign-off from the routed database
+signoff: final
+	signoff run signoff/rxfe.toml -j $(NUM_CORES)

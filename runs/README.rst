@@ -1,0 +1,36 @@
+Runs
+====
+
+Each row is a run that decided something. The record beside it has the
+reports and the reasoning. Slack is setup at the SS corner in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Standard-cell area (um2)
+     - Record
+   * - r01
+     - synthesis (``MF_TAPS`` 13 and 9)
+     - -108 (floorplan estimate, 9 taps)
+     - -91,067
+     - not run
+     - not run
+     - not run
+     - 20,704 (13 taps), 17,766 (9 taps)
+     - ``r01_trial_synthesis.rst``
+   * - r02
+     - detailed placement
+     - -94.9 before repair, -37.9 after
+     - -2,642 before, -160 after
+     - not run
+     - 1.96 (39 tiles) at global placement
+     - not run
+     - 20,419 with taps
+     - ``r02_placement.rst``

@@ -1,0 +1,86 @@
+# Topminnow-RXFE
+
+Topminnow-RXFE is the pilot-tone receive front end of one optical channel of
+a CV-QKD receiver. It takes two complex 8-bit samples per `adc_dclk` cycle
+(1.8 GS/s), locks an NCO to the pilot tone, removes the pilot phase from
+delayed copies of the samples, resamples them to two samples per symbol with
+cubic Farrow interpolators steered by a Gardner loop, applies a programmable
+root-raised-cosine matched filter, finds each 2,048-symbol frame by its
+midamble and sends the frames east on AXI4-Stream behind a header. The block
+is one flat level, `rxfe`, implemented in ASAP7 for 1.0 GHz at the SS corner
+(0.63 V, 100 C), with 19 SRAM macros and four clocks in two modes (`func`,
+`shift`).
+
+![Placed layout](runs/r02_placement.png)
+
+**Status: not signed off.** The RTL, reference model and testbench are
+complete and pass. The block is synthesized and placed on its floorplan.
+Clock trees, routing, GDS and the full sign-off run have not been done yet,
+and every open item is listed in `signoff/pending`.
+
+## Targets and results
+
+Each figure names the run that produced it. Runs are recorded in `runs/`.
+
+| Target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| Throughput | at least 0.600 symbols per `clk_core` cycle | 0.600 | testbench `workload`, sign-off `bench` | met |
+| Testbench | 12 runs pass on the RTL | 12 of 12 | sign-off `bench` | met |
+| Coverage | 90% of lines and branches | passed | sign-off `coverage` | met |
+| Mutants | 26 of 30, 14 of 20 in control logic | see `runs/` | sign-off `mutants` | see `runs/` |
+| Size | about 50,000 instances (bar: 150,000 logic cells) | 154,139 cells, 140,364 logic cells | r02 synthesis | over the plan, within the bar |
+| Setup at SS, placed | worst slack no worse than -50 ps | see `runs/r02_placement.rst` | r02 | see record |
+| Setup and hold, routed, SS/TT/FF, both modes | no negative slack | not run | | open |
+| `clk_core` insertion | 250 to 350 ps at every sink | not run | | open |
+| Skew | 80 ps within each domain | not run | | open |
+| Hold buffers | under 10% of standard-cell area | not run | | open |
+| SLVT share | at most 35% of cells | not run | | open |
+| Utilization | 54% at global placement, 1.6:1 outline | see `runs/r02_placement.rst` | r02 | see record |
+| Static IR drop | 3% per rail | not run | | open |
+| DRC and LVS | clean | not run | | open |
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file, and the project's own SRAM models in `rtl/macro_models/` |
+| `tb/` | The self-checking top-level testbench |
+| `model/` | The bit-exact Python reference model and the test-signal generator |
+| `tests/` | Model tests (`tests/model/`) and the generated test vectors with their generator (`tests/cases/`) |
+| `constraints/` | The SDC for the `func`, `shift` and flow modes |
+| `flow/` | The flow's settings and Tcl scripts: synthesis, scan, floorplan, macros, pins, power grid, placement, clock tree |
+| `scripts/` | The floorplan and scan check, and the layout pictures |
+| `signoff/` | The sign-off configuration, the specification's limits and the list of open items |
+| `doc/` | Specification, interface, implementation plan, integration notes and design review |
+| `runs/` | The table of runs and a record of each run that decided something |
+
+## Tools
+
+The flow needs the tools of the project's machine: Yosys 0.69 with its built-in
+SystemVerilog front end, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`
+with the ASAP7 platform, Verilator 5, KLayout, Python 3 with NumPy, and the
+installed `signoff` command, which is the project's sign-off. No check that
+`signoff` makes is copied or rewritten here.
+
+## Use
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the model tests, checks that the committed vectors regenerate
+unchanged, runs `signoff run signoff/rxfe.toml --only lock,design,bench,coverage,mutants`,
+takes the design through global and detailed placement, runs
+`signoff run --early` on the placed database and holds it to the floorplan
+and scan targets with `scripts/check_floorplan.tcl`.
+
+Other targets:
+
+| Command | Result |
+|---|---|
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | one stage each, redone only when its inputs' content changes |
+| `make signoff` | every stage from a clean checkout to GDS, then the full `signoff run` |
+| `python3 tests/cases/gen_vectors.py` | regenerates the test vectors |
+| `python3 tests/model/test_model.py` | the model tests |
+
+`NUM_CORES` sets the thread count of every flow stage (default 8).
