@@ -15,7 +15,6 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode flow
 }
 set functional [expr {$mode ne "shift"}]
-set shifting [expr {$mode ne "func"}]
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -36,11 +35,11 @@ if {$functional} {
     set_clock_uncertainty -hold 10 [get_clocks adc_dclk]
 }
 
-if {$shifting} {
-    create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-    set_clock_uncertainty -setup 60 [get_clocks scan_clk]
-    set_clock_uncertainty -hold 10 [get_clocks scan_clk]
-}
+# scan_clk exists in every mode so that the scan ports keep their budget, though in
+# func the root muxes, held by scan_mode, pass it to no register
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 60 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
 # scan_clk and the functional clocks meet only at the root muxes, which pass one or the other
 if {$mode eq "flow"} {
@@ -121,12 +120,20 @@ if {$functional} {
 # South: scan shift on scan_clk
 # ----------------------------------------------------------------------------
 
-if {$shifting} {
-    set scan_outside [at_mean_arrival scan_clk]
-    set_input_delay {*}$scan_outside -max 3000 [get_ports {scan_in[*] scan_en}]
-    set_input_delay {*}$scan_outside -min 0 [get_ports {scan_in[*] scan_en}]
-    set_output_delay {*}$scan_outside -max 3000 [get_ports {scan_out[*]}]
-    set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_outside -max 3000 [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$scan_outside -min 0 [get_ports {scan_in[*] scan_en}]
+set_output_delay {*}$scan_outside -max 3000 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
+
+# Give the functional ports the tester's scan budget while the chains shift
+if {$mode eq "shift"} {
+    set functional_inputs [get_ports {adc_data[*] adc_valid m_axis_tready s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
+    set functional_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
+    set_input_delay {*}$scan_outside -max 3000 $functional_inputs
+    set_input_delay {*}$scan_outside -min 0 $functional_inputs
+    set_output_delay {*}$scan_outside -max 3000 $functional_outputs
+    set_output_delay {*}$scan_outside -min 0 $functional_outputs
 }
 
 # ----------------------------------------------------------------------------
@@ -158,20 +165,4 @@ if {$functional} {
     set snapshot_registers [get_cells {u_status_snapshot/status_*}]
     set_multicycle_path 2 -setup -start -from $snapshot_registers -to [get_clocks clk_cfg]
     set_multicycle_path 1 -hold -start -from $snapshot_registers -to [get_clocks clk_cfg]
-}
-
-# ----------------------------------------------------------------------------
-# Mode cuts
-# ----------------------------------------------------------------------------
-
-# Cut the scan ports in functional sign-off, where scan_en is held at 0 and no chain shifts
-if {$mode eq "func"} {
-    set_false_path -from [get_ports {scan_in[*]}]
-    set_false_path -to [get_ports {scan_out[*]}]
-}
-
-# Cut the functional ports in shift, where only the chains are timed
-if {$mode eq "shift"} {
-    set_false_path -from [get_ports {adc_data[*] adc_valid m_axis_tready s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
-    set_false_path -to [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
 }

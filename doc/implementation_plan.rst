@@ -132,9 +132,12 @@ leaves the macro on ``clk_core``, so it is not a crossing path.
 Test modes
 ~~~~~~~~~~
 
-In ``func`` both ``scan_mode`` and ``scan_en`` are held at 0 by case analysis,
-and the scan ports are cut by false paths. In ``shift`` both are held at 1,
-only the chains are timed, and the functional ports are cut. A clock mux
+In ``func`` both ``scan_mode`` and ``scan_en`` are held at 0 by case analysis.
+The scan ports keep their 0 to 3 ns budget on ``scan_clk``, which exists in
+every mode but reaches no register in ``func``, because case analysis already
+removes every path through them and a false path on them would match nothing.
+In ``shift`` both are held at 1, so only the chains are timed, and the
+functional ports take the same 0 to 3 ns budget on ``scan_clk``. A clock mux
 (``rxfe_clock_mux``) at the root of each functional tree (``u_core_clock_mux``,
 ``u_cfg_clock_mux``, ``u_adc_clock_mux``) selects ``scan_clk`` when
 ``scan_mode`` is 1. In the ``flow`` mode ``scan_clk`` is physically exclusive

@@ -285,8 +285,10 @@ your neighbours see them when they are balanced to the same latency.
      - both
 
 The minimum output delay of -40 ps on the stream is the neighbour's 40 ps hold
-requirement. In ``func`` the scan ports are cut, and in ``shift`` the
-functional ports are cut.
+requirement. The scan ports carry a budget of 0 to 3 ns on ``scan_clk`` in
+both modes, and the functional ports the same budget in ``shift``. Case
+analysis on ``scan_mode`` and ``scan_en`` removes the paths that do not exist
+in each mode.
 
 Scan
 ----

@@ -38,3 +38,24 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n", "adc_rst_n"]
 modes = ["func"]
 reason = "each domain's reset is asynchronous at its pin and enters a two-flop synchroniser in its domain"
+
+# scan_clk and its ports exist in every mode. In func the root muxes pass scan_clk to no
+# register, so its ports' budgets matter only in shift, where the specification sets them.
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.060]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# While the chains shift, the functional ports take the tester's scan budget
+[[timing.port]]
+name = ["adc_data", "adc_valid", "m_axis_tdata", "m_axis_tvalid", "m_axis_tlast", "m_axis_tuser", "m_axis_tready", "s_axil_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
