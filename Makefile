@@ -29,7 +29,7 @@ all: final
 SYNTH_INPUTS = design.json $(wildcard rtl/*.sv rtl/*.svh) $(wildcard flow/cells/*) \
 	$(wildcard flow/synth*) $(wildcard constraints/rxfe*.sdc)
 FLOORPLAN_INPUTS = $(STAMPS)/synth.hash $(wildcard flow/floorplan*.tcl flow/macro_placement*.tcl \
-	flow/pin_placement*.tcl flow/pdn*.tcl flow/scan_insert*.tcl)
+	flow/pin_placement*.tcl flow/pdn*.tcl flow/scan_insert*.tcl flow/cts_wire_rc.tcl)
 PLACE_INPUTS = $(STAMPS)/floorplan.hash $(wildcard flow/placement*.tcl flow/scan_stitch*.tcl)
 CTS_INPUTS = $(STAMPS)/place.hash $(wildcard flow/cts*.tcl)
 ROUTE_INPUTS = $(STAMPS)/cts.hash $(wildcard flow/route*.tcl)

@@ -79,8 +79,40 @@ Other targets:
 | Command | Result |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | one stage each, redone only when its inputs' content changes |
-| `make signoff` | every stage from a clean checkout to GDS, then the full `signoff run` |
+| `make signoff` | every stage from a clean checkout to GDS, then the full `signoff run` (the project's own sign-off scripts listed below are not written yet) |
 | `python3 tests/cases/gen_vectors.py` | regenerates the test vectors |
 | `python3 tests/model/test_model.py` | the model tests |
 
 `NUM_CORES` sets the thread count of every flow stage (default 8).
+
+## Known gaps
+
+These were found by the sign-off command, the unit benches or by reading, and
+are not closed:
+
+- Three mutants survive the testbench. A frame sync whose run of misses is not
+  cleared by a good midamble passes, because no run has two misses separated
+  by a good frame. The shadow registers' load during the first cycle of a core
+  reset is redundant with the load in the following cycles. The delay line's
+  chip enable stuck on only changes idle reads.
+- The timing loop's cycle bound is an assertion on the span of the last 20
+  beats in steady traffic. The 20-beat latency itself is checked by the
+  bit-exact comparison with the model, not by the assertion.
+- `TIMING_STEP` is compared against the last 16 back-half steps, since the
+  de-rotation pipeline holds a few beats.
+- With random power-up state the snapshot's phase assertion can fire once
+  before the `clk_cfg` reset reaches its toggle register (seen in 1 of 5 seeds
+  of a unit bench). The sign-off benches start from a reset.
+- The FIFO's 4-cycle hold on the Gray pointer during a write-side reset is
+  argued from the design and was not shown by a test.
+- The write-mask polarity of the register-file macro is not given by its views.
+  The wrapper ties the mask to all ones, and the model writes bits whose mask
+  bit is 1.
+- A `DELAY` of 1,022 is accepted and works, although the specification states
+  2 to 1,020.
+- The placement trial's own static drop estimate reached 8.8% at the
+  delay-line macros, against 3%. It rests on an unrouted grid with a made-up
+  activity and has not been repeated on the real design.
+- The project's own sign-off scripts (scan shift simulation, four-state
+  simulation, hold ledger, SLVT share, clock insertion and skew) are not
+  written yet. No check of theirs stands in for a `signoff` check.
