@@ -34,3 +34,12 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - not run
      - 20,419 with taps
      - ``r02_placement.rst``
+   * - r03
+     - clock tree
+     - -56.8 after repair
+     - -6,961
+     - met with 11,701 buffers (15 ps margin)
+     - not run
+     - not run
+     - +3.0% over r02
+     - ``r03_first_clock_tree.rst``
