@@ -75,10 +75,19 @@ swap and buffering) brought the block within the 5% goal:
      - 8
 
 That repair now runs in the flow after placement (``flow/placement_repair.tcl``).
+The next ``make place`` with it in the flow reported ``worst slack max -37.46``
+and ``tns max -169.82`` at that step.
 The eight endpoints left are the CIC comb output and the NCO odd phase. They
 are the first candidates for an RTL change if the routed run still misses,
 which would move one adder stage out of the loop and take a beat from another
 stage of the pilot path to keep the 24-beat latency.
+
+The chain tracer of the floorplan check was seen to fail on a copy of this
+database with one scan input disconnected:
+
+::
+
+    FAIL scan_chains: 16 chains, lengths 870 897 898, 14337 of 14365 scan flops on chains; chain 2 does not reach scan_out[2]
 
 Not checked here
 ----------------

@@ -14,9 +14,11 @@ is one flat level, `rxfe`, implemented in ASAP7 for 1.0 GHz at the SS corner
 ![Placed layout](runs/r02_placement.png)
 
 **Status: not signed off.** The RTL, reference model and testbench are
-complete and pass. The block is synthesized and placed on its floorplan.
-Clock trees, routing, GDS and the full sign-off run have not been done yet,
-and every open item is listed in `signoff/pending`.
+complete and pass, and the block is synthesized and placed on its floorplan
+within the placement goal. A first clock tree was built (run r03) and misses
+its insertion and skew targets. Routing, GDS and the full sign-off run have
+not been done yet, and every open item is listed in `signoff/pending`.
+The figures below come from commit 2a49b43 and later, as each run names.
 
 ## Targets and results
 
@@ -27,15 +29,15 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | Throughput | at least 0.600 symbols per `clk_core` cycle | 0.600 | testbench `workload`, sign-off `bench` | met |
 | Testbench | 12 runs pass on the RTL | 12 of 12 | sign-off `bench` | met |
 | Coverage | 90% of lines and branches | passed | sign-off `coverage` | met |
-| Mutants | 26 of 30, 14 of 20 in control logic | see `runs/` | sign-off `mutants` | see `runs/` |
+| Mutants | 26 of 30, 14 of 20 in control logic | passed, 3 survivors listed below | sign-off `mutants` | met |
 | Size | about 50,000 instances (bar: 150,000 logic cells) | 154,139 cells, 140,364 logic cells | r02 synthesis | over the plan, within the bar |
-| Setup at SS, placed | worst slack no worse than -50 ps | see `runs/r02_placement.rst` | r02 | see record |
+| Setup at SS, placed | worst slack no worse than -50 ps | -37.5 ps after the placement repair (-94.9 before) | r02, r03 | met |
 | Setup and hold, routed, SS/TT/FF, both modes | no negative slack | not run | | open |
-| `clk_core` insertion | 250 to 350 ps at every sink | not run | | open |
-| Skew | 80 ps within each domain | not run | | open |
-| Hold buffers | under 10% of standard-cell area | not run | | open |
+| `clk_core` insertion | 250 to 350 ps at every sink | 382 to 769 ps, estimated wires | r03 | open |
+| Skew | 80 ps within each domain | `clk_core` 404, `clk_cfg` 99, `adc_dclk` 85 ps, estimated wires | r03 | open |
+| Hold buffers | under 10% of standard-cell area | 11,701 buffers, +3.0% of area, before routing | r03 | open |
 | SLVT share | at most 35% of cells | not run | | open |
-| Utilization | 54% at global placement, 1.6:1 outline | see `runs/r02_placement.rst` | r02 | see record |
+| Utilization | 54% at global placement, 1.6:1 outline | 53.4%, core 286.0 x 180.4 um (1.59:1) | r02 | met |
 | Static IR drop | 3% per rail | not run | | open |
 | DRC and LVS | clean | not run | | open |
 
