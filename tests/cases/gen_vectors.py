@@ -60,12 +60,12 @@ SCENARIOS = {
 
     # frame 2 misses its midamble, frame sync searches again and finds frame 3
     "impaired": dict(
-        frames=2,
-        sent=(1, 4),
-        misses=1,
-        registers=registers(MAIN_COEFFICIENTS, sync=0x011C),
+        frames=3,
+        sent=(1, 3, 7),
+        misses=3,
+        registers=registers(MAIN_COEFFICIENTS, sync=0x021C),
         signal=dict(seed=15, frame_offset=150, timing_offset=1.2, clock_ppm=10.0,
-                    frequency_offset=-80e3, linewidth=10e3, data_rotation=1, corrupt_frames=(2,))),
+                    frequency_offset=-80e3, linewidth=10e3, data_rotation=1, corrupt_frames=(2, 4, 5))),
 }
 
 
