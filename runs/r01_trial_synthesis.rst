@@ -1,7 +1,7 @@
 Run r01: trial synthesis and matched filter length
 ==================================================
 
-The first synthesis of the complete RTL was run to set ``MF_TAPS`` by the
+The first synthesis of the complete RTL (commit fb6528a) was run to set ``MF_TAPS`` by the
 plan's sizing rule, which picks the odd length from 9 to 17 whose cell count
 comes nearest the planned 50,000 instances. Both runs used the flow's
 synthesis settings (slow corner, LVT, RVT and SLVT, Booth multipliers, no

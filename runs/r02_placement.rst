@@ -1,7 +1,7 @@
 Run r02: first placement at 1.0 GHz
 ===================================
 
-The full-size netlist (154,139 cells, ``MF_TAPS`` 9, radix-4 Booth carry-save
+The full-size netlist of the RTL at commit 8711e75 (154,139 cells, ``MF_TAPS`` 9, radix-4 Booth carry-save
 multipliers) was taken through the project's floorplan, macro and pin
 placement, power grid, scan swap, timing-driven global placement, scan
 stitching and detailed placement with ``make place`` on 8 threads. Setup was

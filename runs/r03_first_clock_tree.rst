@@ -1,7 +1,7 @@
 Run r03: first clock tree
 =========================
 
-The r02 placement (with the placement-stage setup repair, which left a worst
+The placement of the RTL at commit 8711e75 (as in r02, with the placement-stage setup repair, which left a worst
 setup slack of -37.5 ps and -170 ps of TNS) was taken through ``make cts`` on
 3 threads: tree synthesis with M5 clock wires and BUFx12 buffers, the SRAM
 clock pins moved from the macro tree onto the register tree, the SDC read again
