@@ -40,8 +40,10 @@ proc clock_tree_buffers { net } {
 }
 
 # Hang each SRAM clock pin on the register tree
-# The pin joins the input net of the leaf buffer nearest to it, one level above the
-# registers, so that the SRAM is clocked a little ahead of the flops around it.
+# Each pin gets a BUFx12 of its own, fed from the input net of the leaf buffer nearest to it,
+# so that the SRAM sits at the depth of the registers around it. Joined straight to that net,
+# several 25 fF pins slowed the leaf buffers below them by up to 300 ps.
+set sram_index 0
 foreach entry $::sram_clock_pins {
   lassign $entry name pin driver_name driver_pin
   set inst [$block findInst $name]
@@ -51,6 +53,7 @@ foreach entry $::sram_clock_pins {
   set x [$box xMin]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
   set target $root
+  set location [$inst getLocation]
   set best -1
   foreach buffer [clock_tree_buffers $root] {
     lassign $buffer tree_buffer input_net sinks
@@ -62,10 +65,17 @@ foreach entry $::sram_clock_pins {
     if { $best < 0 || $distance < $best } {
       set best $distance
       set target $input_net
+      set location [list $buffer_x $buffer_y]
     }
   }
   $iterm connect $target
-  puts "Clocked $name/$pin from [$target getName]"
+  lassign $location buffer_x buffer_y
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
+    -load_pins [sta::find_pin "$name/$pin"] \
+    -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]] \
+    -buffer_name clkbuf_sram_$sram_index -net_name clknet_sram_$sram_index
+  puts "Clocked $name/$pin from [$target getName] through clkbuf_sram_$sram_index"
+  incr sram_index
 }
 
 # Keep the clock root muxes again
@@ -78,6 +88,58 @@ set ::clock_tree_built 1
 sta::clear_sta
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+
+# Measure the mean insertion of a clock's sinks
+# Callers hold scan_mode low first, because scan_clk reaches the same pins through the root muxes
+# and the arrival property takes the later of the two clocks.
+proc mean_insertion { clock } {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival != "" } {
+      set sum [expr { $sum + $arrival }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    return 0.0
+  }
+  return [expr { $sum / $count }]
+}
+
+# Pad the clk_cfg root up to clk_core's insertion
+# clk_cfg's tree is half as deep as clk_core's, and the two are timed together. Buffers go in
+# one at a time between the root mux and the tree until the means lie within 15 ps.
+set_case_analysis 0 [get_ports scan_mode]
+set core_insertion [mean_insertion clk_core]
+set cfg_mux [$block findInst [lsearch -inline $::clock_root_muxes *cfg*]]
+set cfg_root [[$cfg_mux findITerm Y] getNet]
+lassign [$cfg_mux getLocation] mux_x mux_y
+set padding 0
+while { $padding < 24 } {
+  set cfg_insertion [mean_insertion clk_cfg]
+  if { $core_insertion - $cfg_insertion < 15 } {
+    break
+  }
+  set loads {}
+  set first_load ""
+  foreach iterm [$cfg_root getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set first_load $iterm
+    }
+  }
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads \
+    -location [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y]] \
+    -buffer_name clkbuf_cfg_pad_$padding -net_name clknet_cfg_pad_$padding
+  set cfg_root [$first_load getNet]
+  incr padding
+}
+unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -placement
+puts [format "Padded the clk_cfg root with %d buffers, mean insertion %.1f ps against %.1f ps for clk_core" \
+  $padding $cfg_insertion $core_insertion]
 
 # Repair setup and hold
 repair_timing_helper

@@ -5,8 +5,8 @@ The first synthesis of the complete RTL (commit fb6528a) was run to set ``MF_TAP
 plan's sizing rule, which picks the odd length from 9 to 17 whose cell count
 comes nearest the planned 50,000 instances. Both runs used the flow's
 synthesis settings (slow corner, LVT, RVT and SLVT, Booth multipliers, no
-adder map) with the two-stage multiplier that registered two partial products
-and summed them in its second stage.
+adder map) with the multiplier of that commit, which registered its operands
+and computed the whole product in one cycle.
 
 .. list-table::
    :header-rows: 1
