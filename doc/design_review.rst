@@ -1,12 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and saw only the requirements and the plan. Each row below is a fault that
-was shown with a concrete failing case, the fix now in the specification,
-and the test or run that covers it. Rows R1 to R10 come from the first
-review, and rows S1 to S5 from a second reading of the plan, which was done
-on paper only.
+The plan was reviewed before design work, independently of its writing and
+against the requirements alone. Each row below is a fault that was shown
+with a concrete failing case, the fix now in the specification, and the test
+or run that covers it. Rows R1 to R10 come from the first review, and rows
+S1 to S5 from a second reading of the plan, done on paper only.
 
 .. list-table::
    :header-rows: 1
