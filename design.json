@@ -4,7 +4,6 @@
     "rtl/rxfe_adc_capture.sv",
     "rtl/rxfe_beat_fanout.sv",
     "rtl/rxfe_bit_sync.sv",
-    "rtl/rxfe_carry_save_tree.sv",
     "rtl/rxfe_cic_filter.sv",
     "rtl/rxfe_clock_gate.sv",
     "rtl/rxfe_clock_mux.sv",

@@ -23,6 +23,26 @@ module rxfe_matched_filter #(
     localparam int HISTORY = MF_TAPS - 1;
     localparam int SUM_WIDTH = 37;
 
+    // Carry-save rows left after each level of 3:2 compression
+    function automatic int rows_after(input int level);
+        int rows;
+        rows = MF_TAPS;
+        for (int i = 0; i < level; i++) begin
+            rows = (rows / 3) * 2 + rows % 3;
+        end
+        return rows;
+    endfunction
+
+    function automatic int tree_levels();
+        int levels;
+        levels = 0;
+        while (rows_after(levels) > 2) begin
+            levels = levels + 1;
+        end
+        return levels;
+    endfunction
+
+    localparam int LEVELS = tree_levels();
 
     logic gated_clk;
 
@@ -92,7 +112,7 @@ module rxfe_matched_filter #(
         localparam int LAG = (o < 2) ? 1 : 0;
 
         // Multiply every tap
-        logic [MF_TAPS-1:0][SUM_WIDTH-1:0] rows;
+        logic [SUM_WIDTH-1:0] rows [LEVELS+1][MF_TAPS] /* verilator split_var */;
 
         for (genvar k = 0; k < MF_TAPS; k++) begin : g_tap
             logic signed [31:0] product;
@@ -107,21 +127,30 @@ module rxfe_matched_filter #(
                 .product (product)
             );
 
-            assign rows[k] = SUM_WIDTH'(product);
+            assign rows[0][k] = SUM_WIDTH'(product);
         end
 
         // Compress the products to two rows
-        logic [SUM_WIDTH-1:0] sum_next;
-        logic [SUM_WIDTH-1:0] carry_next;
+        for (genvar level = 0; level < LEVELS; level++) begin : g_level
+            localparam int INPUTS = rows_after(level);
+            localparam int GROUPS = INPUTS / 3;
 
-        rxfe_carry_save_tree #(
-            .WIDTH (SUM_WIDTH),
-            .ROWS  (MF_TAPS)
-        ) u_tree (
-            .rows_in   (rows),
-            .sum_row   (sum_next),
-            .carry_row (carry_next)
-        );
+            for (genvar g = 0; g < GROUPS; g++) begin : g_adder
+                logic [SUM_WIDTH-1:0] x;
+                logic [SUM_WIDTH-1:0] y;
+                logic [SUM_WIDTH-1:0] z;
+
+                assign x = rows[level][3*g];
+                assign y = rows[level][3*g+1];
+                assign z = rows[level][3*g+2];
+                assign rows[level+1][2*g] = x ^ y ^ z;
+                assign rows[level+1][2*g+1] = ((x & y) | (x & z) | (y & z)) << 1;
+            end
+
+            for (genvar r = 0; r < INPUTS % 3; r++) begin : g_pass
+                assign rows[level+1][2*GROUPS+r] = rows[level][3*GROUPS+r];
+            end
+        end
 
         // Register the carry-save sum
         logic [SUM_WIDTH-1:0] sum_row;
@@ -132,8 +161,8 @@ module rxfe_matched_filter #(
                 sum_row <= '0;
                 carry_row <= '0;
             end else begin
-                sum_row <= sum_next;
-                carry_row <= carry_next;
+                sum_row <= rows[LEVELS][0];
+                carry_row <= rows[LEVELS][1];
             end
         end
 
