@@ -43,3 +43,12 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - not run
      - +3.0% over r02
      - ``r03_first_clock_tree.rst``
+   * - r04
+     - detailed placement (CI clone)
+     - -171.4 before repair, -135.8 after
+     - -5,573 after
+     - not run
+     - not read
+     - not run
+     - not read
+     - ``r04_placement_sensitivity.rst``

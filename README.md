@@ -111,6 +111,9 @@ are not closed:
 - The write-mask polarity of the register-file macro is not given by its views.
   The wrapper ties the mask to all ones, and the model writes bits whose mask
   bit is 1.
+- The pilot path's CIC block output has no setup margin after placement. A
+  change elsewhere that only moved synthesis and placement cost 98 ps there
+  (run r04), so that sum should be pipelined before the next RTL change.
 - A `DELAY` of 1,022 is accepted and works, although the specification states
   2 to 1,020.
 - The placement trial's own static drop estimate reached 8.8% at the
