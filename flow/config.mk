@@ -87,7 +87,11 @@ export SKIP_REPORT_METRICS = 1
 # Clock tree
 # Timing repair runs in the post-tree hook, after the SRAM clock pins are back and the
 # constraints are read again with the built tree, so the stock repair is skipped.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# SLVT tree buffers and longer buffer spacing take about 50 ps and one or two levels
+# off the insertion delay, which the LVT tree left far above 350 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
+  -distance_between_buffers 100 -branching_point_buffers_distance 100
 export SKIP_CTS_REPAIR_TIMING = 1
 $(call hook,PRE_CTS_TCL,cts_pre.tcl)
 $(call hook,POST_CTS_TCL,cts_post.tcl)

@@ -40,20 +40,22 @@ proc clock_tree_buffers { net } {
 }
 
 # Hang each SRAM clock pin on the register tree
-# Each pin gets a BUFx12 of its own, fed from the input net of the leaf buffer nearest to it,
-# so that the SRAM sits at the depth of the registers around it. Joined straight to that net,
-# several 25 fF pins slowed the leaf buffers below them by up to 300 ps.
+# Each pin gets a buffer of its own at the pin, fed from the input net of the leaf buffer nearest
+# to it, so that the SRAM sits at the depth of the registers around it. Joined straight to a tree
+# net, several 25 fF pins slowed the leaf buffers below them by up to 300 ps.
+# The edits go through odb because insert_buffer stops with EST-0104 on the estimated tree.
 set sram_index 0
 foreach entry $::sram_clock_pins {
   lassign $entry name pin driver_name driver_pin
   set inst [$block findInst $name]
   set iterm [$inst findITerm $pin]
   set root [[[$block findInst $driver_name] findITerm $driver_pin] getNet]
-  set box [$inst getBBox]
-  set x [$box xMin]
-  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    error "SRAM clock $name/$pin has no pin shape"
+  }
   set target $root
-  set location [$inst getLocation]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set best -1
   foreach buffer [clock_tree_buffers $root] {
     lassign $buffer tree_buffer input_net sinks
@@ -65,15 +67,19 @@ foreach entry $::sram_clock_pins {
     if { $best < 0 || $distance < $best } {
       set best $distance
       set target $input_net
-      set location [list $buffer_x $buffer_y]
+      set master [$tree_buffer getMaster]
     }
   }
-  $iterm connect $target
-  lassign $location buffer_x buffer_y
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
-    -load_pins [sta::find_pin "$name/$pin"] \
-    -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]] \
-    -buffer_name clkbuf_sram_$sram_index -net_name clknet_sram_$sram_index
+
+  # Place the buffer at the pin
+  set buffer [odb::dbInst_create $block $master clkbuf_sram_$sram_index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_sram_$sram_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $target
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
   puts "Clocked $name/$pin from [$target getName] through clkbuf_sram_$sram_index"
   incr sram_index
 }
@@ -89,18 +95,28 @@ sta::clear_sta
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
-# Measure the mean insertion of a clock's sinks
-# Callers hold scan_mode low first, because scan_clk reaches the same pins through the root muxes
-# and the arrival property takes the later of the two clocks.
+# Measure the insertion of a clock's sinks
+# Returns {arrival net} pairs at SS. Callers hold scan_mode low first, because scan_clk reaches
+# the same pins through the root muxes and the arrival property takes the later of the two clocks.
+proc sink_insertions { clock } {
+  set found {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $arrival == "" || $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    lappend found [list $arrival [$iterm getNet]]
+  }
+  return $found
+}
+
 proc mean_insertion { clock } {
   set sum 0.0
   set count 0
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if { $arrival != "" } {
-      set sum [expr { $sum + $arrival }]
-      incr count
-    }
+  foreach sink [sink_insertions $clock] {
+    set sum [expr { $sum + [lindex $sink 0] }]
+    incr count
   }
   if { $count == 0 } {
     return 0.0
@@ -108,10 +124,60 @@ proc mean_insertion { clock } {
   return [expr { $sum / $count }]
 }
 
+# Hold scan_clk off for the measurements
+set_case_analysis 0 [get_ports scan_mode]
+
+# Delay the early leaves of clk_core
+# The tree builder balances each clock gate's tree only roughly against the others, so a leaf
+# whose latest sink is more than 45 ps ahead of the 99th percentile gets a buffer in front of its
+# register and SRAM loads. Buffers, clock gates and dummy loads on the same net stay ahead of it,
+# so that no subtree is delayed.
+set delayed 0
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  set sinks [lsort -real -index 0 [sink_insertions clk_core]]
+  set late [lindex $sinks [expr { [llength $sinks] * 99 / 100 }] 0]
+  array unset latest
+  foreach sink $sinks {
+    lassign $sink arrival net
+    set latest($net) $arrival
+  }
+  set pass_count 0
+  foreach net [array names latest] {
+    if { $late - $latest($net) <= 45 } {
+      continue
+    }
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] || [regexp {^(BUF|ICG|CKINV)} [[[$iterm getInst] getMaster] getName]] } {
+        continue
+      }
+      lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr sum_x $load_x
+      incr sum_y $load_y
+    }
+    set count [llength $loads]
+    if { $count == 0 } {
+      continue
+    }
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads \
+      -location [list [ord::dbu_to_microns [expr { $sum_x / $count }]] [ord::dbu_to_microns [expr { $sum_y / $count }]]] \
+      -buffer_name clkbuf_delay_$delayed -net_name clknet_delay_$delayed
+    incr delayed
+    incr pass_count
+  }
+  estimate_parasitics -placement
+  puts [format "Delayed %d early clk_core leaves, 99th percentile at %.1f ps" $pass_count $late]
+  if { $pass_count == 0 } {
+    break
+  }
+}
+
 # Pad the clk_cfg root up to clk_core's insertion
 # clk_cfg's tree is half as deep as clk_core's, and the two are timed together. Buffers go in
 # one at a time between the root mux and the tree until the means lie within 15 ps.
-set_case_analysis 0 [get_ports scan_mode]
 set core_insertion [mean_insertion clk_core]
 set cfg_mux [$block findInst [lsearch -inline $::clock_root_muxes *cfg*]]
 set cfg_root [[$cfg_mux findITerm Y] getNet]

@@ -52,3 +52,12 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - not run
      - not read
      - ``r04_placement_sensitivity.rst``
+   * - r05
+     - clock tree
+     - -77.2 after repair
+     - -8,527
+     - 7,749 buffers, one shift path at -154.8
+     - not run
+     - not run
+     - +2.0% over r02
+     - ``r05_clock_tree_balance.rst``

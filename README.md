@@ -15,8 +15,8 @@ is one flat level, `rxfe`, implemented in ASAP7 for 1.0 GHz at the SS corner
 
 **Status: not signed off.** The RTL, reference model and testbench are
 complete and pass, and the block is synthesized and placed on its floorplan
-within the placement goal. A first clock tree was built (run r03) and misses
-its insertion and skew targets. Routing, GDS and the full sign-off run have
+within the placement goal. Clock trees were built (runs r03 and r05) and still miss
+the `clk_core` insertion window and the skew limit. Routing, GDS and the full sign-off run have
 not been done yet, and every open item is listed in `signoff/pending`.
 The figures below come from commit 2a49b43 and later, as each run names.
 
@@ -33,9 +33,9 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | Size | about 50,000 instances (bar: 150,000 logic cells) | 154,139 cells, 140,364 logic cells | r02 synthesis | over the plan, within the bar |
 | Setup at SS, placed | worst slack no worse than -50 ps | -37.5 ps after the placement repair (-94.9 before) | r02, r03 | met |
 | Setup and hold, routed, SS/TT/FF, both modes | no negative slack | not run | | open |
-| `clk_core` insertion | 250 to 350 ps at every sink | 382 to 769 ps, estimated wires | r03 | open |
-| Skew | 80 ps within each domain | `clk_core` 404, `clk_cfg` 99, `adc_dclk` 85 ps, estimated wires | r03 | open |
-| Hold buffers | under 10% of standard-cell area | 11,701 buffers, +3.0% of area, before routing | r03 | open |
+| `clk_core` insertion | 250 to 350 ps at every sink | 373 to 457 ps, estimated wires | r05 | open |
+| Skew | 80 ps within each domain | `clk_core` 84 ps of sink spread, `clk_cfg` within 15 ps of its mean, estimated wires | r05 | open |
+| Hold buffers | under 10% of standard-cell area | 7,749 buffers, +2.0% of area, before routing, one shift path left | r05 | open |
 | SLVT share | at most 35% of cells | not run | | open |
 | Utilization | 54% at global placement, 1.6:1 outline | 53.4%, core 286.0 x 180.4 um (1.59:1) | r02 | met |
 | Static IR drop | 3% per rail | not run | | open |
