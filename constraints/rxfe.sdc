@@ -1,12 +1,10 @@
 # rxfe timing constraints
-#
-# One file serves three uses, chosen by the mode name: func and shift for
-# sign-off (SIGNOFF_MODE), and flow for implementation, where scan_mode and
-# scan_en stay free so that one run times and repairs both modes. Times are in
-# ps and loads in fF.
 
 source /opt/signoff/sdc.tcl
 
+# Take the mode from sign-off, else from RXFE_MODE
+# Without either, the file gives the flow mode, where scan_mode and scan_en stay
+# free so that one run times and repairs both modes. Times are in ps, loads in fF.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 } elseif {[info exists ::env(RXFE_MODE)]} {
