@@ -18,7 +18,8 @@ complete and pass, and the block is synthesized and placed on its floorplan
 within the placement goal. Clock trees were built (runs r03 and r05) and still miss
 the `clk_core` insertion window and the skew limit. Routing, GDS and the full sign-off run have
 not been done yet, and every open item is listed in `signoff/pending`.
-The figures below come from commit 2a49b43 and later, as each run names.
+The figures below come from commit 2a49b43 and later, as each run names. The CI run of
+commit e65c1ec reproduced the placed setup slack of -37.5 ps after the placement repair.
 
 ## Targets and results
 
@@ -34,7 +35,7 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | Setup at SS, placed | worst slack no worse than -50 ps | -37.5 ps after the placement repair (-94.9 before) | r02, r03 | met |
 | Setup and hold, routed, SS/TT/FF, both modes | no negative slack | not run | | open |
 | `clk_core` insertion | 250 to 350 ps at every sink | 373 to 457 ps, estimated wires | r05 | open |
-| Skew | 80 ps within each domain | `clk_core` 84 ps of sink spread, `clk_cfg` within 15 ps of its mean, estimated wires | r05 | open |
+| Skew | 80 ps within each domain | `clk_core` sinks spread 84 ps, `clk_cfg` mean 0.2 ps from `clk_core`'s, estimated wires | r05 | open |
 | Hold buffers | under 10% of standard-cell area | 7,749 buffers, +2.0% of area, before routing, one shift path left | r05 | open |
 | SLVT share | at most 35% of cells | not run | | open |
 | Utilization | 54% at global placement, 1.6:1 outline | 53.4%, core 286.0 x 180.4 um (1.59:1) | r02 | met |
