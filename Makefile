@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) $(if $(MF_TAPS),MF_TAPS=$(MF_TAPS)) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: all synth floorplan place cts route final gds views clean-flow FORCE
+.PHONY: all synth floorplan place cts grt route final gds views clean-flow FORCE
 all: final
 
 # Stage inputs
@@ -82,9 +82,15 @@ cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash | $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
+# Global route is a target of its own, so that overflow and slack can be read before the
+# detailed router starts.
+grt: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/route.hash | $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(STAMPS)/route.hash | $(RESULTS)/4_cts.odb
-	$(ORFS) do-route
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final gds: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/final.hash | $(RESULTS)/5_route.odb

@@ -97,4 +97,11 @@ $(call hook,PRE_CTS_TCL,cts_pre.tcl)
 $(call hook,POST_CTS_TCL,cts_post.tcl)
 
 # Routing
+# Clock nets stay on M5 and above, where the tree's wire estimate was made. Global routing
+# repairs slew, setup and hold again with its own parasitics, then fixes antennas, and filler
+# cells close the rows after detailed routing. ASAP7 gives no metal fill rules to the flow.
 export MIN_CLK_ROUTING_LAYER = M5
+export SKIP_INCREMENTAL_REPAIR = 0
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export DETAILED_ROUTE_END_ITERATION = 64
