@@ -1,0 +1,92 @@
+#!/usr/bin/env bash
+# Bad inputs for the report scripts
+
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+odb=${ODB:-$root/build/flow/results/asap7/rxfe/base/4_cts.odb}
+work=${WORK:-$root/build/bad_inputs}
+threads=${THREADS:-4}
+scripts=$root/scripts
+wrong=0
+checked=0
+
+if [[ ! -r $odb ]]; then
+    echo "bad_inputs: FAIL, no database to start from at $odb (set ODB to a clock-tree or later database)"
+    exit 1
+fi
+mkdir -p "$work"
+echo "bad_inputs: starting from $odb, work in $work, $threads threads"
+
+# Run one script on one bad input and expect it to fail
+expect_fail() {
+    local label=$1 script=$2
+    shift 2
+    local log=$work/$(basename "$script" .tcl)_${label// /_}.log
+    checked=$((checked + 1))
+    env "$@" OUT="$work/out" openroad -no_init -exit -threads "$threads" "$scripts/$script" >"$log" 2>&1
+    local status=$?
+    local verdict
+    verdict=$(grep -E '^FAIL ' "$log" | head -n 1)
+    if [[ $status -ne 0 && -n $verdict ]]; then
+        echo "rejected: $script on $label ($verdict)"
+    else
+        echo "WRONG: $script passed $label (exit $status), see $log"
+        wrong=$((wrong + 1))
+    fi
+}
+
+# Run one script on the good input and expect it to pass
+expect_pass() {
+    local label=$1 script=$2
+    shift 2
+    local log=$work/$(basename "$script" .tcl)_${label// /_}.log
+    env "$@" OUT="$work/out" openroad -no_init -exit -threads "$threads" "$scripts/$script" >"$log" 2>&1
+    local status=$?
+    echo "baseline: $script on $label exits $status ($(tail -n 1 "$log"))"
+}
+
+# Make the bad databases and constraints
+echo "bad_inputs: writing the bad databases"
+if ! ODB=$odb OUT=$work openroad -no_init -exit -threads "$threads" "$root/tests/scripts/make_bad_databases.tcl" \
+    >"$work/make_bad_databases.log" 2>&1; then
+    echo "bad_inputs: FAIL, the bad databases could not be written, see $work/make_bad_databases.log"
+    exit 1
+fi
+grep '^make_bad_databases:' "$work/make_bad_databases.log"
+sed 's#u_status_snapshot/status_\*#u_status_snapshot/no_such_register_*#' "$root/constraints/rxfe.sdc" >"$work/mcp_no_match.sdc"
+if cmp -s "$root/constraints/rxfe.sdc" "$work/mcp_no_match.sdc"; then
+    echo "bad_inputs: FAIL, the multicycle exception's register list was not found in constraints/rxfe.sdc"
+    exit 1
+fi
+missing=$work/no_such.odb
+
+# Show the good database passes where it should
+expect_pass "the start database" hold_ledger.tcl ODB="$odb"
+expect_pass "the start database" cell_mix.tcl ODB="$odb"
+
+# Check the clock report
+expect_fail "a missing database" clock_report.tcl ODB="$missing"
+expect_fail "a corner without Liberty" clock_report.tcl ODB="$odb" CORNER=XX
+expect_fail "an unknown mode" clock_report.tcl ODB="$odb" MODE=scan
+expect_fail "a missing SPEF" clock_report.tcl ODB="$odb" SPEF="$work/no_such.spef"
+
+# Check the hold ledger
+expect_fail "a missing database" hold_ledger.tcl ODB="$missing"
+expect_fail "a hold buffer with no load" hold_ledger.tcl ODB="$work/hold_unclassified.odb"
+expect_fail "a hold loop outside the ledger sum" hold_ledger.tcl ODB="$work/hold_loop.odb"
+
+# Check the threshold-voltage mix
+expect_fail "a missing database" cell_mix.tcl ODB="$missing"
+expect_fail "too many SLVT cells" cell_mix.tcl ODB="$work/slvt_heavy.odb"
+
+# Check the multicycle report
+expect_fail "a missing database" multicycle_hold.tcl ODB="$missing"
+expect_fail "a corner without Liberty" multicycle_hold.tcl ODB="$odb" CORNER=XX
+expect_fail "an exception that matches nothing" multicycle_hold.tcl ODB="$odb" SDC="$work/mcp_no_match.sdc"
+
+echo "bad_inputs: $checked bad inputs, $wrong wrongly passed"
+if [[ $wrong -ne 0 ]]; then
+    echo "bad_inputs: FAIL"
+    exit 1
+fi
+echo "bad_inputs: PASS"
