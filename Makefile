@@ -132,5 +132,55 @@ ci:
 	CHECK_DB=$(PLACED) openroad -no_init -exit scripts/check_floorplan.tcl
 
 # Sign-off from the routed database
+# The full sign-off run and the project's own reports both run, and the target fails when
+# either fails.
 signoff: final
-	signoff run signoff/rxfe.toml -j $(NUM_CORES)
+	@status=0; \
+	signoff run signoff/rxfe.toml -j $(NUM_CORES) --out build/signoff/rxfe || status=1; \
+	$(MAKE) --no-print-directory reports || status=1; \
+	exit $$status
+
+# Own reports
+# What the sign-off command does not measure: clock insertion and skew, hold cells by origin,
+# the cell flavours, multicycle hold, the floorplan and scan targets, a scan shift through every
+# chain of the final netlist (written without physical-only cells) and the four-state reset run.
+# Each corner and mode reads the one extracted SPEF that the flow writes. Every script's last
+# line is its verdict.
+OWN := build/reports
+FINAL_ODB := $(RESULTS)/6_final.odb
+OPENROAD_OWN = openroad -no_init -exit -threads $(NUM_CORES)
+
+.PHONY: reports
+reports:
+	@mkdir -p $(OWN)
+	@status=0; \
+	for corner in SS TT FF; do \
+		for mode in func shift; do \
+			ODB=$(FINAL_ODB) SPEF=$(RESULTS)/6_final.spef CORNER=$$corner MODE=$$mode OUT=$(OWN) \
+				$(OPENROAD_OWN) scripts/clock_report.tcl > $(OWN)/clock_$${corner}_$${mode}.log 2>&1 || status=1; \
+			echo "$$corner $$mode: $$(tail -n 1 $(OWN)/clock_$${corner}_$${mode}.log)"; \
+		done; \
+		ODB=$(FINAL_ODB) SPEF=$(RESULTS)/6_final.spef CORNER=$$corner MODE=func OUT=$(OWN) \
+			$(OPENROAD_OWN) scripts/multicycle_hold.tcl > $(OWN)/multicycle_$$corner.log 2>&1 || status=1; \
+		echo "$$corner: $$(tail -n 1 $(OWN)/multicycle_$$corner.log)"; \
+	done; \
+	ODB=$(FINAL_ODB) OUT=$(OWN) $(OPENROAD_OWN) scripts/hold_ledger.tcl > $(OWN)/hold_ledger.log 2>&1 || status=1; \
+	tail -n 1 $(OWN)/hold_ledger.log; \
+	ODB=$(FINAL_ODB) OUT=$(OWN) $(OPENROAD_OWN) scripts/cell_mix.tcl > $(OWN)/cell_mix.log 2>&1 || status=1; \
+	tail -n 1 $(OWN)/cell_mix.log; \
+	CHECK_DB=$(PLACED) $(OPENROAD_OWN) scripts/check_floorplan.tcl > $(OWN)/floorplan.log 2>&1 || status=1; \
+	tail -n 1 $(OWN)/floorplan.log; \
+	NETLIST=$(RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt BUILD_DIR=$(OWN)/scan_shift \
+		scripts/scan_shift_sim.sh > $(OWN)/scan_shift.log 2>&1 || status=1; \
+	tail -n 1 $(OWN)/scan_shift.log; \
+	BUILD_DIR=$(OWN)/four_state scripts/four_state_sim.sh > $(OWN)/four_state.log 2>&1 || status=1; \
+	tail -n 1 $(OWN)/four_state.log; \
+	exit $$status
+
+# Bad inputs for the own reports
+# Each script must fail on a bad input. These take a clock-tree or later database.
+.PHONY: reports-bad-inputs
+reports-bad-inputs:
+	ODB=$(FINAL_ODB) WORK=$(OWN)/bad_inputs tests/scripts/bad_inputs.sh
+	NETLIST=$(RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt tests/scan/bad_chain.sh
+	tests/four_state/bad_reset.sh
