@@ -130,7 +130,7 @@ set_case_analysis 0 [get_ports scan_mode]
 # Delay the early leaves of clk_core
 # The tree builder balances each clock gate's tree only roughly against the others, so a leaf
 # whose latest sink is more than 45 ps ahead of the 99th percentile gets a buffer in front of its
-# register and SRAM loads. Buffers, clock gates and dummy loads on the same net stay ahead of it,
+# register loads. Buffers, clock gates, SRAMs and dummy loads on the same net stay ahead of it,
 # so that no subtree is delayed.
 set delayed 0
 for { set pass 0 } { $pass < 3 } { incr pass } {
@@ -150,7 +150,8 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
     set sum_x 0
     set sum_y 0
     foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] || [regexp {^(BUF|ICG|CKINV)} [[[$iterm getInst] getMaster] getName]] } {
+      set load_master [[$iterm getInst] getMaster]
+      if { ![$iterm isInputSignal] || [regexp {^(BUF|ICG|CKINV)} [$load_master getName]] || [$load_master getType] == "BLOCK" } {
         continue
       }
       lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -202,10 +203,61 @@ while { $padding < 24 } {
   set cfg_root [$first_load getNet]
   incr padding
 }
-unset_case_analysis [get_ports scan_mode]
-estimate_parasitics -placement
 puts [format "Padded the clk_cfg root with %d buffers, mean insertion %.1f ps against %.1f ps for clk_core" \
   $padding $cfg_insertion $core_insertion]
+
+# Delay scan_clk ahead of the adc_dclk root mux
+# In shift mode scan_clk drives all three trees, and the adc_dclk tree is about 240 ps shorter
+# than the clk_core tree. Buffers go in one at a time at the mux's scan input until the two trees'
+# scan_clk means lie within 15 ps, so the functional adc_dclk tree stays short. The amount is only
+# known once the trees are built and clk_cfg is padded, which is why this is not done before the
+# tree. The buffers are kept so that repair cannot remove them.
+proc mean_arrival { pins } {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival != "" } {
+      set sum [expr { $sum + $arrival }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    error "No clock arrival on the [llength $pins] clock pins"
+  }
+  return [expr { $sum / $count }]
+}
+
+set adc_pins [all_registers -clock adc_dclk -clock_pins]
+set core_pins [all_registers -clock clk_core -clock_pins]
+set_case_analysis 1 [get_ports scan_mode]
+set core_scan [mean_arrival $core_pins]
+set adc_scan [mean_arrival $adc_pins]
+set adc_mux [$block findInst [lsearch -inline $::clock_root_muxes *adc*]]
+set adc_scan_input [sta::find_pin "[$adc_mux getName]/B1"]
+lassign [$adc_mux getLocation] mux_x mux_y
+$adc_mux setDoNotTouch 0
+set scan_delay 0
+while { $core_scan - $adc_scan >= 15 && $scan_delay < 16 } {
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $adc_scan_input] \
+    -location [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y]] \
+    -buffer_name clkbuf_scan_delay_$scan_delay -net_name clknet_scan_delay_$scan_delay
+  incr scan_delay
+  set adc_scan [mean_arrival $adc_pins]
+}
+$adc_mux setDoNotTouch 1
+foreach inst [$block getInsts] {
+  if { [string match "clkbuf_scan_delay_*" [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -placement
+puts [format "Delayed scan_clk to the adc_dclk root mux by %d buffers, scan_clk mean insertion %.1f ps against %.1f ps for clk_core" \
+  $scan_delay $adc_scan $core_scan]
+if { $core_scan - $adc_scan >= 15 } {
+  puts "WARNING: the scan_clk delay ahead of the adc_dclk root mux stopped at $scan_delay buffers"
+}
 
 # Repair setup and hold
 repair_timing_helper

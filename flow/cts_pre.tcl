@@ -40,3 +40,18 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Freed [llength $::clock_root_muxes] clock root muxes for the tree builder"
+
+# Move the root muxes and clock gates to SLVT
+# Both sit in every clock path ahead of the tree, where the netlist's LVT mux and RVT gates
+# took 22 ps more than the SLVT cells of the same footprint.
+set db [ord::get_db]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [string match "*u_mux" [$inst getName]] || [string match "ICG*" $master] } {
+    regsub {_ASAP7_75t_[A-Z]+$} $master {_ASAP7_75t_SL} faster
+    $inst swapMaster [$db findMaster $faster]
+    incr swapped
+  }
+}
+puts "Moved $swapped root muxes and clock gates to SLVT"
