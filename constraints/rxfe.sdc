@@ -39,8 +39,10 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 60 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
-# scan_clk and the functional clocks meet only at the root muxes, which pass one or the other
-if {$mode eq "flow"} {
+# scan_clk and the functional clocks meet only at the root muxes, which pass one or the other.
+# In func the groups also take out the scan ports' paths to and from the chains' SI and SO pins,
+# which carry no data while scan_en is held at 0.
+if {$functional} {
     set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {clk_core clk_cfg adc_dclk}]
 }
 
@@ -153,6 +155,13 @@ if {$functional} {
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks adc_dclk]
     set_false_path -hold -from [get_clocks adc_dclk] -to [get_clocks clk_core]
     set_false_path -hold -from [get_clocks clk_core] -to [get_clocks adc_dclk]
+}
+
+# Bound the chain links from the adc_dclk flops into clk_cfg flops the same way. These links
+# reach only SI pins, so they carry data only in shift, where scan_clk drives both ends.
+if {$functional} {
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks adc_dclk] -to [get_clocks clk_cfg]
+    set_false_path -hold -from [get_clocks adc_dclk] -to [get_clocks clk_cfg]
 }
 
 # The status snapshot loads only in the clk_core cycle that ends at a clk_cfg edge, so a clk_cfg read
