@@ -245,6 +245,8 @@ while { $core_scan - $adc_scan >= 15 && $scan_delay < 16 } {
   incr scan_delay
   set adc_scan [mean_arrival $adc_pins]
 }
+# Connect the delay buffers' supplies before they are kept, since global_connect skips kept cells
+global_connect
 $adc_mux setDoNotTouch 1
 foreach inst [$block getInsts] {
   if { [string match "clkbuf_scan_delay_*" [$inst getName]] } {

@@ -3,7 +3,21 @@
 # Connect supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+
+# Free the kept root muxes while the supplies are connected
+# global_connect leaves the pins of a dont_touch cell unconnected without an error.
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+puts "Connected the supplies, [llength $kept] kept cells included"
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Strap sizes
