@@ -61,3 +61,12 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - not run
      - +2.0% over r02
      - ``r05_clock_tree_balance.rst``
+   * - r06
+     - GDS and full sign-off (clean clone of 724ab0e)
+     - -66.8 (sign-off, extracted)
+     - -774.5 (sign-off, 31 endpoints)
+     - func met (+4.3 at FF), shift -32.7 at FF on two input ports
+     - 0 at global route
+     - 0 router markers; 481 deck markers beyond a stock block's
+     - 21,245
+     - ``r06_first_routed_pass.rst``
