@@ -11,15 +11,20 @@ is one flat level, `rxfe`, implemented in ASAP7 for 1.0 GHz at the SS corner
 (0.63 V, 100 C), with 19 SRAM macros and four clocks in two modes (`func`,
 `shift`).
 
-![Placed layout](runs/r02_placement.png)
+![Routed layout, M4 to M7](runs/r06_routed.png)
 
 **Status: not signed off.** The RTL, reference model and testbench are
-complete and pass, and the block is synthesized and placed on its floorplan
-within the placement goal. Clock trees were built (runs r03 and r05) and still miss
-the `clk_core` insertion window and the skew limit. Routing, GDS and the full sign-off run have
-not been done yet, and every open item is listed in `signoff/pending`.
-The figures below come from commit 2a49b43 and later, as each run names. The CI run of
-commit e65c1ec reproduced the placed setup slack of -37.5 ps after the placement repair.
+complete and pass. The block has been taken once from a clean clone to a
+routed GDS and a full `signoff run` (run r06, commit 724ab0e, with the
+sign-off configuration and constraints of a25d08d). That run routed with no
+overflow and no router markers and passed placement, macros, routing,
+antenna, equivalence, LVS, corners, parasitics, power, gate-level simulation,
+sdc and exceptions. It missed setup by 66.8 ps on the CIC block sum, hold in
+shift mode by 32.7 ps on two input ports, the clock-pin slew on 44 pins, and
+DRC at the power grid's via stacks, and the `rtl` proof did not match
+1,206 registers. Every open item is listed in `signoff/pending` with its
+figure. Later commits fix some of them (see the rows) and have not been
+routed yet.
 
 ## Targets and results
 
@@ -33,14 +38,21 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | Mutants | 26 of 30, 14 of 20 in control logic | passed, survivors listed below | sign-off `mutants` | met |
 | Size | about 50,000 instances (bar: 150,000 logic cells) | 154,139 cells, 140,364 logic cells | r02 synthesis | over the plan, within the bar |
 | Setup at SS, placed | worst slack no worse than -50 ps | -37.5 ps after the placement repair (-94.9 before) | r02, r03 | met |
-| Setup and hold, routed, SS/TT/FF, both modes | no negative slack | not run | | open |
-| `clk_core` insertion | 250 to 350 ps at every sink | 373 to 457 ps, estimated wires | r05 | open |
-| Skew | 80 ps within each domain | `clk_core` sinks spread 84 ps, `clk_cfg` mean 0.2 ps from `clk_core`'s, estimated wires | r05 | open |
-| Hold buffers | under 10% of standard-cell area | 7,749 buffers, +2.0% of area, before routing, one shift path left | r05 | open |
-| SLVT share | at most 35% of cells | not run | | open |
-| Utilization | 54% at global placement, 1.6:1 outline | 53.4%, core 286.0 x 180.4 um (1.59:1) | r02 | met |
-| Static IR drop | 3% per rail | not run | | open |
-| DRC and LVS | clean | not run | | open |
+| Setup, routed, SS/TT/FF | no negative slack | -66.8 ps at SS in func (31 endpoints), +227.2 at TT, +372.9 at FF; shift met | r06, sign-off `slack` | open |
+| Hold, routed, SS/TT/FF | no negative slack | func met (+4.3 ps at FF); shift -21.7, -27.6, -32.7 ps at SS, TT, FF on two input ports | r06, sign-off `slack` | open |
+| `clk_core` insertion | 250 to 350 ps at every sink | 324.2 to 401.6 ps at SS, extracted (SRAM pins 334.0 to 401.6) | r06, `scripts/clock_report.tcl` | open |
+| Skew | 80 ps within each domain | `clk_core` 77.4 ps, `clk_cfg` mean 15.2 ps from `clk_core`'s (limit 15), `scan_clk` in shift 260.9 ps | r06, `scripts/clock_report.tcl` | open |
+| Clock-pin slew | 60 ps at TT | 120.9 ps on 44 of 14,367 pins | r06, sign-off `clocks` | open |
+| Hold buffers | under 10% of standard-cell area | 8,287 cells, 2.83% of cell area | r06, `scripts/hold_ledger.tcl` | met |
+| SLVT share | at most 35% of cells | 7.74% of cells | r06, `scripts/cell_mix.tcl` | met |
+| Utilization | 54% at global placement, 1.6:1 outline | 53.4%, core 286.0 x 180.4 um (1.59:1) | r02, r06 | met |
+| Routing | no overflow, no marker | no overflow, 0 router markers | r06 | met |
+| Static IR drop | 3% per rail | not computed (root muxes' supplies unconnected); the flow's own estimate 4.64% | r06 | open |
+| DRC | no class beyond a stock block's | 390 M6.W.2 and 91 V7.M7.EN.1 at the grid's via stacks | r06, sign-off `drc` | open |
+| LVS | every pin on its net | passed | r06, sign-off `lvs` | met |
+| Power | reported | 159.1 mW on the workload, SRAMs estimated | r06, sign-off `power` | reported |
+| Scan | every chain shifts | 16 of 16 chains on the final netlist | r06, `scripts/scan_shift_sim.sh` | met |
+| Reset | no unknown control output after reset | 13 of 13 checks | `scripts/four_state_sim.sh` | met |
 
 ## Repository
 
@@ -49,10 +61,10 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | `rtl/` | SystemVerilog RTL, one module per file, and the project's own SRAM models in `rtl/macro_models/` |
 | `tb/` | The self-checking top-level testbench |
 | `model/` | The bit-exact Python reference model and the test-signal generator |
-| `tests/` | Model tests (`tests/model/`) and the generated test vectors with their generator (`tests/cases/`) |
+| `tests/` | Model tests (`tests/model/`), the generated test vectors with their generator (`tests/cases/`), and the bad-input tests of the own reports (`tests/scripts/`, `tests/scan/`, `tests/four_state/`) |
 | `constraints/` | The SDC for the `func`, `shift` and flow modes |
 | `flow/` | The flow's settings and Tcl scripts: synthesis, scan, floorplan, macros, pins, power grid, placement, clock tree |
-| `scripts/` | The floorplan and scan check, and the layout pictures |
+| `scripts/` | The project's own reports (clock insertion and skew, hold ledger, cell flavours, multicycle hold, floorplan and scan check, scan shift and four-state simulations) and the layout pictures |
 | `signoff/` | The sign-off configuration, the specification's limits and the list of open items |
 | `doc/` | Specification, interface, implementation plan, integration notes and design review |
 | `runs/` | The table of runs and a record of each run that decided something |
@@ -61,9 +73,13 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 
 The flow needs the tools of the project's machine: Yosys 0.69 with its built-in
 SystemVerilog front end, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`
-with the ASAP7 platform, Verilator 5, KLayout, Python 3 with NumPy, and the
+with the ASAP7 platform, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with NumPy, and the
 installed `signoff` command, which is the project's sign-off. No check that
 `signoff` makes is copied or rewritten here.
+
+A routed run needs about 48 GB of memory. Detailed routing on 8 threads
+peaked at 47.5 GB in run r06, so give the machine a swap file or run
+`make route` with fewer threads.
 
 ## Use
 
@@ -82,7 +98,10 @@ Other targets:
 | Command | Result |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | one stage each, redone only when its inputs' content changes |
-| `make signoff` | every stage from a clean checkout to GDS, then the full `signoff run` (the project's own sign-off scripts listed below are not written yet) |
+| `make grt` | the flow to global routing, to read overflow and slack before detailed routing |
+| `make signoff` | every stage from a clean checkout to GDS, then the full `signoff run` and `make reports` |
+| `make reports` | the project's own reports on the final database, into `build/reports` |
+| `make reports-bad-inputs` | shows each own report failing on a bad input |
 | `python3 tests/cases/gen_vectors.py` | regenerates the test vectors |
 | `python3 tests/model/test_model.py` | the model tests |
 
@@ -112,14 +131,26 @@ are not closed:
 - The write-mask polarity of the register-file macro is not given by its views.
   The wrapper ties the mask to all ones, and the model writes bits whose mask
   bit is 1.
-- The pilot path's CIC block output has no setup margin after placement. A
-  change elsewhere that only moved synthesis and placement cost 98 ps there
-  (run r04), so that sum should be pipelined before the next RTL change.
+- The pilot path's CIC block sum is the worst setup path after routing
+  (-66.8 ps, run r06, 30 cell levels). A change elsewhere that only moved
+  synthesis and placement cost 98 ps there (run r04).
 - A `DELAY` of 1,022 is accepted and works, although the specification states
   2 to 1,020.
 - The placement trial's own static drop estimate reached 8.8% at the
   delay-line macros, against 3%. It rests on an unrouted grid with a made-up
   activity and has not been repeated on the real design.
-- The project's own sign-off scripts (scan shift simulation, four-state
-  simulation, hold ledger, SLVT share, clock insertion and skew) are not
-  written yet. No check of theirs stands in for a `signoff` check.
+- The own reports judge every corner with the one SPEF that the flow's final
+  report extracts, so their TT and FF insertion figures carry nominal RC.
+  Sign-off's own timing uses its own extraction per corner.
+- The clock report judges the 250 to 350 ps window at SS only and prints
+  TT and FF for information.
+- The hold ledger counts hold cells by where they sit in the netlist. Many of
+  the 'scan shift' cells were added for scan_clk paths that the flow mode
+  times and sign-off's shift mode does not, so the share overstates what
+  shift mode alone needs.
+- The four-state run compiles a copy of the CORDIC in which its angle table
+  is a variable, since Icarus 13 rejects unpacked array parameters. The status
+  snapshot's phase assertion fires once in that run, before the `clk_cfg`
+  reset reaches its toggle register (the known gap above).
+- The scan shift simulation uses the kit's RVT cell models for every
+  flavour, with no timing, and compares 128 or 129 bits of each chain.
