@@ -39,10 +39,8 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 60 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
-# scan_clk and the functional clocks meet only at the root muxes, which pass one or the other.
-# In func the groups also take out the scan ports' paths to and from the chains' SI and SO pins,
-# which carry no data while scan_en is held at 0.
-if {$functional} {
+# scan_clk and the functional clocks meet only at the root muxes, which pass one or the other
+if {$mode eq "flow"} {
     set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {clk_core clk_cfg adc_dclk}]
 }
 
@@ -127,13 +125,15 @@ set_output_delay {*}$scan_outside -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
 
 # Give the functional ports the tester's scan budget while the chains shift
-if {$mode eq "shift"} {
+# The flow mode takes this budget on top of the functional one, so that repair also meets the
+# shift mode's hold from these ports.
+if {$mode ne "func"} {
     set functional_inputs [get_ports {adc_data[*] adc_valid m_axis_tready s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
     set functional_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
-    set_input_delay {*}$scan_outside -max 3000 $functional_inputs
-    set_input_delay {*}$scan_outside -min 0 $functional_inputs
-    set_output_delay {*}$scan_outside -max 3000 $functional_outputs
-    set_output_delay {*}$scan_outside -min 0 $functional_outputs
+    set_input_delay {*}$scan_outside -max 3000 -add_delay $functional_inputs
+    set_input_delay {*}$scan_outside -min 0 -add_delay $functional_inputs
+    set_output_delay {*}$scan_outside -max 3000 -add_delay $functional_outputs
+    set_output_delay {*}$scan_outside -min 0 -add_delay $functional_outputs
 }
 
 # ----------------------------------------------------------------------------
@@ -155,6 +155,20 @@ if {$functional} {
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks adc_dclk]
     set_false_path -hold -from [get_clocks adc_dclk] -to [get_clocks clk_core]
     set_false_path -hold -from [get_clocks clk_core] -to [get_clocks adc_dclk]
+}
+
+# Bound the scan ports' paths to and from the chains in func to one scan_clk period
+# In func the root muxes pass no scan_clk, and with scan_en at 0 no flop takes SI, so these
+# paths from scan_in to SI pins and from the chains' last flops to scan_out carry no data.
+# The chains' SI pins in reach of scan_in are on clk_core and adc_dclk flops, and every chain
+# ends on a clk_core flop.
+if {$mode eq "func"} {
+    set_max_delay 10000 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_core]
+    set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_core]
+    set_max_delay 10000 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks adc_dclk]
+    set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks adc_dclk]
+    set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks scan_clk]
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks scan_clk]
 }
 
 # Bound the chain links from the adc_dclk flops into clk_cfg flops the same way. These links
