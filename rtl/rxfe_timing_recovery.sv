@@ -248,17 +248,9 @@ module rxfe_timing_recovery #(
 
     // Judge only windows of steady ADC traffic, at most 3 cycles without a beat in the last 24.
     // A pause of the ADC stretches any loop, and the bound is stated for the full ADC rate.
-    logic [4:0] missing_beats;
-    logic       steady_traffic;
+    logic steady_traffic;
 
-    always_comb begin
-        missing_beats = 5'(!beat);
-        for (int i = 0; i < 23; i++) begin
-            missing_beats = missing_beats + 5'(!beat_history[i]);
-        end
-    end
-
-    assign steady_traffic = missing_beats <= 5'd3;
+    assign steady_traffic = beats_seen >= 5'd21;
 
     // Check every step update after the first
     always @(posedge clk) begin
