@@ -447,3 +447,12 @@ coincident edges, and the ``clk_cfg`` register that reads it sees a path of
 two ``clk_core`` periods. The snapshot and its phase registers have no reset
 and no forced enable, so a ``clk_core`` reset changes them only through the
 cleared status sources, at a coincident edge.
+
+RTL freeze
+----------
+
+The RTL is frozen at the revision that splits the CIC block sum and the NCO
+odd phase over earlier beats. From then on an RTL change needs a reason from
+a sign-off or timing report, a review row or a failing test, and the commit
+that makes it names that reason. Changes to synthesis settings, constraints
+and the flow are not RTL changes.

@@ -26,6 +26,14 @@ DRC at the power grid's via stacks, and the `rtl` proof did not match
 figure. Later commits fix some of them (see the rows) and have not been
 routed yet.
 
+## RTL freeze
+
+The RTL is frozen from commit 060f3ef, which split the CIC block sum and the
+NCO odd phase after run r06 missed setup there. A later RTL change needs a
+reason from a report, a review row or a failing test (specification, RTL
+freeze). The routed figures below come from run r06, which is older than the
+freeze. Coverage and mutants run in CI on every landing.
+
 ## Targets and results
 
 Each figure names the run that produced it. Runs are recorded in `runs/`.
@@ -131,9 +139,19 @@ are not closed:
 - The write-mask polarity of the register-file macro is not given by its views.
   The wrapper ties the mask to all ones, and the model writes bits whose mask
   bit is 1.
-- The pilot path's CIC block sum is the worst setup path after routing
-  (-66.8 ps, run r06, 30 cell levels). A change elsewhere that only moved
-  synthesis and placement cost 98 ps there (run r04).
+- The pilot path's CIC block sum was the worst setup path after routing
+  (-66.8 ps, run r06, 30 cell levels). It is split over earlier beats from
+  commit 060f3ef, which has not been routed yet.
+- `tests/equiv/run_equiv.py` proves the restructured NCO equal to the one of
+  run r06 (commit 724ab0e). For the CIC 2 of 25 induction steps, the relation
+  of the running sum `partial`, stayed undecided after an hour each, so the
+  script fails for the CIC. The CIC's equivalence rests on the 12 bit-exact
+  bench runs. The CIC proof also replaces the clock gate by a stand-in that
+  clocks every cycle, which holds because every CIC flop sits behind that one
+  gate.
+- Sign-off's `rtl` check could not match 1,206 registers of the r06 netlist
+  to the RTL, after Yosys recoded the frame sync's state and merged register
+  bits. `equiv` and `gatesim` passed on the same netlist.
 - A `DELAY` of 1,022 is accepted and works, although the specification states
   2 to 1,020.
 - The placement trial's own static drop estimate reached 8.8% at the
