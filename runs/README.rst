@@ -70,3 +70,12 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - 0 router markers; 481 deck markers beyond a stock block's
      - 21,245
      - ``r06_first_routed_pass.rst``
+   * - r07
+     - global route (clean clone of 4a2b760)
+     - -82.2 (flow mode, global-route parasitics)
+     - -9,453
+     - repaired within the 15 ps margin
+     - 0
+     - not run
+     - not read
+     - ``r07_tree_rework.rst``
