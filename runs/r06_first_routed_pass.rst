@@ -33,7 +33,7 @@ Flow
      - WNS -37.5 ps after repair, the same as r02
      - 12 min
    * - Clock tree and repair
-     - WNS -76.8 ps, 7,750 hold buffers, one hold check at -154.8 ps
+     - WNS -77.2 ps, 7,750 hold buffers, one hold check at -154.8 ps
      - 16 min
    * - Global route and repair
      - no overflow, 997,175 um, WNS -102.9 ps (flow mode), 537 more hold buffers

@@ -54,7 +54,7 @@ lower the mean and broke detailed placement (DPL-0033).
      - r06
      - r07
    * - WNS / TNS after the tree's repair
-     - -76.8 / -8,527 ps
+     - -77.2 / -8,527 ps
      - -60.9 / -7,385 ps
    * - Hold buffers from the tree's repair
      - 7,750, one check left at -154.8 ps
