@@ -138,6 +138,11 @@ Own reports
      - no unknown control output
      - 13 of 13 checks pass
 
+``make reports-bad-inputs`` on the same database showed each report failing
+on a bad input: 12 of 12 bad inputs rejected by the four Tcl reports, chains 5
+and 9 failing (and only those) in a netlist with two broken links, and the
+four-state run catching a removed reset (``s_axil_awready`` unknown).
+
 The clock report, extracted on the routed wires, reads about 45 ps less than
 the estimate of r05, and the clock tree misses its window only at the top.
 
