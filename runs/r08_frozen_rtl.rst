@@ -1,0 +1,50 @@
+Run r08: the frozen RTL, stopped at global route
+================================================
+
+Commit 060f3ef, the first with the frozen RTL, was cloned fresh and run with
+``make grt`` on 8 threads. Splitting the CIC block sum and the NCO odd phase
+moved the placed design from a 66.8 ps miss to a met placement, and most of
+the way after the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r06 (724ab0e)
+     - r08 (060f3ef)
+   * - Cells after synthesis, logic cells, flops
+     - 154,161, 140,364, 14,365
+     - 157,185, 143,083, 14,342
+   * - Standard-cell area after synthesis
+     - 19,534 um2
+     - 19,884 um2
+   * - Core and die
+     - 286.0 x 180.4 um, 290.4 x 184.7 um
+     - 289.6 x 180.4 um, 293.9 x 184.7 um (1.61:1, 54.0%)
+   * - Setup WNS after placement repair
+     - -37.5 ps
+     - +0.3 ps (-148.4 before, at ``row_read_data[16]``)
+   * - Setup WNS / end-point TNS after the tree's repair
+     - -77.2 / -733 ps (20 endpoints)
+     - -17.0 / -58.8 ps (10 endpoints, ``u_nco/frequency_next[25]``)
+   * - Hold buffers from the tree's repair
+     - 7,750, one check left at -154.8 ps
+     - 8,054, all within the 15 ps margin
+   * - Global route before repair
+     - no overflow, 997,175 um
+     - no overflow, 1,016,462 um
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 42 buffers in 23 nets.
+   [INFO DPL-0034] Detailed placement failed on the following 8 instances:
+   [INFO DPL-0035]  wire31936
+   ...
+   [ERROR DPL-0036] Detailed placement failed.
+
+The global-route step then stopped. Its slew repair put 42 buffers on 23 long
+nets, and the detailed placer found no legal site for 8 of them within its
+500-site, 100-row window. Where those buffers were put has not been read. The
+likely place is over an SRAM bank, where the nearest row lies more than
+27 um away. The run was not taken further in this session, so the frozen
+RTL has no routed figures yet.

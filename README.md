@@ -31,8 +31,12 @@ routed yet.
 The RTL is frozen from commit 060f3ef, which split the CIC block sum and the
 NCO odd phase after run r06 missed setup there. A later RTL change needs a
 reason from a report, a review row or a failing test (specification, RTL
-freeze). The routed figures below come from run r06, which is older than the
-freeze. Coverage and mutants run in CI on every landing.
+freeze). The frozen outline, from the synthesized area with scan flops and
+taps at 54% and 1.61:1, is a 293.922 x 184.680 um die with a
+289.602 x 180.360 um core (run r08). The frozen RTL met setup after
+placement and missed it by 17.0 ps after the clock tree, and its global-route
+step stopped on 8 buffers that the detailed placer could not place (run r08).
+The routed figures below come from run r06, which is older than the freeze. Coverage and mutants run in CI on every landing.
 
 ## Targets and results
 
