@@ -146,6 +146,10 @@ are not closed:
 - The pilot path's CIC block sum was the worst setup path after routing
   (-66.8 ps, run r06, 30 cell levels). It is split over earlier beats from
   commit 060f3ef, which has not been routed yet.
+- The flow of the frozen RTL stops in its global-route step (run r08): the
+  detailed placer cannot place 8 of the 42 buffers that the slew repair puts
+  on long nets (DPL-0036). So `make signoff` does not reach GDS at the head
+  of the repository yet, and the pending rows still carry run r06's figures.
 - `tests/equiv/run_equiv.py` proves the restructured NCO equal to the one of
   run r06 (commit 724ab0e). For the CIC 2 of 25 induction steps, the relation
   of the running sum `partial`, stayed undecided after an hour each, so the
