@@ -101,6 +101,7 @@ $(call hook,POST_CTS_TCL,cts_post.tcl)
 # repairs slew, setup and hold again with its own parasitics, then fixes antennas, and filler
 # cells close the rows after detailed routing. ASAP7 gives no metal fill rules to the flow.
 export MIN_CLK_ROUTING_LAYER = M5
+$(call hook,PRE_GLOBAL_ROUTE_TCL,route_pre.tcl)
 export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
