@@ -80,11 +80,11 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - not read
      - ``r07_tree_rework.rst``
    * - r08
-     - global route, stopped by DPL-0036 (clean clone of 060f3ef)
-     - +0.3 placed, -17.0 after the tree
-     - -58.8 (10 endpoints) after the tree
-     - repaired within the 15 ps margin at the tree
-     - 0 before repair
+     - global route (clean clone of 060f3ef, then b13b041 for the route step)
+     - +0.3 placed, -17.0 after the tree, -43.6 at global route
+     - -595 (42 endpoints) at global route
+     - repaired within the 15 ps margin
+     - 0
      - not run
      - 19,884 after synthesis
      - ``r08_frozen_rtl.rst``

@@ -1,5 +1,5 @@
-Run r08: the frozen RTL, stopped at global route
-================================================
+Run r08: the frozen RTL, to global route
+=======================================
 
 Commit 060f3ef, the first with the frozen RTL, was cloned fresh and run with
 ``make grt`` on 8 threads. Splitting the CIC block sum and the NCO odd phase
@@ -44,7 +44,44 @@ the way after the tree:
 
 The global-route step then stopped. Its slew repair put 42 buffers on 23 long
 nets, and the detailed placer found no legal site for 8 of them within its
-500-site, 100-row window. Where those buffers were put has not been read. The
-likely place is over an SRAM bank, where the nearest row lies more than
-27 um away. The run was not taken further in this session, so the frozen
-RTL has no routed figures yet.
+500-site, 100-row window. A replay of the repair on the tree database put
+those 8 on the core's top edge (y = 182.52 um, x = 213 to 247 um) above the
+top-right SRAM bank, on the nets to ``g_bank[13]``'s chip and write enables
+and the bank address. Commit b13b041 widens the step's legalization window to
+100 um, and the step was rerun from the same tree database:
+
+.. code-block:: text
+
+   [INFO DPL-0005] Max displacement: +/- 1851 sites horizontally, +/- 370 rows vertically.
+   Total Placement Failures:          0
+       final | ... | -43.636 |   -14537.4 |     -595.0 |     42 | u_pilot_path\/u_nco\/frequency_next\[25\]_reg/D
+   [INFO RSZ-0032] Inserted 565 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after global-route repair (flow mode, SS)
+     - r06
+     - r07
+     - r08
+   * - WNS
+     - -102.9 ps
+     - -82.2 ps
+     - -43.6 ps
+   * - End-point TNS, endpoints
+     - -1,828 ps, 47
+     - -1,111 ps, 36
+     - -595 ps, 42
+   * - Hold
+     - RSZ-0064 left
+     - within the margin
+     - within the margin, 565 buffers
+   * - Overflow
+     - 0
+     - 0
+     - 0
+
+The worst endpoint is now the NCO's next-frequency register, fed by the loop
+update. Detailed routing was not started: the miss is 4% of the period, and
+the session had no time left for a 70-minute route. The database is
+``5_1_grt.odb`` of this run, and the next step is ``make final``.

@@ -34,8 +34,9 @@ reason from a report, a review row or a failing test (specification, RTL
 freeze). The frozen outline, from the synthesized area with scan flops and
 taps at 54% and 1.61:1, is a 293.922 x 184.680 um die with a
 289.602 x 180.360 um core (run r08). The frozen RTL met setup after
-placement and missed it by 17.0 ps after the clock tree, and its global-route
-step stopped on 8 buffers that the detailed placer could not place (run r08).
+placement, missed it by 17.0 ps after the clock tree and by 43.6 ps at global
+route with no overflow and hold repaired (run r08), and has not been routed
+in detail yet.
 The routed figures below come from run r06, which is older than the freeze. Coverage and mutants run in CI on every landing.
 
 ## Targets and results
@@ -146,10 +147,11 @@ are not closed:
 - The pilot path's CIC block sum was the worst setup path after routing
   (-66.8 ps, run r06, 30 cell levels). It is split over earlier beats from
   commit 060f3ef, which has not been routed yet.
-- The flow of the frozen RTL stops in its global-route step (run r08): the
-  detailed placer cannot place 8 of the 42 buffers that the slew repair puts
-  on long nets (DPL-0036). So `make signoff` does not reach GDS at the head
-  of the repository yet, and the pending rows still carry run r06's figures.
+- The frozen RTL has reached global route only (run r08). Its first try
+  stopped there on 8 slew-repair buffers over an SRAM bank (DPL-0036), which
+  a wider legalization window cleared. `make signoff` has not been run to GDS
+  at the head of the repository, and the pending rows carry run r06's
+  figures.
 - `tests/equiv/run_equiv.py` proves the restructured NCO equal to the one of
   run r06 (commit 724ab0e). For the CIC 2 of 25 induction steps, the relation
   of the running sum `partial`, stayed undecided after an hour each, so the
