@@ -159,12 +159,12 @@ def prove_cic(reference, revised, work, timeout, jobs, mutant):
         for bit, outcome in pool.map(step, range(width)):
             log(f"  cic: induction step for invariant bit {bit} {outcome}")
             outcomes[bit] = outcome
-    failed = [str(key) for key, outcome in outcomes.items() if outcome != "proven"]
+    failed = [key for key, outcome in outcomes.items() if outcome != "proven"]
     if not failed:
         return "proven"
-    if any(outcomes[key if key == "base" else int(key)] == "counterexample" for key in failed):
+    if any(outcomes[key] == "counterexample" for key in failed):
         return "counterexample"
-    return f"undecided or failed ({', '.join(failed)})"
+    return f"undecided or failed ({', '.join(map(str, failed))})"
 
 
 def check(unit, revision, work, timeout, jobs, mutate):
