@@ -5,6 +5,11 @@ Commit 4a2b760 (the RTL of r06, with the tree rework, the scan groups, the
 adc_dclk to clk_cfg bound and the supply connection of kept cells) was cloned
 fresh and taken to global routing with ``make grt`` on 4 threads.
 
+.. image:: r07_placement.png
+   :width: 100%
+
+The placed design of this run (cells blue, SRAMs yellow, keep-outs red).
+
 The tree step swaps the three root muxes and the 19 clock gates to their SLVT
 cells before the tree is built, and after it delays ``scan_clk`` ahead of the
 ``adc_dclk`` root mux with kept buffers until the ``adc_dclk`` and

@@ -42,6 +42,12 @@ the way after the tree:
    ...
    [ERROR DPL-0036] Detailed placement failed.
 
+.. image:: r08_placement.png
+   :width: 100%
+
+The placed design (cells blue, SRAMs yellow, keep-outs red). The SRAM banks
+sit flush with the core's top and bottom edges on the right.
+
 The global-route step then stopped. Its slew repair put 42 buffers on 23 long
 nets, and the detailed placer found no legal site for 8 of them within its
 500-site, 100-row window. A replay of the repair on the tree database put

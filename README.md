@@ -45,12 +45,12 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput | at least 0.600 symbols per `clk_core` cycle | 0.600 | testbench `workload`, sign-off `bench` | met |
-| Testbench | 12 runs pass on the RTL | 12 of 12 | sign-off `bench` | met |
-| Coverage | 90% of lines and branches | passed | sign-off `coverage` | met |
-| Mutants | 26 of 30, 14 of 20 in control logic | passed, survivors listed below | sign-off `mutants` | met |
-| Size | about 50,000 instances (bar: 150,000 logic cells) | 154,139 cells, 140,364 logic cells | r02 synthesis | over the plan, within the bar |
-| Setup at SS, placed | worst slack no worse than -50 ps | -37.5 ps after the placement repair (-94.9 before) | r02, r03 | met |
+| Throughput | at least 0.600 symbols per `clk_core` cycle | 0.600 | sign-off `bench` (`workload` run) at 060f3ef | met |
+| Testbench | 12 runs pass on the RTL | 12 of 12 | sign-off `bench` at 060f3ef | met |
+| Coverage | 90% of lines and branches | 98.6% of lines, 98.0% of branches | sign-off `coverage` at 060f3ef | met |
+| Mutants | 26 of 30, 14 of 20 in control logic | 93.3%, 100% in control logic, survivors listed below | sign-off `mutants` at 060f3ef | met |
+| Size | about 50,000 instances (bar: 150,000 logic cells) | 157,185 cells, 143,083 logic cells | r08 synthesis (060f3ef) | over the plan, within the bar |
+| Setup at SS, placed | worst slack no worse than -50 ps | +0.3 ps after the placement repair (-148.4 before); -37.5 ps before the freeze | r08 (060f3ef); r02 | met |
 | Setup, routed, SS/TT/FF | no negative slack | -66.8 ps at SS in func (31 endpoints), +227.2 at TT, +372.9 at FF; shift met | r06, sign-off `slack` | open |
 | Hold, routed, SS/TT/FF | no negative slack | func met (+4.3 ps at FF); shift -21.7, -27.6, -32.7 ps at SS, TT, FF on two input ports | r06, sign-off `slack` | open |
 | `clk_core` insertion | 250 to 350 ps at every sink | 324.2 to 401.6 ps at SS, extracted (SRAM pins 334.0 to 401.6) | r06, `scripts/clock_report.tcl` | open |
@@ -58,14 +58,14 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | Clock-pin slew | 60 ps at TT | 120.9 ps on 44 of 14,367 pins | r06, sign-off `clocks` | open |
 | Hold buffers | under 10% of standard-cell area | 8,287 cells, 2.83% of cell area | r06, `scripts/hold_ledger.tcl` | met |
 | SLVT share | at most 35% of cells | 7.74% of cells | r06, `scripts/cell_mix.tcl` | met |
-| Utilization | 54% at global placement, 1.6:1 outline | 53.4%, core 286.0 x 180.4 um (1.59:1) | r02, r06 | met |
+| Utilization | 54% at global placement, 1.6:1 outline | 53.3% at global placement, core 289.6 x 180.4 um (1.61:1) | `scripts/check_floorplan.tcl` in a CI run of 139c241 (frozen RTL) | met |
 | Routing | no overflow, no marker | no overflow, 0 router markers | r06 | met |
 | Static IR drop | 3% per rail | not computed (root muxes' supplies unconnected); the flow's own estimate 4.64% | r06 | open |
 | DRC | no class beyond a stock block's | 390 M6.W.2 and 91 V7.M7.EN.1 at the grid's via stacks | r06, sign-off `drc` | open |
 | LVS | every pin on its net | passed | r06, sign-off `lvs` | met |
 | Power | reported | 159.1 mW on the workload, SRAMs estimated | r06, sign-off `power` | reported |
 | Scan | every chain shifts | 16 of 16 chains on the final netlist | r06, `scripts/scan_shift_sim.sh` | met |
-| Reset | no unknown control output after reset | 13 of 13 checks | `scripts/four_state_sim.sh` | met |
+| Reset | no unknown control output after reset | 13 of 13 checks | `scripts/four_state_sim.sh`, r06 | met |
 
 ## Repository
 
