@@ -28,6 +28,14 @@ if {$functional} {
     set_clock_uncertainty -setup 60 [get_clocks clk_cfg]
     set_clock_uncertainty -hold 10 [get_clocks clk_cfg]
 
+    # Time both directions between clk_cfg and clk_core with clk_cfg's uncertainty
+    # A path takes its capturing clock's uncertainty, so without these the register fields and the
+    # snapshot's phase flops, launched by clk_cfg into clk_core, would see only clk_core's 30 ps.
+    foreach {launch capture} {clk_cfg clk_core clk_core clk_cfg} {
+        set_clock_uncertainty -setup 60 -from [get_clocks $launch] -to [get_clocks $capture]
+        set_clock_uncertainty -hold 10 -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+
     create_clock -name adc_dclk -period 1111 [get_ports adc_dclk]
     set_clock_uncertainty -setup 35 [get_clocks adc_dclk]
     set_clock_uncertainty -hold 10 [get_clocks adc_dclk]
@@ -73,9 +81,14 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Add 10% on the SRAM macros, whose views are typical only
+# Their delays and their setup and hold checks are both derated, so that the SRAM input hold at
+# FF and the bank address and write-bus setup at SS carry the same margin. Every SRAM figure still
+# rests on typical views and is an estimate.
 set sram_cells [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64 */fakeregfile_32x46}]
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late 1.10 $sram_cells
+set_timing_derate -cell_check -early 1.10 $sram_cells
+set_timing_derate -cell_check -late 1.10 $sram_cells
 
 # ----------------------------------------------------------------------------
 # West: ADC bus, source synchronous, timed at the pins
