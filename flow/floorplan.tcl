@@ -1,8 +1,7 @@
-# Die and core from synthesized area
+# Frozen outline and its utilization
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set tech [[ord::get_db] getTech]
 
 # Remove dead logic first, as the flow does right after this hook
 eliminate_dead_logic
@@ -38,7 +37,19 @@ foreach inst [$block getInsts] {
 }
 set scan_delta [expr {$flop_count > 0 ? $scan_area / $flop_count : 0.0}]
 
-# Find the row site and the M4 track pitch
+# Set the frozen outline
+# The outline was derived at RTL freeze from the synthesized area with scan flops and taps at
+# 54% and about 1.6:1, with the core origin and height on the row, site and M4 track grids, so
+# that the north bank row ends 0.12 um below the core edge with its pins on M4 tracks.
+set core_box {2.160 2.160 291.762 182.520}
+set die_box {0 0 293.922 184.680}
+set ::env(CORE_AREA) [join $core_box]
+set ::env(DIE_AREA) [join $die_box]
+
+# Estimate taps at one every 50 um of row plus two endcaps
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 set site NULL
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
@@ -46,66 +57,28 @@ foreach lib [[ord::get_db] getLibs] {
     break
   }
 }
-set site_width [$site getWidth]
-set row_height [$site getHeight]
-set m4_pitch [[$tech findLayer M4] getPitch]
-
-# Keep the core origin on the row, site and M4 track grids
-proc gcd {a b} {
-  while {$b != 0} {
-    lassign [list $b [expr {$a % $b}]] a b
-  }
-  return $a
-}
-set grid [expr {$row_height * $m4_pitch / [gcd $row_height $m4_pitch]}]
-set grid [expr {$grid * $site_width / [gcd $grid $site_width]}]
-set margin $grid
-
-# Estimate taps at one every 50 um of row plus two endcaps
-set utilization 0.54
-set aspect 1.6
+set rows [expr {int($core_height * $dbu / [$site getHeight])}]
 set tap_area [master_area [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]]
-set base_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($base_area * $aspect)}]
-set core_height [expr {$base_area / $core_width}]
-set rows [expr {$core_height * $dbu / $row_height}]
 set tap_count [expr {int(ceil($rows * ($core_width / 50.0 + 2)))}]
 set tap_total [expr {$tap_count * $tap_area}]
-set core_area [expr {($cell_area + $scan_area + $tap_total + $macro_area) / $utilization}]
 
-# Snap the height to an odd multiple of half the grid
-# The north bank row then ends 0.12 um below the core edge with its pins on M4 tracks,
-# because 42 um is 0.96 um past a multiple of the 2.16 um grid.
-set half_grid [expr {$grid / 2}]
-set height_dbu [expr {int(round(sqrt($core_area / $aspect) * $dbu / $half_grid)) * $half_grid}]
-if {($height_dbu / $half_grid) % 2 == 0} {
-  incr height_dbu $half_grid
-}
-set width_dbu [expr {int(round($core_area * $dbu * $dbu / $height_dbu / $site_width)) * $site_width}]
-
-# Set the outline for initialize_floorplan
-set core_x1 [expr {$margin + $width_dbu}]
-set core_y1 [expr {$margin + $height_dbu}]
-set die_x1 [expr {$core_x1 + $margin}]
-set die_y1 [expr {$core_y1 + $margin}]
-proc um {value} {
-  return [format %.3f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
-}
-set ::env(CORE_AREA) "[um $margin] [um $margin] [um $core_x1] [um $core_y1]"
-set ::env(DIE_AREA) "0 0 [um $die_x1] [um $die_y1]"
-
-# Report the derivation
-set width_um [expr {double($width_dbu) / $dbu}]
-set height_um [expr {double($height_dbu) / $dbu}]
+# Report the utilization that the netlist gives inside the outline
 set total [expr {$cell_area + $scan_area + $tap_total + $macro_area}]
-puts "Floorplan derivation"
+set utilization [expr {100.0 * $total / ($core_width * $core_height)}]
+puts "Floorplan utilization in the frozen outline"
 puts [format "  standard cells     %10.1f um2" $cell_area]
 puts [format "  scan swap          %10.1f um2  (%d flops x %.4f um2)" $scan_area $flop_count $scan_delta]
 puts [format "  taps (estimate)    %10.1f um2  (%d cells)" $tap_total $tap_count]
 puts [format "  macros             %10.1f um2" $macro_area]
 puts [format "  total              %10.1f um2" $total]
-puts [format "  core at %.0f%%       %10.1f um2" [expr {$utilization * 100}] $core_area]
-puts [format "  core               %.3f x %.3f um (aspect %.2f, utilization %.1f%%)" \
-  $width_um $height_um [expr {$width_um / $height_um}] [expr {100.0 * $total / ($width_um * $height_um)}]]
+puts [format "  core               %.3f x %.3f um (aspect %.2f)" $core_width $core_height [expr {$core_width / $core_height}]]
+puts [format "  utilization        %10.1f %%  (52 to 56%%)" $utilization]
 puts "  CORE_AREA          $::env(CORE_AREA)"
 puts "  DIE_AREA           $::env(DIE_AREA)"
+
+# Stop on a netlist that does not fit the outline
+if {$utilization > 56.0 || $utilization < 52.0} {
+  puts [format "FAIL floorplan utilization %.1f%% outside 52 to 56%%" $utilization]
+  error "the netlist gives [format %.1f $utilization]% in the frozen outline, outside 52 to 56%"
+}
+puts [format "PASS floorplan utilization %.1f%%" $utilization]
