@@ -130,6 +130,17 @@ stale words.
    8 ``adc_dclk`` cycles. The read side then resets its pointer and clears
    the data path (see `Resets`_).
 
+The write side clears its Gray pointer late in its reset, so the read side
+never reads past the last word written before it. When ``wr_in_reset``
+rises, the pointer can still take the one step of a word written in the
+cycle before. It then holds that value for at least 4 ``adc_dclk`` cycles,
+with ``wr_in_reset`` high, and only then returns to 0 in one change. Both
+signals cross through two-flop synchronisers and 4 ``adc_dclk`` cycles are
+longer than 4 ``clk_core`` cycles, so the read side sees ``wr_in_reset`` at
+least 4 ``clk_core`` cycles before the pointer clears, and has stopped
+reading by then. The first word it reads after the reset is the first word
+written after it.
+
 While ``adc_dclk`` is stopped, ``flush_req`` stays high and the FIFO stays
 empty. The FIFO restarts only with ``adc_dclk`` running.
 
@@ -218,9 +229,13 @@ The raw 32-bit beats wait in a 512 x 64 circular buffer made of the two
 256 x 64 macros (word address bit 0 selects the macro). One word holds two
 consecutive beats (the earlier in bits 31:0). Words are written on odd beats
 and read on even beats, so a macro never sees a read and a write in one
-cycle. ``DELAY`` sets the delay ``D`` in beats, an even number from 2 to
-1,020. The sample of beat ``b`` leaves the delay line as beat ``b`` of the
-delayed stream, while beat ``b + D`` is entering.
+cycle. ``DELAY`` sets the delay ``D`` in beats. ``D`` is ``DELAY`` with
+bit 0 cleared, and 0 acts as 2, so every value is accepted and ``D`` is an
+even number from 2 to 1,022 (``DELAY`` of 0 or 1 gives 2, 1,021 gives 1,020
+and 1,023 gives 1,022). The register reads back as written. At 1,022 the
+buffer holds 511 of its 512 words, and each word is read three beats before
+it is overwritten. The sample of beat ``b`` leaves the delay line as beat
+``b`` of the delayed stream, while beat ``b + D`` is entering.
 
 The delayed stream is valid only once ``D`` beats have been written since the
 last clear. Before that, timing recovery, the matched filter and frame sync

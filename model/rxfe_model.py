@@ -49,6 +49,11 @@ def unpack_word(word):
             signed(word >> 16, 8), signed(word >> 24, 8))
 
 
+def delay_beats(register):
+    delay = register & 0x3FE
+    return delay if delay else 2
+
+
 def midamble_decisions(rotation=0):
     symbols = []
     for k in range(32):
@@ -80,8 +85,7 @@ class Config:
         self.pilot_freq = values[0x08] & MASK32
         self.pilot_kp = values[0x0C] & 0x1F
         self.pilot_ki = (values[0x0C] >> 8) & 0x1F
-        delay = values[0x10] & 0x3FE
-        self.delay = delay if delay else 2
+        self.delay = delay_beats(values[0x10])
         self.timing_kp = values[0x14] & 0x1F
         self.timing_ki = (values[0x14] >> 8) & 0x1F
         self.timing_rate = values[0x18] & 0x3FFFF

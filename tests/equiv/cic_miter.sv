@@ -53,8 +53,8 @@ module cic_miter (
     // proven on its own
     logic [2:0]  outputs_equal;
     logic [5:0]  control_related;
-    logic [7:0]  component_related [2];
-    logic [24:0] invariant;
+    logic [8:0]  component_related [2];
+    logic [26:0] invariant;
 
     assign outputs_equal[0] = revised_valid == reference_valid;
     assign outputs_equal[1] = revised_i == reference_i;
@@ -77,19 +77,26 @@ module cic_miter (
     assign control_related[5] = !revised_step[2] || position <= 5'd2;
 
     // Relate the lagged integrators and the comb history of each component
+    // Each relation has one register alone on one side, and doubling is written as a sum,
+    // so that the solver can substitute the relation and cancel the sums as polynomials.
+    // The last relation holds for any inputs. It restates the revised RTL's triple of the
+    // current samples, so that the induction step may assume the triple that it loads.
     `define RELATE(ref, rev, related) \
         assign related[0] = rev.integrator1 == ref.integrator1; \
-        assign related[1] = rev.ramp - (rev.integrator1 << 1) \
+        assign related[1] = rev.ramp - rev.integrator1 - rev.integrator1 \
             + 32'($signed(rev.previous_triple)) == ref.integrator2; \
-        assign related[2] = rev.partial - (revised_step[2] ? rev.comb_sum : '0) \
-            == ref.integrator3 + rev.ramp - rev.integrator1 + ref.comb_offset; \
+        assign related[2] = rev.partial == (revised_step[2] ? rev.comb_sum : '0) \
+            + ref.integrator3 + rev.ramp - rev.integrator1 + ref.comb_offset; \
         assign related[3] = rev.comb1 == ref.previous_comb1; \
         assign related[4] = rev.comb2 == ref.previous_comb2; \
         assign related[5] = step[1] || ref.comb_offset \
             == -(ref.previous_integrator3 + ref.previous_comb1 + ref.previous_comb2); \
         assign related[6] = !step[0] || ref.block_comb == ref.integrator3 + ref.comb_offset; \
         assign related[7] = !step[1] \
-            || ref.block_comb == ref.previous_integrator3 + ref.comb_offset;
+            || ref.block_comb == ref.previous_integrator3 + ref.comb_offset; \
+        assign related[8] = 32'($signed(19'($signed(rev.sample0)) + 19'($signed(rev.sample1)) \
+            + (19'($signed(rev.sample0)) << 1) + (19'($signed(rev.sample1)) << 1))) \
+            == 32'($signed(rev.sample0)) * 3 + 32'($signed(rev.sample1)) * 3;
 
     `RELATE(u_reference.g_component[0], u_revised.g_component[0], component_related[0])
     `RELATE(u_reference.g_component[1], u_revised.g_component[1], component_related[1])
@@ -98,7 +105,7 @@ module cic_miter (
                         outputs_equal};
 
     always_comb begin
-        for (int k = 0; k < 25; k++) begin
+        for (int k = 0; k < 27; k++) begin
             assert (invariant[k]);
         end
     end

@@ -17,7 +17,8 @@ from model.waveform import TestSignal
 
 import gen_vectors
 
-FAULTS = ("pilot_sign", "gardner_sign", "midamble_order", "theta_sign")
+FAULTS = ("pilot_sign", "gardner_sign", "midamble_order", "theta_sign", "delay_clamp")
+DELAY_BOUNDS = {0: 2, 1: 2, 2: 2, 3: 2, 1020: 1020, 1021: 1020, 1022: 1022, 1023: 1022}
 
 
 def apply_fault(name):
@@ -35,6 +36,9 @@ def apply_fault(name):
     elif name == "theta_sign":
         rotate = rxfe_model.Derotator.rotate
         rxfe_model.Derotator.rotate = staticmethod(lambda samples, theta: rotate(samples, -theta))
+    elif name == "delay_clamp":
+        delay_beats = rxfe_model.delay_beats
+        rxfe_model.delay_beats = lambda register: min(delay_beats(register), 1020)
 
 
 def stream_frames(stream):
@@ -161,6 +165,25 @@ def test_decisions():
     return good
 
 
+def test_delay_bounds():
+    words = [(0x01000000 * (index % 97)) ^ index for index in range(2600)]
+    good = True
+    for value, delay in DELAY_BOUNDS.items():
+        model = rxfe_model.Rxfe(rxfe_model.Config({0x10: value}))
+        left = []
+        back = model._back
+        model._back = lambda beat, word: (left.append((model.beat, beat, word)), back(beat, word))
+        model.run(words)
+        in_order = all(entering - beat == delay and word == words[beat]
+                       for entering, beat, word in left)
+        first = left[0] if left else None
+        print("  DELAY %4d: D = %4d, first word leaves with beat %s entering, %d words delayed" % (
+            value, model.delay, first[0] if first else "none", len(left)))
+        good &= model.delay == delay and in_order and first is not None and first[:2] == (delay, 0)
+        good &= len(left) == len(words) - delay
+    return good
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--fault", choices=FAULTS, help="break the model on purpose")
@@ -170,7 +193,7 @@ def main():
         apply_fault(arguments.fault)
 
     tests = [("phase step", test_phase_step), ("frames and rate", test_frames_and_rate),
-             ("decisions", test_decisions)]
+             ("decisions", test_decisions), ("delay bounds", test_delay_bounds)]
     passed = 0
     failed = 0
     for name, test in tests:
