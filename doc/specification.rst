@@ -451,6 +451,23 @@ No port accepts a transfer while the logic behind it is in reset:
 ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready`` and
 ``m_axis_tvalid`` are low, and ``adc_valid`` is ignored.
 
+While the synchronised core reset is high, the shadow registers load the
+register file's values on every ``clk_core`` cycle, and they load once more
+in the cycle after it falls, so a write made during the reset takes effect as
+the core leaves it. The data path is cleared during the reset, and the only
+shadow value that reaches a port there is ``TIMING_RATE``, which
+``TIMING_STEP`` shows while the timing loop has made no update since the last
+clear. What ``TIMING_STEP`` reads while the core reset is asserted is not
+defined, and you must not rely on it.
+
+The load in the first cycle of the reset can therefore be seen only by a
+``TIMING_STEP`` read early in a core reset, after a ``TIMING_RATE`` write that
+was not committed. Without that load, such a read returns the previous rate
+for one more ``clk_core`` cycle, so the mutant that removes it (``reset``
+stuck at 0 in the configuration shadow's load condition) is not equivalent.
+Because the value in that window is not defined, no test judges it, and the
+mutant remains a survivor.
+
 Status snapshot
 ---------------
 

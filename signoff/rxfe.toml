@@ -22,9 +22,10 @@ sdc = ["constraints/rxfe.sdc"]
 name = "fakeram7_256x32"
 model = ["rtl/macro_models/fakeram7_256x32.sv"]
 
+# The delay line's model also counts its enabled edges for the testbench's check of one macro a beat
 [[macro]]
 name = "fakeram_256x64"
-model = ["rtl/macro_models/fakeram_256x64.sv"]
+model = ["tb/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeregfile_32x46"

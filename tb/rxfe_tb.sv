@@ -149,6 +149,8 @@ module rxfe_tb;
     endfunction
 
     task automatic finish_run();
+        check_delay_ram_enables();
+        check_timing_loop();
         if (errors == 0) begin
             $display("[bench] %s finished at %0.1f ns, %0d clk_core cycles", test_name, $realtime, core_cycle);
             $display("BENCH PASS");
@@ -240,6 +242,7 @@ module rxfe_tb;
     int adc_valid_percent = 50;
     int adc_gap_period = 0;
     int adc_slot = 0;
+    longint adc_words_driven = 0;
 
     always @(posedge adc_clock) begin
         #(adc_drive_ns);
@@ -252,6 +255,7 @@ module rxfe_tb;
                     adc_data = adc_words[adc_index][31:0];
                     adc_valid = 1'b1;
                     adc_index++;
+                    adc_words_driven++;
                 end else begin
                     adc_valid = 1'b0;
                     adc_mode = ADC_IDLE;
@@ -260,10 +264,13 @@ module rxfe_tb;
             ADC_RANDOM: begin
                 adc_data = random_next();
                 adc_valid = 1'b1;
+                adc_words_driven++;
             end
             ADC_RANDOM_GAPS: begin
                 adc_data = random_next();
                 adc_valid = random_range(0, 99) < adc_valid_percent;
+                if (adc_valid)
+                    adc_words_driven++;
             end
             default: begin
                 adc_valid = 1'b0;
@@ -688,6 +695,7 @@ module rxfe_tb;
         cfg_rst_n = 1'b0;
         adc_rst_n = 1'b0;
         release_after_minimum(RESET_ALL);
+        arm_delay_ram_check();
         $display("[bench] resets released at %0.3f ns", $realtime);
         mon_mode = MON_FORBID;
         wait_fifo_live();
@@ -1422,6 +1430,7 @@ module rxfe_tb;
         #(core_drive_ns + 0.01 * random_range(0, 70));
         adc_mode = ADC_RANDOM_GAPS;
         pulse_resets(RESET_ALL);
+        arm_delay_ram_check();
         adc_mode = ADC_IDLE;
         tready_mode = TREADY_HIGH;
         $display("[bench] all resets released at %0.3f ns", $realtime);
@@ -1509,6 +1518,138 @@ module rxfe_tb;
         run_scenario(0);
         check_status(0, 0);
     endtask
+
+    // Delay-line macro enables
+    // Every beat uses at most one of the two macros, since word address bit 0 selects the macro. Their pins
+    // lie inside the design, so the macro model counts the edges on which it is enabled and the bench judges.
+    int unsigned delay_ram_enables_armed = 0;
+    int unsigned delay_ram_overlaps_armed = 0;
+    bit delay_ram_armed = 1'b0;
+
+    // Judge only edges after a reset, because the hold flops before the macros start random
+    task automatic arm_delay_ram_check();
+        delay_ram_enables_armed = delay_ram_monitor::enables;
+        delay_ram_overlaps_armed = delay_ram_monitor::overlaps;
+        delay_ram_armed = 1'b1;
+    endtask
+
+    function automatic void check_delay_ram_enables();
+        int unsigned enables;
+        int unsigned overlaps;
+        if (!delay_ram_armed) begin
+            fail("the delay-line enable check was never armed by a reset");
+            return;
+        end
+        enables = delay_ram_monitor::enables - delay_ram_enables_armed;
+        overlaps = delay_ram_monitor::overlaps - delay_ram_overlaps_armed;
+        $display("[bench] delay-line macros enabled on %0d edges, both at once on %0d", enables, overlaps);
+        if (enables == 0)
+            fail("no delay-line macro was enabled after the reset");
+        if (overlaps != 0)
+            fail($sformatf("both delay-line macros were enabled on %0d edges, where a beat uses one", overlaps));
+    endfunction
+
+`ifdef RXFE_RTL_PROBES
+    // Timing loop probe
+    // This part names signals inside the RTL. Sign-off's bench rules forbid that, and the netlists have no such
+    // hierarchy, so only tests/timing_loop/run.sh builds it, on the RTL, with +define+RXFE_RTL_PROBES.
+    localparam int LOOP_BEATS = 20;
+    localparam int LOOP_CYCLE_LIMIT = 24;
+    localparam int LOOP_LEAD_CYCLES = 16;
+    localparam int ADC_HISTORY = 256;
+
+    longint pair_cycle [$];
+    longint pair_beat [$];
+    longint adc_history [ADC_HISTORY];
+    longint back_beats = 0;
+    bit interpolant_odd = 1'b0;
+    bit pair_seen = 1'b0;
+    int loop_updates = 0;
+    int loop_judged = 0;
+    int loop_min_beats = 0;
+    int loop_max_beats = 0;
+    int loop_max_cycles = 0;
+
+    // Judge the cycle bound where the ADC gave 0.9 words per clk_core cycle, its full rate, with one word of slack
+    function automatic bit adc_full_rate(input int cycles);
+        longint words;
+        if (core_cycle < cycles || cycles >= ADC_HISTORY)
+            return 1'b0;
+        words = adc_history[core_cycle % ADC_HISTORY] - adc_history[(core_cycle - cycles) % ADC_HISTORY];
+        return 10 * words >= 9 * cycles - 10;
+    endfunction
+
+    function automatic void measure_loop(input longint cycle, input longint beat);
+        longint start_cycle;
+        longint start_beat;
+        int cycles;
+        int beats;
+        if (pair_cycle.size() == 0) begin
+            fail("timing loop: a control word with no pair waiting for it");
+            return;
+        end
+        start_cycle = pair_cycle.pop_front();
+        start_beat = pair_beat.pop_front();
+        cycles = int'(cycle - start_cycle + 1);
+        beats = int'(beat - start_beat + 1);
+        loop_updates++;
+        if (loop_updates == 1 || beats < loop_min_beats)
+            loop_min_beats = beats;
+        if (beats > loop_max_beats)
+            loop_max_beats = beats;
+        if (beats != LOOP_BEATS)
+            fail($sformatf("timing loop: the step of beat %0d came %0d beats after its pair, expected %0d", beat, beats,
+                           LOOP_BEATS));
+        if (adc_full_rate(cycles + LOOP_LEAD_CYCLES)) begin
+            loop_judged++;
+            if (cycles > loop_max_cycles)
+                loop_max_cycles = cycles;
+            if (cycles > LOOP_CYCLE_LIMIT)
+                fail($sformatf("timing loop: %0d clk_core cycles from the interpolator input to the step at the full ADC rate, limit %0d",
+                               cycles, LOOP_CYCLE_LIMIT));
+        end
+    endfunction
+
+    // Sample at the falling edge, where the values stand that the next rising edge takes
+    always @(negedge core_clock) begin
+        int interpolants;
+        adc_history[core_cycle % ADC_HISTORY] = adc_words_driven;
+        if (dut.u_timing_recovery.clear) begin
+            pair_cycle.delete();
+            pair_beat.delete();
+            interpolant_odd = 1'b0;
+            pair_seen = 1'b0;
+        end else if (dut.u_timing_recovery.beat) begin
+            back_beats++;
+
+            // Close the loop of the oldest pair when the step takes a control word
+            if (dut.u_timing_recovery.u_nco.control_valid)
+                measure_loop(core_cycle, back_beats);
+
+            // Open a loop for each pair completed at the interpolator input, from the second on
+            interpolants = 1 + int'(dut.u_timing_recovery.u_nco.second_valid);
+            if (int'(interpolant_odd) + interpolants >= 2) begin
+                if (pair_seen) begin
+                    pair_cycle.push_back(core_cycle);
+                    pair_beat.push_back(back_beats);
+                end
+                pair_seen = 1'b1;
+            end
+            interpolant_odd = ((int'(interpolant_odd) + interpolants) % 2) == 1;
+        end
+    end
+
+    function automatic void check_timing_loop();
+        $display("[bench] timing loop: %0d steps, %0d to %0d beats, %0d judged at the full ADC rate, at most %0d cycles (limit %0d)",
+                 loop_updates, loop_min_beats, loop_max_beats, loop_judged, loop_max_cycles, LOOP_CYCLE_LIMIT);
+        if (loop_judged == 0)
+            fail("timing loop: no step was judged at the full ADC rate");
+    endfunction
+`else
+    function automatic void check_timing_loop();
+        $display("[bench] timing loop probe not built, since it needs the RTL hierarchy (tests/timing_loop/run.sh)");
+    endfunction
+`endif
 
     // Run selection
     initial begin
