@@ -12,16 +12,11 @@ hierarchy -check -top $top
 # Flatten with "/" so that constraints find u_unit/register names
 scratchpad -set flatten.separator /
 
-# Keep synchroniser flops apart
-# Flat synthesis would merge two synchronisers of one signal into one chain, and the
-# crossing check finds each chain by its own registers.
-setattr -set keep 1 {rxfe_bit_sync$*/t:$*dff*} {rxfe_reset_sync$*/t:$*dff*}
-
-# Keep the beat enable replicas apart
-# Word-size reduction merges equal bits of one register even when the cell is kept, so
-# the replicas are split into single-bit flops first.
-simplemap {rxfe_beat_fanout$*/t:$*dff*}
-setattr -set keep 1 {rxfe_beat_fanout$*/t:$_*DFF*}
+# Map register arrays word by word
+# Arrays are mapped to flops before the memory passes can join their words into wider
+# ones (cordic x[1] to x[3] inside x[0]), which would give the flops names the RTL lacks.
+memory_collect
+memory_map
 
 # Keep each top-level unit whole until it is mapped
 # Units are measured one by one to size the floorplan regions.
@@ -34,10 +29,20 @@ foreach module [tee -q -s result.string select -list-mod =*] {
 }
 puts "Keeping [llength $units] top-level units"
 
+# Keep every flop as a bit of its own
+# Every flop is split to single bits and kept before the first optimization, because the
+# RTL comparison and the crossing check find registers by name. Flat synthesis would
+# otherwise merge equal registers (synchronisers of one signal, the beat enable replicas)
+# and drop constant and sign-copy bits, even of a kept word.
+simplemap t:\$*ff*
+setattr -set keep 1 t:\$_*DFF*
+puts "Keeping [llength [tee -q -s result.string select -list t:\$_*DFF*]] flops"
+
 # Run coarse synthesis
+# State machines keep the RTL's encoding, because recoding renames and adds state bits.
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -top $top -flatten -run :fine {*}$synth_args
+synth -top $top -flatten -nofsm -run :fine {*}$synth_args
 synth -top $top -run fine: {*}$synth_args
 
 # Drop simulation-only cells
@@ -89,6 +94,13 @@ if { [env_var_exists_and_non_empty ABC_CLOCK_PERIOD_IN_PS] } {
 abc {*}$abc_args
 splitnets
 opt_clean -purge
+
+# Drop flops that nothing reads
+# Kept flops whose loads were optimized away are released and removed here. No pass that
+# merges cells runs after this point.
+setattr -unset keep t:DFFHQN*
+opt_clean -purge
+puts "Mapped [llength [tee -q -s result.string select -list t:DFFHQN*]] flops"
 
 # Report each unit before flattening
 tee -q -o $reports/synth_stat.json stat -json {*}$lib_args -top $top
