@@ -73,6 +73,9 @@ $(call hook,POST_GLOBAL_PLACE_TCL,scan_stitch.tcl)
 $(call hook,POST_RESIZE_TCL,placement_repair.tcl)
 $(call hook,POST_DETAIL_PLACE_TCL,placement_pictures.tcl)
 export GPL_TIMING_DRIVEN = 1
+# Repair slew to 10% inside the Liberty limit of 320 ps
+# Run r06 left up to 0.341 ns on 2 to 41 pins after routing, where repair aimed at the limit itself.
+export SLEW_MARGIN = 10
 
 # Corners
 # Repair sees the slow and the fast corner together. The SRAM views are typical only, so

@@ -83,9 +83,28 @@ put_macro [lindex $delay 0] $core_x0 $core_y0 MY
 put_macro [lindex $delay 1] $delay_east_x $core_y0 R0
 set channels [list [list [expr {$core_x0 + $delay_width}] $delay_east_x $core_y0 [expr {$core_y0 + $delay_height}] north]]
 
+# Find the shift that puts a mirrored bank's pins back on the M4 tracks
+# The banks' address, enable and clock pins lie at the top of their edge (35 to 41.4 um). The
+# north row is mirrored about x so that they face the strip between the rows, where their drivers
+# sit, instead of the core's top edge, where repair buffers on those nets find no row.
+proc track_shift {master pin_name row_y} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+  lassign [$grid getGridPatternY 0] origin count step
+  set box [[$master findMTerm $pin_name] getBBox]
+  set centre [expr {$row_y + [$master getHeight] - ([$box yMin] + [$box yMax]) / 2}]
+  return [expr {($centre - $origin) % $step}]
+}
+
 # Place the bank rows flush east, as back-to-back pairs with a pin channel each
-set north_y [snap_down [expr {$core_y1 - $bank_height}] $core_y0 $y_grid]
-foreach {row_y first mouth} [list $core_y0 0 north $north_y 8 south] {
+# Both rows stand three grid steps (6.48 um) inside the core's north and south edges. Repair puts
+# buffers on nets that run over a row, and without rows beyond it the nearest legal site lay more
+# than 100 rows away (DPL-0036 on a buffer at the core's top edge over bank 12).
+set bank_inset [expr {3 * $y_grid}]
+set south_y [expr {$core_y0 + $bank_inset}]
+set north_y [snap_down [expr {$core_y1 - $bank_inset - $bank_height}] $core_y0 $y_grid]
+set north_y [expr {$north_y - [track_shift [[lindex $banks 8] getMaster] clk $north_y]}]
+foreach {row_y first mouth orientations} [list $south_y 0 north {MY R0} $north_y 8 south {R180 MX}] {
   set edge $core_x1
   set places {}
   for {set pair 0} {$pair < 4} {incr pair} {
@@ -95,7 +114,7 @@ foreach {row_y first mouth} [list $core_y0 0 north $north_y 8 south] {
     lappend channels [list [expr {$west_x + $bank_width}] $east_x $row_y [expr {$row_y + $bank_height}] $mouth]
     set edge $west_x
   }
-  foreach x $places inst [lrange $banks $first [expr {$first + 7}]] orientation {MY R0 MY R0 MY R0 MY R0} {
+  foreach x $places inst [lrange $banks $first [expr {$first + 7}]] orientation [concat {*}[lrepeat 4 $orientations]] {
     put_macro $inst $x $row_y $orientation
   }
 }

@@ -119,19 +119,25 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 set m4_pitch [[$tech findLayer M4] getPitch]
+lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] track_origin track_count track_step
 set grid_misses {}
 foreach inst $macros {
   set box [$inst getBBox]
   set x [$box xMin]
   set y [$box yMin]
-  if {![$inst isFixed] || ($x - $core_x0) % $site_width != 0 || ($y - $core_y0) % $row_height != 0
-      || $y % $m4_pitch != 0 || $x < $core_x0 || $y < $core_y0 || [$box xMax] > $core_x1
-      || [$box yMax] > $core_y1} {
+  set clock_pin [$inst findITerm clk]
+  if {$clock_pin eq "NULL"} {
+    set clock_pin [$inst findITerm wclk]
+  }
+  set pin_box [$clock_pin getBBox]
+  set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {![$inst isFixed] || ($x - $core_x0) % $site_width != 0 || ($pin_centre - $track_origin) % $track_step != 0
+      || $x < $core_x0 || $y < $core_y0 || [$box xMax] > $core_x1 || [$box yMax] > $core_y1} {
     lappend grid_misses [$inst getName]
   }
 }
 result macro_grid [expr {[llength $grid_misses] == 0}] \
-  "fixed, inside the core, on site, row and M4 track grids; misses: [llength $grid_misses] $grid_misses"
+  "fixed, inside the core, on the site grid with pins on M4 tracks; misses: [llength $grid_misses] $grid_misses"
 
 # Check no two macros overlap
 set overlaps 0
@@ -161,22 +167,29 @@ result delay_line [expr {[[lindex $delay 0] getOrient] eq "MY" && [[lindex $dela
     && $channel >= $channel_min && $channel <= $channel_max}] \
   "MY at ([um [$west xMin]], [um [$west yMin]]), R0 at ([um [$east xMin]], [um [$east yMin]]), channel [um $channel] um"
 
-# Check the bank rows flush east, as pairs with pin channels
+# Check the bank rows flush east, 6.48 um inside the north and south edges, as pairs with pin
+# channels, the north row mirrored about x
+set bank_inset [expr {round(6.48 * $dbu)}]
 foreach first {0 8} row_name {south north} {
   set row [lrange $banks $first [expr {$first + 7}]]
   set problems {}
   for {set k 0} {$k < 8} {incr k} {
     set inst [lindex $row $k]
     set box [$inst getBBox]
-    set want [expr {$k % 2 == 0 ? "MY" : "R0"}]
+    if {$row_name eq "south"} {
+      set want [expr {$k % 2 == 0 ? "MY" : "R0"}]
+    } else {
+      set want [expr {$k % 2 == 0 ? "R180" : "MX"}]
+    }
     if {[$inst getOrient] ne $want} {
       lappend problems "[$inst getName] is [$inst getOrient]"
     }
-    if {$row_name eq "south" && [$box yMin] != $core_y0} {
-      lappend problems "[$inst getName] not on the south edge"
+    if {$row_name eq "south" && [$box yMin] - $core_y0 != $bank_inset} {
+      lappend problems "[$inst getName] [um [expr {[$box yMin] - $core_y0}]] um above the south edge"
     }
-    if {$row_name eq "north" && $core_y1 - [$box yMax] >= $row_height} {
-      lappend problems "[$inst getName] [um [expr {$core_y1 - [$box yMax]}]] um below the north edge"
+    set north_gap [expr {$core_y1 - [$box yMax]}]
+    if {$row_name eq "north" && ($north_gap < $bank_inset || $north_gap >= $bank_inset + $row_height)} {
+      lappend problems "[$inst getName] [um $north_gap] um below the north edge"
     }
     if {$k > 0} {
       set gap [expr {[$box xMin] - [[[lindex $row [expr {$k - 1}]] getBBox] xMax]}]
@@ -193,7 +206,7 @@ foreach first {0 8} row_name {south north} {
     lappend problems "[um $east_gap] um from the east edge"
   }
   result bank_row_$row_name [expr {[llength $problems] == 0}] \
-    "banks $first to [expr {$first + 7}] west to east, MY/R0 pairs, east gap [um $east_gap] um; [join $problems {; }]"
+    "banks $first to [expr {$first + 7}] west to east, [expr {$row_name eq "south" ? "MY/R0" : "R180/MX"}] pairs, east gap [um $east_gap] um; [join $problems {; }]"
 }
 
 # Check keep-outs around macros
