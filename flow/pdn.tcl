@@ -21,12 +21,24 @@ puts "Connected the supplies, [llength $kept] kept cells included"
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Strap sizes
-# Static drop is budgeted at 3% of 0.70 V, 21 mV a rail. The densest load is a bank row,
-# 2.0 mW over 8.36 x 42 um, or 8.1 uA/um2. Current comes down from M9 at the M8 straps,
-# 10.8 um apart for each net, and spreads along M5 (0.12 um, 3.9 ohm/um) with M6 across.
-# An M5 stripe carrying a 5.4 um band between two M8 straps drops
-# 8.1e-6 x 5.4 x 3.9 x 10.8^2 / 8, about 2.5 mV. The M1 and M2 rails between M5 stripes
-# drop under 0.2 mV and each via stack under 1 mV, so the grid stays near 0.5% of the supply.
+# Static drop is budgeted at 3% of 0.70 V, 21 mV a rail, with the M9 pins as sources.
+# Sign-off adds the specified macro power to Liberty's own, which came to 2.8 mW a bank and
+# 2.3 mW a delay-line macro in run r06. A bank then draws 4.8 mW (6.9 mA over 8.36 x 42 um,
+# 19.6 uA/um2) and a delay-line macro 5.3 mW (7.6 mA over 16.72 x 42 um, 10.8 uA/um2).
+# The core's M5 stripes stop at every macro halo, so each macro gets its own path up: M4 pins,
+# macro M5 at 2.4 um, then M6, M7 and M8 at 5.4 um and M9 at 10.8 um, all passing over it.
+# With 0.463 ohm a square on M5, 0.380 on M6 and 0.401 on M7 to M9, and 11.8 ohm a V4 or V5
+# cut, 8.2 a V6 or V7 cut and 6.3 a V8 cut, a bank drops
+#   M8, 1.6 um, 5.4 um band, 10.8 um between M9       19.6e-6 x 5.4 x 0.25 x 10.8^2 / 8    0.4 mV
+#   M7, 0.544 um, 5.4 um band, 5.4 um between M8      19.6e-6 x 5.4 x 0.74 x 5.4^2 / 8     0.3 mV
+#   M6, 0.288 um, 5.4 um band, 5.4 um between M7      19.6e-6 x 5.4 x 1.32 x 5.4^2 / 8     0.5 mV
+#   macro M5, 0.12 um, 2.4 um band, 5.4 um between M6 19.6e-6 x 2.4 x 3.86 x 5.4^2 / 8     0.7 mV
+#   M5 to M6 vias, 2 cuts, 254 uA each                254e-6 x 5.9                         1.5 mV
+#   M4 to M5 and M6 to M9 vias                                                             0.5 mV
+# or 3.8 mV (0.5%) in all. The delay-line pair, at 0.55 times the density, drops 2.1 mV. The
+# FIFO draws 9.6 mA over 6.08 x 16.8 um (94 uA/um2), so its M5 stripes are 1.2 um apart to
+# double the M4 and M6 vias. Without a path over the banks, three banks' current ran 35 um
+# along M6 to the first core M5 stripe at the east end of each row.
 
 # Grid over the core, pins on M9
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -34,26 +46,30 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-
-# Keep M8 straps between the M6 stripe pairs
-# The M6 pair spans 0.37 to 1.04 um of each 5.4 um, and the M8 pair 1.34 to 5.04 um, so the M5
-# to M8 stacks land on M6 clear of the other net.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.5 -pitch 10.8 -offset 2.14
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.5 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
 
 # Vias of the core grid
-# At the default cut pitch the V6 and V8 arrays break the deck's cut spacing (V6 needs 0.045 um,
-# V8 fails the wire check), so the M5 to M8 stacks use 0.078 um and M8 to M9 uses 0.114 um.
+# Every via above M5 joins two straps of their own, since a stack from M5 to M8 leaves M6
+# and M7 patches that break M6.W.2 and V7.M7.EN.1. At the default cut pitch the V6 and V8
+# arrays break the deck's cut spacing, so they are given explicitly.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids, supplies on M4
-define_pdn_grid -name macros -macro -cells {fakeram7_256x32 fakeram_256x64 fakeregfile_32x46} \
+define_pdn_grid -name rams -macro -cells {fakeram7_256x32 fakeram_256x64} \
   -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.4 -offset 0.5
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.4 -offset 0.5
+add_pdn_connect -grid rams -layers {M4 M5}
+add_pdn_connect -grid rams -layers {M5 M6}
 
+define_pdn_grid -name fifo -macro -cells {fakeregfile_32x46} \
+  -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid fifo -layer M5 -width 0.12 -spacing 0.072 -pitch 1.2 -offset 0.3
+add_pdn_connect -grid fifo -layers {M4 M5}
+add_pdn_connect -grid fifo -layers {M5 M6}
