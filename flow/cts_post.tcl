@@ -261,6 +261,9 @@ if { $core_scan - $adc_scan >= 15 } {
   puts "WARNING: the scan_clk delay ahead of the adc_dclk root mux stopped at $scan_delay buffers"
 }
 
+# Order the scan chains by clock leaf
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Repair setup and hold
 repair_timing_helper
 detailed_placement
