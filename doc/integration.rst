@@ -2,49 +2,118 @@ Topminnow-RXFE integration notes
 ================================
 
 ``rxfe`` is a hard block that you place once for each optical channel. It
-takes the ADC bus on its west side, sends frames east on AXI4-Stream, is
+takes the ADC bus on its west edge, sends frames east on AXI4-Stream, is
 programmed over AXI4-Lite from the north and has its scan ports on the south
-side. Its outline is about 228 x 144 um including the core margin (planned),
-with supply pins on M9 and signal pins on M4 and M5 at the edges. Signals use
-M2 to M7 inside the block, and M8 and M9 carry its power grid.
+edge. Signals route on M2 to M7 inside the block, and M8 and M9 carry its
+power grid. Signal pins lie on M4 on the west and east edges and on M5 on the
+north and south edges. The supply pins are the block's M9 straps.
 
-The figures in these notes are planned or taken from the constraints. No run
-has produced the hand-over views yet, and figures that involve the SRAM macros
-rest on their typical-only views, so they are estimates.
+The figures below name the run that produced them. Run r06 was routed from
+RTL older than the freeze, on a 290.358 x 184.680 um die. The frozen outline
+is 293.922 x 184.680 um (run r08), so every pin position, latency, current
+and drop from r06 will change when the views are written from the final
+database.
 
-Hand-over
----------
+Views
+-----
+
+The views are written from the routed database by
+``scripts/views/write_views.sh`` (``make views``) into ``build/views``. Each
+Liberty model is written in an OpenROAD session that holds only its own
+corner, because with several corners loaded the fast model takes the slow
+clock-to-output delay. The LEF, the Liberty models, the mode constraints and
+the scan description are also committed under ``views/``. The layout,
+netlists and parasitics stay in the build folder.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Contents
-   * - GDS
-     - Final layout. The kit has no layout for the fakeram and fakeregfile
-       macros, so their cells in the GDS are empty.
-   * - Netlist
-     - Final Verilog netlist with scan chains, lockup latches and hold
-       buffers, and the 19 macros as instances.
-   * - Constraints
-     - ``constraints/rxfe.sdc``, read once with ``SIGNOFF_MODE=func`` and
-       once with ``SIGNOFF_MODE=shift``. It sources the sign-off command's
-       port-budget script (``sdc.tcl``), which your timing session must
-       also load.
-   * - LEF
-     - Abstract with the outline, pins and routing obstructions.
-   * - Liberty timing abstract
-     - Port timing at SS, TT and FF, with the clock latencies of the built
-       trees.
-   * - SPEF
-     - Parasitics extracted from the final layout, for flat timing of the
-       chip.
-   * - Hold ledger
-     - Hold cells and their area by origin (ADC bus, ``clk_cfg`` crossing,
-       SRAM pins, scan shift), summing to the reported total.
+     - Committed
+   * - ``rxfe.gds``
+     - The filled, routed layout. The kit has no layout for the fakeram and
+       fakeregfile macros, so their cells are empty.
+     - no
+   * - ``rxfe.lef``
+     - Outline, signal pins, supply pins on M9, and obstructions over the
+       whole outline on M1 to M8.
+     - yes
+   * - ``rxfe_SS.lib``, ``rxfe_TT.lib``, ``rxfe_FF.lib``
+     - Timing models of the ``func`` mode at SS (0.63 V, 100 C), TT
+       (0.70 V, 25 C) and FF (0.77 V, 0 C), with the clock trees inside the
+       arcs.
+     - yes
+   * - ``rxfe.v``, ``rxfe_pg.v``
+     - The final netlist without physical-only cells, and with every cell
+       and the ``VDD`` and ``VSS`` connections.
+     - no
+   * - ``rxfe.spef``
+     - Parasitics extracted from the routed layout.
+     - no
+   * - ``rxfe_func.sdc``, ``rxfe_shift.sdc``
+     - The block's constraints of each mode as sign-off reads them, with
+       propagated clocks and the port budgets resolved to reference pins at
+       SS.
+     - yes
+   * - ``rxfe_scan.rst``
+     - The 16 chains with their ports, lengths, sections, clock trees and
+       lockup latches, and the shift protocol.
+     - yes
 
-The views are built from a clean checkout by the sign-off build and taken from
-the run that passes sign-off. None of them is kept in the repository.
+The platform's extraction rules hold a single RC corner, so one SPEF serves
+SS, TT and FF. Use it with each corner's Liberty.
+
+Pins
+----
+
+Pins are spaced 0.96 um apart. Positions are pin centres in um from the lower
+left corner of the die, along the edge, from bit 0 to the top bit. The table
+is from run r06.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Position (um)
+   * - West
+     - ``adc_data[31:0]``
+     - M4
+     - y 76.044 to 106.764, with ``adc_dclk`` at 92.364
+   * - West
+     - ``adc_rst_n``, ``adc_valid``
+     - M4
+     - y 107.724, 108.684
+   * - East
+     - ``m_axis_tdata[31:0]``
+     - M4
+     - y 75.564 to 105.324
+   * - East
+     - ``m_axis_tlast``, ``m_axis_tready``, ``m_axis_tuser``,
+       ``m_axis_tvalid``
+     - M4
+     - y 106.284, 107.244, 108.204, 109.164
+   * - North
+     - ``s_axil_araddr[7:0]`` to ``s_axil_wvalid``
+     - M5
+     - x 51.276 to 144.396, in name order
+   * - North
+     - ``cfg_rst_n``, ``clk_cfg``, ``clk_core``, ``core_rst_n``
+     - M5
+     - x 145.356, 146.316, 147.276, 148.236
+   * - South
+     - ``scan_clk``, ``scan_en``
+     - M5
+     - x 103.116, 104.076
+   * - South
+     - ``scan_in[15:0]``, ``scan_mode``, ``scan_out[15:0]``
+     - M5
+     - x 105.036 to 119.436, 120.396, 121.356 to 135.756
+
+The abstract step writes the same list for any database to
+``build/views/rxfe_pins.txt``.
 
 Clocks
 ------
@@ -60,60 +129,130 @@ Clocks
      - The PLL's main output.
    * - ``clk_cfg``
      - 500 MHz
-     - The same PLL divided by 2, with its rising edges aligned with rising
-       edges of ``clk_core`` at the pins.
+     - The same PLL divided by 2, with its rising edges on rising edges of
+       ``clk_core`` at the block's pins.
    * - ``adc_dclk``
      - 900 MHz at most
-     - The ADC's forwarded clock, routed with ``adc_data`` and ``adc_valid``
-       so that the bus meets its window at the pins.
+     - The ADC's forwarded clock, routed with ``adc_data`` and ``adc_valid``.
    * - ``scan_clk``
      - 100 MHz at most
      - The test clock, used in shift only.
 
-``clk_cfg`` and ``clk_core`` are timed as synchronous clocks with no
-synchroniser between them. The constraints place both rising edges at 0 ns, so
-you must deliver them edge-aligned, and any offset between them at the pins
-must be covered in your timing of the block. ``adc_dclk`` is asynchronous
-to both and can stop at any time.
+The block times ``clk_cfg`` and ``clk_core`` as synchronous clocks with no
+synchroniser between them, and ``adc_dclk`` as asynchronous to both.
 
-The ADC bus is timed against ``adc_dclk`` at the block pins. Data and valid
-may change no earlier than 150 ps after ``adc_dclk`` rises there and must be
-stable 550 ps after it. Each word is captured on the next rising edge, so
-the skew between clock and data that your routing adds comes out of this
-window.
+Clock insertion
+~~~~~~~~~~~~~~~
 
-Clock latency
-~~~~~~~~~~~~~
-
-The ADC interface and the post-processing on the chip are balanced to the
-chip's ``clk_core`` latency, so the block's latency is bounded. Take the
-figures from the timing abstract when it is delivered.
+Balance the chip's ADC interface on the west and its post-processing on the
+east to the ``clk_core`` insertion below. The insertion is the mean arrival of
+the clock edge at the block's registers, midway between early and late,
+counted from the edge at the clock pin. SRAM clock pins are not in the mean.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Window at every sink
-     - Planned
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Registers
    * - ``clk_core``
-     - 250 to 350 ps, SRAM clock pins included
-     - 310 ps at the flops, 270 ps at the SRAM clock pins
+     - 296.1 (273.6 to 334.7)
+     - 226.9 (208.4 to 266.2)
+     - 188.9 (171.9 to 229.7)
+     - 13,918
    * - ``clk_cfg``
-     - 250 to 350 ps
-     - 310 ps
+     - 312.9 (306.7 to 330.2)
+     - 239.9 (234.5 to 247.4)
+     - 199.2 (193.4 to 205.7)
+     - 316
    * - ``adc_dclk``
-     - at most 350 ps
-     - 150 ps
+     - 96.4 (91.4 to 108.3)
+     - 74.0 (69.0 to 82.3)
+     - 62.0 (56.7 to 68.5)
+     - 133
 
-Latency is measured at SS, and skew is at most 80 ps within each domain.
+These figures are those of the Liberty models (run r06). They start from an
+ideal edge at the pin, and the range gives the earliest and the latest
+register. Sign-off drives each clock pin with a ``BUFx4_ASAP7_75t_R``, whose
+own delay and slower edge it counts in, and read a ``clk_core`` mean of 323.4,
+242.4 and 198.8 ps at SS, TT and FF (run r06). In shift, ``scan_clk`` reached
+the registers at a mean of 381.6, 287.1 and 236.3 ps (run r06).
+
+Port timing
+-----------
+
+Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs drive 5 fF in the
+block's constraints. The ADC bus counts from ``adc_dclk`` at the block's pin.
+Every other budget counts from the mean arrival of its clock at the block's
+registers, which is the edge at the clock pin plus the insertion above. A
+neighbour whose registers are balanced to that insertion therefore sees the
+budget as it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reference edge
+     - Direction
+     - Minimum (ps)
+     - Maximum (ps)
+     - Mode
+   * - ``adc_data``, ``adc_valid``
+     - ``adc_dclk`` rising, at the pin
+     - input
+     - 150
+     - 550
+     - ``func``
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tuser``
+     - ``clk_core`` rising, mean arrival
+     - output
+     - -40
+     - 450
+     - ``func``
+   * - ``m_axis_tready``
+     - ``clk_core`` rising, mean arrival
+     - input
+     - 60
+     - 400
+     - ``func``
+   * - ``s_axil_*`` inputs and outputs
+     - ``clk_cfg`` rising, mean arrival
+     - both
+     - 100
+     - 900
+     - ``func``
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - ``scan_clk`` rising, mean arrival
+     - both
+     - 0
+     - 3,000
+     - ``shift``
+   * - functional ports
+     - ``scan_clk`` rising, mean arrival
+     - both
+     - 0
+     - 3,000
+     - ``shift``
+   * - ``core_rst_n``, ``cfg_rst_n``, ``adc_rst_n``
+     - none
+     - input
+     -
+     - 1,000 to the synchroniser
+     - both
+
+An output's minimum is the neighbour's hold requirement, as on the stream.
+The ADC bus window is counted at the block's pins, so the skew that your
+routing adds between ``adc_dclk`` and its data comes out of it.
 
 Resets
 ------
 
 Each domain has an active-low reset that is asynchronous at its pin. You can
 assert it at any time. A two-flop synchroniser in its domain releases it, so
-its release needs no timing relation to the clock. The constraints bound each
-reset pin to its synchroniser with a 1,000 ps maximum delay.
+its release needs no timing relation to the clock.
 
 .. list-table::
    :header-rows: 1
@@ -125,14 +264,14 @@ reset pin to its synchroniser with a 1,000 ps maximum delay.
      - 4 ``clk_core`` cycles
      - Clears the FIFO read side, the data path, the frame buffer (stored
        frames are lost), the counters and the AXI4-Stream port, and restarts
-       the FIFO. The core reloads its configuration from the register file
+       the FIFO. The core loads its configuration from the register file
        when the reset ends.
    * - ``adc_rst_n``
      - 4 ``adc_dclk`` cycles, with ``adc_dclk`` running
-     - Clears the capture registers and the FIFO write side and restarts the
-       word count. The core clears its data path up to the frame buffer, drops
-       the frame being written and counts it in ``FRAMES_DROPPED``. Frames
-       already stored are still sent.
+     - Clears the capture registers and the FIFO write side. The core clears
+       its data path up to the frame buffer and drops the frame being
+       written, which it counts in ``FRAMES_DROPPED``. Frames already stored
+       are still sent.
    * - ``cfg_rst_n``
      - 4 ``clk_cfg`` cycles
      - Restores the register file to its reset values. The core keeps running
@@ -142,197 +281,166 @@ While its logic is in reset, no port accepts a transfer. ``s_axil_awready``,
 ``s_axil_wready``, ``s_axil_arready`` and ``m_axis_tvalid`` are low, and
 ``adc_valid`` is ignored.
 
-Note that a ``cfg_rst_n`` alone leaves the register file and the core out of
-step. Program the registers again before the next ``CONTROL.commit``, because a
-commit copies every configuration register, reset values included.
-
-The FIFO restarts through a handshake between its two sides, which needs
-``adc_dclk`` running. While ``adc_dclk`` is stopped, the FIFO stays empty and
-the block sends nothing. It restarts by itself once ``adc_dclk`` runs again,
-and ``STATUS`` bit 1 (FIFO live) rises when it has done so.
-
-Recommended power-up order
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Bring the block up in this order:
 
 #. Start ``clk_core`` and ``clk_cfg``, and ``adc_dclk`` if the ADC is ready.
-#. Assert all three resets, and hold each for at least its minimum length.
-#. Release ``cfg_rst_n``. You can now program the registers, and the core
-   will load them when it leaves reset.
+#. Assert all three resets and hold each for at least its minimum length.
+#. Release ``cfg_rst_n`` and program the registers. The core loads them when
+   it leaves reset.
 #. Release ``adc_rst_n`` and ``core_rst_n``.
 #. Wait for ``STATUS`` bit 1 (FIFO live) before you expect frames.
 
-Programming
------------
+The FIFO restarts through a handshake between its two sides, which needs
+``adc_dclk`` running. While ``adc_dclk`` is stopped the FIFO stays empty and
+the block sends nothing, and it restarts by itself when the clock returns.
+Note that ``cfg_rst_n`` alone leaves the register file and the core out of
+step. Program the registers again before the next ``CONTROL.commit``,
+because a commit copies every configuration register, reset values included.
 
-Configuration registers take effect in the core only when you write 1 to
-``CONTROL.commit`` (0x04), or when the core leaves reset. A commit loads all
-shadow registers in the core at one ``clk_core`` edge, so a set of changes
-never takes effect in part.
+Supplies and power
+------------------
 
-#. Read ``ID`` (0x00) and check that it returns 0x5258_4645.
-#. Write the configuration registers.
-#. Write 1 to ``CONTROL.commit``.
-#. Poll ``STATUS`` for bit 2 (delay line filled) and then bit 0 (frame sync
-   tracking).
-
-The reset values are the recommended settings, except for the matched filter,
-whose reset value is a single centre tap.
+``VDD`` and ``VSS`` are vertical M9 straps 1.6 um wide, from y 2.151 to
+182.529 um. Each net has a strap every 21.6 um, and each ``VDD`` strap starts
+2.1 um to the right of a ``VSS`` strap. Connect every strap to the chip grid,
+because the block's drop assumes that each one is fed.
 
 .. list-table::
    :header-rows: 1
 
-   * - Register
-     - Address
-     - Recommended value
-   * - ``PILOT_FREQ``
-     - 0x08
-     - 0x5555_5555
-   * - ``PILOT_GAIN``
-     - 0x0C
-     - 0x0000_0F0A (``kp_shift`` 10, ``ki_shift`` 15)
-   * - ``DELAY``
-     - 0x10
-     - 200
-   * - ``TIMING_GAIN``
-     - 0x14
-     - 0x0000_0D07 (``kp_shift`` 7, ``ki_shift`` 13)
-   * - ``TIMING_RATE``
-     - 0x18
-     - 0x0001_8000 (1.5 input samples per interpolant)
-   * - ``SYNC``
-     - 0x1C
-     - 0x0000_021C (threshold 28, miss limit 2)
-   * - ``MF_COEF[0]`` to ``MF_COEF[12]``
-     - 0x40 to 0x70
-     - your root-raised-cosine filter at 2 samples per symbol (for
-       ``MF_TAPS`` = 13)
+   * - Net
+     - Straps
+     - Left edges (um, run r06)
+   * - ``VDD``
+     - 13
+     - 7.46 to 266.66
+   * - ``VSS``
+     - 14
+     - 5.36 to 286.16
 
-The workload test case uses a 13-tap filter with a roll-off of 0.2 and its
-centre tap at 0x7FFF (0xFB6C, 0x0A4D, 0x05A7, 0xE995, 0xF99F, 0x4C1C, 0x7FFF,
-0x4C1C, 0xF99F, 0xE995, 0x05A7, 0x0A4D, 0xFB6C), which puts the symbols near
-+-6,000 for an ADC signal of 36 LSB rms. The timing gain scales with the
-square of the symbol amplitude, so adjust the ``TIMING_GAIN`` shifts if
-your signal level or coefficients differ.
-
-The specification defines the delayed stream from the last data-path clear.
-Set ``DELAY`` before you release ``core_rst_n``, to avoid a change of delay
-while samples are in flight.
-
-Port timing
------------
-
-Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs drive 5 fF.
-The ADC bus counts from ``adc_dclk`` at the pin. The other budgets count
-from the mean arrival of the clock at the registers of the block, which is how
-your neighbours see them when they are balanced to the same latency.
+The block's power on the workload run, with its activity on the final
+netlist and the extracted parasitics, is in the table below. The SRAM models
+have typical views only, so their Liberty power is the same at every corner,
+and 39.5 mW of estimated SRAM power (2.0 mW per bank, 3.0 mW per delay-line
+macro, 1.5 mW for the FIFO) is added at each. The current is the same in
+``VDD`` and ``VSS``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Clock
-     - Direction
-     - Minimum (ps)
-     - Maximum (ps)
-     - Mode
-   * - ``adc_data``, ``adc_valid``
-     - ``adc_dclk``, at the pin
-     - input
-     - 150
-     - 550
-     - ``func``
-   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``
-     - ``clk_core``
-     - output
-     - -40
-     - 450
-     - ``func``
-   * - ``m_axis_tready``
-     - ``clk_core``
-     - input
-     - 60
-     - 400
-     - ``func``
-   * - ``s_axil_*`` inputs
-     - ``clk_cfg``
-     - input
-     - 100
-     - 900
-     - ``func``
-   * - ``s_axil_*`` outputs
-     - ``clk_cfg``
-     - output
-     - 100
-     - 900
-     - ``func``
-   * - ``scan_in``, ``scan_en``
-     - ``scan_clk``
-     - input
-     - 0
-     - 3,000
-     - ``shift``
-   * - ``scan_out``
-     - ``scan_clk``
-     - output
-     - 0
-     - 3,000
-     - ``shift``
-   * - ``core_rst_n``, ``cfg_rst_n``, ``adc_rst_n``
-     - none
-     - input
-     -
-     - 1,000 to the synchroniser
-     - both
+   * - Corner
+     - Supply (V)
+     - Power (mW)
+     - Current (mA)
+     - Leakage (mW)
+   * - SS
+     - 0.63
+     - 148.2
+     - 235
+     - 3.97
+   * - TT
+     - 0.70
+     - 159.0
+     - 227
+     - 2.65
+   * - FF
+     - 0.77
+     - 180.4
+     - 234
+     - 2.58
 
-The minimum output delay of -40 ps on the stream is the neighbour's 40 ps hold
-requirement. The scan ports carry a budget of 0 to 3 ns on ``scan_clk`` in
-both modes, and the functional ports the same budget in ``shift``. Case
-analysis on ``scan_mode`` and ``scan_en`` removes the paths that do not exist
-in each mode.
+These figures come from ``scripts/power_split.tcl`` on run r06, which agrees
+with sign-off's 159.1 mW at TT. Sign-off's IR check could not run on r06,
+because the supplies of the three root muxes were unconnected. The flow's own
+analysis of r06 read a worst static drop of 29.2 mV (4.64%) on ``VDD`` and
+27.5 mV (4.37%) on ``VSS`` at 0.63 V. That figure is above the block's limit
+of 3% per rail and will be replaced by sign-off's figure on the final
+database.
+
+Drops along one supply path add, so the limit is shared between the levels
+of the hierarchy. For each rail, add the drop of the chip grid at the block's M9
+pins to the block's measured figure, and hold the sum within the chip's
+limit.
+
+Placement
+---------
+
+The abstract obstructs M1 to M8 over the whole outline, so the chip routes
+nothing over the block below M9. On M9 it may only join the block's supply
+straps, and it must not run a chip strap of the other net across them.
+Leave a halo of 3 um on the west and east edges and 2 um on the north and
+south edges free of the chip's rows, the same halo that the block keeps
+around its own macros, so that no short untapped row is left beside it.
+The pin edges also need room for the wires that enter the 35 pins on the
+west edge, the 36 on the east edge, the 102 on the north edge and the 35 on
+the south edge.
+
+A copy may be placed in R0 or MX (mirrored about the x axis). Both keep the
+ADC bus on the west edge, the stream on the east edge and the M9 straps at
+their x positions, and MX moves AXI4-Lite to the south edge and the scan ports
+to the north. MY and R180 would put the ADC bus on the east edge, so they are
+not allowed. Place each copy with ``place_macro``, which puts its pins on the
+chip's tracks, and check the pin access after placement.
+
+Registers
+---------
+
+The block is programmed over AXI4-Lite with 32-bit word-aligned registers, and
+address bits 1:0 are ignored. Configuration registers take effect in the core
+only when you write 1 to ``CONTROL.commit`` (0x04), or when the core leaves
+reset. Read ``ID`` (0x00) and check that it returns 0x5258_4645 before you
+program the block. ``STATUS`` (0xC0) gives frame sync tracking (bit 0), FIFO
+live (bit 1) and delay line filled (bit 2). The register map and the
+recommended values are in the Topminnow-RXFE interface, section Registers,
+and the behaviour of each register is in the Topminnow-RXFE specification.
 
 Scan
 ----
 
+Hold ``scan_mode`` at 1 for the whole test, which switches the root of each
+clock tree to ``scan_clk``, and hold ``scan_en`` at 1 to shift. The 16 chains
+run from ``scan_in[N]`` to ``scan_out[N]`` and hold 897 or 898 flops each. The
+scan description view (rxfe scan chains) lists each chain's sections, trees,
+lockup latches and polarity. In functional mode, tie ``scan_mode`` and
+``scan_en`` to 0.
+
+What the views leave out
+------------------------
+
 .. list-table::
    :header-rows: 1
 
-   * - Port
-     - Functional mode
-     - Shift
-   * - ``scan_mode``
-     - 0
-     - 1, static
-   * - ``scan_en``
-     - 0
-     - 1 to shift
-   * - ``scan_clk``
-     - unused
-     - up to 100 MHz
-   * - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - unused
-     - 16 chains
-
-``scan_mode`` switches the root of all three clock trees to ``scan_clk``, and
-``scan_en`` shifts the 16 chains, which are balanced within one flop. The scan
-flop has only an inverting output, so each chain's polarity follows from the
-order of its flops in the final netlist. Where a chain passes from one clock
-tree to another it holds a lockup latch.
-
-Only shift is timed. The capture cycle (``scan_mode`` 1, ``scan_en`` 0) is
-not part of either signed-off mode, so paths between trees, which are
-asynchronous in function, have no hold check for capture.
-
-IR drop
--------
-
-The static drop of the block is checked at 0.70 V with the power of the
-workload run, and each rail is fed at the M9 pins. The limit is 3% per rail.
-The planned estimate, from the strap pitches alone, is about 0.7%
-(implementation plan, Power grid).
-
-Drops along one supply path add, so the 3% is shared between the levels of
-the hierarchy. For each rail, add the drop of the chip grid at the block's
-M9 pins to the measured figure of the block, and hold the sum within the
-limit of the chip. Use the measured figure, not the block limit, because the
-limit alone would take the whole share. The block's figure assumes that each
-M9 strap is fed, so connect each one to the chip grid.
+   * - Left out
+     - How the chip must cover it
+   * - The ADC's forwarded clock and its data at the pins
+     - The models check ``adc_data`` and ``adc_valid`` against ``adc_dclk``
+       at the block's pins only. Time the ADC's clock and data from the
+       chip's pads to those pins as a source-synchronous bus, with a
+       generated clock for the forwarded clock, so that the 150 to 550 ps
+       window holds at the pins.
+   * - The phase of ``clk_cfg`` to ``clk_core``
+     - The models hide the paths between the two clocks inside the block,
+       which were timed with both edges at the pins together. Declare
+       ``clk_cfg`` as a divide-by-2 of ``clk_core`` and time the block flat
+       (``rxfe.v`` with ``rxfe.spef`` and ``rxfe_func.sdc``) to cover any
+       offset between the two pins.
+   * - Shift mode
+     - The models are written for ``func`` only. Time shift flat with
+       ``rxfe_shift.sdc``.
+   * - Capture
+     - Neither mode times a capture cycle (``scan_mode`` 1, ``scan_en`` 0),
+       so paths between the trees have no hold check there. If your test
+       uses capture cycles, time them flat at chip level.
+   * - Driving cells
+     - The models were written from constraints without driving cells, so
+       the chip's own drivers must be timed at the chip level.
+   * - Hold margin in the chip
+     - Flat timing can read hold inside a block a few ps worse than the block
+       alone. Run flat hold at every corner at chip sign-off.
+   * - Power and current density
+     - The models carry no power. Use the table above, and check the current
+       density at the M9 straps at chip level, because the kit's LEF gives
+       no limit.
+   * - SRAM contents and layout
+     - The SRAM cells are empty in the GDS and their timing is typical only,
+       with 10% derates in the block's constraints.

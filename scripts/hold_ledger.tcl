@@ -241,12 +241,16 @@ proc hold_ports {inst} {
 #   clk_cfg        the source's fan-in launches in one of clk_cfg and clk_core and the
 #   crossing       loads capture in the other
 #   other          every chain that can be traced and meets none of the above
+# A cell that meets several origins is counted under the first, and the others go into the
+# ledger's also column and the summary's table of shared cells.
 # A cell that has no A or Y pin, whose chain has no driven source, or whose branch reaches no
 # load cannot be classified and fails the check.
 set ledger {}
 set unclassified {}
 array set origin_count {scan 0 adc 0 sram 0 cfg_crossing 0 other 0}
 array set origin_area {scan 0.0 adc 0.0 sram 0.0 cfg_crossing 0.0 other 0.0}
+set shared_count {}
+set shared_area {}
 proc hold_children {inst} {
   set children {}
   set loads {}
@@ -311,22 +315,23 @@ proc branch_loads {inst} {
 proc classify {inst source_tags source_ok} {
   global domain
   if {[llength [hold_ports $inst]] != 2} {
-    return [list "" "no A or Y pin on [[$inst getMaster] getName]"]
+    return [list {} "no A or Y pin on [[$inst getMaster] getName]"]
   }
   if {!$source_ok} {
-    return [list "" "the chain's source net has no driver"]
+    return [list {} "the chain's source net has no driver"]
   }
   set loads [branch_loads $inst]
   if {[llength $loads] == 0} {
-    return [list "" "its branch reaches no load"]
+    return [list {} "its branch reaches no load"]
   }
+  set scan_load 0
   set macro_load 0
   set capture {}
   foreach load $loads {
     lassign $load kind object
     if {$kind eq "port"} {
       if {[string match scan_out* [$object getName]]} {
-        return scan
+        set scan_load 1
       }
       continue
     }
@@ -334,7 +339,7 @@ proc classify {inst source_tags source_ok} {
     set pin [[$object getMTerm] getName]
     set master [$load_inst getMaster]
     if {($pin in {SI SE} && [regexp {^(SDF|ICG)} [$master getName]]) || [string match DLL* [$master getName]]} {
-      return scan
+      set scan_load 1
     }
     if {[$master isBlock]} {
       set macro_load 1
@@ -349,20 +354,26 @@ proc classify {inst source_tags source_ok} {
       }
     }
   }
-  if {"scan" in $source_tags} {
-    return scan
+
+  # Collect every origin that applies, in the order of the rule
+  set origins {}
+  if {$scan_load || "scan" in $source_tags} {
+    lappend origins scan
   }
   if {"adc" in $source_tags} {
-    return adc
+    lappend origins adc
   }
   if {$macro_load} {
-    return sram
+    lappend origins sram
   }
   if {("launch:clk_cfg" in $source_tags && "clk_core" in $capture)
       || ("launch:clk_core" in $source_tags && "clk_cfg" in $capture)} {
-    return cfg_crossing
+    lappend origins cfg_crossing
   }
-  return other
+  if {![llength $origins]} {
+    lappend origins other
+  }
+  return [list $origins ""]
 }
 
 set visited 0
@@ -391,7 +402,9 @@ dict for {name inst} $hold {
     set current [lindex $stack end]
     set stack [lrange $stack 0 end-1]
     incr visited
-    lassign [classify $current $source_tags $source_ok] origin reason
+    lassign [classify $current $source_tags $source_ok] origins reason
+    set origin [lindex $origins 0]
+    set also [lrange $origins 1 end]
     set area [area_of $current]
     set loads [branch_loads $current]
     set first_load ""
@@ -405,8 +418,13 @@ dict for {name inst} $hold {
     } else {
       incr origin_count($origin)
       set origin_area($origin) [expr {$origin_area($origin) + $area}]
+      if {[llength $also]} {
+        set pair [join $origins +]
+        dict incr shared_count $pair
+        dict set shared_area $pair [expr {([dict exists $shared_area $pair] ? [dict get $shared_area $pair] : 0.0) + $area}]
+      }
     }
-    lappend ledger [list [$current getName] [[$current getMaster] getName] $area $origin $source_name [llength $loads] $first_load]
+    lappend ledger [list [$current getName] [[$current getMaster] getName] $area $origin [join $also +] $source_name [llength $loads] $first_load]
     lappend stack {*}[lindex [hold_children $current] 0]
   }
 }
@@ -416,10 +434,10 @@ puts "hold_ledger: traced $visited hold cells from their chain heads"
 file mkdir $out_dir
 set csv_path [file join $out_dir hold_ledger.csv]
 set csv [open $csv_path w]
-puts $csv "cell,master,area_um2,origin,source,loads,first_load"
+puts $csv "cell,master,area_um2,origin,also,source,loads,first_load"
 foreach row $ledger {
-  lassign $row name master area origin source loads first_load
-  puts $csv [join [list $name $master [format %.4f $area] $origin $source $loads $first_load] ,]
+  lassign $row name master area origin also source loads first_load
+  puts $csv [join [list $name $master [format %.4f $area] $origin $also $source $loads $first_load] ,]
 }
 close $csv
 puts "hold_ledger: wrote $csv_path"
@@ -448,6 +466,33 @@ puts $summary $line
 puts "hold_ledger: $line"
 set share [expr {100.0 * $hold_total_area / $cell_area}]
 puts $summary [format "Standard-cell area %.1f um2, of which hold cells %.2f%%." $cell_area $share]
+
+# Explain the rule and list the cells that serve more than one origin
+set rule {
+  "Each hold cell is counted once, under the first origin that its chain meets in this order:"
+  "scan shift (an SI or SE pin, a lockup latch or scan_out among its loads, or scan_in or"
+  "scan_en in the source's fan-in), ADC bus (adc_data or adc_valid in the fan-in), SRAM pins"
+  "(a macro input among its loads), clk_cfg crossing (launched in one of clk_cfg and clk_core"
+  "and captured in the other), other. Loads are seen through buffers and inverters."
+}
+puts $summary ""
+foreach line $rule {
+  puts $summary $line
+  puts "hold_ledger: $line"
+}
+puts $summary ""
+if {[dict size $shared_count]} {
+  puts $summary "Cells that serve more than one origin, counted under the first:"
+  puts $summary [format "%-30s %8s %12s" origins cells "area (um2)"]
+  foreach pair [lsort [dict keys $shared_count]] {
+    set line [format "%-30s %8d %12.2f" $pair [dict get $shared_count $pair] [dict get $shared_area $pair]]
+    puts $summary $line
+    puts "hold_ledger: shared $line"
+  }
+} else {
+  puts $summary "No cell serves more than one origin."
+  puts "hold_ledger: no cell serves more than one origin"
+}
 if {[llength $unclassified]} {
   puts $summary ""
   puts $summary "Cells that could not be classified:"
