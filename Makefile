@@ -8,7 +8,7 @@ BUILD := build/flow
 RESULTS := $(BUILD)/results/asap7/rxfe/base
 LOGS := $(BUILD)/logs/asap7/rxfe/base
 STAMPS := $(BUILD)/stamps
-VIEWS := $(BUILD)/views
+VIEWS := build/views
 
 # The platform overwrites DONT_USE_CELLS, so it is given on make's command line.
 # Flops without a scan twin are barred so that every flop can become an SDFH later.
@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) $(if $(MF_TAPS),MF_TAPS=$(MF_TAPS)) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: all synth floorplan place cts grt route final gds views clean-flow FORCE
+.PHONY: all synth floorplan place cts grt route eco final gds views clean-flow FORCE
 all: final
 
 # Stage inputs
@@ -31,9 +31,10 @@ SYNTH_INPUTS = design.json $(wildcard rtl/*.sv rtl/*.svh) $(wildcard flow/cells/
 FLOORPLAN_INPUTS = $(STAMPS)/synth.hash $(wildcard flow/floorplan*.tcl flow/macro_placement*.tcl \
 	flow/pin_placement*.tcl flow/pdn*.tcl flow/scan_insert*.tcl flow/cts_wire_rc.tcl)
 PLACE_INPUTS = $(STAMPS)/floorplan.hash $(wildcard flow/placement*.tcl flow/scan_stitch*.tcl)
-CTS_INPUTS = $(STAMPS)/place.hash $(wildcard flow/cts*.tcl)
+CTS_INPUTS = $(STAMPS)/place.hash $(wildcard flow/cts*.tcl flow/scan_reorder*.tcl)
 ROUTE_INPUTS = $(STAMPS)/cts.hash $(wildcard flow/route*.tcl)
-FINAL_INPUTS = $(STAMPS)/route.hash
+ECO_INPUTS = $(STAMPS)/route.hash $(wildcard flow/eco*.tcl)
+FINAL_INPUTS = $(STAMPS)/eco.hash
 
 STAGE_SETTINGS = MF_TAPS=$(MF_TAPS) DONT_USE_CELLS=$(DONT_USE_CELLS)
 
@@ -59,7 +60,9 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 	$(call stamp,$(CTS_INPUTS),Routing)
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call stamp,$(ROUTE_INPUTS),-)
-$(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
+$(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
+	$(call stamp,$(ECO_INPUTS),-)
+$(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
 	$(call stamp,$(FINAL_INPUTS),-)
 
 # Stages
@@ -88,9 +91,21 @@ grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/route.hash | $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 
-route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Detailed routing peaks near 47 GB on 8 threads (run r06), so it runs on ROUTE_CORES.
+ROUTE_CORES ?= 6
+route: $(RESULTS)/5_3_fillcell.odb
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route.sdc
+
+# The ECO repairs what the routed, extracted block still misses and writes 5_route.odb, which
+# the final stage reads. The flow's run target hides the tool's exit status, so the log's last
+# line is checked.
+eco: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/eco.hash | $(RESULTS)/5_3_fillcell.odb
+	rm -f $@
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@grep -q '^ECO: wrote 5_route.odb' $(LOGS)/5_4_eco.log || { echo "The ECO failed, see $(LOGS)/5_4_eco.log"; rm -f $@; exit 1; }
 
 final gds: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/final.hash | $(RESULTS)/5_route.odb
@@ -98,31 +113,29 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.hash | $(RESULTS)/5_route.odb
 	$(ORFS) do-gds
 
 # Hand-off views
-# Each Liberty corner is written in its own session, because with both corners loaded
-# the fast view takes the slow clock-to-output.
+# Every view is written from the routed database into build/views, and each Liberty corner
+# in a session of its own. The committed ones are copied into views/ by views-commit.
+COMMITTED_VIEWS := rxfe.lef rxfe_SS.lib rxfe_TT.lib rxfe_FF.lib rxfe_func.sdc rxfe_shift.sdc rxfe_scan.rst
+
+.PHONY: views-commit
 views: $(RESULTS)/6_final.gds
-	@mkdir -p $(VIEWS)
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
-	cp $(RESULTS)/6_final.gds $(VIEWS)/rxfe.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/rxfe.v
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/rxfe.sdc
-	cp $(RESULTS)/6_final.spef $(VIEWS)/rxfe.spef
-	cp $(RESULTS)/rxfe.lef $(VIEWS)/rxfe.lef
-	cp $(RESULTS)/rxfe_slow.lib $(RESULTS)/rxfe_fast.lib $(VIEWS)/
-	@echo "Views written to $(VIEWS)"
+	RESULTS=$(RESULTS) VIEWS_DIR=$(VIEWS) FLOW_HOME=$(FLOW_HOME) scripts/views/write_views.sh
+
+views-commit: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 
 clean-flow:
 	rm -rf $(BUILD)
 
 # Checks
-# The CI run: model tests, the vectors against their generator, the sign-off command's
+# The CI run: the directed tests, model tests, the vectors against their generator, the sign-off command's
 # function checks, the flow through placement, the early sign-off run on the placed
 # database and the floorplan and scan check.
 PLACED := $(RESULTS)/3_place.odb
 
-.PHONY: ci signoff
-ci:
+.PHONY: ci signoff directed
+ci: directed
 	python3 tests/model/test_model.py
 	python3 tests/cases/gen_vectors.py
 	git diff --exit-code --stat -- tests/cases
@@ -131,10 +144,21 @@ ci:
 	signoff run signoff/rxfe.toml --early $(PLACED) -j $(NUM_CORES) --out build/signoff/ci-early
 	CHECK_DB=$(PLACED) openroad -no_init -exit scripts/check_floorplan.tcl
 
+# Directed tests and proofs
+# The FIFO's write-side reset, the DELAY bounds against the model, the proofs that the
+# restructured CIC and NCO equal their earlier form, the timing loop's length and the delay-line
+# enables. Each also runs its bad inputs.
+directed:
+	python3 tests/fifo/run_fifo_reset.py
+	python3 tests/delay_bounds/run_delay_bounds.py --jobs 2
+	python3 tests/equiv/run_equiv.py --self-test --jobs 2
+	STAGES=1 tests/timing_loop/extra_stage.sh
+	tests/delay_line/stuck_enable.sh
+
 # Sign-off from the routed database
 # The full sign-off run and the project's own reports both run, and the target fails when
 # either fails.
-signoff: final
+signoff: final views
 	@status=0; \
 	signoff run signoff/rxfe.toml -j $(NUM_CORES) --out build/signoff/rxfe || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
@@ -168,6 +192,9 @@ reports:
 	tail -n 1 $(OWN)/hold_ledger.log; \
 	ODB=$(FINAL_ODB) OUT=$(OWN) $(OPENROAD_OWN) scripts/cell_mix.tcl > $(OWN)/cell_mix.log 2>&1 || status=1; \
 	tail -n 1 $(OWN)/cell_mix.log; \
+	ODB=$(FINAL_ODB) SPEF=$(RESULTS)/6_final.spef ACTIVITY=build/signoff/rxfe/activity/activity.tcl OUT=$(OWN) \
+		$(OPENROAD_OWN) scripts/power_split.tcl > $(OWN)/power_split.log 2>&1 || status=1; \
+	tail -n 1 $(OWN)/power_split.log; \
 	CHECK_DB=$(PLACED) $(OPENROAD_OWN) scripts/check_floorplan.tcl > $(OWN)/floorplan.log 2>&1 || status=1; \
 	tail -n 1 $(OWN)/floorplan.log; \
 	NETLIST=$(RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt BUILD_DIR=$(OWN)/scan_shift \
@@ -183,4 +210,7 @@ reports:
 reports-bad-inputs:
 	ODB=$(FINAL_ODB) WORK=$(OWN)/bad_inputs tests/scripts/bad_inputs.sh
 	NETLIST=$(RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt tests/scan/bad_chain.sh
+	ODB=$(RESULTS)/4_cts.odb CHAINS=$(RESULTS)/scan_chains.txt BUILD_DIR=$(OWN)/bad_reorder tests/scan/bad_reorder.sh
 	tests/four_state/bad_reset.sh
+	ODB=$(FINAL_ODB) SPEF=$(RESULTS)/6_final.spef CHAINS=$(RESULTS)/scan_chains.txt \
+		ACTIVITY=build/signoff/rxfe/activity/activity.tcl WORK=$(OWN)/views_bad_inputs tests/views/bad_inputs.sh
