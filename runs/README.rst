@@ -88,3 +88,12 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - not run
      - 19,884 after synthesis
      - ``r08_frozen_rtl.rst``
+   * - r09
+     - global route, stopped by DPL-0036 on one buffer (r08's netlist, working tree of bfb2e20 without the bank inset)
+     - +0.8 placed, -30.8 after the tree
+     - -117.7 (9 endpoints) after the tree
+     - 5,530 buffers at the tree, within the 15 ps margin
+     - 0
+     - not run
+     - 19,884 after synthesis
+     - ``r09_bank_pins.rst``
