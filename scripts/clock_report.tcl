@@ -23,8 +23,8 @@ proc setting {name default} {
 # Take the settings
 set script_dir [file dirname [file normalize [info script]]]
 set db_path [setting ODB ""]
-set spef_path [setting SPEF ""]
 set corner [setting CORNER SS]
+set spef_path [setting SPEF_$corner [setting SPEF ""]]
 set mode [setting MODE func]
 set out_dir [setting OUT .]
 set sdc_path [setting SDC [file join $script_dir .. constraints rxfe.sdc]]
@@ -70,6 +70,18 @@ if {[llength $missing]} {
   finish
 }
 
+# Count the kit's extraction corners
+# ASAP7 ships one OpenRCX rules file without corners, so every corner reads the same
+# extraction unless SPEF_TT or SPEF_FF names one of its own.
+set rules [glob -nocomplain -directory $platform_dir *.rules]
+if {$spef_path ne ""} {
+  if {[info exists ::env(SPEF_$corner)] && $::env(SPEF_$corner) ne ""} {
+    puts "clock_report: $corner reads its own extraction $spef_path"
+  } elseif {$corner ne "SS"} {
+    puts "clock_report: $corner reads the one extraction $spef_path, since the platform gives [llength $rules] RC rules file ([join [lmap path $rules {file tail $path}] {, }]) and no RC corner for $corner"
+  }
+}
+
 # Read the design
 read_db $db_path
 foreach path $lib_files {
@@ -99,6 +111,21 @@ if {[dict size $used]} {
   finish
 }
 puts "clock_report: read [llength $lib_files] Liberty files for $corner"
+
+# Count the routed clock nets
+set clock_nets 0
+set routed_clock_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  incr clock_nets
+  if {[$net getWire] ne "NULL"} {
+    incr routed_clock_nets
+  }
+}
+set routed [expr {$clock_nets > 0 && $routed_clock_nets == $clock_nets}]
+puts "clock_report: $routed_clock_nets of $clock_nets clock nets are routed"
 
 # Read the constraints with the tree built
 set ::env(SIGNOFF_MODE) $mode
@@ -247,6 +274,9 @@ foreach row $measured {
 set summary [open $stem.txt w]
 puts $summary "Clock insertion at $corner in $mode, $db_path"
 puts $summary "Parasitics: [expr {$spef_path eq "" ? "estimated from placement" : $spef_path}]"
+if {$spef_path ne "" && ![info exists ::env(SPEF_$corner)] && $corner ne "SS"} {
+  puts $summary "The platform gives one RC corner, so $corner reads the same extraction as SS."
+}
 puts $summary ""
 puts $summary [format "%-9s %-6s %6s %9s %9s %9s %9s" clock kind count "min (ps)" "mean" "max" "spread"]
 foreach clock $clocks {
@@ -278,8 +308,8 @@ close $summary
 puts "clock_report: wrote $stem.txt"
 
 # Judge the trees
-# The insertion windows are planned at SS, so at TT and FF they are reported only. Spread and
-# the clk_cfg match are judged at every corner.
+# The insertion windows are planned at SS on the routed, extracted tree, so at TT and FF they
+# are reported only. Spread and the clk_cfg match are judged at every corner.
 result propagated [expr {$ideal == 0 && $unparsed == 0}] "$ideal ideal clock arrivals, $unparsed unparsed path tags"
 set judged_unclocked {}
 foreach name $unclocked {
@@ -298,16 +328,18 @@ foreach clock [lrange $clocks 0 [expr {$mode eq "func" ? 2 : 0}]] {
   }
 }
 proc window {clock low high} {
-  global corner domain
+  global corner domain spef_path routed
   lassign $domain($clock) count min mean max spread
   if {$count eq ""} {
     return
   }
   set detail [format "%d sinks %.1f to %.1f ps, window %s to %s ps" $count $min $max $low $high]
-  if {$corner eq "SS"} {
-    result ${clock}_window [expr {$min >= $low && $max <= $high}] $detail
-  } else {
+  if {$corner ne "SS"} {
     puts "INFO ${clock}_window: $detail, judged at SS only"
+  } elseif {$spef_path eq "" || !$routed} {
+    result ${clock}_window 0 "$detail, not judged: the window needs the routed database and its extraction"
+  } else {
+    result ${clock}_window [expr {$min >= $low && $max <= $high}] $detail
   }
 }
 proc spread {clock limit} {

@@ -65,10 +65,54 @@ expect_pass "the start database" hold_ledger.tcl ODB="$odb"
 expect_pass "the start database" cell_mix.tcl ODB="$odb"
 
 # Check the clock report
+# The late sink is one clk_core flop behind twelve BUFx2, about 150 ps, timed with the
+# start database's own extraction where it has one.
+spef=${SPEF:-${odb%.odb}.spef}
+[[ -r $spef ]] || spef=""
+cat >"$work/late_sink.tcl" <<'TCL'
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set victim ""
+foreach inst [$block getInsts] {
+  if {[string match "u_pilot_path*" [$inst getName]] && [string match "SDFH*" [[$inst getMaster] getName]]} {
+    set victim $inst
+    break
+  }
+}
+if {$victim eq "" || $master eq "NULL"} {
+  puts "late_sink: no clk_core flop or no BUFx2 in $::env(ODB)"
+  exit 1
+}
+set pin [$victim findITerm CLK]
+set net [$pin getNet]
+lassign [$victim getLocation] x y
+$pin disconnect
+for {set index 0} {$index < 12} {incr index} {
+  set buffer [odb::dbInst_create $block $master late_sink_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block late_sink_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+}
+$pin connect $net
+odb::write_db [ord::get_db] $::env(OUT)
+puts "late_sink: [$victim getName]/CLK now sits behind 12 BUFx2"
+TCL
+if ! ODB=$odb OUT=$work/late_sink.odb openroad -no_init -exit "$work/late_sink.tcl" >"$work/late_sink.log" 2>&1; then
+    echo "bad_inputs: FAIL, the late-sink database could not be written, see $work/late_sink.log"
+    exit 1
+fi
+grep '^late_sink:' "$work/late_sink.log"
 expect_fail "a missing database" clock_report.tcl ODB="$missing"
 expect_fail "a corner without Liberty" clock_report.tcl ODB="$odb" CORNER=XX
 expect_fail "an unknown mode" clock_report.tcl ODB="$odb" MODE=scan
 expect_fail "a missing SPEF" clock_report.tcl ODB="$odb" SPEF="$work/no_such.spef"
+expect_fail "a missing TT SPEF" clock_report.tcl ODB="$odb" CORNER=TT SPEF_TT="$work/no_such.spef"
+expect_fail "estimated parasitics at SS" clock_report.tcl ODB="$odb" SPEF=
+expect_fail "a late clock sink" clock_report.tcl ODB="$work/late_sink.odb" SPEF="$spef"
 
 # Check the hold ledger
 expect_fail "a missing database" hold_ledger.tcl ODB="$missing"
