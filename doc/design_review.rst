@@ -134,3 +134,97 @@ S1 to S5 from a second reading of the plan, done on paper only.
        side, and the frame being written is dropped and counted.
      - Testbench ADC-reset run, which checks the dropped-frame count and that
        stored frames still leave intact.
+
+Review of the first routed pass
+-------------------------------
+
+The first routed pass (run r06) and the runs of the frozen RTL up to global
+route (r07, r08) were read again for causes, with the same rule: each row is
+a fault shown with a failing case. Rows P1 to P7 record what held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The north bank row's address, enable and clock pins faced the core's
+       top edge, 40 um from their drivers. Global route's repair put 8
+       buffers on those nets over the banks, where no row lay within the
+       legalizer's window (DPL-0036, r08), and a wrapper that widened the
+       window to 100 um let buffers move far from where they were timed.
+     - high
+     - The north row is mirrored about x so that those pins face the strip,
+       and both bank rows stand 6.48 um inside the core edges so that rows
+       lie beyond them. The wrapper is removed.
+     - r09 (mirrored, 1 buffer left over bank 12), r10 (inset), and the
+       floorplan check's bank-row items.
+   * - P2
+     - Paths launched by ``clk_cfg`` and captured by ``clk_core`` took
+       ``clk_core``'s 30 ps setup uncertainty, since the capturing clock's
+       applies, while the specification gives ``clk_cfg`` 60 ps. The register
+       fields and the snapshot's phase flops were timed 30 ps short.
+     - medium
+     - Inter-clock uncertainty of 60 ps setup and 10 ps hold in both
+       directions between the two clocks.
+     - A register-field path on r06's database reads 60 ps of inter-clock
+       uncertainty (slack 581.1 to 551.1 ps), and sign-off's ``sdc`` check.
+   * - P3
+     - The SRAM views are typical only, and the constraints derated their
+       delays by 10% but not their setup and hold checks, so the SRAM input
+       hold at FF and the bank address setup at SS had no margin for them.
+     - medium
+     - The checks are derated by 10% too (``-cell_check``), and the
+       constraints say that these figures rest on typical views.
+     - A bank address check on r06's database reads 55 ps of hold and setup
+       time instead of 50.
+   * - P4
+     - The macro grid joined the SRAMs' M4 supplies only to M5 and M6, and
+       the core's M5 stripes and M5 to M8 stacks stopped at each macro, so a
+       bank's current ran along M6 to the few stripes in the channels (none
+       between abutting pairs). The grid's worked drop of 0.5% assumed a
+       path that did not exist, and the M5 to M8 stacks broke M6.W.2 and
+       V7.M7.EN.1 (481 markers in r06).
+     - high
+     - M7 straps over the whole core and the macros, M8 at 5.4 um and M9 at
+       10.8 um, connected strap to strap at the deck's cut pitches, with no
+       M5 to M8 stacks. The drop is worked out again at the bank rows and
+       the delay-line pair in the grid script.
+     - The grid alone (no r06 marker class, 0.38% at the bank rows in
+       OpenROAD's solver). Sign-off's ``drc`` and ``ir`` wait for a routed
+       database (r10 stopped in detailed routing).
+   * - P5
+     - Each SRAM clock pin hung one buffer below a leaf buffer's input net,
+       which made the SRAMs the latest sinks (334.0 to 401.6 ps in r06)
+       where the plan puts them early, and the tree builder moved the freed
+       root muxes to the middle of their sinks, leaving about 110 um of
+       unbuffered port wire (52 ps) ahead of each mux. The early-leaf step
+       only adds delay, and ``clk_cfg`` is padded to ``clk_core``'s mean,
+       which lay above 350 ps.
+     - high
+     - Not closed. A planned tree with port buffers, larger clock gates,
+       leaf moves and SRAM group buffers met skew and the ``clk_cfg`` match
+       on estimated wires but still reached 345.5 to 413.4 ps, because the
+       tree builder pads every gated tree to the matched filter's, whose
+       3,920 sinks take 120 to 190 ps below their gate.
+     - The clock report on r10's and r11's trees (both late, r11 more so).
+   * - P6
+     - Shift hold cost 87% of r06's 8,287 hold cells, because the chains were
+       stitched by placement alone and a third of their links joined flops
+       on different clock leaves.
+     - medium
+     - Each chain section is ordered by clock leaf after the tree is built,
+       ends and lockup latches kept.
+     - The tree stage's hold buffers (8,054 to 4,632 on r08's placement),
+       the scan shift simulation and ``tests/scan/bad_reorder.sh``.
+   * - P7
+     - Stitching joined ``scan_in`` and ``scan_out`` after the stock port
+       buffering, so 11 scan ports met logic bare (sign-off's
+       ``electrical`` in r06).
+     - low
+     - The placement repair gives each scan port its own buffer.
+     - 26 scan ports buffered in r10, and sign-off's ``electrical``.

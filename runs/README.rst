@@ -97,3 +97,21 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - not run
      - 19,884 after synthesis
      - ``r09_bank_pins.rst``
+   * - r10
+     - detailed routing, ended by the memory limit in its second iteration (clean clone of 99fe0db)
+     - +0.8 placed, -0.2 after the tree, -26.7 at global route
+     - -95.5 (9 endpoints) at global route
+     - 5,452 buffers at the tree, 174 at global route, within the 15 ps margin
+     - 0
+     - not run (44,145 router violations after the first iteration)
+     - 20,121 after synthesis
+     - ``r10_frozen_clean_run.rst``
+   * - r11
+     - global route (r10's placement with a planned tree)
+     - +0.0 after the tree, -24.6 at global route
+     - -84.8 (9 endpoints) at global route
+     - 5,161 buffers at the tree, 238 at global route
+     - 0
+     - not run
+     - as r10
+     - ``r11_planned_tree.rst``

@@ -325,8 +325,11 @@ close $config
 result routing_layers [expr {$min_layer eq "M2" && $max_layer eq "M7"}] \
   "$config_path sets signals on $min_layer to $max_layer, want M2 to M7"
 
-# Check supply pins on M9 and M7 holding only via landings
+# Check supply pins on M9 and M7 straps narrow enough to leave M7 to signals
+# The grid's M7 straps join the M6 stripes to M8 over the macros, so M7 may carry supply
+# straps of up to 0.6 um that take at most a quarter of the layer.
 set supply_problems {}
+set m7_supply_area 0.0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
@@ -344,15 +347,22 @@ foreach net_name {VDD VSS} {
   }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"
-          && max([$box getDX], [$box getDY]) > 2 * $dbu} {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
+        continue
+      }
+      set m7_supply_area [expr {$m7_supply_area + double([$box getDX]) * [$box getDY]}]
+      if {min([$box getDX], [$box getDY]) > 0.6 * $dbu} {
         lappend supply_problems "$net_name M7 shape [um [$box getDX]] x [um [$box getDY]] um"
       }
     }
   }
 }
+set m7_share [expr {100.0 * $m7_supply_area / (double($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
+if {$m7_share > 25.0} {
+  lappend supply_problems [format "M7 supply straps cover %.1f%% of the core" $m7_share]
+}
 result supply_layers [expr {[llength $supply_problems] == 0}] \
-  "supply pins on M9, M7 only under via stacks; [join [lrange [lsort -unique $supply_problems] 0 5] {; }]"
+  "supply pins on M9, M7 straps at most 0.6 um wide covering [format %.1f $m7_share]% of the core; [join [lrange [lsort -unique $supply_problems] 0 5] {; }]"
 
 # Check the grid reaches every supply pin
 foreach net_name {VDD VSS} {

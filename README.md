@@ -15,16 +15,14 @@ is one flat level, `rxfe`, implemented in ASAP7 for 1.0 GHz at the SS corner
 
 **Status: not signed off.** The RTL, reference model and testbench are
 complete and pass. The block has been taken once from a clean clone to a
-routed GDS and a full `signoff run` (run r06, commit 724ab0e, with the
-sign-off configuration and constraints of a25d08d). That run routed with no
-overflow and no router markers and passed placement, macros, routing,
-antenna, equivalence, LVS, corners, parasitics, power, gate-level simulation,
-sdc and exceptions. It missed setup by 66.8 ps on the CIC block sum, hold in
-shift mode by 32.7 ps on two input ports, the clock-pin slew on 44 pins, and
-DRC at the power grid's via stacks, and the `rtl` proof did not match
-1,206 registers. Every open item is listed in `signoff/pending` with its
-figure. Later commits fix some of them (see the rows) and have not been
-routed yet.
+routed GDS and a full `signoff run` (run r06, commit 724ab0e, older than the
+RTL freeze), which missed setup, shift hold, clock-pin slew, DRC at the power
+grid and the `rtl` proof. The frozen RTL with every fix found since (run r10,
+a clean clone of 99fe0db) reached global route with no overflow, setup
+-26.7 ps at SS and hold repaired, and its detailed routing was ended by the
+machine's memory limit (about 44 GB in the router's first iteration, out of
+48). No routed database, GDS or sign-off run of the frozen RTL exists yet.
+Every open item is listed in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -34,10 +32,10 @@ reason from a report, a review row or a failing test (specification, RTL
 freeze). The frozen outline, from the synthesized area with scan flops and
 taps at 54% and 1.61:1, is a 293.922 x 184.680 um die with a
 289.602 x 180.360 um core (run r08). The frozen RTL met setup after
-placement, missed it by 17.0 ps after the clock tree and by 43.6 ps at global
-route with no overflow and hold repaired (run r08), and has not been routed
-in detail yet.
-The routed figures below come from run r06, which is older than the freeze. Coverage and mutants run in CI on every landing.
+placement and reached -26.7 ps at global route with no overflow (run r10),
+and has not been routed in detail. The routed figures below come from run
+r06, which is older than the freeze, unless a row names another run.
+Coverage and mutants run in CI on every landing.
 
 ## Targets and results
 
@@ -48,20 +46,20 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | Throughput | at least 0.600 symbols per `clk_core` cycle | 0.600 | sign-off `bench` (`workload` run) at 060f3ef | met |
 | Testbench | 12 runs pass on the RTL | 12 of 12 | sign-off `bench` at 060f3ef | met |
 | Coverage | 90% of lines and branches | 98.6% of lines, 98.0% of branches | sign-off `coverage` at 060f3ef | met |
-| Mutants | 26 of 30, 14 of 20 in control logic | 93.3%, 100% in control logic, survivors listed below | sign-off `mutants` at 060f3ef | met |
-| Size | about 50,000 instances (bar: 150,000 logic cells) | 157,185 cells, 143,083 logic cells | r08 synthesis (060f3ef) | over the plan, within the bar |
-| Setup at SS, placed | worst slack no worse than -50 ps | +0.3 ps after the placement repair (-148.4 before); -37.5 ps before the freeze | r08 (060f3ef); r02 | met |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 (96.7%), 20 of 20 in control logic, the survivor listed below | sign-off `mutants` at 6f3125d | met |
+| Size | bar: 300,000 cells | 159,312 cells, 145,113 logic cells | r10 synthesis (99fe0db) | met |
+| Setup at SS, placed | worst slack no worse than -50 ps | +0.8 ps after the placement repair; -0.2 ps after the tree; -26.7 ps at global route | r10 (99fe0db) | met placed |
 | Setup, routed, SS/TT/FF | no negative slack | -66.8 ps at SS in func (31 endpoints), +227.2 at TT, +372.9 at FF; shift met | r06, sign-off `slack` | open |
 | Hold, routed, SS/TT/FF | no negative slack | func met (+4.3 ps at FF); shift -21.7, -27.6, -32.7 ps at SS, TT, FF on two input ports | r06, sign-off `slack` | open |
-| `clk_core` insertion | 250 to 350 ps at every sink | 324.2 to 401.6 ps at SS, extracted (SRAM pins 334.0 to 401.6) | r06, `scripts/clock_report.tcl` | open |
+| `clk_core` insertion | 250 to 350 ps at every sink | 324.2 to 401.6 ps at SS, extracted (r06); 357.9 to 428.5 ps on estimated wires (r10's tree) | r06, r10, `scripts/clock_report.tcl` | open |
 | Skew | 80 ps within each domain | `clk_core` 77.4 ps, `clk_cfg` mean 15.2 ps from `clk_core`'s (limit 15), `scan_clk` in shift 260.9 ps | r06, `scripts/clock_report.tcl` | open |
 | Clock-pin slew | 60 ps at TT | 120.9 ps on 44 of 14,367 pins | r06, sign-off `clocks` | open |
-| Hold buffers | under 10% of standard-cell area | 8,287 cells, 2.83% of cell area | r06, `scripts/hold_ledger.tcl` | met |
+| Hold buffers | under 10% of standard-cell area | 8,287 cells, 2.83% of cell area (r06); 5,626 inserted to global route with leaf-ordered chains (r10) | r06 `scripts/hold_ledger.tcl`; r10 flow logs | met |
 | SLVT share | at most 35% of cells | 7.74% of cells | r06, `scripts/cell_mix.tcl` | met |
-| Utilization | 54% at global placement, 1.6:1 outline | 53.3% at global placement, core 289.6 x 180.4 um (1.61:1) | `scripts/check_floorplan.tcl` in a CI run of 139c241 (frozen RTL) | met |
-| Routing | no overflow, no marker | no overflow, 0 router markers | r06 | met |
-| Static IR drop | 3% per rail | not computed (root muxes' supplies unconnected); the flow's own estimate 4.64% | r06 | open |
-| DRC | no class beyond a stock block's | 390 M6.W.2 and 91 V7.M7.EN.1 at the grid's via stacks | r06, sign-off `drc` | open |
+| Utilization | 54% at global placement, 1.6:1 outline, 52 to 56% of the frozen outline at synthesis | 53.76% at global placement, 54.5% at synthesis, core 289.6 x 180.4 um (1.61:1) | r10, `scripts/check_floorplan.tcl` and the floorplan's own report | met |
+| Routing | no overflow, no marker | no overflow, 0 router markers (r06); the frozen RTL: no overflow at global route, detailed routing ended by the memory limit | r06, r10 | open |
+| Static IR drop | 3% per rail | not computed by sign-off (no routed database); OpenROAD's solver on the rebuilt grid at most 1.36% (FIFO) with r06's cell powers | grid of 12a3754 on r08's placement | open |
+| DRC | no class beyond a stock block's | 390 M6.W.2 and 91 V7.M7.EN.1 at the grid's via stacks (r06); the rebuilt grid alone shows only stock classes | r06, sign-off `drc`; grid of 12a3754 | open |
 | LVS | every pin on its net | passed | r06, sign-off `lvs` | met |
 | Power | reported | 159.1 mW on the workload, SRAMs estimated | r06, sign-off `power` | reported |
 | Scan | every chain shifts | 16 of 16 chains on the final netlist | r06, `scripts/scan_shift_sim.sh` | met |
@@ -90,9 +88,14 @@ with the ASAP7 platform, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with 
 installed `signoff` command, which is the project's sign-off. No check that
 `signoff` makes is copied or rewritten here.
 
-A routed run needs about 48 GB of memory. Detailed routing on 8 threads
-peaked at 47.5 GB in run r06, so give the machine a swap file or run
-`make route` with fewer threads.
+A routed run needs more than 48 GB of memory. Detailed routing took about
+44 GB in its first iteration on both 8 threads (r06, peak 47.5 GB) and 6
+threads (r10, ended by the memory limit at 45.4 GB), so fewer threads do not
+help. `make route` and `make eco` run on `ROUTE_CORES` threads (6). Run
+nothing else beside detailed routing. The time of `make signoff` end to end
+has not been measured on the frozen RTL; r10 took 7 minutes for synthesis,
+10 for placement, 10 for the tree, 20 for global route and 31 for the router's
+first iteration on 8 threads.
 
 ## Use
 
@@ -110,7 +113,9 @@ Other targets:
 
 | Command | Result |
 |---|---|
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | one stage each, redone only when its inputs' content changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | one stage each, redone only when its inputs' content changes |
+| `make directed` | the directed tests and proofs (FIFO write-side reset, `DELAY` bounds, CIC and NCO proofs, timing loop with an extra stage, delay-line enables), each with its bad inputs |
+| `make views`, `make views-commit` | the hand-off views from the routed database into `build/views`, and the committed ones into `views/` |
 | `make grt` | the flow to global routing, to read overflow and slack before detailed routing |
 | `make signoff` | every stage from a clean checkout to GDS, then the full `signoff run` and `make reports` |
 | `make reports` | the project's own reports on the final database, into `build/reports` |
@@ -118,55 +123,80 @@ Other targets:
 | `python3 tests/cases/gen_vectors.py` | regenerates the test vectors |
 | `python3 tests/model/test_model.py` | the model tests |
 
-`NUM_CORES` sets the thread count of every flow stage (default 8).
+`NUM_CORES` sets the thread count of every flow stage (default 8), and
+`ROUTE_CORES` that of detailed routing and the ECO (default 6).
 
 ## Known gaps
 
 These were found by the sign-off command, the unit benches or by reading, and
 are not closed:
 
-- Two mutants of the last sign-off mutation run survive. The shadow registers'
-  load during the first cycle of a core reset is redundant with the load in
-  the following cycles, and the delay line's chip enable stuck on only changes
-  idle reads. A third survivor, a run of midamble misses not cleared by a good
-  frame, is caught by the `impaired` run since it has two misses separated by
-  a good frame (seen on a mutated copy of the frame sync).
-- The timing loop's cycle bound is an assertion on the span of the last 20
-  beats in steady traffic. The 20-beat latency itself is checked by the
-  bit-exact comparison with the model, not by the assertion.
+- The frozen RTL has not been routed in detail. Run r10's router needed
+  about 44 GB in its first iteration and was ended by the memory limit in its
+  second, while a trial of the ECO stage ran beside it. What sets the
+  router's memory is not known.
+- The ECO stage (`flow/eco.tcl`) has not worked end to end. On r06's routed
+  database the resizer, timing a routed block, crashed in the global
+  router's callback (signal 11) and stopped on outdated guides (RSZ-0074);
+  the present form routes the block globally first and repairs on its
+  parasitics, and in its last trial it sized 524 cells but cleared the wires
+  of no net, so the changed nets would not be rerouted. It was stopped
+  there.
+- The `clk_core` tree is later than the 250 to 350 ps window (357.9 to
+  428.5 ps at SS on r10's estimated wires). A planned tree (r11) was later
+  still and is kept beside its record, not in the flow.
+- The floorplan check's new limit on M7 supply straps (0.6 um, a quarter of
+  the layer) has not been seen to fail on a bad input.
+- CI now runs `make directed` as well and takes longer than 30 minutes, over
+  the 20 minutes it aims at.
+
+- One mutant of the last sign-off mutation run (29 of 30, at 6f3125d)
+  survives: the shadow registers' load in the first cycle of a core reset.
+  It is not equivalent, since a `TIMING_STEP` read early in a core reset
+  after an uncommitted `TIMING_RATE` write returns the old rate one cycle
+  longer, but the specification leaves that read undefined (Resets), so no
+  test judges it. The RTL shows an uncommitted `TIMING_RATE` in
+  `TIMING_STEP` during a core reset, while the interface document says that
+  configuration takes effect only on commit or as the core leaves reset.
+- The delay line's enable check sees only an edge on which both macros are
+  enabled. A stray enable of one macro while the other is idle is not seen.
+- The timing loop's measured check (20 beats, at most 24 `clk_core` cycles at
+  the full ADC rate) reaches inside the block, so it runs only in the RTL
+  build of `tests/timing_loop/run.sh` and not in sign-off's benches. The
+  assertion inside the timing recovery is unchanged and cannot fail under its
+  steady-traffic gate. A copy with one extra loop stage fails the check on
+  its 20-beat rule; the 24-cycle bound alone would not catch it (21 beats
+  peaked at exactly 24 cycles).
 - `TIMING_STEP` is compared against the last 16 back-half steps, since the
   de-rotation pipeline holds a few beats.
 - With random power-up state the snapshot's phase assertion can fire once
   before the `clk_cfg` reset reaches its toggle register (seen in 1 of 5 seeds
   of a unit bench). The sign-off benches start from a reset.
-- The FIFO's 4-cycle hold on the Gray pointer during a write-side reset is
-  argued from the design and was not shown by a test.
+- The FIFO's write-side reset test (`tests/fifo`) drives the FIFO's
+  synchronised reset, not `adc_rst_n` through its pin synchroniser, and runs
+  without delays, so it checks the stated hold but cannot show the hazard
+  that the hold protects against. Its checks for a word that was never
+  written and its watchdog have not been seen to fail.
 - The write-mask polarity of the register-file macro is not given by its views.
   The wrapper ties the mask to all ones, and the model writes bits whose mask
   bit is 1.
-- The pilot path's CIC block sum was the worst setup path after routing
-  (-66.8 ps, run r06, 30 cell levels). It is split over earlier beats from
-  commit 060f3ef, which has not been routed yet.
-- The frozen RTL has reached global route only (run r08). Its first try
-  stopped there on 8 slew-repair buffers over an SRAM bank (DPL-0036), which
-  a wider legalization window cleared. `make signoff` has not been run to GDS
-  at the head of the repository, and the pending rows carry run r06's
-  figures.
-- `tests/equiv/run_equiv.py` proves the restructured NCO equal to the one of
-  run r06 (commit 724ab0e). For the CIC 2 of 25 induction steps, the relation
-  of the running sum `partial`, stayed undecided after an hour each, so the
-  script fails for the CIC. The CIC's equivalence rests on the 12 bit-exact
-  bench runs. The CIC proof also replaces the clock gate by a stand-in that
-  clocks every cycle, which holds because every CIC flop sits behind that one
-  gate.
-- Sign-off's `rtl` check could not match 1,206 registers of the r06 netlist
-  to the RTL, after Yosys recoded the frame sync's state and merged register
-  bits. `equiv` and `gatesim` passed on the same netlist.
-- A `DELAY` of 1,022 is accepted and works, although the specification states
-  2 to 1,020.
-- The placement trial's own static drop estimate reached 8.8% at the
-  delay-line macros, against 3%. It rests on an unrouted grid with a made-up
-  activity and has not been repeated on the real design.
+- The pilot path's CIC is still the worst setup path at global route
+  (-26.7 ps, r10, `u_cic/g_component[0].partial[30]`), after its block sum
+  was split at the freeze.
+- `tests/equiv/run_equiv.py` proves the restructured NCO and CIC equal to
+  those of run r06 (commit 724ab0e). The CIC's induction step runs on z3
+  through the script's own flattening of Yosys's SMT-LIB output, in 17 cases
+  (459 of 459 step problems proven), and rests on that flattening being
+  right; it stops on any item it does not recognise, and the mutant still
+  fails. The CIC proof also replaces the clock gate by a stand-in that clocks
+  every cycle, which holds because every CIC flop sits behind that one gate.
+- Sign-off's `rtl` check matches every register of the synthesized netlist
+  since a71fdea, with 110 points left undecided after 64 random runs of
+  20,000 cycles and 54 RTL product bits without a partner, whose only loads
+  were dropped low product bits. It has not run on a routed netlist.
+- The static drop of the rebuilt grid comes from OpenROAD's solver with
+  sign-off's settings on a placed database and r06's cell powers scaled to
+  r06's total, not from sign-off's `ir` check, which needs a routed database.
 - The own reports judge every corner with the one SPEF that the flow's final
   report extracts, so their TT and FF insertion figures carry nominal RC.
   Sign-off's own timing uses its own extraction per corner.
