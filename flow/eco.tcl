@@ -48,21 +48,30 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Rebuild the global routes before repair
-# The stored guides predate the detailed router's antenna diodes, and repair stops on a net that
-# its guide no longer covers (RSZ-0074).
+# Route the block globally again
+# The resizer times a routed block through the global router's incremental mode. Without routes
+# in memory it crashed in the router's callback when a cell was sized (signal 11), and the stored
+# guides predate the detailed router's antenna diodes (RSZ-0074).
 remove_fillers
 pin_access
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
-# Repair setup and hold on the extracted wires
-# Removing buffers crashes the repair on this database (signal 11 in UnbufferMove), so the setup
-# repair only sizes, swaps and buffers.
+# Repair setup and hold on global-route parasitics
+# Setup is mended by sizing and swapping only, since buffering rebuilt route trees that the
+# router could not give (RSZ-0074) and removing buffers crashed. A repair that stops is reported
+# and the changes made until then are routed.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence sizeup,swap,vt_swap,buffer -verbose
-repair_timing -hold -hold_margin 5 -verbose
+estimate_parasitics -global_routing
+foreach {kind arguments} {
+  setup {-setup -setup_margin 10 -repair_tns 100 -sequence sizeup,swap,vt_swap -verbose}
+  hold {-hold -hold_margin 10 -verbose}
+} {
+  if { [catch { repair_timing {*}$arguments } message] } {
+    puts "ECO: $kind repair stopped: $message"
+  }
+}
 
 # Legalize only new and resized cells
 set changed {}
