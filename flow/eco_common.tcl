@@ -1,0 +1,52 @@
+# Procedures that the ECO steps share
+
+# Read one SPEF into every corner
+# The platform gives one extraction rule set, so the slow and the fast corner read the same SPEF.
+proc eco_read_spef { spef } {
+  if { [env_var_exists_and_non_empty CORNERS] } {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
+
+proc eco_report_slack { label } {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  puts [format "ECO %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $setup $tns $hold]
+  return [list $setup $hold]
+}
+
+# A cell's master, place, orientation and the net on each of its pins
+proc eco_cell_state { inst } {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr { $net == "NULL" ? "" : [$net getName] }]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+}
+
+proc eco_is_signal { net } {
+  return [expr { $net != "NULL" && [$net getSigType] ni {POWER GROUND} }]
+}
+
+# Signal nets with two or more pins and no wire
+proc eco_unrouted_nets { block } {
+  set count 0
+  foreach net [$block getNets] {
+    if { ![eco_is_signal $net] } {
+      continue
+    }
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+      continue
+    }
+    if { [$net getWire] == "NULL" } {
+      incr count
+    }
+  }
+  return $count
+}

@@ -1,0 +1,80 @@
+# ECO stage, step 2 of 4: repair timing on the extracted wires and clear the changed nets
+#
+# The database is read again from its file (see step 1). Every net keeps its extracted
+# parasitics; a net that the resizer changes is estimated again from placement. The global
+# router is set up first but routes nothing, since every net has its wires: without it the
+# resizer crashed in the router's callback when it swapped pins (signal 11 in
+# GlobalRouter::addDirtyNet). The detailed router routes a net without a guide from its pins.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+estimate_parasitics -placement
+eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+eco_report_slack "before, on the extracted wires"
+
+remove_fillers
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [eco_cell_state $inst]
+}
+
+# Repair setup, then hold
+# Setup is mended by sizing, pin swapping and threshold swapping only, so that no net gets a
+# new topology that its old route no longer fits. A repair that stops is reported, and the
+# changes made until then are kept.
+set setup_margin [expr { [env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 10 }]
+set hold_margin [expr { [env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 10 }]
+foreach {kind arguments} [list \
+  setup [list -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup,swap,vt_swap -verbose] \
+  hold [list -hold -hold_margin $hold_margin -verbose]] {
+  if { [catch { repair_timing {*}$arguments } message] } {
+    puts "ECO: $kind repair stopped: $message"
+  }
+}
+eco_report_slack "after repair, on estimates for the changed nets"
+
+# Legalize
+# Neighbours may move to make room. Every cell whose master, place or pins changed is counted
+# below and the wires of its nets are cleared.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] || [dict get $before $name] ne [eco_cell_state $inst] } {
+    lappend changed $inst
+  }
+}
+
+# Clear the wires of every net that meets a changed cell
+# The resizer has already cleared the wires of the nets that it rebuilt.
+set cleared 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![eco_is_signal $net] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+}
+set unrouted [eco_unrouted_nets $block]
+puts "ECO: [llength $changed] new, resized, moved or reconnected cells; cleared the wires of\
+  $cleared more nets; $unrouted nets to route"
+if { [llength $changed] > 0 && $unrouted == 0 } {
+  error "ECO: cells changed but no net is left to route"
+}
+write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+puts "ECO: wrote 5_4_eco_repaired.odb"
