@@ -50,3 +50,33 @@ proc eco_unrouted_nets { block } {
   }
   return $count
 }
+
+# Give every port's net the port's name
+# The scan port buffers of runs up to r12 moved an output port to a new net and left the port's
+# name on the inner net, so the Verilog netlist joined the buffer's input to its output
+# (sign-off's structure check: a loop and two drivers on scan_out[3] and scan_out[10]). The inner
+# net is renamed and the port's net takes the port's name.
+proc eco_name_port_nets { block } {
+  set renamed 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if { $net == "NULL" || [$net getName] eq $name } {
+      continue
+    }
+    set other [$block findNet $name]
+    if { $other != "NULL" } {
+      set inner "${name}_inner"
+      regsub -all {[\[\]]} $inner _ inner
+      if { [$block findNet $inner] != "NULL" || ![$other rename $inner] } {
+        error "ECO: cannot rename the inner net $name to $inner"
+      }
+    }
+    if { ![$net rename $name] } {
+      error "ECO: cannot rename net [$net getName] to $name"
+    }
+    incr renamed
+  }
+  puts "ECO: gave $renamed port nets their port's name"
+  return $renamed
+}

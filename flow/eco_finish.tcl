@@ -6,6 +6,7 @@ load_design 5_4_eco_routed.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
 filler_placement $::env(FILL_CELLS)
+eco_name_port_nets [ord::get_db_block]
 global_connect
 check_placement
 write_db $::env(RESULTS_DIR)/5_route.odb

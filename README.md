@@ -88,14 +88,19 @@ with the ASAP7 platform, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with 
 installed `signoff` command, which is the project's sign-off. No check that
 `signoff` makes is copied or rewritten here.
 
-A routed run needs more than 48 GB of memory. Detailed routing took about
-44 GB in its first iteration on both 8 threads (r06, peak 47.5 GB) and 6
-threads (r10, ended by the memory limit at 45.4 GB), so fewer threads do not
-help. `make route` and `make eco` run on `ROUTE_CORES` threads (6). Run
-nothing else beside detailed routing. The time of `make signoff` end to end
-has not been measured on the frozen RTL; r10 took 7 minutes for synthesis,
-10 for placement, 10 for the tree, 20 for global route and 31 for the router's
-first iteration on 8 threads.
+A routed run needs more memory than the machine's 48 GB. The detailed router
+keeps every region that it has finished in a checkerboard pass until the
+whole pass is written back, so its memory grows with the die's area, not
+with its thread count: run r12 on 6 threads held 4.5 GB after track
+assignment, grew by about 6 GB a minute through the first iteration and
+was ended by the kernel at 49.0 GB (r06 peaked at 47.5 GB on 8 threads).
+Give the machine a swap file of 32 GB before `make route` or `make eco`:
+
+    fallocate -l 32G /var/cache/swapfile && chmod 600 /var/cache/swapfile
+    mkswap /var/cache/swapfile && swapon /var/cache/swapfile
+
+and run nothing else beside detailed routing. `make route` and the ECO's
+routing step run on `ROUTE_CORES` threads (6).
 
 ## Use
 
@@ -131,17 +136,17 @@ Other targets:
 These were found by the sign-off command, the unit benches or by reading, and
 are not closed:
 
-- The frozen RTL has not been routed in detail. Run r10's router needed
-  about 44 GB in its first iteration and was ended by the memory limit in its
-  second, while a trial of the ECO stage ran beside it. What sets the
-  router's memory is not known.
-- The ECO stage (`flow/eco.tcl`) has not worked end to end. On r06's routed
-  database the resizer, timing a routed block, crashed in the global
-  router's callback (signal 11) and stopped on outdated guides (RSZ-0074);
-  the present form routes the block globally first and repairs on its
-  parasitics, and in its last trial it sized 524 cells but cleared the wires
-  of no net, so the changed nets would not be rerouted. It was stopped
-  there.
+- Detailed routing needs more than the machine's 48 GB (see Tools). Run r12's
+  router was ended by the kernel at 49.0 GB in its first iteration and
+  finished only with a swap file.
+- The ECO stage runs in four sessions (`flow/eco_extract.tcl`,
+  `eco_repair.tcl`, `eco_route.tcl`, `eco_finish.tcl`). It was shown to work
+  end to end only on the platform's small test design (21 hold buffers,
+  264 nets rerouted to no violation). A one-session form failed there: the
+  extractor rewrote the wires in memory, and the router then found nets open
+  that no edit had touched (DRT-0206). The repair times every unchanged net
+  on its extracted parasitics and a changed net on placement estimates, and
+  the router routes the new nets without global-route guides.
 - The `clk_core` tree is later than the 250 to 350 ps window (357.9 to
   428.5 ps at SS on r10's estimated wires). A planned tree (r11) was later
   still and is kept beside its record, not in the flow.
