@@ -2,16 +2,81 @@
 #
 # Only the database is read: the detailed router needs no timing views, and this keeps the
 # session's memory to the router's own.
+#
+# On r12's routed block the router stopped 20% into its first pass with DRT-1231 on a pin of an
+# untouched net (a scan enable of a delay-line register) that had lost its access point beside
+# the new cells. Before routing, every pin that has no access point gets its net's wires cleared,
+# so that the router routes it afresh. If the router still stops on such a pin, that net is
+# cleared, the database is written back for the next attempt and the step says so; the Makefile
+# runs the step again, at most three times.
 
 source $::env(SCRIPTS_DIR)/util.tcl
-read_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+source [file join [file dirname [info script]] eco_common.tcl]
+set repaired $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+read_db $repaired
 set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
+
+proc clear_net_wire { net } {
+  if { [eco_is_signal $net] && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    return 1
+  }
+  return 0
+}
+
+pin_access
+set cleared 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![eco_is_signal $net] || [$net getWire] == "NULL" } {
+      continue
+    }
+    if { [llength [$iterm getPrefAccessPoints]] == 0 } {
+      incr cleared [clear_net_wire $net]
+    }
+  }
+}
+puts "ECO: cleared the wires of $cleared routed nets with a pin that has no access point;\
+  [eco_unrouted_nets $block] nets to route"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$route_args
+if { [catch { detailed_route {*}$route_args } message] } {
+  set log_dir [expr { [info exists ::env(LOG_DIR)] ? $::env(LOG_DIR) : [string map {/results/ /logs/} $::env(RESULTS_DIR)] }]
+  set log $log_dir/5_4_eco_route.log
+  set pins {}
+  if { [file readable $log] } {
+    set stream [open $log]
+    foreach line [split [read $stream] \n] {
+      if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] } {
+        lappend pins [string map {\\ {}} $pin]
+      }
+    }
+    close $stream
+  }
+  if { [llength $pins] == 0 } {
+    error "ECO: the router stopped: $message"
+  }
+  # Read the repaired database again, clear the named pins' nets and write it back
+  set retry_db [odb::dbDatabase_create]
+  odb::read_db $retry_db $repaired
+  set retry_block [[$retry_db getChip] getBlock]
+  set count 0
+  foreach pin [lsort -unique $pins] {
+    set iterm [$retry_block findITerm $pin]
+    if { $iterm == "NULL" } {
+      error "ECO: the router stopped on $pin, which the database does not hold"
+    }
+    incr count [clear_net_wire [$iterm getNet]]
+  }
+  odb::write_db $retry_db $repaired
+  puts "ECO: retry, the router stopped on [llength $pins] pins without an access point; cleared $count nets"
+  exit 1
+}
 if { ![design_is_routed] } {
   error "ECO: the design has unrouted nets"
 }
