@@ -140,7 +140,8 @@ Review of the first routed pass
 
 The first routed pass (run r06) and the runs of the frozen RTL up to global
 route (r07, r08) were read again for causes, with the same rule: each row is
-a fault shown with a failing case. Rows P1 to P7 record what held.
+a fault shown with a failing case. Rows P1 to P7 record what held. Rows P8
+and P9 come from the first detailed routing of the frozen RTL (r12).
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +229,28 @@ a fault shown with a failing case. Rows P1 to P7 record what held.
      - low
      - The placement repair gives each scan port its own buffer.
      - 26 scan ports buffered in r10, and sign-off's ``electrical``.
+   * - P8
+     - P7's buffer moved each scan output port to a new net and left the
+       port's name on the inner net, so the Verilog netlist joined the
+       buffer's input to its output. Sign-off on r12's pre-ECO copy found
+       loops through ``scan_port_buffer_15`` and ``_19``, two drivers on
+       ``scan_out[3]`` and ``scan_out[10]``, 21 registers whose next states
+       differ from the RTL and gate-level benches failing. P7's count of
+       buffered ports did not show it; ``scan_in[1]`` also lost its buffer
+       to a later repair.
+     - high
+     - The placement hook moves the chain's last flop to the new net and
+       leaves the port on its own; the ECO's last step gives every port's
+       net the port's name.
+     - On a renamed copy of r12's final database sign-off's ``equiv`` and
+       ``structure`` passed. Not yet through a full sign-off run, and the
+       bare ``scan_in[1]`` is still open.
+   * - P9
+     - The ECO ran extraction and detailed routing in one session. On the
+       platform's small test design the router then found nets open that no
+       edit had touched (DRT-0206); on r12 the router stopped on an untouched
+       pin without an access point (DRT-1231).
+     - medium
+     - Four sessions (extraction, repair, routing, fill), and the routing
+       step clears the nets of pins without an access point and retries.
+     - The test design's ECO to no violation; on r12 not yet finished.

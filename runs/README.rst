@@ -115,3 +115,12 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - not run
      - as r10
      - ``r11_planned_tree.rst``
+   * - r12
+     - detailed routing (clean clone of 3f2c633, 59b0917 for the ECO), a sign-off run on a pre-ECO copy, the ECO's first trial
+     - -26.7 at global route, -3.7 extracted after routing
+     - -8.9 (6 endpoints) extracted
+     - shift -26.7 at SS on ``scan_in[1]`` (sign-off, pre-ECO)
+     - 0
+     - 0 router violations; sign-off DRC not read
+     - as r10
+     - ``r12_detailed_route.rst``

@@ -14,15 +14,18 @@ is one flat level, `rxfe`, implemented in ASAP7 for 1.0 GHz at the SS corner
 ![Routed layout, M4 to M7](runs/r06_routed.png)
 
 **Status: not signed off.** The RTL, reference model and testbench are
-complete and pass. The block has been taken once from a clean clone to a
-routed GDS and a full `signoff run` (run r06, commit 724ab0e, older than the
-RTL freeze), which missed setup, shift hold, clock-pin slew, DRC at the power
-grid and the `rtl` proof. The frozen RTL with every fix found since (run r10,
-a clean clone of 99fe0db) reached global route with no overflow, setup
--26.7 ps at SS and hold repaired, and its detailed routing was ended by the
-machine's memory limit (about 44 GB in the router's first iteration, out of
-48). No routed database, GDS or sign-off run of the frozen RTL exists yet.
-Every open item is listed in `signoff/pending` with its figure.
+complete and pass. The frozen RTL has now been routed in detail from a clean
+clone (run r12, commit 3f2c633 to routing): no router violation, setup
+-3.7 ps at SS on the extracted wires, shift hold -26.7 ps. A sign-off run on
+a copy of that routed database, taken to GDS by hand without the ECO, passed
+lvs, crossings, macros, placement, corners, parasitics, sdc, exceptions,
+routing, DRC and the grid, and found that the scan output buffering broke the final netlist
+(loops, 21 registers differing from the RTL, gate-level benches failing);
+the fix is in the flow but has not yet been through a full sign-off. The ECO
+stage's repair ran on the block, and its routing step stopped on a pin
+without an access point and was changed. No complete `make signoff` run and
+no `runs/signoff.csv` exist for the frozen RTL. Every open item is listed in
+`signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -32,9 +35,10 @@ reason from a report, a review row or a failing test (specification, RTL
 freeze). The frozen outline, from the synthesized area with scan flops and
 taps at 54% and 1.61:1, is a 293.922 x 184.680 um die with a
 289.602 x 180.360 um core (run r08). The frozen RTL met setup after
-placement and reached -26.7 ps at global route with no overflow (run r10),
-and has not been routed in detail. The routed figures below come from run
-r06, which is older than the freeze, unless a row names another run.
+placement, reached -26.7 ps at global route with no overflow (runs r10 and
+r12) and -3.7 ps after detailed routing (r12). The routed figures below come
+from run r12's pre-ECO copy where a row names it, and from run r06, which is
+older than the freeze, elsewhere.
 Coverage and mutants run in CI on every landing.
 
 ## Targets and results
@@ -49,19 +53,19 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 (96.7%), 20 of 20 in control logic, the survivor listed below | sign-off `mutants` at 6f3125d | met |
 | Size | bar: 300,000 cells | 159,312 cells, 145,113 logic cells | r10 synthesis (99fe0db) | met |
 | Setup at SS, placed | worst slack no worse than -50 ps | +0.8 ps after the placement repair; -0.2 ps after the tree; -26.7 ps at global route | r10 (99fe0db) | met placed |
-| Setup, routed, SS/TT/FF | no negative slack | -66.8 ps at SS in func (31 endpoints), +227.2 at TT, +372.9 at FF; shift met | r06, sign-off `slack` | open |
-| Hold, routed, SS/TT/FF | no negative slack | func met (+4.3 ps at FF); shift -21.7, -27.6, -32.7 ps at SS, TT, FF on two input ports | r06, sign-off `slack` | open |
+| Setup, routed, SS/TT/FF | no negative slack | -3.7 ps at SS in func (6 endpoints, -8.9 ps), TT and FF met | r12 pre-ECO copy, sign-off `slack` | open |
+| Hold, routed, SS/TT/FF | no negative slack | func met; shift -26.7, -8.8, -4.8 ps at SS, TT, FF (`scan_in[1]`, `s_axil_wdata[21]`) | r12 pre-ECO copy, sign-off `slack` | open |
 | `clk_core` insertion | 250 to 350 ps at every sink | 324.2 to 401.6 ps at SS, extracted (r06); 357.9 to 428.5 ps on estimated wires (r10's tree) | r06, r10, `scripts/clock_report.tcl` | open |
 | Skew | 80 ps within each domain | `clk_core` 77.4 ps, `clk_cfg` mean 15.2 ps from `clk_core`'s (limit 15), `scan_clk` in shift 260.9 ps | r06, `scripts/clock_report.tcl` | open |
-| Clock-pin slew | 60 ps at TT | 120.9 ps on 44 of 14,367 pins | r06, sign-off `clocks` | open |
+| Clock-pin slew | 60 ps at TT | 78.4 ps on 36 of 14,707 pins | r12 pre-ECO copy, sign-off `clocks` | open |
 | Hold buffers | under 10% of standard-cell area | 8,287 cells, 2.83% of cell area (r06); 5,626 inserted to global route with leaf-ordered chains (r10) | r06 `scripts/hold_ledger.tcl`; r10 flow logs | met |
 | SLVT share | at most 35% of cells | 7.74% of cells | r06, `scripts/cell_mix.tcl` | met |
 | Utilization | 54% at global placement, 1.6:1 outline, 52 to 56% of the frozen outline at synthesis | 53.76% at global placement, 54.5% at synthesis, core 289.6 x 180.4 um (1.61:1) | r10, `scripts/check_floorplan.tcl` and the floorplan's own report | met |
-| Routing | no overflow, no marker | no overflow, 0 router markers (r06); the frozen RTL: no overflow at global route, detailed routing ended by the memory limit | r06, r10 | open |
+| Routing | no overflow, no marker | no overflow at global route, 0 router violations after 7 iterations, 0 antenna violations | r12 flow logs | met in the flow; sign-off `routing` not read |
 | Static IR drop | 3% per rail | not computed by sign-off (no routed database); OpenROAD's solver on the rebuilt grid at most 1.36% (FIFO) with r06's cell powers | grid of 12a3754 on r08's placement | open |
-| DRC | no class beyond a stock block's | 390 M6.W.2 and 91 V7.M7.EN.1 at the grid's via stacks (r06); the rebuilt grid alone shows only stock classes | r06, sign-off `drc`; grid of 12a3754 | open |
-| LVS | every pin on its net | passed | r06, sign-off `lvs` | met |
-| Power | reported | 159.1 mW on the workload, SRAMs estimated | r06, sign-off `power` | reported |
+| DRC | no class beyond a stock block's | no marker outside the 16 rules that stock blocks break too, on 114 of 570 windows | r12 pre-ECO copy, sign-off `drc` | met |
+| LVS | every pin on its net | passed (7 of 7 items) | r12 pre-ECO copy, sign-off `lvs` | met |
+| Power | reported | not computed on r12: the workload fails on the final netlist (scan output naming fault); 159.1 mW on r06 | r12 pre-ECO copy, r06, sign-off `power` | open |
 | Scan | every chain shifts | 16 of 16 chains on the final netlist | r06, `scripts/scan_shift_sim.sh` | met |
 | Reset | no unknown control output after reset | 13 of 13 checks | `scripts/four_state_sim.sh`, r06 | met |
 
@@ -89,11 +93,12 @@ installed `signoff` command, which is the project's sign-off. No check that
 `signoff` makes is copied or rewritten here.
 
 A routed run needs more memory than the machine's 48 GB. The detailed router
-keeps every region that it has finished in a checkerboard pass until the
-whole pass is written back, so its memory grows with the die's area, not
+keeps every region that it has finished in a checkerboard group until the
+whole group is written back, so its memory grows with the die's area, not
 with its thread count: run r12 on 6 threads held 4.5 GB after track
-assignment, grew by about 6 GB a minute through the first iteration and
-was ended by the kernel at 49.0 GB (r06 peaked at 47.5 GB on 8 threads).
+assignment, grew by about 6 GB a minute to about 40 GB in the first
+iteration, was ended by the kernel at 49.0 GB, and with a swap file
+finished at a peak of 47.8 GB (r06 peaked at 47.5 GB on 8 threads).
 Give the machine a swap file of 32 GB before `make route` or `make eco`:
 
     fallocate -l 32G /var/cache/swapfile && chmod 600 /var/cache/swapfile
@@ -150,10 +155,14 @@ are not closed:
 - The `clk_core` tree is later than the 250 to 350 ps window (357.9 to
   428.5 ps at SS on r10's estimated wires). A planned tree (r11) was later
   still and is kept beside its record, not in the flow.
+- The renaming of port nets in the ECO's last step and the placement hook's
+  new scan output buffering have not run through a full sign-off; only
+  `equiv` and `structure` ran on a renamed copy of r12's final database.
 - The floorplan check's new limit on M7 supply straps (0.6 um, a quarter of
   the layer) has not been seen to fail on a bad input.
-- CI now runs `make directed` as well and takes longer than 30 minutes, over
-  the 20 minutes it aims at.
+- CI runs `make directed` as well and took about 28 minutes in a clean clone
+  of 3f2c633 with an empty HOME on 8 threads (it passed), over the 20 minutes
+  it aims at.
 
 - One mutant of the last sign-off mutation run (29 of 30, at 6f3125d)
   survives: the shadow registers' load in the first cycle of a core reset.
@@ -198,7 +207,9 @@ are not closed:
 - Sign-off's `rtl` check matches every register of the synthesized netlist
   since a71fdea, with 110 points left undecided after 64 random runs of
   20,000 cycles and 54 RTL product bits without a partner, whose only loads
-  were dropped low product bits. It has not run on a routed netlist.
+  were dropped low product bits. On r12's routed netlist it found 21
+  registers differing, caused by the scan output naming fault (see
+  `signoff/pending`, rxfe:rtl).
 - The static drop of the rebuilt grid comes from OpenROAD's solver with
   sign-off's settings on a placed database and r06's cell powers scaled to
   r06's total, not from sign-off's `ir` check, which needs a routed database.
