@@ -160,8 +160,8 @@ are not closed:
   `equiv` and `structure` ran on a renamed copy of r12's final database.
 - The floorplan check's new limit on M7 supply straps (0.6 um, a quarter of
   the layer) has not been seen to fail on a bad input.
-- CI runs `make directed` as well and took about 28 minutes in a clean clone
-  of 3f2c633 with an empty HOME on 8 threads (it passed), over the 20 minutes
+- CI runs `make directed` as well and took about 30 minutes in a clean clone
+  of 3f2c633 with an empty HOME on 8 threads and passed, over the 20 minutes
   it aims at.
 
 - One mutant of the last sign-off mutation run (29 of 30, at 6f3125d)
