@@ -102,8 +102,8 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 # the final stage reads. It runs in four sessions (flow/eco_*.tcl): extraction and the verdict,
 # repair, detailed routing of the changed nets and fill. A block that meets setup and hold is
 # kept as routed. The routing step runs again, at most three times, when the router stops on a
-# pin without an access point (see flow/eco_route.tcl). The flow's run target hides the tool's exit status, so each step's log line
-# is checked.
+# pin without an access point (see flow/eco_route.tcl). The flow's run target hides the tool's
+# exit status, so each step's log line is checked.
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_$(1).tcl RUN_LOG_NAME_STEM=5_4_eco_$(1)
 ECO_CHECK = grep -q '^ECO: $(2)' $(LOGS)/5_4_eco_$(1).log || { echo "The ECO failed, see $(LOGS)/5_4_eco_$(1).log"; exit 1; }
 eco: $(RESULTS)/5_route.odb

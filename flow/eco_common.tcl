@@ -34,6 +34,15 @@ proc eco_is_signal { net } {
   return [expr { $net != "NULL" && [$net getSigType] ni {POWER GROUND} }]
 }
 
+# Clear a signal net's wires; returns 1 when there were any
+proc eco_clear_wire { net } {
+  if { [eco_is_signal $net] && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    return 1
+  }
+  return 0
+}
+
 # Signal nets with two or more pins and no wire
 proc eco_unrouted_nets { block } {
   set count 0

@@ -59,15 +59,7 @@ foreach inst [$block getInsts] {
 set cleared 0
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { ![eco_is_signal $net] } {
-      continue
-    }
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
+    incr cleared [eco_clear_wire [$iterm getNet]]
   }
 }
 set unrouted [eco_unrouted_nets $block]

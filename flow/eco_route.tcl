@@ -17,24 +17,13 @@ read_db $repaired
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
-proc clear_net_wire { net } {
-  if { [eco_is_signal $net] && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    return 1
-  }
-  return 0
-}
-
 pin_access
 set cleared 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { ![eco_is_signal $net] || [$net getWire] == "NULL" } {
-      continue
-    }
-    if { [llength [$iterm getPrefAccessPoints]] == 0 } {
-      incr cleared [clear_net_wire $net]
+    if { [eco_is_signal $net] && [llength [$iterm getPrefAccessPoints]] == 0 } {
+      incr cleared [eco_clear_wire $net]
     }
   }
 }
@@ -71,7 +60,7 @@ if { [catch { detailed_route {*}$route_args } message] } {
     if { $iterm == "NULL" } {
       error "ECO: the router stopped on $pin, which the database does not hold"
     }
-    incr count [clear_net_wire [$iterm getNet]]
+    incr count [eco_clear_wire [$iterm getNet]]
   }
   odb::write_db $retry_db $repaired
   puts "ECO: retry, the router stopped on [llength $pins] pins without an access point; cleared $count nets"

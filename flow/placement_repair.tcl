@@ -34,21 +34,17 @@ foreach bterm [$block getBTerms] {
   set pin_box [$bterm getBBox]
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
-  set port_net [odb::dbNet_create $block "scan_port_net_$buffered"]
+  # The port keeps its net and name; its cells move to a new inner net behind the buffer
+  set inner_net [odb::dbNet_create $block "scan_port_net_$buffered"]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
   if { [$bterm getIoType] == "INPUT" } {
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $port_net
-    }
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm Y] connect $inner_net
   } else {
-    # The port keeps its net and name, and the chain's last flop drives the new inner net
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $port_net
-    }
-    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm A] connect $inner_net
     [$buffer findITerm Y] connect $net
   }
   incr buffered

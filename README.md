@@ -61,7 +61,7 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | Hold buffers | under 10% of standard-cell area | 8,287 cells, 2.83% of cell area (r06); 5,626 inserted to global route with leaf-ordered chains (r10) | r06 `scripts/hold_ledger.tcl`; r10 flow logs | met |
 | SLVT share | at most 35% of cells | 7.74% of cells | r06, `scripts/cell_mix.tcl` | met |
 | Utilization | 54% at global placement, 1.6:1 outline, 52 to 56% of the frozen outline at synthesis | 53.76% at global placement, 54.5% at synthesis, core 289.6 x 180.4 um (1.61:1) | r10, `scripts/check_floorplan.tcl` and the floorplan's own report | met |
-| Routing | no overflow, no marker | no overflow at global route, 0 router violations after 7 iterations, 0 antenna violations | r12 flow logs | met in the flow; sign-off `routing` not read |
+| Routing | no overflow, no marker | no overflow at global route, 0 router violations after 7 iterations, 0 antenna violations; sign-off `routing` 6 of 6 items | r12 flow logs, r12 pre-ECO copy | met |
 | Static IR drop | 3% per rail | not computed by sign-off (no routed database); OpenROAD's solver on the rebuilt grid at most 1.36% (FIFO) with r06's cell powers | grid of 12a3754 on r08's placement | open |
 | DRC | no class beyond a stock block's | no marker outside the 16 rules that stock blocks break too, on 114 of 570 windows | r12 pre-ECO copy, sign-off `drc` | met |
 | LVS | every pin on its net | passed (7 of 7 items) | r12 pre-ECO copy, sign-off `lvs` | met |
