@@ -127,6 +127,97 @@ proc mean_insertion { clock } {
 # Hold scan_clk off for the measurements
 set_case_analysis 0 [get_ports scan_mode]
 
+# Split wide leaves
+# The specification allows 60 ps of clock-pin slew at TT. r12 read up to 78.4 ps at TT on 36
+# pins after routing, most of them on one leaf buffer of clk_core that drove 30 shadow registers
+# spread over 78 x 45 um (82 ps at SS on placement estimates, 88 ps extracted). A leaf whose
+# sinks see more than LEAF_SLEW_TARGET at SS on placement estimates gets a second buffer of the
+# same cell, fed from the same net: the sinks are halved at the median of the leaf's longer
+# side, and each buffer stands at the middle of its half, so both halves keep the leaf's depth.
+# Only leaves that drive sinks alone are split; any other is reported.
+set leaf_slew_target [expr { [info exists ::env(LEAF_SLEW_TARGET)] ? $::env(LEAF_SLEW_TARGET) : 55 }]
+proc leaf_split_location { members } {
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 1]
+    incr sum_y [lindex $member 2]
+  }
+  return [list [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]]
+}
+set split_count 0
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  set wide {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $slew != "" && $slew > $leaf_slew_target && $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+      dict set wide [[$iterm getNet] getName] 1
+    }
+  }
+  set pass_count 0
+  foreach name [dict keys $wide] {
+    set net [$block findNet $name]
+    set driver NULL
+    set members {}
+    set other 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] } {
+        set driver $inst
+      } elseif { [$iterm isInputSignal] } {
+        if { [regexp {^(BUF|ICG|CKINV)} [[$inst getMaster] getName]] || [[$inst getMaster] getType] == "BLOCK" } {
+          incr other
+        } else {
+          lassign [$inst getLocation] x y
+          lappend members [list $iterm $x $y]
+        }
+      }
+    }
+    if { $driver == "NULL" || ![string match "BUF*" [[$driver getMaster] getName]] || $other > 0 || [llength $members] < 4 } {
+      puts "Leaf [$net getName] is wide but not split: driver [expr { $driver == "NULL" ? "none" : [[$driver getMaster] getName] }], $other buffer or gate loads, [llength $members] sinks"
+      continue
+    }
+    set xs [lsort -integer [lmap member $members { lindex $member 1 }]]
+    set ys [lsort -integer [lmap member $members { lindex $member 2 }]]
+    set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
+    set sorted [lsort -integer -index $axis $members]
+    set half [expr { [llength $sorted] / 2 }]
+    set first [lrange $sorted 0 [expr { $half - 1 }]]
+    set second [lrange $sorted $half end]
+    set input_net [[$driver findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_leaf_split_$split_count]
+    set split_net [odb::dbNet_create $block clknet_leaf_split_$split_count]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $split_net
+    foreach member $second {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    $buffer setLocation {*}[leaf_split_location $second]
+    $buffer setPlacementStatus PLACED
+    $driver setLocation {*}[leaf_split_location $first]
+    puts "Split leaf [$net getName]: [llength $first] sinks stay, [llength $second] move to clkbuf_leaf_split_$split_count"
+    incr split_count
+    incr pass_count
+  }
+  estimate_parasitics -placement
+  if { $pass_count == 0 } {
+    break
+  }
+}
+set worst_leaf_slew 0.0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if { $slew != "" && $slew > $worst_leaf_slew } {
+    set worst_leaf_slew $slew
+  }
+}
+puts [format "Split %d wide leaves; worst clock-pin slew %.1f ps at SS on placement estimates (target %.1f ps)" \
+  $split_count $worst_leaf_slew $leaf_slew_target]
+
 # Delay the early leaves of clk_core
 # The tree builder balances each clock gate's tree only roughly against the others, so a leaf
 # whose latest sink is more than 45 ps ahead of the 99th percentile gets a buffer in front of its

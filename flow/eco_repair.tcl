@@ -23,6 +23,21 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [eco_cell_state $inst]
 }
 
+# Repair slew and capacitance on the extracted wires
+# r12's routed block read 0.396 ns of data slew at SS on 81 pins (limit 0.32 ns), most of them
+# the 94 loads of one placement buffer that met its limit on estimates. Each net that this
+# buffers gets new wires; its old ones are cleared below.
+set design_args {}
+foreach {variable flag} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
+  if { [env_var_exists_and_non_empty $variable] } {
+    lappend design_args $flag $::env($variable)
+  }
+}
+if { [catch { repair_design {*}$design_args -verbose } message] } {
+  puts "ECO: design repair stopped: $message"
+}
+eco_report_slack "after design repair"
+
 # Repair setup, then hold
 # Setup is mended by sizing, pin swapping and threshold swapping only, so that no net gets a
 # new topology that its old route no longer fits. A repair that stops is reported, and the
@@ -39,11 +54,25 @@ foreach {kind arguments} [list \
 eco_report_slack "after repair, on estimates for the changed nets"
 
 # Legalize
-# Neighbours may move to make room. Every cell whose master, place or pins changed is counted
-# below and the wires of its nets are cleared.
+# Only new and resized cells move: every other placed cell is locked while the placer runs and
+# placed again after it, so that routed neighbours keep their wires and their pin access. Every
+# cell whose master, place or pins changed is counted below and the wires of its nets are cleared.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before $name] \
+    && [lrange [dict get $before $name] 0 2] eq [lrange [eco_cell_state $inst] 0 2] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "ECO: [llength $locked] unchanged cells were locked during legalization"
 check_placement -verbose
 
 set changed {}

@@ -4,11 +4,12 @@
 # session's memory to the router's own.
 #
 # On r12's routed block the router stopped 20% into its first pass with DRT-1231 on a pin of an
-# untouched net (a scan enable of a delay-line register) that had lost its access point beside
-# the new cells. Before routing, every pin that has no access point gets its net's wires cleared,
-# so that the router routes it afresh. If the router still stops on such a pin, that net is
-# cleared, the database is written back for the next attempt and the step says so; the Makefile
-# runs the step again, at most three times.
+# untouched net (a scan enable of a delay-line register) whose cell and neighbours had not moved.
+# Clearing the wires of every net with a pin that lacks a preferred access point before routing
+# (1,276 nets) did not prevent it, so that step was removed. When the router stops on such a pin,
+# the pin's net is cleared, the database is written back for the next attempt and the step says
+# so; the Makefile runs the step again, at most three times. The router prints names as the
+# database holds them, with escaped hierarchy characters, so they are looked up unchanged.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
@@ -17,18 +18,7 @@ read_db $repaired
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
-pin_access
-set cleared 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { [eco_is_signal $net] && [llength [$iterm getPrefAccessPoints]] == 0 } {
-      incr cleared [eco_clear_wire $net]
-    }
-  }
-}
-puts "ECO: cleared the wires of $cleared routed nets with a pin that has no access point;\
-  [eco_unrouted_nets $block] nets to route"
+puts "ECO: [eco_unrouted_nets $block] nets to route"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
@@ -42,7 +32,7 @@ if { [catch { detailed_route {*}$route_args } message] } {
     set stream [open $log]
     foreach line [split [read $stream] \n] {
       if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] } {
-        lappend pins [string map {\\ {}} $pin]
+        lappend pins $pin
       }
     }
     close $stream
@@ -56,11 +46,20 @@ if { [catch { detailed_route {*}$route_args } message] } {
   set retry_block [[$retry_db getChip] getBlock]
   set count 0
   foreach pin [lsort -unique $pins] {
-    set iterm [$retry_block findITerm $pin]
+    set iterm NULL
+    if { [regexp {^(.*[^\\])/([^/]+)$} $pin -> inst_name mterm_name] } {
+      set inst [$retry_block findInst $inst_name]
+      if { $inst != "NULL" } {
+        set iterm [$inst findITerm $mterm_name]
+      }
+    }
     if { $iterm == "NULL" } {
       error "ECO: the router stopped on $pin, which the database does not hold"
     }
     incr count [eco_clear_wire [$iterm getNet]]
+  }
+  if { $count == 0 } {
+    error "ECO: the router stopped on pins whose nets have no wires left to clear: [lsort -unique $pins]"
   }
   odb::write_db $retry_db $repaired
   puts "ECO: retry, the router stopped on [llength $pins] pins without an access point; cleared $count nets"

@@ -405,11 +405,15 @@ foreach parts $sections {
 }
 
 # Restitch the links that changed
+# A chain's new head takes the net that fed the old head, which is the scan input's port buffer
+# where the placement step put one. Up to r12 the new head took the port's own net, the port
+# buffer was then left without a load and removed below, and scan_in[1] met its flop bare
+# (sign-off's port_buffers check, and a shift hold miss of 26.7 ps at SS on that link).
 set old_nets {}
 set moved 0
 set chain 0
 foreach members $new_chains {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set net [[[lindex $chains $chain 0] findITerm SI] getNet]
   set previous "scan_in\[$chain\]"
   foreach inst $members {
     set pin [expr { [string match "DLL*" [[$inst getMaster] getName]] ? "D" : "SI" }]
