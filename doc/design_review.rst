@@ -141,7 +141,8 @@ Review of the first routed pass
 The first routed pass (run r06) and the runs of the frozen RTL up to global
 route (r07, r08) were read again for causes, with the same rule: each row is
 a fault shown with a failing case. Rows P1 to P7 record what held. Rows P8
-and P9 come from the first detailed routing of the frozen RTL (r12).
+and P9 come from the first detailed routing of the frozen RTL (r12), and row
+P10 from r13.
 
 .. list-table::
    :header-rows: 1
@@ -254,3 +255,15 @@ and P9 come from the first detailed routing of the frozen RTL (r12).
      - Four sessions (extraction, repair, routing, fill), and the routing
        step clears the nets of pins without an access point and retries.
      - The test design's ECO to no violation; on r12 not yet finished.
+   * - P10
+     - The chain reorder after the clock tree gave a chain's new first flop
+       the ``scan_in`` port's own net, so the port buffer of P7 lost its
+       load and was removed as unloaded (r12's tree step removed 15 buffers,
+       r13's with the fix 3). ``scan_in[1]`` then met its flop bare:
+       sign-off's ``port_buffers`` item and a shift hold miss of 26.7 ps at
+       SS on that link (r12's pre-ECO copy).
+     - medium
+     - The new first flop takes the net that fed the old first flop, which
+       is the port buffer's output.
+     - r13's tree database: each of the 32 scan ports drives one buffer
+       and nothing else (an odb query read on ``4_cts.odb``).

@@ -6,7 +6,8 @@
 # On r12's routed block the router stopped 20% into its first pass with DRT-1231 on a pin of an
 # untouched net (a scan enable of a delay-line register) whose cell and neighbours had not moved.
 # Clearing the wires of every net with a pin that lacks a preferred access point before routing
-# (1,276 nets) did not prevent it, so that step was removed. When the router stops on such a pin,
+# (1,276 nets) did not prevent it, so that step was removed; the scan enable nets are cleared
+# instead (below). When the router stops on such a pin,
 # the pin's net is cleared, the database is written back for the next attempt and the step says
 # so; the Makefile runs the step again, at most three times. The router prints names as the
 # database holds them, with escaped hierarchy characters, so they are looked up unchanged.
@@ -18,6 +19,22 @@ read_db $repaired
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
+# Clear the scan enable nets
+# All of r12's stops (four attempts at the ECO's routing, on two pins) were on the SE pin of a
+# scan flop whose net and cell no edit had touched, about 25 um from the nearest changed cell,
+# and each net once cleared routed without a stop on the next attempt. The scan enable tree's nets
+# are therefore routed afresh in every ECO, which costs a few hundred nets against 25 minutes an
+# attempt. ECO_KEEP_SCAN_ENABLE = 1 keeps their wires.
+if { ![env_var_equals ECO_KEEP_SCAN_ENABLE 1] } {
+  set scan_enable_nets 0
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if { $iterm != "NULL" && [string match "SDF*" [[$inst getMaster] getName]] } {
+      incr scan_enable_nets [eco_clear_wire [$iterm getNet]]
+    }
+  }
+  puts "ECO: cleared the wires of $scan_enable_nets scan enable nets"
+}
 puts "ECO: [eco_unrouted_nets $block] nets to route"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
