@@ -20,7 +20,7 @@ set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
 # Clear the scan enable nets
-# All of r12's stops (four attempts at the ECO's routing, on two pins) were on the SE pin of a
+# All five of r12's stops in the ECO's routing, on two pins, were on the SE pin of a
 # scan flop whose net and cell no edit had touched, about 25 um from the nearest changed cell,
 # and each net once cleared routed without a stop on the next attempt. The scan enable tree's nets
 # are therefore routed afresh in every ECO, which costs a few hundred nets against 25 minutes an
