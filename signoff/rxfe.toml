@@ -94,3 +94,34 @@ reason = "the AXI4-Lite responses are always OKAY (Topminnow-RXFE interface, Por
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "the register map holds word-aligned 32-bit registers, and address bits 1:0 are ignored (Topminnow-RXFE interface, Ports)"
+
+# Hand-off views: each committed view equals the one that `make views` writes from the
+# signed-off database (scripts/views/write_views.sh); the GDS, netlists and SPEF are not
+# committed
+[[rebuilt]]
+committed = "views/rxfe.lef"
+built = "build/views/rxfe.lef"
+
+[[rebuilt]]
+committed = "views/rxfe_SS.lib"
+built = "build/views/rxfe_SS.lib"
+
+[[rebuilt]]
+committed = "views/rxfe_TT.lib"
+built = "build/views/rxfe_TT.lib"
+
+[[rebuilt]]
+committed = "views/rxfe_FF.lib"
+built = "build/views/rxfe_FF.lib"
+
+[[rebuilt]]
+committed = "views/rxfe_func.sdc"
+built = "build/views/rxfe_func.sdc"
+
+[[rebuilt]]
+committed = "views/rxfe_shift.sdc"
+built = "build/views/rxfe_shift.sdc"
+
+[[rebuilt]]
+committed = "views/rxfe_scan.rst"
+built = "build/views/rxfe_scan.rst"
