@@ -22,9 +22,10 @@ set block [ord::get_db_block]
 # Clear the scan enable nets
 # All five of r12's stops in the ECO's routing, on two pins, were on the SE pin of a
 # scan flop whose net and cell no edit had touched, about 25 um from the nearest changed cell,
-# and each net once cleared routed without a stop on the next attempt. The scan enable tree's nets
-# are therefore routed afresh in every ECO, which costs a few hundred nets against 25 minutes an
-# attempt. ECO_KEEP_SCAN_ENABLE = 1 keeps their wires.
+# and each net once cleared routed without a stop on the next attempt, so the scan enable
+# tree's nets are routed afresh in every ECO. This did not prevent the stops in r13, which came
+# on D and SI pins; it is kept only because a cleared net has not stopped the router again.
+# ECO_KEEP_SCAN_ENABLE = 1 keeps their wires.
 if { ![env_var_equals ECO_KEEP_SCAN_ENABLE 1] } {
   set scan_enable_nets 0
   foreach inst [$block getInsts] {

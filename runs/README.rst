@@ -121,6 +121,15 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - -8.9 (6 endpoints) extracted
      - shift -26.7 at SS on ``scan_in[1]`` (sign-off, pre-ECO)
      - 0
-     - 0 router violations; sign-off DRC not read
+     - 0 router violations; sign-off DRC met on the pre-ECO copy
      - as r10
      - ``r12_detailed_route.rst``
+   * - r13
+     - detailed routing and the ECO's repair and routing (clean clone, flow inputs of b81adbe); no sign-off run
+     - -27.6 at global route, -5.9 extracted after routing, +11.0 on the ECO's estimates
+     - -11.3 (3 endpoints) extracted
+     - -3.5 extracted (flow mode), +10.1 on the ECO's estimates
+     - 0
+     - 0 router violations; the ECO's third routing attempt 0
+     - as r10
+     - ``r13_record_run.rst``

@@ -95,3 +95,87 @@ r13's detailed routing; its outcome is unknown. Each attempt spent about
 15 minutes in pin access and 10 in routing before the stop. The ECO's
 routing step now clears the wires of every scan enable net before it routes,
 and keeps the retry for any other pin.
+
+Detailed routing
+----------------
+
+``make route`` on 6 threads: 44,344, 5,404, 3,526, 73, 7, 6, 6, then 0
+violations in 128 minutes with a peak of 48.9 GB (a 32 GB swap file on;
+about 2.4 GB of it in use at the most). 0 antenna violations; 739,848 um of
+wire (M2 231,288, M3 285,370, M4 184,782, M5 18,402, M6 19,706, M7 299) and
+1,648,126 vias. The layout and the count of violations are those of r12
+within 0.1%.
+
+Extracted slack of the routed block
+-----------------------------------
+
+The ECO's first step (flow mode, slow and fast corners, the one extraction)
+read setup -5.9 ps (TNS -11.3 ps) and hold -3.5 ps. The bare scan input is
+gone: r12 read -21.2 ps of hold on ``scan_in[1]``'s link.
+
+.. code-block:: text
+
+   setup  u_pilot_path/u_cic/g_component[0].partial[30]_reg/D                            -5.89
+          u_timing_recovery/u_matched_filter/g_output[2].g_tap[4].u_multiplier/carry_row[16]_reg/D  -5.21
+          u_pilot_path/u_cic/g_component[0].partial[27]_reg/D                            -0.20
+   hold   u_regfile/write_data[21]_reg/D                                                 -3.52
+          u_pilot_path/u_mixer/g_sample[1].u_rotator/product_i_sine[10]_reg/SI          -3.02
+
+ECO
+---
+
+Repair (``flow/eco_repair.tcl``, 8 threads): ``repair_design`` found 4 slew
+violations and put 5 buffers on 4 nets; setup repair resized 11 cells up and
+swapped pins on 1; hold repair inserted 8 buffers. On its estimates setup
+reached +11.0 ps and hold +10.1 ps. 159,927 unchanged cells were locked while
+the new ones were legalized; 239 cells were new, resized or reconnected, and
+525 nets were left to route, to which the routing step added the 423 scan
+enable nets (948 nets).
+
+Routing (``flow/eco_route.tcl``, 6 threads) stopped twice with DRT-1231,
+each time in a later iteration than in r12 and on pins that the scan enable
+clearing does not cover:
+
+.. code-block:: text
+
+   attempt 1  7,555 then 1,203 violations, then DRT-1231 on
+              u_pilot_path/u_mixer/g_sample[0].u_rotator/u_i_cosine/carry_row[9]_reg/D
+              u_timing_recovery/u_matched_filter/g_output[2].g_tap[5].u_multiplier/sum_row[28]_reg/SI
+   attempt 2  DRT-1231 on
+              u_timing_recovery/g_farrow[1].u_farrow/g_component[0].u_multiplier_3/sum_row[19]_reg/SI
+   attempt 3  7,560, 1,203, 600 violations after three iterations, still running
+              when this record was written
+
+So the stops are not tied to scan enable pins: r13's were on data and scan
+inputs. Each attempt takes about 60 minutes on this database (pin access,
+then routing until the stop). The third attempt is the Makefile's last.
+
+Not done in r13
+---------------
+
+Written at 01:45 UTC, with the third routing attempt of the ECO still
+running. The ECO's fill step, ``make final``, ``make views``, the sign-off
+run with ``--record`` and ``make reports`` have not run on r13, so there is
+no sign-off verdict, no ``runs/signoff.csv`` and no committed view from it.
+No layout picture of r13 is committed; its routed layout is r12's within the
+figures above (see ``r12_routed.png``).
+
+Views, trial
+------------
+
+``scripts/views/write_views.sh`` ran end to end on r12's pre-ECO final
+database (outside the flow, into a scratch folder): all 11 views written,
+each step's own check passed. The timing models' insertion from the clock
+port read, at SS, ``clk_core`` 294.1 ps mean, 272.0 to 328.2 ps over 14,230
+register sinks, ``clk_cfg`` 307.8 ps mean, ``adc_dclk`` 96.5 ps; at TT 228.5,
+236.8 and 73.8 ps; at FF 192.9, 197.5 and 61.7 ps. These are extracted
+wires on r12's routed tree, and lie inside the 250 to 350 ps window, against
+357.9 to 428.5 ps that the clock report read on estimated wires of r10's
+tree. The clock report has not been run on a routed database, and its
+figure (SRAM clock pins included) decides the target.
+
+CI
+--
+
+``.ci/run`` in a clean clone of bec965e with an empty HOME passed (exit 0) in
+about 28 minutes, beside the ECO.

@@ -13,19 +13,14 @@ is one flat level, `rxfe`, implemented in ASAP7 for 1.0 GHz at the SS corner
 
 ![Routed layout, M4 to M7](runs/r06_routed.png)
 
-**Status: not signed off.** The RTL, reference model and testbench are
-complete and pass. The frozen RTL has now been routed in detail from a clean
-clone (run r12, commit 3f2c633 to routing): no router violation, setup
--3.7 ps at SS on the extracted wires, shift hold -26.7 ps. A sign-off run on
-a copy of that routed database, taken to GDS by hand without the ECO, passed
-lvs, crossings, macros, placement, corners, parasitics, sdc, exceptions,
-routing, DRC and the grid, and found that the scan output buffering broke the final netlist
-(loops, 21 registers differing from the RTL, gate-level benches failing);
-the fix is in the flow but has not yet been through a full sign-off. The ECO
-stage's repair ran on the block, and its routing step stopped on a pin
-without an access point and was changed. No complete `make signoff` run and
-no `runs/signoff.csv` exist for the frozen RTL. Every open item is listed in
-`signoff/pending` with its figure.
+**Status: not signed off.** Run r13 (a clean clone of the head's flow
+inputs) routed the frozen RTL in detail to no violation: setup -5.9 ps and
+hold -3.5 ps at SS on the extracted wires, and every scan port buffered. Its
+ECO repaired those on estimates (+11.0 / +10.1 ps) and routed to 0 violations
+on its third attempt after two DRT-1231 stops; fill, `make final`, the views
+and the sign-off run have not run on r13, so there is no sign-off verdict and
+no `runs/signoff.csv`. r12's pre-ECO sign-off is the last one read (see
+`runs/r12_detailed_route.rst`). Every open item is in `signoff/pending`.
 
 ## RTL freeze
 
