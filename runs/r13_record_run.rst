@@ -143,8 +143,8 @@ clearing does not cover:
               u_timing_recovery/u_matched_filter/g_output[2].g_tap[5].u_multiplier/sum_row[28]_reg/SI
    attempt 2  DRT-1231 on
               u_timing_recovery/g_farrow[1].u_farrow/g_component[0].u_multiplier_3/sum_row[19]_reg/SI
-   attempt 3  7,560, 1,203, 600 violations after three iterations, still running
-              when this record was written
+   attempt 3  7,560, 1,203, 600, then 0 violations (02:25 UTC); fill and later steps
+              not run before the session ended
 
 So the stops are not tied to scan enable pins: r13's were on data and scan
 inputs. Each attempt takes about 60 minutes on this database (pin access,
