@@ -165,8 +165,10 @@ ci: directed
 # Directed tests and proofs
 # The FIFO's write-side reset, the DELAY bounds against the model, the proofs that the
 # restructured CIC and NCO equal their earlier form, the timing loop's length and the delay-line
-# enables. Each also runs its bad inputs.
+# enables, and the ECO's check that threshold flavours share their geometry. Each also runs its
+# bad inputs.
 directed:
+	tests/eco/bad_family.sh
 	python3 tests/fifo/run_fifo_reset.py
 	python3 tests/delay_bounds/run_delay_bounds.py --jobs 2
 	python3 tests/equiv/run_equiv.py --self-test --jobs 2

@@ -21,13 +21,19 @@ proc eco_report_slack { label } {
 }
 
 # A cell's master, place, orientation and the net on each of its pins
+# The master is given by its threshold family where ::eco_families holds it (flow/eco_threshold.tcl),
+# since a swap between flavours of equal geometry keeps the cell's wires.
 proc eco_cell_state { inst } {
   set pins {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     lappend pins [[$iterm getMTerm] getName] [expr { $net == "NULL" ? "" : [$net getName] }]
   }
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+  set master [[$inst getMaster] getName]
+  if { [info exists ::eco_families] && [dict exists $::eco_families $master] } {
+    set master [dict get $::eco_families $master]
+  }
+  return [list $master [$inst getLocation] [$inst getOrient] $pins]
 }
 
 proc eco_is_signal { net } {

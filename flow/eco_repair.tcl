@@ -12,16 +12,67 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-estimate_parasitics -placement
 eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 eco_report_slack "before, on the extracted wires"
 
-remove_fillers
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+# Threshold swaps first
+# A swap between threshold flavours keeps every wire (flow/eco_threshold.tcl), so the nets keep
+# their extracted parasitics and the slack read after it is that of the routed block. They run
+# before the placement estimates are set up, so that no net's parasitics can be estimated again.
+# The SPEF is read again after the swaps and the slack reported once more, to show that it is
+# unchanged. Setup is
+# mended by faster flavours on the failing paths, hold by slower flavours on cells of the hold
+# paths whose setup paths keep the setup margin, and slew and capacitance by a faster driver.
+# When that meets setup, hold and the limits, the block is written with its wires and fill as
+# they are, and the repairs below, which need new wires, are not run. Otherwise they start from
+# the swapped block. ECO_SKIP_THRESHOLD = 1 leaves the swaps out.
+source [file join [file dirname [info script]] eco_threshold.tcl]
+set ::eco_families [eco_threshold_families [ord::get_db]]
 set before [dict create]
+set masters [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [eco_cell_state $inst]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+set threshold_setup_margin [expr { [env_var_exists_and_non_empty ECO_THRESHOLD_SETUP_MARGIN] ? \
+  $::env(ECO_THRESHOLD_SETUP_MARGIN) : 5 }]
+set threshold_hold_margin [expr { [env_var_exists_and_non_empty ECO_THRESHOLD_HOLD_MARGIN] ? \
+  $::env(ECO_THRESHOLD_HOLD_MARGIN) : 5 }]
+if { ![env_var_equals ECO_SKIP_THRESHOLD 1] } {
+  set limit_swaps [eco_threshold_limits $::eco_families]
+  set setup_swaps [eco_threshold_setup $::eco_families $threshold_setup_margin $threshold_hold_margin]
+  set hold_swaps [eco_threshold_hold $::eco_families $threshold_setup_margin $threshold_hold_margin]
+  set limit_swaps [expr { $limit_swaps + [eco_threshold_limits $::eco_families] }]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict get $before $name] ne [eco_cell_state $inst] } {
+      error "ECO: the threshold swaps changed more than a flavour on $name"
+    }
+    if { [dict get $masters $name] ne [[$inst getMaster] getName] } {
+      incr swapped
+    }
+  }
+  eco_report_slack "after threshold swaps"
+  eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+  lassign [eco_report_slack "after threshold swaps, the extracted wires read again"] setup hold
+  set limits [llength [eco_limit_violators]]
+  puts "ECO: $swapped cells changed flavour ($setup_swaps swaps for setup, $hold_swaps for hold,\
+    $limit_swaps for slew and capacitance); $limits pins over a slew or capacitance limit"
+  if { $setup >= 0 && $hold >= 0 && $limits == 0 } {
+    write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+    puts "ECO: threshold swaps alone meet setup, hold and the limits; the wires are kept"
+    puts "ECO: wrote 5_4_eco_repaired.odb"
+    exit 0
+  }
+}
+
+# The repairs below time a changed net on placement estimates and every other on its extracted
+# parasitics.
+estimate_parasitics -placement
+eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+remove_fillers
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # Repair slew and capacitance on the extracted wires
 # r12's routed block read 0.396 ns of data slew at SS on 81 pins (limit 0.32 ns), most of them

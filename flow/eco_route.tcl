@@ -19,6 +19,15 @@ read_db $repaired
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
+# A repair that changed no wire, as threshold swaps alone do, leaves nothing to route, and the
+# block is written as it is.
+if { [eco_unrouted_nets $block] == 0 && [design_is_routed] } {
+  puts "ECO: no net to route; the repaired block keeps its wires"
+  write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+  puts "ECO: wrote 5_4_eco_routed.odb"
+  exit 0
+}
+
 # Clear the scan enable nets
 # All five of r12's stops in the ECO's routing, on two pins, were on the SE pin of a
 # scan flop whose net and cell no edit had touched, about 25 um from the nearest changed cell,
