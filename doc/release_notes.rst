@@ -13,15 +13,13 @@ no open item, and the pending list has open items).
 Candidate of record
 ~~~~~~~~~~~~~~~~~~~
 
-No run has yet gone from a clean clone through the ECO to sign-off. The
-latest is run r14 (``runs/r14_record_run.rst``), which is not complete:
-
-- Synthesis to global route at 898f1d5, and detailed routing and the ECO
-  at 50ac3e8, whose flow differs from 898f1d5 only in the ECO's routing step
-  (the stage stamps redid nothing else).
-- The ECO's routing stopped with DRT-1231 and was retrying when these notes
-  were written; fill, the final stage, the views and sign-off have not run
-  on r14, so there is no sign-off verdict of a candidate.
+The latest run is r14 (``runs/r14_record_run.rst``). Synthesis to global
+route ran at 898f1d5 and detailed routing at 50ac3e8, whose flow differs
+from 898f1d5 only in the ECO. The rerouting ECO stopped with DRT-1231, so
+the ECO now makes threshold swaps only and keeps every wire. With it, r14
+went through the final stage. Its sign-off verdict is given in the runs
+table once a sign-off run of it has finished; when these notes were written
+it had not.
 
 What the candidate contains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -46,8 +44,8 @@ What is open
 ~~~~~~~~~~~~
 
 Every open item is a row of ``signoff/pending`` with the run that read it.
-Among them: setup and hold of the routed block (a few ps in r13 and r14
-before the ECO), clock-pin slew at TT (78.4 ps against 60 in r12), the
+Among them: hold of the routed block (-0.0 ps after r14's threshold-swap
+ECO), data slew at SS (72 pins over 320 ps in r14), clock-pin slew at TT (78.4 ps against 60 in r12), the
 ``clk_core`` insertion window, and every check that needs a sign-off run of
 the ECO's output.
 

@@ -65,6 +65,21 @@ if { ![env_var_equals ECO_SKIP_THRESHOLD 1] } {
     puts "ECO: wrote 5_4_eco_repaired.odb"
     exit 0
   }
+
+  # Keep the wires unless rerouting is asked for
+  # Each routed ECO of runs r12 to r14 stopped the detailed router with DRT-1231 on pins that no
+  # edit had touched, at about an hour an attempt, so the repairs that need new wires run only
+  # with ECO_ROUTE_REPAIR = 1. Without it, what the swaps leave is reported and stays a miss.
+  if { ![env_var_equals ECO_ROUTE_REPAIR 1] } {
+    report_checks -path_delay max -group_path_count 5 -format end
+    report_checks -path_delay min -group_path_count 5 -format end
+    report_check_types -max_slew -max_capacitance -violators
+    write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+    puts [format "ECO: threshold swaps leave setup %.1f ps, hold %.1f ps and %d pins over a limit;\
+      the wires are kept (ECO_ROUTE_REPAIR is not set)" $setup $hold $limits]
+    puts "ECO: wrote 5_4_eco_repaired.odb"
+    exit 0
+  }
 }
 
 # The repairs below time a changed net on placement estimates and every other on its extracted

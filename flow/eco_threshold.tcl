@@ -175,12 +175,15 @@ proc eco_threshold_hold { families setup_margin hold_margin } {
       dict set abandoned $endpoint 1
       continue
     }
+    # A slower flavour has weaker drive and may put its net over a slew or capacitance limit
+    set limits_before [eco_limit_count]
     set old [get_property $best ref_name]
     set best_name [get_full_name $best]
     replace_cell $best $best_master
     set setup_after [eco_cell_setup_slack $best]
     set hold_after [get_property $endpoint_pin slack_min]
-    if { $setup_after < $setup_margin || $hold_after <= $hold_before } {
+    if { $setup_after < $setup_margin || $hold_after <= $hold_before \
+      || [eco_limit_count] > $limits_before } {
       replace_cell $best $old
       dict set tried $best_name 1
       puts [format "ECO: threshold hold: reverted %s to %s, hold at %s %.1f -> %.1f ps, setup through it %.1f ps" \
@@ -196,6 +199,10 @@ proc eco_threshold_hold { families setup_margin hold_margin } {
   return $swaps
 }
 
+proc eco_limit_count { } {
+  return [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+}
+
 # Pins over a slew or capacitance limit, from report_check_types
 proc eco_limit_violators { } {
   sta::redirect_string_begin
@@ -209,7 +216,7 @@ proc eco_limit_violators { } {
       error "ECO: unparsed line of report_check_types: $line"
     }
   }
-  set count [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+  set count [eco_limit_count]
   if { $count > 0 && [llength $pins] == 0 } {
     error "ECO: $count slew or capacitance violations, but none read from report_check_types"
   }

@@ -134,11 +134,11 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - as r10
      - ``r13_record_run.rst``
    * - r14
-     - clean clone after the machine was replaced: detailed routing and the ECO (flow inputs of 898f1d5, ECO of 50ac3e8); two tree trials to global route
-     - -27.6 at global route, -4.2 extracted after routing, +10.9 on the ECO's estimates
-     - -18.9 extracted
-     - -3.3 extracted (flow mode), +10.1 on the ECO's estimates
+     - clean clone after the machine was replaced: detailed routing and the ECO (flow inputs of 898f1d5; rerouting ECO of 50ac3e8, then the threshold-swap ECO); two tree trials to global route
+     - -27.6 at global route, -4.2 extracted after routing, +6.7 extracted after the threshold swaps
+     - -18.9 extracted, 0 after the threshold swaps
+     - -3.3 extracted (flow mode), -0.0 after the threshold swaps
      - 0
-     - 0 router violations; the ECO's first routing attempt stopped with DRT-1231, the second not finished
+     - 0 router violations; the rerouting ECO stopped with DRT-1231, the threshold-swap ECO kept every wire
      - as r10
      - ``r14_record_run.rst``

@@ -133,3 +133,63 @@ the worker's own box, which needs no change of access points; this was not
 checked on these pins. The retry cleared both nets and the second attempt
 started at about 09:05 UTC. Its outcome, fill, ``make final``, the views and
 the sign-off run are not in this record: the session's time ran out first.
+
+The second attempt did not finish either: the session ended during its first
+pass, which also ended every run.
+
+Threshold-swap ECO
+------------------
+
+The kit's three threshold flavours of each cell have the same LEF outline,
+pins and obstructions and differ only in their implant layers (all 212
+cells of the three LEFs compared, suffix and implant layer names set aside).
+A flavour swap therefore keeps every wire. The ECO's repair now starts with
+such swaps on the routed block's own extraction (``flow/eco_threshold.tcl``,
+6ea5121 and the commit after it), and keeps the wires whatever they leave
+unless ``ECO_ROUTE_REPAIR = 1`` asks for the rerouting repair.
+``tests/eco/bad_family.sh`` shows the geometry check refusing a family with
+one moved pin.
+
+Two faults were met on the way. The resizer's own threshold move
+(``repair_timing -sequence vt_swap``) stopped with EST-0104 (inconsistent
+parasitics state) on the routed block, so the swaps are made with
+``replace_cell`` by the step itself. A path read by ``find_timing_paths`` must
+be read in full before any further slack query, because the session crashed
+(signal 11) when a hold path was read after one.
+
+On r14's routed block (``make eco`` in the r14 clone, 8 threads):
+
+.. code-block:: text
+
+   ECO before, on the extracted wires: setup WNS -4.2 ps, TNS -18.9 ps, hold WNS -3.3 ps
+   ECO: 636 masters in 212 threshold families of equal geometry; 0 families differ and are not swapped
+   ECO: threshold setup: u_pilot_path/u_cic/history_step[2]_reg SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_SL,
+        setup at u_pilot_path/u_cic/g_component[0].partial[30]_reg/D -4.2 -> 13.5 ps, hold through it 31.4 ps
+   ECO: threshold hold: scan_port_buffer_0 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R,
+        hold at u_pilot_path/u_mixer/g_sample[1].u_rotator/product_i_sine[10]_reg/SI -3.3 -> -0.0 ps
+   ECO after threshold swaps, the extracted wires read again: setup WNS 6.7 ps, TNS 0.0 ps, hold WNS -0.0 ps
+   ECO: 15 cells changed flavour (9 swaps for setup, 5 for hold, 1 for slew and capacitance);
+        72 pins over a slew or capacitance limit
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow mode, SS and FF, one extraction)
+     - routed
+     - after the swaps
+   * - Setup WNS
+     - -4.2 ps (24 endpoints at the 10 ps repair margin)
+     - +6.7 ps
+   * - Hold WNS
+     - -3.3 ps
+     - -0.0 ps (the scan input's port buffer is already the slowest flavour)
+   * - Pins over the 320 ps slew limit at SS
+     - 1 listed (``_286847_/B``), see below
+     - 72 (worst 388.1 ps at ``_293264_/B``)
+
+The slew miss is the 94-load net of one placement buffer (r12's sign-off
+read 81 pins, worst 0.396 ns at the same pin). A faster flavour of its
+driver does not close it; it needs the buffers of the rerouting repair. The
+first limit report of the session listed only that driver's input pin, and
+the 72 pins appeared once the extraction had been read again. That
+difference was not explained.

@@ -16,16 +16,14 @@ is one flat level, `rxfe`, implemented in ASAP7 for 1.0 GHz at the SS corner
 **Status: not signed off.** Run r14, a clean clone of the head's flow
 inputs on a replaced machine, routed the frozen RTL in detail to no
 violation (162 minutes, 48.95 GB peak): setup -4.2 ps and hold -3.3 ps at SS
-on the extracted wires. Its ECO repaired those on estimates (+10.9 /
-+10.1 ps). Its routing cleared the nets of pins whose access points moved
-(6 pins on 5 nets, since 50ac3e8) and still stopped with DRT-1231 on two
-other pins after its second pass; the retry was running when the session's
-time ran out, so fill, `make final`, the views and the sign-off run have not
-run on r14, there is no sign-off verdict of the ECO's output and no
-`runs/signoff.csv`. r12's pre-ECO sign-off is the last one read (see
-`runs/r12_detailed_route.rst`). Two tree trials in r14 (smaller clusters)
-did not close the clock-pin slew. Every open item is in `signoff/pending`;
-release 1.0 is not made (`doc/release_notes.rst`).
+on the extracted wires. The rerouting ECO stopped with DRT-1231 as in r12
+and r13, so the ECO now keeps the wires and swaps only threshold flavours,
+which share every cell's layout. On r14 that reached setup +6.7 ps and hold
+-0.0 ps on the ECO's own extraction, and left 72 pins over the 320 ps slew
+limit at SS (`runs/r14_record_run.rst`). The clock tree still misses its
+window and clock-pin slew (two tree trials in r14 did not close the slew).
+Every open item is in `signoff/pending`; release 1.0 is not made
+(`doc/release_notes.rst`).
 
 ## RTL freeze
 
@@ -145,9 +143,13 @@ are not closed:
   router was ended by the kernel at 49.0 GB in its first iteration and
   finished only with a swap file.
 - The ECO stage runs in four sessions (`flow/eco_extract.tcl`,
-  `eco_repair.tcl`, `eco_route.tcl`, `eco_finish.tcl`). It was shown to work
-  end to end only on the platform's small test design (21 hold buffers,
-  264 nets rerouted to no violation). A one-session form failed there: the
+  `eco_repair.tcl`, `eco_route.tcl`, `eco_finish.tcl`). By default it makes
+  only threshold swaps (`flow/eco_threshold.tcl`) and keeps every wire, so
+  what the swaps cannot mend stays a miss (r14: hold -0.0 ps, 72 pins over
+  the slew limit). The rerouting repair (`ECO_ROUTE_REPAIR=1`) was shown to
+  work end to end only on the platform's small test design (21 hold buffers,
+  264 nets rerouted to no violation); on this block its router stopped with
+  DRT-1231 in r12, r13 and r14. A one-session form failed there: the
   extractor rewrote the wires in memory, and the router then found nets open
   that no edit had touched (DRT-0206). The repair times every unchanged net
   on its extracted parasitics and a changed net on placement estimates, and
