@@ -193,3 +193,10 @@ driver does not close it; it needs the buffers of the rerouting repair. The
 first limit report of the session listed only that driver's input pin, and
 the 72 pins appeared once the extraction had been read again. That
 difference was not explained.
+
+The ECO took 16 minutes (extraction, repair, the routing step with nothing
+to route, fill and the second extraction, which read the same setup +6.7 ps
+and hold -0.0 ps), and ``make final`` 11 minutes to the GDS.
+
+.. image:: r14_routed.png
+   :alt: Run r14 after the threshold-swap ECO, layers M4 to M7 and the SRAMs
