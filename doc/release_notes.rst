@@ -17,9 +17,10 @@ The latest run is r14 (``runs/r14_record_run.rst``). Synthesis to global
 route ran at 898f1d5 and detailed routing at 50ac3e8, whose flow differs
 from 898f1d5 only in the ECO. The rerouting ECO stopped with DRT-1231, so
 the ECO now makes threshold swaps only and keeps every wire. With it, r14
-went through the final stage. Its sign-off verdict is given in the runs
-table once a sign-off run of it has finished; when these notes were written
-it had not.
+went through the final stage and the views. Its sign-off run met setup,
+IR drop, DRC, LVS and the equivalence and gate-level checks, and missed hold
+(2.9 ps at FF in shift), data slew and clock-pin slew; its verdict was not
+yet printed when these notes were written.
 
 What the candidate contains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -32,10 +33,10 @@ What the candidate contains
   layout, a LEF abstract, Liberty models at SS, TT and FF, the netlists with
   and without supplies, the SPEF, the constraints of each mode and the scan
   description. The LEF, the Liberty models, the mode constraints and the
-  scan description are meant to be committed under ``views/`` (``make
-  views-commit``), where sign-off's ``rebuilt`` check compares each with the
-  view rebuilt from the routed database; no ``views/`` folder is committed
-  yet, so that check fails until a run reaches the views.
+  scan description are committed under ``views/`` (``make views-commit``),
+  where sign-off's ``rebuilt`` check compares each with the view rebuilt
+  from the routed database. The committed ones come from r14 after its
+  threshold-swap ECO, on which ``rebuilt`` passed 7 of 7 items.
 - The project's own reports (``make reports``): clock insertion and skew,
   hold ledger, cell flavours, multicycle hold, power split, floorplan and
   scan, scan shift and the four-state reset run.

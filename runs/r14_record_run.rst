@@ -200,3 +200,42 @@ and hold -0.0 ps), and ``make final`` 11 minutes to the GDS.
 
 .. image:: r14_routed.png
    :alt: Run r14 after the threshold-swap ECO, layers M4 to M7 and the SRAMs
+
+Sign-off
+--------
+
+``signoff run signoff/rxfe.toml -j 8 --record`` started at 15:24 UTC in the
+r14 clone (its ``signoff/pending`` was still the one of 50ac3e8). The items
+read by 16:08, after about 40 minutes:
+
+.. code-block:: text
+
+   PASS  rebuilt, design, bench, size, placement, coverage, grid, crossings, lvs,
+         parasitics, corners, mutants, macros, constrained, exceptions, sdc, drc
+   FAIL  structure, equiv, rtl, power, gatesim, ir
+                      fail pending/*: nothing fails under the pending row: remove the row
+   OPEN  electrical   fail slew/func/SS: 72 pins over; worst _293264_/B 0.3881 ns (at most 0.32)
+                      (TT 38 pins, FF 37 pins, the same in shift)
+   OPEN  slack        fail hold/shift/FF: -0.002878 ns, scan_in[0] to
+                      u_pilot_path/u_mixer/g_sample[1].u_rotator/product_i_sine[10]_reg/SI;
+                      2 of 30307 endpoints miss, by 0.004861 ns in all
+   OPEN  clocks       fail slew/func/TT: 81.077 ps (at most 60), u_config_shadow/cfg_mf_coef[47]_reg/CLK;
+                      36 of 14707 pins over (the same in shift)
+
+What this says:
+
+- The scan output naming fault of r12 is gone. ``rtl``, ``equiv``,
+  ``structure``, ``gatesim``, ``power`` and ``ir`` pass every item of their
+  own and fail only because their pending rows are stale, so those rows are
+  removed. Static IR drop is 1.36% on VDD and 0.99% on VSS, with 160 mW in
+  the drop analysis.
+- Setup is met at SS, TT and FF in both modes. Hold misses by 2.9 ps at FF
+  in shift on one scan input path whose port buffer is already the slowest
+  flavour.
+- The data slew miss and the clock-pin slew miss remain. Both need new
+  cells and wires: buffers on one placement buffer's net, and a tree with
+  shorter leaves.
+
+The run's verdict and ``runs/signoff.csv`` are not in this record, since the
+remaining items (among them ``routing`` and ``record``) had not reported when
+the session had to land.
