@@ -168,7 +168,7 @@ ci: directed
 # enables, and the ECO's check that threshold flavours share their geometry. Each also runs its
 # bad inputs.
 directed:
-	tests/eco/bad_family.sh
+	FLOW_HOME=$(FLOW_HOME) tests/eco/bad_family.sh
 	python3 tests/fifo/run_fifo_reset.py
 	python3 tests/delay_bounds/run_delay_bounds.py --jobs 2
 	python3 tests/equiv/run_equiv.py --self-test --jobs 2

@@ -20,9 +20,9 @@ eco_report_slack "before, on the extracted wires"
 # their extracted parasitics and the slack read after it is that of the routed block. They run
 # before the placement estimates are set up, so that no net's parasitics can be estimated again.
 # The SPEF is read again after the swaps and the slack reported once more, to show that it is
-# unchanged. Setup is
-# mended by faster flavours on the failing paths, hold by slower flavours on cells of the hold
-# paths whose setup paths keep the setup margin, and slew and capacitance by a faster driver.
+# unchanged. Setup is mended by faster flavours on the failing paths, hold by slower flavours on
+# cells of the hold paths whose setup paths keep the setup margin, and slew and capacitance by a
+# faster driver.
 # When that meets setup, hold and the limits, the block is written with its wires and fill as
 # they are, and the repairs below, which need new wires, are not run. Otherwise they start from
 # the swapped block. ECO_SKIP_THRESHOLD = 1 leaves the swaps out.

@@ -106,16 +106,34 @@ proc eco_is_clock_cell { inst } {
   return 0
 }
 
-# Worst setup slack over every output pin of a cell
-proc eco_cell_setup_slack { inst } {
+# Worst slack (slack_max for setup, slack_min for hold) over every output pin of a cell
+proc eco_cell_slack { inst property } {
   set worst 1e30
   foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
-    set slack [get_property $pin slack_max]
+    set slack [get_property $pin $property]
     if { $slack ne "" && $slack < $worst } {
       set worst $slack
     }
   }
   return $worst
+}
+
+# The worst path with slack under the margin whose endpoint is not abandoned, as its endpoint pin,
+# its slack and each point's pin and arrival, or "". The path is read at once, since a later slack
+# query or swap frees it.
+proc eco_failing_path { delay margin abandoned } {
+  foreach path_end [find_timing_paths -path_delay $delay -slack_max $margin \
+    -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+    set endpoint_pin [get_property $path_end endpoint]
+    if { [dict exists $abandoned [get_full_name $endpoint_pin]] } {
+      continue
+    }
+    set points [lmap point [get_property $path_end points] {
+      list [get_property $point pin] [get_property $point arrival]
+    }]
+    return [list $endpoint_pin [get_property $path_end slack] $points]
+  }
+  return ""
 }
 
 # Hold: make cells of each failing hold path slower, the one with the most setup slack first,
@@ -128,25 +146,16 @@ proc eco_threshold_hold { families setup_margin hold_margin } {
   set tried [dict create]
   set abandoned [dict create]
   for { set round 0 } { $round < 2000 } { incr round } {
-    set path_end ""
-    foreach candidate [find_timing_paths -path_delay min -slack_max $hold_margin \
-      -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
-      if { ![dict exists $abandoned [get_full_name [get_property $candidate endpoint]]] } {
-        set path_end $candidate
-        break
-      }
-    }
-    if { $path_end eq "" } {
+    set path [eco_failing_path min $hold_margin $abandoned]
+    if { $path eq "" } {
       break
     }
-    # Read the path at once: a later slack query or swap frees it
-    set endpoint_pin [get_property $path_end endpoint]
+    lassign $path endpoint_pin hold_before points
     set endpoint [get_full_name $endpoint_pin]
-    set hold_before [get_property $path_end slack]
-    set pins [lmap point [get_property $path_end points] { get_property $point pin }]
     set best ""
     set best_slack -1e30
-    foreach pin $pins {
+    foreach point $points {
+      set pin [lindex $point 0]
       if { [get_property $pin direction] ne "output" } {
         continue
       }
@@ -162,7 +171,7 @@ proc eco_threshold_hold { families setup_margin hold_margin } {
       if { $slower eq "" } {
         continue
       }
-      set slack [eco_cell_setup_slack $cell]
+      set slack [eco_cell_slack $cell slack_max]
       if { $slack > $best_slack } {
         set best $cell
         set best_slack $slack
@@ -180,7 +189,7 @@ proc eco_threshold_hold { families setup_margin hold_margin } {
     set old [get_property $best ref_name]
     set best_name [get_full_name $best]
     replace_cell $best $best_master
-    set setup_after [eco_cell_setup_slack $best]
+    set setup_after [eco_cell_slack $best slack_max]
     set hold_after [get_property $endpoint_pin slack_min]
     if { $setup_after < $setup_margin || $hold_after <= $hold_before \
       || [eco_limit_count] > $limits_before } {
@@ -253,18 +262,6 @@ proc eco_threshold_limits { families } {
   return $swaps
 }
 
-# Worst hold slack over every output pin of a cell
-proc eco_cell_hold_slack { inst } {
-  set worst 1e30
-  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
-    set slack [get_property $pin slack_min]
-    if { $slack ne "" && $slack < $worst } {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
 # Setup: make cells of each failing setup path faster, the one with the longest delay on the path
 # first, while the hold paths through it keep the hold margin. The resizer's own threshold move
 # is not used: on the routed block it stopped with EST-0104 (inconsistent parasitics state) and
@@ -274,24 +271,12 @@ proc eco_threshold_setup { families setup_margin hold_margin } {
   set tried [dict create]
   set abandoned [dict create]
   for { set round 0 } { $round < 2000 } { incr round } {
-    set path_end ""
-    foreach candidate [find_timing_paths -path_delay max -slack_max $setup_margin \
-      -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
-      if { ![dict exists $abandoned [get_full_name [get_property $candidate endpoint]]] } {
-        set path_end $candidate
-        break
-      }
-    }
-    if { $path_end eq "" } {
+    set path [eco_failing_path max $setup_margin $abandoned]
+    if { $path eq "" } {
       break
     }
-    # Read the path at once: a later slack query or swap frees it
-    set endpoint_pin [get_property $path_end endpoint]
+    lassign $path endpoint_pin setup_before points
     set endpoint [get_full_name $endpoint_pin]
-    set setup_before [get_property $path_end slack]
-    set points [lmap point [get_property $path_end points] {
-      list [get_property $point pin] [get_property $point arrival]
-    }]
     set best ""
     set best_delay -1e30
     set previous ""
@@ -345,7 +330,7 @@ proc eco_threshold_setup { families setup_margin hold_margin } {
     set old [get_property $best ref_name]
     set best_name [get_full_name $best]
     replace_cell $best $best_master
-    set hold_after [eco_cell_hold_slack $best]
+    set hold_after [eco_cell_slack $best slack_min]
     set endpoint_hold [get_property $endpoint_pin slack_min]
     set setup_after [get_property $endpoint_pin slack_max]
     if { $hold_after < $hold_margin \
