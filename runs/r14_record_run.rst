@@ -204,15 +204,15 @@ and hold -0.0 ps), and ``make final`` 11 minutes to the GDS.
 Sign-off
 --------
 
-``signoff run signoff/rxfe.toml -j 8 --record`` started at 15:24 UTC in the
-r14 clone (its ``signoff/pending`` was still the one of 50ac3e8). The items
-read by 16:08, after about 40 minutes:
+``signoff run signoff/rxfe.toml -j 8 --record`` ran from 15:24 to about
+16:30 UTC in the r14 clone, whose ``signoff/pending`` was still the one of
+50ac3e8. Its verdict:
 
 .. code-block:: text
 
-   PASS  rebuilt, design, bench, size, placement, coverage, grid, crossings, lvs,
-         parasitics, corners, mutants, macros, constrained, exceptions, sdc, drc
-   FAIL  structure, equiv, rtl, power, gatesim, ir
+   SIGNOFF FAIL rxfe (not signed off): 19 passed; failed: gatesim, equiv, rtl, structure, power,
+   ir, record; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, levels, faults
+   FAIL  structure, equiv, rtl, power, gatesim, ir, record
                       fail pending/*: nothing fails under the pending row: remove the row
    OPEN  electrical   fail slew/func/SS: 72 pins over; worst _293264_/B 0.3881 ns (at most 0.32)
                       (TT 38 pins, FF 37 pins, the same in shift)
@@ -221,6 +221,8 @@ read by 16:08, after about 40 minutes:
                       2 of 30307 endpoints miss, by 0.004861 ns in all
    OPEN  clocks       fail slew/func/TT: 81.077 ps (at most 60), u_config_shadow/cfg_mf_coef[47]_reg/CLK;
                       36 of 14707 pins over (the same in shift)
+   PASS  routing      6 of 6 items passed
+   FAIL  record       note: 16 figures were written to runs/signoff.csv, not compared
 
 What this says:
 
@@ -236,6 +238,8 @@ What this says:
   cells and wires: buffers on one placement buffer's net, and a tree with
   shorter leaves.
 
-The run's verdict and ``runs/signoff.csv`` are not in this record, since the
-remaining items (among them ``routing`` and ``record``) had not reported when
-the session had to land.
+Every FAIL is a stale pending row, so the rows of ``rtl``, ``equiv``,
+``structure``, ``gatesim``, ``power``, ``ir`` and ``record`` are removed. The
+figures that sign-off wrote (``runs/signoff.csv``, written by ``signoff run
+--record``) are committed as the record that later runs are compared with.
+With those rows gone, the misses left are the three open checks.
