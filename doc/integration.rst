@@ -8,11 +8,11 @@ edge. Signals route on M2 to M7 inside the block, and M8 and M9 carry its
 power grid. Signal pins lie on M4 on the west and east edges and on M5 on the
 north and south edges. The supply pins are the block's M9 straps.
 
-The figures below name the run that produced them. Run r06 was routed from
-RTL older than the freeze, on a 290.358 x 184.680 um die. The frozen outline
-is 293.922 x 184.680 um (run r08), so every pin position, latency, current
-and drop from r06 will change when the views are written from the final
-database.
+The figures below name the run that produced them. They come from run r14,
+the frozen RTL routed on the frozen 293.922 x 184.680 um outline, after its
+threshold-swap ECO, which is also the database that the committed views were
+written from. That database is not signed off (see the README), so a later
+database can move the latencies, the current and the drop.
 
 Views
 -----
@@ -69,7 +69,7 @@ Pins
 
 Pins are spaced 0.96 um apart. Positions are pin centres in um from the lower
 left corner of the die, along the edge, from bit 0 to the top bit. The table
-is from run r06.
+is from run r14.
 
 .. list-table::
    :header-rows: 1
@@ -98,19 +98,19 @@ is from run r06.
    * - North
      - ``s_axil_araddr[7:0]`` to ``s_axil_wvalid``
      - M5
-     - x 51.276 to 144.396, in name order
+     - x 53.052 to 146.172, in name order
    * - North
      - ``cfg_rst_n``, ``clk_cfg``, ``clk_core``, ``core_rst_n``
      - M5
-     - x 145.356, 146.316, 147.276, 148.236
+     - x 147.132, 148.092, 149.052, 150.012
    * - South
      - ``scan_clk``, ``scan_en``
      - M5
-     - x 103.116, 104.076
+     - x 104.940, 105.900
    * - South
      - ``scan_in[15:0]``, ``scan_mode``, ``scan_out[15:0]``
      - M5
-     - x 105.036 to 119.436, 120.396, 121.356 to 135.756
+     - x 106.860 to 121.260, 122.220, 123.180 to 137.580
 
 The abstract step writes the same list for any database to
 ``build/views/rxfe_pins.txt``.
@@ -158,27 +158,31 @@ counted from the edge at the clock pin. SRAM clock pins are not in the mean.
      - FF (ps)
      - Registers
    * - ``clk_core``
-     - 296.1 (273.6 to 334.7)
-     - 226.9 (208.4 to 266.2)
-     - 188.9 (171.9 to 229.7)
-     - 13,918
+     - 294.4 (270.9 to 329.1)
+     - 228.7 (210.3 to 266.5)
+     - 193.1 (176.2 to 233.8)
+     - 14,230
    * - ``clk_cfg``
-     - 312.9 (306.7 to 330.2)
-     - 239.9 (234.5 to 247.4)
-     - 199.2 (193.4 to 205.7)
-     - 316
+     - 307.6 (298.0 to 325.9)
+     - 236.6 (228.3 to 244.6)
+     - 197.4 (189.5 to 204.9)
+     - 344
    * - ``adc_dclk``
-     - 96.4 (91.4 to 108.3)
-     - 74.0 (69.0 to 82.3)
-     - 62.0 (56.7 to 68.5)
+     - 96.8 (93.5 to 116.4)
+     - 74.0 (70.7 to 90.1)
+     - 61.8 (58.5 to 76.1)
      - 133
 
-These figures are those of the Liberty models (run r06). They start from an
-ideal edge at the pin, and the range gives the earliest and the latest
-register. Sign-off drives each clock pin with a ``BUFx4_ASAP7_75t_R``, whose
-own delay and slower edge it counts in, and read a ``clk_core`` mean of 323.4,
-242.4 and 198.8 ps at SS, TT and FF (run r06). In shift, ``scan_clk`` reached
-the registers at a mean of 381.6, 287.1 and 236.3 ps (run r06).
+These figures are those of the Liberty models of run r14 (the insertion
+files that ``scripts/views/timing_model.tcl`` writes beside each model). They
+start from an ideal edge at the pin, and the range gives the earliest and the
+latest register. The project's clock report (``scripts/clock_report.tcl``),
+which drives each clock pin with a ``BUFx4_ASAP7_75t_R`` as the block's
+constraints do and counts that cell's delay and slower edge in, read a
+``clk_core`` mean of 344.6, 261.1 and 217.1 ps at SS, TT and FF on r14, with
+SRAM clock pins included. In shift, ``scan_clk`` reached the registers at a
+mean of 403.3, 306.1 and 254.4 ps there. Those reports read every corner with
+the flow's one extraction.
 
 Port timing
 -----------
@@ -301,8 +305,8 @@ Supplies and power
 ------------------
 
 ``VDD`` and ``VSS`` are vertical M9 straps 1.6 um wide, from y 2.151 to
-182.529 um. Each net has a strap every 21.6 um, and each ``VDD`` strap starts
-2.1 um to the right of a ``VSS`` strap. Connect every strap to the chip grid,
+182.529 um. Each net has a strap every 10.8 um, and each ``VDD`` strap starts
+2.6 um to the right of a ``VSS`` strap (run r14's abstract). Connect every strap to the chip grid,
 because the block's drop assumes that each one is fed.
 
 .. list-table::
@@ -310,13 +314,13 @@ because the block's drop assumes that each one is fed.
 
    * - Net
      - Straps
-     - Left edges (um, run r06)
+     - Left edges (um, run r14)
    * - ``VDD``
-     - 13
-     - 7.46 to 266.66
+     - 27
+     - 5.96 to 286.76
    * - ``VSS``
-     - 14
-     - 5.36 to 286.16
+     - 27
+     - 3.36 to 284.16
 
 The block's power on the workload run, with its activity on the final
 netlist and the extracted parasitics, is in the table below. The SRAM models
@@ -335,27 +339,25 @@ macro, 1.5 mW for the FIFO) is added at each. The current is the same in
      - Leakage (mW)
    * - SS
      - 0.63
-     - 148.2
-     - 235
-     - 3.97
+     - 149.0
+     - 237
+     - 3.96
    * - TT
      - 0.70
-     - 159.0
-     - 227
+     - 160.0
+     - 229
      - 2.65
    * - FF
      - 0.77
-     - 180.4
-     - 234
+     - 181.8
+     - 236
      - 2.58
 
-These figures come from ``scripts/power_split.tcl`` on run r06, which agrees
-with sign-off's 159.1 mW at TT. Sign-off's IR check could not run on r06,
-because the supplies of the three root muxes were unconnected. The flow's own
-analysis of r06 read a worst static drop of 29.2 mV (4.64%) on ``VDD`` and
-27.5 mV (4.37%) on ``VSS`` at 0.63 V. That figure is above the block's limit
-of 3% per rail and will be replaced by sign-off's figure on the final
-database.
+These figures come from ``scripts/power_split.tcl`` on run r14 after its
+threshold-swap ECO, with the activity of sign-off's workload run; sign-off's
+``power`` and ``ir`` checks on the same GDS used 160.09 mW at TT. Sign-off's
+``ir`` check read a worst static drop of 1.36% on ``VDD`` and 0.99% on
+``VSS``, within the block's limit of 3% per rail.
 
 Drops along one supply path add, so the limit is shared between the levels
 of the hierarchy. For each rail, add the drop of the chip grid at the block's M9
