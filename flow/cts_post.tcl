@@ -89,6 +89,136 @@ foreach name $::clock_root_muxes {
   [$block findInst $name] setDoNotTouch 1
 }
 
+# Split the clock leaves whose far pins are slow
+# The specification limits the clock-pin slew to 60 ps at TT. Run r14 read up to 81.1 ps there on
+# 36 register clock pins, the far loads of leaves such as clkbuf_leaf_4_core_clock_regs (one
+# BUFx12 driving 30 flops over 78 x 45 um, 55.5 ps at its output and 82.1 ps at its far pins on
+# the estimates at SS): most of that slew is in the leaf's wire, so a larger leaf buffer does not
+# close it, and smaller clusters in the tree builder (r14's trials) moved the spread past 80 ps or
+# added 40 ps of insertion. Here the tree keeps its levels, and each leaf whose worst register
+# clock pin reads over CTS_LEAF_SLEW_TARGET (50 ps unless set; the estimate at SS read within
+# 1 ps of sign-off's TT figure in r14) is cut in two across its longer side at the median sink. A
+# second buffer of the same master, fed from the leaf's own input net, takes the far half; each
+# buffer is moved to the middle of its half. A split leaf keeps its depth, so its sinks' insertion
+# changes only by the shorter wires and the parent's one more load, and the early-leaf step below
+# balances what it moves. Leaves driven by a cell other than a buffer, and leaves of fewer than
+# four sinks, are listed and left.
+proc clock_leaf_slews { } {
+  set worst [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $slew == "" || $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set id [[$iterm getNet] getId]
+    if { ![dict exists $worst $id] || [dict get $worst $id] < $slew } {
+      dict set worst $id $slew
+    }
+  }
+  return $worst
+}
+
+proc split_clock_leaf { block net index } {
+  set driver NULL
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } elseif { [$iterm isInputSignal] && ![string match "BUF*" [[[$iterm getInst] getMaster] getName]] } {
+      lassign [$iterm getAvgXY] found x y
+      if { !$found } {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  if { $driver == "NULL" || ![string match "BUF*" [[$driver getMaster] getName]] } {
+    return "left: driven by [expr { $driver == "NULL" ? "no cell" : [[$driver getMaster] getName] }]"
+  }
+  if { [llength $sinks] < 4 } {
+    return "left: [llength $sinks] sinks"
+  }
+  set xs [lmap sink $sinks { lindex $sink 0 }]
+  set ys [lmap sink $sinks { lindex $sink 1 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set axis [expr { $width >= $height ? 0 : 1 }]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr { [llength $sinks] / 2 }]
+  set near [lrange $sinks 0 [expr { $half - 1 }]]
+  set far [lrange $sinks $half end]
+
+  set input [[$driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$index]
+  set split_net [odb::dbNet_create $block clknet_split_$index]
+  $split_net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $split_net
+  foreach sink $far {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  foreach {inst half_sinks} [list $driver $near $buffer $far] {
+    set count [llength $half_sinks]
+    set x [expr { round(([tcl::mathfunc::sum {*}[lmap sink $half_sinks { lindex $sink 0 }]]) / double($count)) }]
+    set y [expr { round(([tcl::mathfunc::sum {*}[lmap sink $half_sinks { lindex $sink 1 }]]) / double($count)) }]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  return [format "split: %d sinks over %.1f x %.1f um, %d moved to clkbuf_split_%d" [llength $sinks] \
+    [ord::dbu_to_microns $width] [ord::dbu_to_microns $height] [llength $far] $index]
+}
+
+proc tcl::mathfunc::sum { args } {
+  set total 0
+  foreach value $args {
+    set total [expr { $total + $value }]
+  }
+  return $total
+}
+
+# The step runs before the constraints are read with the built tree below, since a second reading
+# of those stops on the ports' reference-pin delays. The clocks are propagated here so that the
+# clock pins carry the tree's own slews.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaf_slew_target [expr { [env_var_exists_and_non_empty CTS_LEAF_SLEW_TARGET] ? \
+  $::env(CTS_LEAF_SLEW_TARGET) : 50 }]
+set split_count 0
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  set slews [clock_leaf_slews]
+  set over [dict filter $slews script {id slew} { expr { $slew > $leaf_slew_target } }]
+  set worst_slew [tcl::mathfunc::max 0 {*}[dict values $slews]]
+  puts [format "Clock leaves over %.0f ps at SS (pass %d): %d, worst register clock pin %.1f ps" \
+    $leaf_slew_target $pass [dict size $over] $worst_slew]
+  set pass_count 0
+  dict for {id slew} $over {
+    set net [odb::dbNet_getNet $block $id]
+    set outcome [split_clock_leaf $block $net $split_count]
+    puts [format "  %s %.1f ps: %s" [$net getName] $slew $outcome]
+    if { [string match "split:*" $outcome] } {
+      incr split_count
+      incr pass_count
+    }
+  }
+  if { $pass_count == 0 } {
+    break
+  }
+  # The timer of the tree step's session does not follow these odb edits (a trial on r14's
+  # placement read every split leaf at its old slew in later passes), so it is cleared and the
+  # constraints read again, still without the built tree's reference pins, before the next pass.
+  sta::clear_sta
+  read_sdc $::env(FLOW_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+set slews [clock_leaf_slews]
+set over [dict filter $slews script {id slew} { expr { $slew > $leaf_slew_target } }]
+puts [format "Split %d clock leaves; %d leaves left over %.0f ps, worst register clock pin %.1f ps" \
+  $split_count [dict size $over] $leaf_slew_target [tcl::mathfunc::max 0 {*}[dict values $slews]]]
+
 # Time the built tree with the project's constraints
 set ::clock_tree_built 1
 sta::clear_sta
@@ -178,15 +308,22 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
 
 # Pad the clk_cfg root up to clk_core's insertion
 # clk_cfg's tree is half as deep as clk_core's, and the two are timed together. Buffers go in
-# one at a time between the root mux and the tree until the means lie within 15 ps.
+# one at a time between the root mux and the tree until clk_cfg's estimated mean lies less than
+# CTS_CFG_PAD_GAP below clk_core's (30 ps unless set). The specification wants the two means within
+# 15 ps at SS on the routed block. Run r14, which stopped within 15 ps on the estimates, ended 4.4 ps
+# above clk_core there (386.8 against 382.4 ps) and 15.6 ps above it routed and extracted (360.2
+# against 344.6 ps, scripts/clock_report.tcl at SS): the deeper clk_core tree loses about 20 ps
+# more of its estimated wire delay. Stopping 30 ps short of clk_core leaves clk_cfg 10 to 30 ps
+# below it on the estimates, and about 10 ps either side of it once routed.
 set core_insertion [mean_insertion clk_core]
 set cfg_mux [$block findInst [lsearch -inline $::clock_root_muxes *cfg*]]
 set cfg_root [[$cfg_mux findITerm Y] getNet]
 lassign [$cfg_mux getLocation] mux_x mux_y
+set cfg_pad_gap [expr { [env_var_exists_and_non_empty CTS_CFG_PAD_GAP] ? $::env(CTS_CFG_PAD_GAP) : 30 }]
 set padding 0
 while { $padding < 24 } {
   set cfg_insertion [mean_insertion clk_cfg]
-  if { $core_insertion - $cfg_insertion < 15 } {
+  if { $core_insertion - $cfg_insertion < $cfg_pad_gap } {
     break
   }
   set loads {}
@@ -269,3 +406,8 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 report_clock_skew
+estimate_parasitics -placement
+set slews [clock_leaf_slews]
+set over [dict filter $slews script {id slew} { expr { $slew > 60 } }]
+puts [format "After repair: %d clock leaves with a register clock pin over 60 ps at SS, worst %.1f ps" \
+  [dict size $over] [tcl::mathfunc::max 0 {*}[dict values $slews]]]
