@@ -46,10 +46,13 @@ What is open
 ~~~~~~~~~~~~
 
 Every open item is a row of ``signoff/pending`` with the run that read it.
-Among them: hold of the routed block (-0.0 ps after r14's threshold-swap
-ECO), data slew at SS (72 pins over 320 ps in r14), clock-pin slew at TT (78.4 ps against 60 in r12), the
-``clk_core`` insertion window, and every check that needs a sign-off run of
-the ECO's output.
+On r14 after its threshold-swap ECO, sign-off read hold -2.9 ps at FF in
+shift on ``scan_in[0]``, data slew over 320 ps on 72 pins at SS (worst
+388.1 ps) and clock-pin slew of 81.1 ps at TT on 36 pins (limit 60). The
+project's clock report read ``clk_core`` at 318.8 to 385.0 ps at SS against
+the 250 to 350 ps window, and ``clk_cfg``'s mean 15.6 ps above ``clk_core``'s
+(limit 15). Run r15 changes the tree and the slew repair at global route for
+the slew misses and the ``clk_cfg`` match (``runs/r15_leaf_split.rst``).
 
 Changes since the first routed pass (run r06)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

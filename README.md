@@ -156,17 +156,21 @@ are not closed:
   that no edit had touched (DRT-0206). The repair times every unchanged net
   on its extracted parasitics and a changed net on placement estimates, and
   the router routes the new nets without global-route guides.
-- The `clk_core` tree is later than the 250 to 350 ps window (357.9 to
-  428.5 ps at SS on r10's estimated wires). A planned tree (r11) was later
-  still and is kept beside its record, not in the flow.
-- The renaming of port nets in the ECO's last step and the placement hook's
-  new scan output buffering have not run through a full sign-off; only
-  `equiv` and `structure` ran on a renamed copy of r12's final database.
+- The `clk_core` tree is later than the 250 to 350 ps window (318.8 to
+  385.0 ps at SS on r14's routed and extracted block). The early-leaf step
+  delays every leaf more than 45 ps ahead of the 99th percentile (230 leaves
+  in r14, 251 in r15), so the tree's latest leaves set the whole insertion.
+  A planned tree (r11) was later still and is kept beside its record, not in
+  the flow.
+- The ECO's last step gives every port net its port's name (r14: 9 nets),
+  a safety net for databases placed before the placement hook's fix of the
+  scan output buffering. r14's full sign-off ran on a database that went
+  through both, and its `equiv`, `structure`, `rtl` and `gatesim` checks
+  passed; no database placed before the fix has been through it since.
 - The floorplan check's new limit on M7 supply straps (0.6 um, a quarter of
   the layer) has not been seen to fail on a bad input.
-- CI runs `make directed` as well and took about 30 minutes in a clean clone
-  of 3f2c633 with an empty HOME on 8 threads and passed, over the 20 minutes
-  it aims at.
+- CI runs `make directed` as well. It passed at the landing of 0e620c2 in
+  2,812 seconds (about 47 minutes), over the 20 minutes it aims at.
 
 - One mutant of the last sign-off mutation run (29 of 30, at 6f3125d)
   survives: the shadow registers' load in the first cycle of a core reset.
@@ -212,11 +216,11 @@ are not closed:
   since a71fdea, with 110 points left undecided after 64 random runs of
   20,000 cycles and 54 RTL product bits without a partner, whose only loads
   were dropped low product bits. On r12's routed netlist it found 21
-  registers differing, caused by the scan output naming fault (see
-  `signoff/pending`, rxfe:rtl).
-- The static drop of the rebuilt grid comes from OpenROAD's solver with
-  sign-off's settings on a placed database and r06's cell powers scaled to
-  r06's total, not from sign-off's `ir` check, which needs a routed database.
+  registers differing, caused by the scan output naming fault; on r14's it
+  passed every item.
+- The grid was sized with OpenROAD's solver on a placed database and r06's
+  cell powers; the figure in the targets is sign-off's `ir` check on r14's
+  routed block.
 - The own reports judge every corner with the one SPEF that the flow's final
   report extracts, so their TT and FF insertion figures carry nominal RC.
   Sign-off's own timing uses its own extraction per corner.
