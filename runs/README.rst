@@ -142,3 +142,12 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - 0 router violations; the rerouting ECO stopped with DRT-1231, the threshold-swap ECO kept every wire
      - as r10
      - ``r14_record_run.rst``
+   * - r15
+     - tree and global route from r14's placement with split clock leaves, the later ``clk_cfg`` pad and a 30% slew margin at global route (flow of 0d9864f); detailed routing started on 8 threads
+     - +0.1 after the tree, -24.0 at global route (8 endpoints)
+     - -82.0 at global route
+     - 5,689 buffers after the tree, 167 at global route
+     - 0
+     - not reached
+     - as r10; 176 slew and 244 setup buffers inserted at global route
+     - ``r15_leaf_split.rst``

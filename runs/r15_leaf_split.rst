@@ -126,3 +126,30 @@ The first run of r15's global route to write a database was lost: a second
 copy of the step had been started on the same folder before the first had
 finished, and stopping it left the first's database empty, so the step ran
 again from the same inputs on 8 threads.
+
+The second run gave the first's figures exactly (176 slew buffers in 95
+nets, -23.971 ps on 8 endpoints, 167 hold buffers), so the step repeats at a
+fixed thread count.
+
+Detailed routing
+----------------
+
+``make route`` started at 20:11 UTC on 8 threads (``ROUTE_CORES=8``, where
+r14 used 6), with the two 16 GB swap files. The first iteration ended at
+about 20:56 with 44,531 violations (r14: 44,236) and the machine's memory
+full; the second was at 60% at 21:22 with 23,445, close to r14's course
+(23,734 at the same point). At r14's pace the router would end after the
+time this session had left to land its work, so no routed, extracted or
+signed-off figure of r15 exists. The tree and global-route figures above are
+what r15 decided: the split removes the leaves that were slow in their wire
+at the estimate that read sign-off's figure in r14, and the slew repair now
+sees the nets that r14's extraction found over the limit.
+
+A scratch measurement (not committed) on r14's routed block read the
+register clock pins at SS on the ECO's extraction: 53 over 60 ps, worst
+90.6 ps at ``u_config_shadow/cfg_mf_coef[47]_reg/CLK``, where sign-off read
+36 over 60 ps and 81.1 ps at TT on the same pins, so the SS extraction reads
+about 10% above sign-off's TT. The lockup latch that the estimates put at
+124.4 ps was not among the ten worst pins there.
+
+No layout picture is committed for r15, since it has no GDS.
