@@ -27,6 +27,27 @@ input, data slew on 72 pins at SS (0.388 ns against 0.32) and clock-pin slew
 at TT (81.1 ps against 60 on 36 pins). Every open item is in
 `signoff/pending`; release 1.0 is not made (`doc/release_notes.rst`).
 
+Run r15 (`runs/r15_leaf_split.rst`) takes r14's placement through a tree
+whose slow leaves are split in two (12 leaves; every register clock pin but
+one lockup latch's under 50 ps at SS on the estimates, where r14 read
+82.1 ps), a `clk_cfg` pad that allows for the routed block's shift, and a
+slew repair at global route that works 30% inside the limit (176 buffers on
+95 nets). It reached global route with no overflow and setup -24.0 ps
+(r14: -27.6 ps). Its detailed routing could not end within this session, so
+its effect on the three open checks is not yet measured.
+
+What is closed and what is open, against the specification:
+
+- Met on a routed block (r14): setup at SS, TT and FF in both modes; hold in
+  func; static IR drop; DRC; LVS; routing (antennas by the flow's own check, which sign-off did not apply); the equivalence, RTL
+  match, structure and gate-level checks; power; the size bar; hold cells;
+  SLVT share; scan shift; `clk_core`, `clk_cfg` and `adc_dclk` spread.
+- Met before layout: throughput, testbench, coverage, mutants, utilization.
+- Open: hold in shift (-2.9 ps at FF), data slew (72 pins at SS), clock-pin
+  slew (36 pins at TT), the `clk_core` and `clk_cfg` insertion window and
+  the `clk_cfg` match (own clock report), and release 1.0 with its
+  `--release` run and a complete run from a clean checkout.
+
 ## RTL freeze
 
 The RTL is frozen from commit 060f3ef, which split the CIC block sum and the
