@@ -134,22 +134,58 @@ fixed thread count.
 Detailed routing
 ----------------
 
-``make route`` started at 20:11 UTC on 8 threads (``ROUTE_CORES=8``, where
-r14 used 6), with the two 16 GB swap files. The first iteration ended at
-about 20:56 with 44,531 violations (r14: 44,236) and the machine's memory
-full; the second was at 60% at 21:22 with 23,445, close to r14's course
-(23,734 at the same point). At r14's pace the router would end after the
-time this session had left to land its work, so no routed, extracted or
-signed-off figure of r15 exists. The tree and global-route figures above are
-what r15 decided: the split removes the leaves that were slow in their wire
-at the estimate that read sign-off's figure in r14, and the slew repair now
-sees the nets that r14's extraction found over the limit.
+``make route`` on 8 threads (``ROUTE_CORES=8``, where r14 used 6), with the
+two 16 GB swap files: 44,531, 5,400, 3,392, 81, 5, 5, then 0 violations in
+2:00:19 with a peak of 48.9 GB (r14: 162 minutes on 6 threads). The second
+iteration followed r14's course closely (23,445 violations at 60% against
+23,734).
 
-A scratch measurement (not committed) on r14's routed block read the
-register clock pins at SS on the ECO's extraction: 53 over 60 ps, worst
-90.6 ps at ``u_config_shadow/cfg_mf_coef[47]_reg/CLK``, where sign-off read
-36 over 60 ps and 81.1 ps at TT on the same pins, so the SS extraction reads
-about 10% above sign-off's TT. The lockup latch that the estimates put at
-124.4 ps was not among the ten worst pins there.
+Extracted slack and limits of the routed block
+----------------------------------------------
 
-No layout picture is committed for r15, since it has no GDS.
+The ECO's first step (flow mode, slow and fast corners, the one extraction)
+read setup -4.5 ps (TNS -4.5 ps, ``u_pilot_path/u_cic/g_component[0].partial[30]_reg/D``)
+and hold -4.2 ps (``scan_in[0]`` to
+``u_pilot_path/u_mixer/g_sample[1].u_rotator/product_i_sine[10]_reg/SI``,
+the endpoint that r14's sign-off missed).
+
+A scratch measurement (not committed) read the register clock pins and every
+slew limit at SS on that extraction, and the same on r14's routed block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS, extracted, before the ECO)
+     - r14
+     - r15
+   * - Register clock pins over 60 ps
+     - 53 (worst 90.6 ps, ``u_config_shadow/cfg_mf_coef[47]_reg/CLK``)
+     - 1 (85.5 ps, ``scan_lockup_1_476/CLK``); next worst 55.1 ps
+   * - Register clock pins over 50 ps
+     - 101
+     - 25
+   * - Pins over a slew limit
+     - 81 (sign-off: 72 at SS)
+     - 0
+
+On r14 sign-off read 36 clock pins over 60 ps at TT where this measurement
+read 53 at SS, so the SS extraction reads about 10% above sign-off's TT. The
+one clock pin left is the lockup latch that the tree step had already read
+at 124.4 ps: a single sink on a ``clk_cfg`` tree net whose buffers lie about
+100 um away. It needs its own buffer or a place near its net; the split
+leaves leaves of fewer than four sinks alone.
+
+The threshold-swap ECO (``flow/eco_threshold.tcl``) then made 8 swaps (3 for
+setup, 5 for hold): setup +6.1 ps, hold -0.9 ps and 0 pins over a slew or
+capacitance limit on the extraction read again. The hold miss left is the
+``scan_in[0]`` path, whose port buffer is now the slowest flavour. Its
+input budget counts from a reference register's clock arrival in the
+matched filter, and the capture register sits on another leaf, about 25 ps
+later at FF in r14's sign-off; global route repaired hold to 15 ps on its
+estimates, so the estimates misjudge the skew between those two leaves by
+about 19 ps. The rerouting repair (``ECO_ROUTE_REPAIR=1``) would add a hold
+buffer; it stopped with DRT-1231 on every earlier run and was not tried.
+
+The ECO's last step and ``make final`` were not run to their end, and r15
+has no GDS, no layout picture and no sign-off run: the figures above are the
+flow's own and a scratch measurement's, not sign-off's.

@@ -28,13 +28,15 @@ at TT (81.1 ps against 60 on 36 pins). Every open item is in
 `signoff/pending`; release 1.0 is not made (`doc/release_notes.rst`).
 
 Run r15 (`runs/r15_leaf_split.rst`) takes r14's placement through a tree
-whose slow leaves are split in two (12 leaves; every register clock pin but
-one lockup latch's under 50 ps at SS on the estimates, where r14 read
-82.1 ps), a `clk_cfg` pad that allows for the routed block's shift, and a
-slew repair at global route that works 30% inside the limit (176 buffers on
-95 nets). It reached global route with no overflow and setup -24.0 ps
-(r14: -27.6 ps). Its detailed routing could not end within this session, so
-its effect on the three open checks is not yet measured.
+whose slow leaves are split in two (12 leaves), a `clk_cfg` pad that allows
+for the routed block's shift, and a slew repair at global route that works
+30% inside the limit (176 buffers on 95 nets). It routed to no violation in
+2:00:19 on 8 threads. On the flow's extraction at SS, before its ECO, one
+register clock pin read over 60 ps (a lockup latch, 85.5 ps; r14: 53 pins)
+and no pin was over a slew limit (r14: 81). The threshold-swap ECO then left
+setup +6.1 ps and hold -0.9 ps on the same `scan_in[0]` path. These are the
+flow's figures and a scratch measurement's; r15 has not been through
+`make final` or sign-off.
 
 What is closed and what is open, against the specification:
 
