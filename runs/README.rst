@@ -143,7 +143,7 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - as r10
      - ``r14_record_run.rst``
    * - r15
-     - tree, global and detailed route and the threshold-swap ECO's repair from r14's placement, with split clock leaves, the later ``clk_cfg`` pad and a 30% slew margin at global route (flow of 0d9864f); no GDS, no sign-off
+     - tree, global and detailed route and the threshold-swap ECO's repair from r14's placement, with split clock leaves, the later ``clk_cfg`` pad and a 30% slew margin at global route (flow of 0d9864f), then ``make final``; no sign-off run
      - +0.1 after the tree, -24.0 at global route, -4.5 extracted after routing, +6.1 after the threshold swaps
      - -82.0 at global route, -4.5 extracted, 0 after the threshold swaps
      - -4.2 extracted (flow mode), -0.9 after the threshold swaps (``scan_in[0]``)

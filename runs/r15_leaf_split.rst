@@ -186,6 +186,10 @@ estimates, so the estimates misjudge the skew between those two leaves by
 about 19 ps. The rerouting repair (``ECO_ROUTE_REPAIR=1``) would add a hold
 buffer; it stopped with DRT-1231 on every earlier run and was not tried.
 
-The ECO's last step and ``make final`` were not run to their end, and r15
-has no GDS, no layout picture and no sign-off run: the figures above are the
+The ECO's last step read the same setup +6.1 ps and hold -0.9 ps on its
+second extraction, and ``make final`` wrote the GDS at 22:36 UTC (ECO 14
+minutes, final 11). r15 has no sign-off run: the figures above are the
 flow's own and a scratch measurement's, not sign-off's.
+
+.. image:: r15_routed.png
+   :alt: Run r15 after the threshold-swap ECO, layers M4 to M7 and the SRAMs

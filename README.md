@@ -35,8 +35,8 @@ for the routed block's shift, and a slew repair at global route that works
 register clock pin read over 60 ps (a lockup latch, 85.5 ps; r14: 53 pins)
 and no pin was over a slew limit (r14: 81). The threshold-swap ECO then left
 setup +6.1 ps and hold -0.9 ps on the same `scan_in[0]` path. These are the
-flow's figures and a scratch measurement's; r15 has not been through
-`make final` or sign-off.
+flow's figures and a scratch measurement's; r15 reached a GDS
+(`runs/r15_routed.png`) but has not been through sign-off.
 
 What is closed and what is open, against the specification:
 
