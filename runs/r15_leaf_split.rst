@@ -186,6 +186,20 @@ estimates, so the estimates misjudge the skew between those two leaves by
 about 19 ps. The rerouting repair (``ECO_ROUTE_REPAIR=1``) would add a hold
 buffer; it stopped with DRT-1231 on every earlier run and was not tried.
 
+The ECO's own lines (``5_4_eco_extract.log``, ``5_4_eco_repair.log`` and
+``5_4_eco_finish.log`` of the r15 build):
+
+.. code-block:: text
+
+   ECO before: setup WNS -4.5 ps, TNS -4.5 ps, hold WNS -4.2 ps
+   ECO: threshold setup: u_pilot_path/u_cic/history_step[2]_reg SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_SL,
+        setup at u_pilot_path/u_cic/g_component[0].partial[30]_reg/D -4.5 -> 13.2 ps, hold through it 31.4 ps
+   ECO: threshold hold: scan_port_buffer_0 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R, hold at
+        u_pilot_path/u_mixer/g_sample[1].u_rotator/product_i_sine[10]_reg/SI -4.2 -> -0.9 ps
+   ECO: threshold hold: no cell on the path to u_pilot_path/u_mixer/g_sample[1].u_rotator/product_i_sine[10]_reg/SI (-0.9 ps) can be made slower
+   ECO: 8 cells changed flavour (3 swaps for setup, 5 for hold, 0 for slew and capacitance); 0 pins over a slew or capacitance limit
+   ECO after: setup WNS 6.1 ps, TNS 0.0 ps, hold WNS -0.9 ps
+
 The ECO's last step read the same setup +6.1 ps and hold -0.9 ps on its
 second extraction, and ``make final`` wrote the GDS at 22:36 UTC (ECO 14
 minutes, final 11). r15 has no sign-off run: the figures above are the

@@ -78,19 +78,19 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | Setup at SS, placed | worst slack no worse than -50 ps | +0.8 ps after the placement repair; -0.2 ps after the tree; -26.7 ps at global route | r10 (99fe0db) | met placed |
 | Setup, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes | r14 after the threshold-swap ECO (routing at 50ac3e8, ECO of 00cefa9), sign-off `slack` | met |
 | Hold, routed, SS/TT/FF | no negative slack | func met; shift -2.9 ps at FF (`scan_in[0]`, 2 endpoints) | r14 after the threshold-swap ECO (routing at 50ac3e8, ECO of 00cefa9), sign-off `slack` | open |
-| `clk_core` insertion | 250 to 350 ps at every sink | 318.8 to 385.0 ps at SS, routed and extracted; `clk_cfg` 337.5 to 370.3 ps | r14 after the threshold-swap ECO, `scripts/clock_report.tcl` | open |
-| Skew | 80 ps within each domain; `clk_cfg` mean within 15 ps of `clk_core`'s | `clk_core` 66.2 ps, `clk_cfg` 32.7 ps, `adc_dclk` 19.7 ps at SS; `clk_cfg` mean 15.6 ps above `clk_core`'s; `scan_clk` in shift 74.8 ps | r14 after the threshold-swap ECO, `scripts/clock_report.tcl` | open (the means) |
+| `clk_core` insertion | 250 to 350 ps at every sink | 318.8 to 385.0 ps at SS, routed and extracted; `clk_cfg` 337.5 to 370.3 ps | r14 after the threshold-swap ECO, `scripts/clock_report.tcl` in its `make reports` (clone at 50ac3e8, scripts as at 0e620c2) | open |
+| Skew | 80 ps within each domain; `clk_cfg` mean within 15 ps of `clk_core`'s | `clk_core` 66.2 ps, `clk_cfg` 32.7 ps, `adc_dclk` 19.7 ps at SS; `clk_cfg` mean 15.6 ps above `clk_core`'s; `scan_clk` in shift 74.8 ps | r14 after the threshold-swap ECO, `scripts/clock_report.tcl` in its `make reports` (clone at 50ac3e8, scripts as at 0e620c2) | open (the means) |
 | Clock-pin slew | 60 ps at TT | 81.1 ps on 36 of 14,707 pins | r14 after the threshold-swap ECO (routing at 50ac3e8, ECO of 00cefa9), sign-off `clocks` | open |
-| Hold buffers | under 10% of standard-cell area | 5,614 cells, 1.89% of cell area (3,740 of them on scan shift paths) | r14 after the threshold-swap ECO, `scripts/hold_ledger.tcl` | met |
-| SLVT share | at most 35% of cells | 7.44% of cells (6.92% of area) | r14 after the threshold-swap ECO, `scripts/cell_mix.tcl` | met |
+| Hold buffers | under 10% of standard-cell area | 5,614 cells, 1.89% of cell area (3,740 of them on scan shift paths) | r14 after the threshold-swap ECO, `scripts/hold_ledger.tcl` in its `make reports` (clone at 50ac3e8, scripts as at 0e620c2) | met |
+| SLVT share | at most 35% of cells | 7.44% of cells (6.92% of area) | r14 after the threshold-swap ECO, `scripts/cell_mix.tcl` in its `make reports` (clone at 50ac3e8, scripts as at 0e620c2) | met |
 | Utilization | 54% at global placement, 1.6:1 outline, 52 to 56% of the frozen outline at synthesis | 53.76% at global placement, 54.5% at synthesis, core 289.6 x 180.4 um (1.61:1) | r10, `scripts/check_floorplan.tcl` and the floorplan's own report | met |
 | Routing | no overflow, no marker | no overflow at global route, 0 router violations after 7 iterations, 0 antenna violations; sign-off `routing` 6 of 6 items | r12 flow logs, r12 pre-ECO copy | met |
 | Static IR drop | 3% per rail | 1.36% on VDD, 0.99% on VSS | r14 after the threshold-swap ECO (routing at 50ac3e8, ECO of 00cefa9), sign-off `ir` | met |
 | DRC | no class beyond a stock block's | passed (3 of 3 items) | r14 after the threshold-swap ECO (routing at 50ac3e8, ECO of 00cefa9), sign-off `drc` | met |
 | LVS | every pin on its net | passed (7 of 7 items) | r14 after the threshold-swap ECO (routing at 50ac3e8, ECO of 00cefa9), sign-off `lvs` | met |
 | Power | reported | 160 mW in the drop analysis; sign-off `power` passed its items | r14 after the threshold-swap ECO (routing at 50ac3e8, ECO of 00cefa9), sign-off `ir` and `power` | met |
-| Scan | every chain shifts | 16 of 16 chains on the final netlist (919 or 920 flops each) | r14 after the threshold-swap ECO, `scripts/scan_shift_sim.sh` | met |
-| Reset | no unknown control output after reset | 13 of 13 checks on the RTL | `scripts/four_state_sim.sh` in r14's `make reports` (clone of 0e620c2's tree) | met |
+| Scan | every chain shifts | 16 of 16 chains on the final netlist (919 or 920 flops each) | r14 after the threshold-swap ECO, `scripts/scan_shift_sim.sh` in its `make reports` (clone at 50ac3e8, scripts as at 0e620c2) | met |
+| Reset | no unknown control output after reset | 13 of 13 checks on the RTL | `scripts/four_state_sim.sh` in r14's `make reports` (its clone at 50ac3e8, whose scripts equal 0e620c2's) | met |
 
 ## Repository
 
