@@ -149,7 +149,8 @@ clean-flow:
 # Checks
 # The CI run: the directed tests, model tests, the vectors against their generator, the sign-off command's
 # function checks, the flow through placement, the early sign-off run on the placed
-# database and the floorplan and scan check.
+# database, the floorplan and scan check, and that check's supply-layer item failing on three
+# bad copies of the placed database.
 PLACED := $(RESULTS)/3_place.odb
 
 .PHONY: ci signoff directed
@@ -161,6 +162,7 @@ ci: directed
 	$(MAKE) place
 	signoff run signoff/rxfe.toml --early $(PLACED) -j $(NUM_CORES) --out build/signoff/ci-early
 	CHECK_DB=$(PLACED) openroad -no_init -exit scripts/check_floorplan.tcl
+	ODB=$(PLACED) WORK=build/bad_grid tests/floorplan/bad_grid.sh
 
 # Directed tests and proofs
 # The FIFO's write-side reset, the DELAY bounds against the model, the proofs that the

@@ -139,8 +139,10 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model tests, checks that the committed vectors regenerate
 unchanged, runs `signoff run signoff/rxfe.toml --only lock,design,bench,coverage,mutants`,
 takes the design through global and detailed placement, runs
-`signoff run --early` on the placed database and holds it to the floorplan
-and scan targets with `scripts/check_floorplan.tcl`.
+`signoff run --early` on the placed database, holds it to the floorplan
+and scan targets with `scripts/check_floorplan.tcl`, and shows that check's
+supply-layer item failing on three bad copies of the placed database
+(`tests/floorplan/bad_grid.sh`).
 
 Other targets:
 
@@ -153,6 +155,7 @@ Other targets:
 | `make signoff` | every stage from a clean checkout to GDS, then the full `signoff run` and `make reports` |
 | `make reports` | the project's own reports on the final database, into `build/reports` |
 | `make reports-bad-inputs` | shows each own report failing on a bad input |
+| `tests/floorplan/bad_grid.sh` | shows the floorplan check's supply-layer item failing on three bad copies of the placed database (a 1.0 um M7 strap, M7 straps over a quarter of the core, a supply pin on M8); `make ci` runs it |
 | `python3 tests/cases/gen_vectors.py` | regenerates the test vectors |
 | `python3 tests/model/test_model.py` | the model tests |
 
@@ -190,8 +193,6 @@ are not closed:
   scan output buffering. r14's full sign-off ran on a database that went
   through both, and its `equiv`, `structure`, `rtl` and `gatesim` checks
   passed; no database placed before the fix has been through it since.
-- The floorplan check's new limit on M7 supply straps (0.6 um, a quarter of
-  the layer) has not been seen to fail on a bad input.
 - CI runs `make directed` as well. It passed at the landing of 0e620c2 in
   2,812 seconds (about 47 minutes), over the 20 minutes it aims at.
 
