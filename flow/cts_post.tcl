@@ -39,6 +39,24 @@ proc clock_tree_buffers { net } {
   return $found
 }
 
+# Add a clock buffer
+# The buffer of the given master is placed at x y (database units), fed from input_net, and
+# drives a new clock net that takes the given pins from wherever they were connected.
+proc add_clock_buffer { block master input_net name net_name x y iterms } {
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $buffer
+}
+
 # Hang each SRAM clock pin on the register tree
 # Each pin gets a buffer of its own at the pin, fed from the input net of the leaf buffer nearest
 # to it, so that the SRAM sits at the depth of the registers around it. Joined straight to a tree
@@ -72,14 +90,7 @@ foreach entry $::sram_clock_pins {
   }
 
   # Place the buffer at the pin
-  set buffer [odb::dbInst_create $block $master clkbuf_sram_$sram_index]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clknet_sram_$sram_index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $target
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
+  add_clock_buffer $block $master $target clkbuf_sram_$sram_index clknet_sram_$sram_index $x $y [list $iterm]
   puts "Clocked $name/$pin from [$target getName] through clkbuf_sram_$sram_index"
   incr sram_index
 }
@@ -101,8 +112,13 @@ foreach name $::clock_root_muxes {
 # second buffer of the same master, fed from the leaf's own input net, takes the far half; each
 # buffer is moved to the middle of its half. A split leaf keeps its depth, so its sinks' insertion
 # changes only by the shorter wires and the parent's one more load, and the early-leaf step below
-# balances what it moves. Leaves driven by a cell other than a buffer, and leaves of fewer than
-# four sinks, are listed and left.
+# balances what it moves. Leaves driven by a cell other than a buffer are listed and left.
+#
+# A net of fewer than four register sinks cannot be cut in two. In run r15 the one such net over
+# the target was clknet_1_1__leaf_cfg_clock, whose buffer drives six leaf buffers and, about
+# 130 um away, the lockup latch scan_lockup_1_476 (124.4 ps on the estimates, 85.5 ps routed at
+# SS). Such sinks get a buffer of the driver's master of their own, placed among them and fed
+# from the net, which puts them at the depth of the leaf buffers' sinks.
 proc clock_leaf_slews { } {
   set worst [dict create]
   foreach pin [all_registers -clock_pins] {
@@ -117,6 +133,22 @@ proc clock_leaf_slews { } {
     }
   }
   return $worst
+}
+
+# The leaves whose worst register clock pin reads over a limit, as a dict of net id and slew,
+# and the worst register clock pin of all
+proc clock_leaves_over { limit } {
+  set slews [clock_leaf_slews]
+  set over [dict filter $slews script {id slew} { expr { $slew > $limit } }]
+  return [list $over [tcl::mathfunc::max 0 {*}[dict values $slews]]]
+}
+
+# The centre of a list of {x y iterm} sinks
+proc sinks_centre { sinks } {
+  set count [llength $sinks]
+  set x [expr { round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 0 }]] / double($count)) }]
+  set y [expr { round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / double($count)) }]
+  return [list $x $y]
 }
 
 proc split_clock_leaf { block net index } {
@@ -137,7 +169,11 @@ proc split_clock_leaf { block net index } {
     return "left: driven by [expr { $driver == "NULL" ? "no cell" : [[$driver getMaster] getName] }]"
   }
   if { [llength $sinks] < 4 } {
-    return "left: [llength $sinks] sinks"
+    lassign [sinks_centre $sinks] x y
+    add_clock_buffer $block [$driver getMaster] $net clkbuf_split_$index clknet_split_$index $x $y \
+      [lmap sink $sinks { lindex $sink 2 }]
+    return [format "buffered: %d sinks at (%.1f, %.1f) um on clkbuf_split_%d" [llength $sinks] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $index]
   }
   set xs [lmap sink $sinks { lindex $sink 0 }]
   set ys [lmap sink $sinks { lindex $sink 1 }]
@@ -150,33 +186,15 @@ proc split_clock_leaf { block net index } {
   set far [lrange $sinks $half end]
 
   set input [[$driver findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$index]
-  set split_net [odb::dbNet_create $block clknet_split_$index]
-  $split_net setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $split_net
-  foreach sink $far {
-    set iterm [lindex $sink 2]
-    $iterm disconnect
-    $iterm connect $split_net
-  }
+  lassign [$driver getLocation] x y
+  set buffer [add_clock_buffer $block [$driver getMaster] $input clkbuf_split_$index clknet_split_$index \
+    $x $y [lmap sink $far { lindex $sink 2 }]]
   foreach {inst half_sinks} [list $driver $near $buffer $far] {
-    set count [llength $half_sinks]
-    set x [expr { round(([tcl::mathfunc::sum {*}[lmap sink $half_sinks { lindex $sink 0 }]]) / double($count)) }]
-    set y [expr { round(([tcl::mathfunc::sum {*}[lmap sink $half_sinks { lindex $sink 1 }]]) / double($count)) }]
-    $inst setLocation $x $y
+    $inst setLocation {*}[sinks_centre $half_sinks]
     $inst setPlacementStatus PLACED
   }
   return [format "split: %d sinks over %.1f x %.1f um, %d moved to clkbuf_split_%d" [llength $sinks] \
     [ord::dbu_to_microns $width] [ord::dbu_to_microns $height] [llength $far] $index]
-}
-
-proc tcl::mathfunc::sum { args } {
-  set total 0
-  foreach value $args {
-    set total [expr { $total + $value }]
-  }
-  return $total
 }
 
 # The step runs before the constraints are read with the built tree below, since a second reading
@@ -188,9 +206,7 @@ set leaf_slew_target [expr { [env_var_exists_and_non_empty CTS_LEAF_SLEW_TARGET]
   $::env(CTS_LEAF_SLEW_TARGET) : 50 }]
 set split_count 0
 for { set pass 0 } { $pass < 3 } { incr pass } {
-  set slews [clock_leaf_slews]
-  set over [dict filter $slews script {id slew} { expr { $slew > $leaf_slew_target } }]
-  set worst_slew [tcl::mathfunc::max 0 {*}[dict values $slews]]
+  lassign [clock_leaves_over $leaf_slew_target] over worst_slew
   puts [format "Clock leaves over %.0f ps at SS (pass %d): %d, worst register clock pin %.1f ps" \
     $leaf_slew_target $pass [dict size $over] $worst_slew]
   set pass_count 0
@@ -198,7 +214,7 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
     set net [odb::dbNet_getNet $block $id]
     set outcome [split_clock_leaf $block $net $split_count]
     puts [format "  %s %.1f ps: %s" [$net getName] $slew $outcome]
-    if { [string match "split:*" $outcome] } {
+    if { ![string match "left:*" $outcome] } {
       incr split_count
       incr pass_count
     }
@@ -214,10 +230,9 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }
-set slews [clock_leaf_slews]
-set over [dict filter $slews script {id slew} { expr { $slew > $leaf_slew_target } }]
-puts [format "Split %d clock leaves; %d leaves left over %.0f ps, worst register clock pin %.1f ps" \
-  $split_count [dict size $over] $leaf_slew_target [tcl::mathfunc::max 0 {*}[dict values $slews]]]
+lassign [clock_leaves_over $leaf_slew_target] over worst_slew
+puts [format "Split or buffered %d clock leaves; %d leaves left over %.0f ps, worst register clock pin %.1f ps" \
+  $split_count [dict size $over] $leaf_slew_target $worst_slew]
 
 # Time the built tree with the project's constraints
 set ::clock_tree_built 1
@@ -401,13 +416,31 @@ if { $core_scan - $adc_scan >= 15 } {
 # Order the scan chains by clock leaf
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
+# Give the scan inputs' hold a margin for the repair
+# The scan inputs' budget is taken at the register clock pin whose scan_clk arrival lies nearest
+# the mean (the reference pin), so their hold depends on the skew between that pin's leaf and the
+# capturing flop's leaf. The
+# estimates misjudged that skew by about 19 ps on scan_in[0] to the SI pin of
+# u_pilot_path/u_mixer/g_sample[1].u_rotator/product_i_sine[10]_reg: run r14 left hold at -2.9 ps
+# there at FF in shift at sign-off, and run r15 at -0.9 ps on the flow's extraction, each after
+# the repair's 15 ps margin. During this repair only, the scan inputs' earliest arrival is moved
+# CTS_SCAN_IN_HOLD_MARGIN (25 ps unless set) before the reference edge, so that their paths get
+# hold buffers before routing; the budget is set back afterwards, so that later stages and the
+# written constraints keep the specification's.
+set scan_in_hold_margin [expr { [env_var_exists_and_non_empty CTS_SCAN_IN_HOLD_MARGIN] ? \
+  $::env(CTS_SCAN_IN_HOLD_MARGIN) : 25 }]
+set scan_in_reference [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_in_reference -min [expr { -$scan_in_hold_margin }] [get_ports {scan_in[*]}]
+puts "Scan inputs' hold budget moved $scan_in_hold_margin ps early for the repair ($scan_in_reference)"
+
 # Repair setup and hold
 repair_timing_helper
+set_input_delay {*}$scan_in_reference -min 0 [get_ports {scan_in[*]}]
 detailed_placement
 check_placement -verbose
 report_clock_skew
 estimate_parasitics -placement
-set slews [clock_leaf_slews]
-set over [dict filter $slews script {id slew} { expr { $slew > 60 } }]
+lassign [clock_leaves_over 60] over worst_slew
 puts [format "After repair: %d clock leaves with a register clock pin over 60 ps at SS, worst %.1f ps" \
-  [dict size $over] [tcl::mathfunc::max 0 {*}[dict values $slews]]]
+  [dict size $over] $worst_slew]
+report_checks -path_delay min -from [get_ports {scan_in[*]}] -format end -group_path_count 3
