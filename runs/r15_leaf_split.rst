@@ -207,3 +207,63 @@ flow's own and a scratch measurement's, not sign-off's.
 
 .. image:: r15_routed.png
    :alt: Run r15 after the threshold-swap ECO, layers M4 to M7 and the SRAMs
+
+Sign-off
+--------
+
+``make views-commit`` (views written one corner a session) and then
+``signoff run signoff/rxfe.toml -j 10 --record`` ran on r15's GDS in the
+r15 build (23:27 to 00:16 UTC, 49 minutes; the longest check, ``routing``,
+took 2,904 s). The verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rxfe (not signed off): 25 passed; failed: slack, electrical; open: clocks;
+     not applicable: lock, frozen, antenna, levels, faults, record
+
+``slack`` and ``electrical`` failed only on their pending rows, since
+nothing failed under them: every item of both passed, and the rows are
+removed. What sign-off read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (sign-off)
+     - r14
+     - r15
+   * - Setup, worst of func at SS
+     - +6.8 ps
+     - +6.1 ps (``cfg_mf_coef[45]_reg`` to a matched-filter ``sum_row`` flop)
+   * - Hold, worst in shift
+     - -2.9 ps at FF (``scan_in[0]``)
+     - +0.3 ps at FF, +4.7 ps at TT (both ``scan_in[0]`` to
+       ``product_i_sine[10]_reg/SI``), +6.2 ps at SS (``scan_in[15]``)
+   * - Hold, worst in func
+     - met
+     - +6.4 ps at FF (``midamble_misses[15]_reg`` to ``frames_dropped[12]_reg/SI``)
+   * - Data slew, worst at SS
+     - 0.388 ns, 72 pins over 0.32
+     - 0.269 ns (``_266414_/B``), 0 pins over at any corner
+   * - Clock-pin slew at TT
+     - 81.1 ps on 36 pins
+     - 78.9 ps on 1 pin, ``scan_lockup_1_476/CLK`` (open)
+   * - Static IR drop
+     - 1.36% VDD, 0.99% VSS
+     - 1.36% VDD, 0.99% VSS
+   * - Power on the workload at TT
+     - 160.1 mW
+     - 160.4 mW
+   * - Routing
+     - 0 violations, 0 opens
+     - 0 violations, 0 opens of 160,989 nets
+
+Every other check passed, ``rebuilt`` on the views that this run wrote.
+The one open item is the lockup latch that the flow's extraction had read at
+85.5 ps at SS. Its cause and fix are in the next run (r16).
+
+The hold on ``scan_in[0]`` passed with 0.3 ps to spare. Sign-off read it
+3.2 ps better than r14's (+0.3 against -2.9 ps at FF), while the flow's
+extraction after the ECO read it 0.9 ps worse (-0.9 against -0.0 ps), so
+the flow's figure on this path does not foretell sign-off's to within a few
+picoseconds. The next run therefore gives the scan inputs 25 ps of hold
+margin in the tree's repair.
