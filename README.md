@@ -11,43 +11,36 @@ is one flat level, `rxfe`, implemented in ASAP7 for 1.0 GHz at the SS corner
 (0.63 V, 100 C), with 19 SRAM macros and four clocks in two modes (`func`,
 `shift`).
 
-![Routed layout, M4 to M7](runs/r14_routed.png)
+![Routed layout of run r15, M4 to M7](runs/r15_routed.png)
 
-**Status: not signed off.** Run r14, a clean clone of the head's flow
-inputs on a replaced machine, routed the frozen RTL in detail to no
-violation (162 minutes, 48.95 GB peak). The rerouting ECO stopped with
-DRT-1231 as in r12 and r13, so the ECO now keeps the wires and swaps only
-threshold flavours, which share every cell's layout. On r14 that took setup
-from -4.2 to +6.7 ps and hold from -3.3 to -0.0 ps on the ECO's extraction.
-Sign-off on that GDS (`runs/r14_record_run.rst`, figures in
-`runs/signoff.csv`) said SIGNOFF FAIL. Its failures were stale pending rows,
-now removed, and it met setup at every corner in both modes, IR drop (1.36% on VDD), DRC, LVS and the equivalence
-and gate-level checks. It missed hold by 2.9 ps at FF in shift on one scan
-input, data slew on 72 pins at SS (0.388 ns against 0.32) and clock-pin slew
-at TT (81.1 ps against 60 on 36 pins). Every open item is in
-`signoff/pending`; release 1.0 is not made (`doc/release_notes.rst`).
-
-Run r15 (`runs/r15_leaf_split.rst`) takes r14's placement through a tree
-whose slow leaves are split in two (12 leaves), a `clk_cfg` pad that allows
-for the routed block's shift, and a slew repair at global route that works
-30% inside the limit (176 buffers on 95 nets). It routed to no violation in
-2:00:19 on 8 threads. On the flow's extraction at SS, before its ECO, one
-register clock pin read over 60 ps (a lockup latch, 85.5 ps; r14: 53 pins)
-and no pin was over a slew limit (r14: 81). The threshold-swap ECO then left
-setup +6.1 ps and hold -0.9 ps on the same `scan_in[0]` path. These are the
-flow's figures and a scratch measurement's; r15 reached a GDS
-(`runs/r15_routed.png`) but has not been through sign-off.
+**Status: not signed off.** Run r15 (`runs/r15_leaf_split.rst`) takes
+r14's placement through a tree whose slow leaves are split in two, a
+`clk_cfg` pad that allows for the routed block's shift, and a slew repair at
+global route that works 30% inside the limit. It routed to no violation in
+2:00:19 on 8 threads, and the threshold-swap ECO kept every wire. Sign-off
+on its GDS said SIGNOFF FAIL with one open item. A lockup latch's clock pin
+read 78.9 ps at TT against 60 (`scan_lockup_1_476`, alone on a `clk_cfg`
+tree net about 130 um from its buffer). Every other check passed: setup and
+hold at SS, TT and FF in both modes (hold +0.3 ps at FF in shift on
+`scan_in[0]`), data slew (0 pins over, worst 0.269 ns), IR drop (1.36%),
+DRC, LVS, routing and the equivalence and gate-level checks. Figures are in
+`runs/signoff.csv`. Run r16 takes the same placement through a tree step
+that gives such a lone sink its own buffer and gives the scan inputs hold
+margin; it has not finished. Every open item is in `signoff/pending`.
+Release 1.0 is not made (`doc/release_notes.rst`).
 
 What is closed and what is open, against the specification:
 
-- Met on a routed block (r14): setup at SS, TT and FF in both modes; hold in
-  func; static IR drop; DRC; LVS; routing (antennas by the flow's own check, which sign-off did not apply); the equivalence, RTL
-  match, structure and gate-level checks; power; the size bar; hold cells;
-  SLVT share; scan shift; `clk_core`, `clk_cfg` and `adc_dclk` spread.
+- Met on a routed block, sign-off (r15): setup and hold at SS, TT and FF in
+  both modes; data slew and capacitance; static IR drop; DRC; LVS; routing;
+  the equivalence, RTL match, structure and gate-level checks; power; the
+  size bar. The project's reports on r15 also meet the `clk_cfg` match
+  (5.1 ps); hold cells, SLVT share, scan shift and the `clk_core`, `clk_cfg`
+  and `adc_dclk` spread were last met on r14.
 - Met before layout: throughput, testbench, coverage, mutants, utilization.
-- Open: hold in shift (-2.9 ps at FF), data slew (72 pins at SS), clock-pin
-  slew (36 pins at TT), the `clk_core` and `clk_cfg` insertion window and
-  the `clk_cfg` match (own clock report), and release 1.0 with its
+- Open: clock-pin slew (one lockup latch, 78.9 ps at TT on r15); the
+  `clk_core` insertion window (316.0 to 381.7 ps on r15); `scan_clk`'s
+  spread in shift (95.1 ps on r15, limit 80); release 1.0 with its
   `--release` run and a complete run from a clean checkout.
 
 ## RTL freeze
@@ -76,19 +69,20 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 (96.7%), 20 of 20 in control logic, the survivor listed below | sign-off `mutants` at 6f3125d | met |
 | Size | bar: 300,000 cells | 159,312 cells, 145,113 logic cells | r10 synthesis (99fe0db) | met |
 | Setup at SS, placed | worst slack no worse than -50 ps | +0.8 ps after the placement repair; -0.2 ps after the tree; -26.7 ps at global route | r10 (99fe0db) | met placed |
-| Setup, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes | r14 after the threshold-swap ECO (routing at 50ac3e8, ECO of 00cefa9), sign-off `slack` | met |
-| Hold, routed, SS/TT/FF | no negative slack | func met; shift -2.9 ps at FF (`scan_in[0]`, 2 endpoints) | r14 after the threshold-swap ECO (routing at 50ac3e8, ECO of 00cefa9), sign-off `slack` | open |
-| `clk_core` insertion | 250 to 350 ps at every sink | 318.8 to 385.0 ps at SS, routed and extracted; `clk_cfg` 337.5 to 370.3 ps | r14 after the threshold-swap ECO, `scripts/clock_report.tcl` in its `make reports` (clone at 50ac3e8, scripts as at 0e620c2) | open |
-| Skew | 80 ps within each domain; `clk_cfg` mean within 15 ps of `clk_core`'s | `clk_core` 66.2 ps, `clk_cfg` 32.7 ps, `adc_dclk` 19.7 ps at SS; `clk_cfg` mean 15.6 ps above `clk_core`'s; `scan_clk` in shift 74.8 ps | r14 after the threshold-swap ECO, `scripts/clock_report.tcl` in its `make reports` (clone at 50ac3e8, scripts as at 0e620c2) | open (the means) |
-| Clock-pin slew | 60 ps at TT | 81.1 ps on 36 of 14,707 pins | r14 after the threshold-swap ECO (routing at 50ac3e8, ECO of 00cefa9), sign-off `clocks` | open |
+| Setup, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes, worst +6.1 ps at SS in func | r15 after the threshold-swap ECO (flow of 0d9864f from r14's placement), sign-off `slack` | met |
+| Hold, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes; worst +0.3 ps at FF in shift (`scan_in[0]`), +6.4 ps at FF in func | r15 after the threshold-swap ECO (flow of 0d9864f from r14's placement), sign-off `slack` | met |
+| `clk_core` insertion | 250 to 350 ps at every sink | 316.0 to 381.7 ps at SS, routed and extracted; `clk_cfg` 326.5 to 357.2 ps | r15 after the threshold-swap ECO, `scripts/clock_report.tcl` in its `make reports` (build of r15, scripts as at 28cec1a) | open |
+| Skew | 80 ps within each domain; `clk_cfg` mean within 15 ps of `clk_core`'s | `clk_core` 65.7 ps, `clk_cfg` 30.7 ps, `adc_dclk` 20.5 ps at SS; `clk_cfg` mean 5.1 ps above `clk_core`'s; `scan_clk` in shift 95.1 ps (r14: 74.8) | r15 after the threshold-swap ECO, `scripts/clock_report.tcl` in its `make reports` (build of r15, scripts as at 28cec1a) | open (`scan_clk` in shift) |
+| Clock-pin slew | 60 ps at TT | 78.9 ps on 1 of 14,707 pins (`scan_lockup_1_476/CLK`); r14: 81.1 ps on 36 | r15 after the threshold-swap ECO (flow of 0d9864f from r14's placement), sign-off `clocks` | open |
 | Hold buffers | under 10% of standard-cell area | 5,614 cells, 1.89% of cell area (3,740 of them on scan shift paths) | r14 after the threshold-swap ECO, `scripts/hold_ledger.tcl` in its `make reports` (clone at 50ac3e8, scripts as at 0e620c2) | met |
 | SLVT share | at most 35% of cells | 7.44% of cells (6.92% of area) | r14 after the threshold-swap ECO, `scripts/cell_mix.tcl` in its `make reports` (clone at 50ac3e8, scripts as at 0e620c2) | met |
 | Utilization | 54% at global placement, 1.6:1 outline, 52 to 56% of the frozen outline at synthesis | 53.76% at global placement, 54.5% at synthesis, core 289.6 x 180.4 um (1.61:1) | r10, `scripts/check_floorplan.tcl` and the floorplan's own report | met |
-| Routing | no overflow, no marker | no overflow at global route, 0 router violations after 7 iterations, 0 antenna violations; sign-off `routing` 6 of 6 items | r12 flow logs, r12 pre-ECO copy | met |
-| Static IR drop | 3% per rail | 1.36% on VDD, 0.99% on VSS | r14 after the threshold-swap ECO (routing at 50ac3e8, ECO of 00cefa9), sign-off `ir` | met |
-| DRC | no class beyond a stock block's | passed (3 of 3 items) | r14 after the threshold-swap ECO (routing at 50ac3e8, ECO of 00cefa9), sign-off `drc` | met |
-| LVS | every pin on its net | passed (7 of 7 items) | r14 after the threshold-swap ECO (routing at 50ac3e8, ECO of 00cefa9), sign-off `lvs` | met |
-| Power | reported | 160 mW in the drop analysis; sign-off `power` passed its items | r14 after the threshold-swap ECO (routing at 50ac3e8, ECO of 00cefa9), sign-off `ir` and `power` | met |
+| Routing | no overflow, no marker | no overflow at global route, 0 router violations after 7 iterations (2:00:19 on 8 threads); sign-off `routing` 6 of 6 items, 0 opens of 160,989 nets | r15 flow logs; r15 after the threshold-swap ECO (flow of 0d9864f from r14's placement), sign-off `routing` | met |
+| Data slew and load | 0.32 ns slew at every corner, the Liberty load limits | 0 pins over; worst slew 0.269 ns at SS (0.273 ns at FF); r14: 72 pins over at SS | r15 after the threshold-swap ECO (flow of 0d9864f from r14's placement), sign-off `electrical` | met |
+| Static IR drop | 3% per rail | 1.36% on VDD, 0.99% on VSS | r15 after the threshold-swap ECO (flow of 0d9864f from r14's placement), sign-off `ir` | met |
+| DRC | no class beyond a stock block's | passed (3 of 3 items) | r15 after the threshold-swap ECO (flow of 0d9864f from r14's placement), sign-off `drc` | met |
+| LVS | every pin on its net | passed (7 of 7 items) | r15 after the threshold-swap ECO (flow of 0d9864f from r14's placement), sign-off `lvs` | met |
+| Power | reported | 160.4 mW on the workload at TT; sign-off `power` passed its items | r15 after the threshold-swap ECO (flow of 0d9864f from r14's placement), sign-off `power` | met |
 | Scan | every chain shifts | 16 of 16 chains on the final netlist (919 or 920 flops each) | r14 after the threshold-swap ECO, `scripts/scan_shift_sim.sh` in its `make reports` (clone at 50ac3e8, scripts as at 0e620c2) | met |
 | Reset | no unknown control output after reset | 13 of 13 checks on the RTL | `scripts/four_state_sim.sh` in r14's `make reports` (its clone at 50ac3e8, whose scripts equal 0e620c2's) | met |
 
@@ -174,7 +168,8 @@ are not closed:
   `eco_repair.tcl`, `eco_route.tcl`, `eco_finish.tcl`). By default it makes
   only threshold swaps (`flow/eco_threshold.tcl`) and keeps every wire, so
   what the swaps cannot mend stays a miss (r14: hold -0.0 ps, 72 pins over
-  the slew limit). The rerouting repair (`ECO_ROUTE_REPAIR=1`) was shown to
+  the slew limit; r15: hold -0.9 ps on the flow's extraction, which sign-off
+  read as +0.3 ps). The rerouting repair (`ECO_ROUTE_REPAIR=1`) was shown to
   work end to end only on the platform's small test design (21 hold buffers,
   264 nets rerouted to no violation); on this block its router stopped with
   DRT-1231 in r12, r13 and r14. A one-session form failed there: the
@@ -182,8 +177,8 @@ are not closed:
   that no edit had touched (DRT-0206). The repair times every unchanged net
   on its extracted parasitics and a changed net on placement estimates, and
   the router routes the new nets without global-route guides.
-- The `clk_core` tree is later than the 250 to 350 ps window (318.8 to
-  385.0 ps at SS on r14's routed and extracted block). The early-leaf step
+- The `clk_core` tree is later than the 250 to 350 ps window (316.0 to
+  381.7 ps at SS on r15's routed and extracted block). The early-leaf step
   delays every leaf more than 45 ps ahead of the 99th percentile (230 leaves
   in r14, 251 in r15), so the tree's latest leaves set the whole insertion.
   A planned tree (r11) was later still and is kept beside its record, not in
