@@ -358,12 +358,18 @@ while { $padding < 24 } {
 puts [format "Padded the clk_cfg root with %d buffers, mean insertion %.1f ps against %.1f ps for clk_core" \
   $padding $cfg_insertion $core_insertion]
 
-# Delay scan_clk ahead of the adc_dclk root mux
+# Delay scan_clk ahead of the adc_dclk and clk_cfg root muxes
 # In shift mode scan_clk drives all three trees, and the adc_dclk tree is about 240 ps shorter
 # than the clk_core tree. Buffers go in one at a time at the mux's scan input until the two trees'
 # scan_clk means lie within 15 ps, so the functional adc_dclk tree stays short. The amount is only
 # known once the trees are built and clk_cfg is padded, which is why this is not done before the
 # tree. The buffers are kept so that repair cannot remove them.
+#
+# The clk_cfg mux gets the same treatment. Run r15 padded clk_cfg to its functional match with
+# clk_core (5.1 ps apart, routed and extracted at SS), yet in shift its sinks' scan_clk mean lay
+# 34.7 ps below clk_core's (370.5 against 405.2 ps), since scan_clk reaches the clk_cfg tree 23.1 ps
+# after clk_cfg does and the clk_core tree 63.0 ps after clk_core does. That put scan_clk's spread
+# in shift at 95.1 ps (limit 80), where r14 had 74.8 ps.
 proc mean_arrival { pins } {
   set sum 0.0
   set count 0
@@ -380,28 +386,40 @@ proc mean_arrival { pins } {
   return [expr { $sum / $count }]
 }
 
+# Put buffers at a root mux's scan input until the scan_clk mean of the given clock pins lies
+# within 15 ps of clk_core's; returns the number of buffers and the pins' mean at the end. The pins
+# are found before scan_mode is held at 1, since the functional clocks reach no pin after that.
+proc delay_scan_input { block mux_pattern pins prefix core_scan } {
+  set mux [$block findInst [lsearch -inline $::clock_root_muxes $mux_pattern]]
+  set scan_input [sta::find_pin "[$mux getName]/B1"]
+  lassign [$mux getLocation] mux_x mux_y
+  $mux setDoNotTouch 0
+  set count 0
+  set mean [mean_arrival $pins]
+  while { $core_scan - $mean >= 15 && $count < 16 } {
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $scan_input] \
+      -location [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y]] \
+      -buffer_name ${prefix}_$count -net_name [string map {clkbuf clknet} $prefix]_$count
+    incr count
+    set mean [mean_arrival $pins]
+  }
+  return [list $count $mean]
+}
+
 set adc_pins [all_registers -clock adc_dclk -clock_pins]
+set cfg_pins [all_registers -clock clk_cfg -clock_pins]
 set core_pins [all_registers -clock clk_core -clock_pins]
 set_case_analysis 1 [get_ports scan_mode]
 set core_scan [mean_arrival $core_pins]
-set adc_scan [mean_arrival $adc_pins]
-set adc_mux [$block findInst [lsearch -inline $::clock_root_muxes *adc*]]
-set adc_scan_input [sta::find_pin "[$adc_mux getName]/B1"]
-lassign [$adc_mux getLocation] mux_x mux_y
-$adc_mux setDoNotTouch 0
-set scan_delay 0
-while { $core_scan - $adc_scan >= 15 && $scan_delay < 16 } {
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $adc_scan_input] \
-    -location [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y]] \
-    -buffer_name clkbuf_scan_delay_$scan_delay -net_name clknet_scan_delay_$scan_delay
-  incr scan_delay
-  set adc_scan [mean_arrival $adc_pins]
-}
+lassign [delay_scan_input $block *adc* $adc_pins clkbuf_scan_delay $core_scan] scan_delay adc_scan
+lassign [delay_scan_input $block *cfg* $cfg_pins clkbuf_cfg_scan_delay $core_scan] cfg_scan_delay cfg_scan
 # Connect the delay buffers' supplies before they are kept, since global_connect skips kept cells
 global_connect
-$adc_mux setDoNotTouch 1
+foreach name $::clock_root_muxes {
+  [$block findInst $name] setDoNotTouch 1
+}
 foreach inst [$block getInsts] {
-  if { [string match "clkbuf_scan_delay_*" [$inst getName]] } {
+  if { [string match "clkbuf_*scan_delay_*" [$inst getName]] } {
     $inst setDoNotTouch 1
   }
 }
@@ -409,8 +427,12 @@ unset_case_analysis [get_ports scan_mode]
 estimate_parasitics -placement
 puts [format "Delayed scan_clk to the adc_dclk root mux by %d buffers, scan_clk mean insertion %.1f ps against %.1f ps for clk_core" \
   $scan_delay $adc_scan $core_scan]
-if { $core_scan - $adc_scan >= 15 } {
-  puts "WARNING: the scan_clk delay ahead of the adc_dclk root mux stopped at $scan_delay buffers"
+puts [format "Delayed scan_clk to the clk_cfg root mux by %d buffers, scan_clk mean insertion %.1f ps against %.1f ps for clk_core" \
+  $cfg_scan_delay $cfg_scan $core_scan]
+foreach {name gap} [list adc_dclk [expr { $core_scan - $adc_scan }] clk_cfg [expr { $core_scan - $cfg_scan }]] {
+  if { $gap >= 15 } {
+    puts "WARNING: the scan_clk delay ahead of the $name root mux stopped 16 buffers in, [format %.1f $gap] ps short"
+  }
 }
 
 # Order the scan chains by clock leaf
