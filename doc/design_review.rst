@@ -141,8 +141,8 @@ Review of the first routed pass
 The first routed pass (run r06) and the runs of the frozen RTL up to global
 route (r07, r08) were read again for causes, with the same rule: each row is
 a fault shown with a failing case. Rows P1 to P7 record what held. Rows P8
-and P9 come from the first detailed routing of the frozen RTL (r12), and row
-P10 from r13.
+and P9 come from the first detailed routing of the frozen RTL (r12), row
+P10 from r13, and rows P11 to P16 from the sign-off runs of r14 and r15.
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +267,66 @@ P10 from r13.
        is the port buffer's output.
      - r13's tree database: each of the 32 scan ports drives one buffer
        and nothing else (an odb query read on ``4_cts.odb``).
+   * - P11
+     - Clock-pin slew at TT read 81.1 ps on 36 register clock pins in r14's
+       sign-off (limit 60), the far loads of leaves such as
+       ``clkbuf_leaf_4_core_clock_regs`` (30 flops over 78 x 45 um). The
+       slew was in the leaf's wire, so a larger leaf buffer did not close
+       it, and smaller clusters in the tree builder moved spread or
+       insertion.
+     - medium
+     - The tree step cuts each leaf whose worst register clock pin reads
+       over 50 ps at SS on the estimates in two at its median sink, with a
+       second buffer of the same master from the leaf's input net.
+     - r15's sign-off: 1 pin over, the lone latch of P12.
+   * - P12
+     - The tree builder hung lockup latch ``scan_lockup_1_476`` alone on
+       the level-one ``clk_cfg`` net, about 130 um from that net's buffer.
+       r15's sign-off read its clock pin at 78.9 ps at TT. P11's split
+       leaves nets of fewer than four register sinks alone.
+     - medium
+     - Such a sink gets a buffer of the driver's master of its own among
+       its sinks, fed from the net.
+     - r16's tree step (0 leaves over 50 ps on the estimates); r16's
+       sign-off is pending.
+   * - P13
+     - Data slew read 0.388 ns at SS on 72 pins in r14's sign-off (limit
+       0.32 ns), the 94 loads of one placement buffer's net. The routed
+       wires of heavily loaded nets carried about a third more capacitance
+       than the estimates, and the repair after global routing worked only
+       10% inside the limit.
+     - medium
+     - The repair after global routing works 30% inside the limit. The nets
+       into kept cells are kept, since the repair otherwise stopped with
+       RSZ-3006 on a root mux's select.
+     - r15's sign-off: 0 pins over at every corner, worst 0.269 ns.
+   * - P14
+     - ``clk_cfg`` was padded to within 15 ps of ``clk_core`` on the
+       estimates and ended 15.6 ps above it once routed (r14, own clock
+       report). The deeper ``clk_core`` tree loses about 20 ps more of its
+       estimated wire delay.
+     - low
+     - The padding stops 30 ps short of ``clk_core`` on the estimates.
+     - r15's clock report: 5.1 ps above, routed and extracted.
+   * - P15
+     - Shift hold from ``scan_in[0]`` missed by 2.9 ps at FF in r14's
+       sign-off. The port's budget counts from a reference register's clock
+       arrival, and the estimates misjudged that leaf's skew to the capture
+       leaf by about 19 ps, more than the repair's 15 ps margin. r15 passed
+       with 0.3 ps to spare, too little to rely on.
+     - medium
+     - The scan inputs' earliest arrival moves 25 ps early during the
+       tree's repair only, and is set back afterwards.
+     - r16's tree step (worst ``scan_in`` hold +40.7 ps on the estimates);
+       r16's sign-off is pending.
+   * - P16
+     - ``scan_clk``'s spread in shift read 95.1 ps on r15's routed block
+       (limit 80; r14 74.8 ps). With ``clk_cfg`` padded to its functional
+       match, its sinks' ``scan_clk`` mean lay 34.7 ps below
+       ``clk_core``'s, since only the ``adc_dclk`` root mux had a
+       ``scan_clk`` delay.
+     - low
+     - The ``clk_cfg`` root mux's scan input gets the same delay, until the
+       two means lie within 15 ps.
+     - A scratch probe on r16's tree, estimated: 2 buffers, spread 113.5
+       to 66.2 ps. No run has routed it.
