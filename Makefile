@@ -91,8 +91,10 @@ grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/route.hash | $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 
-# Detailed routing peaks near 47 GB on 8 threads (run r06), so it runs on ROUTE_CORES.
-ROUTE_CORES ?= 6
+# Detailed routing runs on ROUTE_CORES threads, pinned at 8 so that a rerun repeats. Its memory
+# follows the die's area, not the thread count: r14 on 6 threads took 2:42 with a peak of 48.95 GB
+# and r15 on 8 took 2:00 with 48.9 GB, both with a swap file (see the README).
+ROUTE_CORES ?= 8
 route: $(RESULTS)/5_3_fillcell.odb
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route

@@ -122,7 +122,8 @@ Give the machine a swap file of 32 GB before `make route` or `make eco`:
     mkswap /var/cache/swapfile && swapon /var/cache/swapfile
 
 and run nothing else beside detailed routing. `make route` and the ECO's
-routing step run on `ROUTE_CORES` threads (6).
+routing step run on `ROUTE_CORES` threads, pinned at 8 (r15: 2:00:19, peak
+48.9 GB with the swap file).
 
 ## Use
 
@@ -154,7 +155,7 @@ Other targets:
 | `python3 tests/model/test_model.py` | the model tests |
 
 `NUM_CORES` sets the thread count of every flow stage (default 8), and
-`ROUTE_CORES` that of detailed routing and the ECO (default 6).
+`ROUTE_CORES` that of detailed routing and the ECO (default 8).
 
 ## Known gaps
 
