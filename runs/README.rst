@@ -143,11 +143,20 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - as r10
      - ``r14_record_run.rst``
    * - r15
-     - tree, global and detailed route and the threshold-swap ECO's repair from r14's placement, with split clock leaves, the later ``clk_cfg`` pad and a 30% slew margin at global route (flow of 0d9864f), then ``make final``; no sign-off run
+     - tree, global and detailed route and the threshold-swap ECO's repair from r14's placement, with split clock leaves, the later ``clk_cfg`` pad and a 30% slew margin at global route (flow of 0d9864f), then ``make final`` and a sign-off run: SIGNOFF FAIL, one clock pin open (78.9 ps at TT), slack and electrical met
      - +0.1 after the tree, -24.0 at global route, -4.5 extracted after routing, +6.1 after the threshold swaps
      - -82.0 at global route, -4.5 extracted, 0 after the threshold swaps
-     - -4.2 extracted (flow mode), -0.9 after the threshold swaps (``scan_in[0]``)
+     - -4.2 extracted (flow mode), -0.9 after the threshold swaps (``scan_in[0]``); sign-off +0.3 at FF in shift
      - 0
-     - 0 router violations in 2:00:19 on 8 threads
+     - 0 router violations in 2:00:19 on 8 threads; sign-off routing, DRC and LVS met
      - as r10; 176 slew and 244 setup buffers inserted at global route
      - ``r15_leaf_split.rst``
+   * - r16
+     - tree and global route from r14's placement with the lone clock sink buffered and a 25 ps hold margin on the scan inputs (flow of 4388ca9); detailed routing, ECO and sign-off in progress
+     - +0.06 after the tree, -24.1 at global route
+     - -82.3 at global route
+     - worst scan input +40.7 after the tree (estimates)
+     - 0
+     - in progress
+     - as r10; 173 slew and 249 setup buffers inserted at global route
+     - ``r16_lone_sink.rst``
