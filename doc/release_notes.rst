@@ -13,15 +13,16 @@ no open item, and the pending list has open items).
 Candidate of record
 ~~~~~~~~~~~~~~~~~~~
 
-The latest run is r14 (``runs/r14_record_run.rst``). Synthesis to global
-route ran at 898f1d5 and detailed routing at 50ac3e8, whose flow differs
-from 898f1d5 only in the ECO. The rerouting ECO stopped with DRT-1231, so
-the ECO now makes threshold swaps only and keeps every wire. With it, r14
-went through the final stage and the views. Its sign-off run said SIGNOFF
-FAIL. It met setup, IR drop, DRC, LVS, routing and the equivalence and
-gate-level checks, failed only on pending rows that had gone stale (since
-removed), and left hold (2.9 ps at FF in shift), data slew and clock-pin
-slew open. Its figures are in ``runs/signoff.csv``.
+The latest signed-off run is r15 (``runs/r15_leaf_split.rst``): r14's
+placement (synthesis to placement at 898f1d5, whose placement inputs are
+unchanged since) through the tree, routing and threshold-swap ECO of
+0d9864f. Its sign-off run said SIGNOFF FAIL with one open item, a lockup
+latch's clock-pin slew of 78.9 ps at TT (limit 60). Setup and hold met at
+every corner in both modes, and data slew, IR drop, DRC, LVS, routing and
+the equivalence and gate-level checks passed. Its figures are in
+``runs/signoff.csv``. Run r16 (``runs/r16_lone_sink.rst``) gives that latch
+a buffer of its own; its sign-off is pending. Neither run is a complete run
+from a clean checkout, which release 1.0 needs.
 
 What the candidate contains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -36,7 +37,7 @@ What the candidate contains
   description. The LEF, the Liberty models, the mode constraints and the
   scan description are committed under ``views/`` (``make views-commit``),
   where sign-off's ``rebuilt`` check compares each with the view rebuilt
-  from the routed database. The committed ones come from r14 after its
+  from the routed database. The committed ones come from r15 after its
   threshold-swap ECO, on which ``rebuilt`` passed 7 of 7 items.
 - The project's own reports (``make reports``): clock insertion and skew,
   hold ledger, cell flavours, multicycle hold, power split, floorplan and
@@ -46,13 +47,12 @@ What is open
 ~~~~~~~~~~~~
 
 Every open item is a row of ``signoff/pending`` with the run that read it.
-On r14 after its threshold-swap ECO, sign-off read hold -2.9 ps at FF in
-shift on ``scan_in[0]``, data slew over 320 ps on 72 pins at SS (worst
-388.1 ps) and clock-pin slew of 81.1 ps at TT on 36 pins (limit 60). The
-project's clock report read ``clk_core`` at 318.8 to 385.0 ps at SS against
-the 250 to 350 ps window, and ``clk_cfg``'s mean 15.6 ps above ``clk_core``'s
-(limit 15). Run r15 changes the tree and the slew repair at global route for
-the slew misses and the ``clk_cfg`` match (``runs/r15_leaf_split.rst``).
+On r15, sign-off read the lockup latch's clock pin at 78.9 ps at TT. The
+project's clock report read ``clk_core`` at 316.0 to 381.7 ps at SS against
+the 250 to 350 ps window, and ``scan_clk``'s spread in shift at 95.1 ps
+(limit 80). r16 addresses the latch. b302413 addresses the spread in shift
+and has not been routed. The window has no fix yet. No ``--release`` run and
+no complete run from a clean checkout have been made.
 
 Changes since the first routed pass (run r06)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -79,6 +79,13 @@ Changes since the first routed pass (run r06)
   net named after its port (b803c47).
 - Closure: a scripted ECO stage on the routed, extracted block (99fe0db,
   59b0917), which repairs slew, setup and hold, legalizes only what it
-  changed and routes the changed nets (50ac3e8 for its access check).
+  changed and routes the changed nets (50ac3e8 for its access check). Its
+  router stopped with DRT-1231 on every run of this block, so by default it
+  makes threshold swaps only and keeps every wire (bbb3d80).
+- Clock-pin and data slew: slow clock leaves split in two and lone sinks
+  given a buffer (0d9864f, 4388ca9); slew repaired 30% inside the limit
+  after global routing (0d9864f); the ``clk_cfg`` pad stops 30 ps short of
+  ``clk_core`` on the estimates (0d9864f).
+- Hold: the scan inputs get 25 ps of margin in the tree's repair (4388ca9).
 - Hand-off: the view scripts (0ae1aeb) and the ``[[rebuilt]]`` entries
   (bec965e).
