@@ -13,7 +13,7 @@ no open item, and the pending list has open items).
 Candidate of record
 ~~~~~~~~~~~~~~~~~~~
 
-The latest signed-off run is r15 (``runs/r15_leaf_split.rst``): r14's
+The latest run through sign-off is r15 (``runs/r15_leaf_split.rst``): r14's
 placement (synthesis to placement at 898f1d5, whose placement inputs are
 unchanged since) through the tree, routing and threshold-swap ECO of
 0d9864f. Its sign-off run said SIGNOFF FAIL with one open item, a lockup
