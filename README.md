@@ -179,7 +179,14 @@ are not closed:
   on its extracted parasitics and a changed net on placement estimates, and
   the router routes the new nets without global-route guides.
 - The `clk_core` tree is later than the 250 to 350 ps window (316.0 to
-  381.7 ps at SS on r15's routed and extracted block). The early-leaf step
+  381.7 ps at SS on r15's routed and extracted block, the best of three
+  attempts: the stock tree with SLVT buffers and M5 wire estimates in r07
+  to r10, a planned tree in r11, and the early-leaf and pad steps in r14
+  to r16). The report measures the late arrival with the constraints' 5%
+  derate and the ports' BUFx4 driving cell. The hand-off Liberty model of
+  r15, written without either, gives `clk_core`'s clock tree path as 262.5
+  to 338.4 ps at SS, inside the window; the target is still judged on the
+  report's figure. The early-leaf step
   delays every leaf more than 45 ps ahead of the 99th percentile (230 leaves
   in r14, 251 in r15), so the tree's latest leaves set the whole insertion.
   A planned tree (r11) was later still and is kept beside its record, not in
