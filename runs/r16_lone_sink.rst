@@ -108,3 +108,35 @@ Global routing ended with no overflow and setup about 24 ps short, the state
 from which r15 routed to +6.1 ps after its ECO. Detailed routing started
 once r15's sign-off had ended (00:16 UTC), since the router needs the whole
 memory of the machine.
+
+Detailed routing and the ECO
+----------------------------
+
+``make route`` on 8 threads with the two 16 GB swap files: 44,527, 5,151,
+3,446, then down to 1 and 0 violations in 2:01:21, with a peak of 48.9 GB
+(r15: 44,531, 5,400, 3,392, ..., 0 in 2:00:19, 48.9 GB).
+
+The ECO's own lines (``5_4_eco_extract.log`` and ``5_4_eco_repair.log`` of
+the r16 build):
+
+.. code-block:: text
+
+   ECO before: setup WNS -0.7 ps, TNS -0.7 ps, hold WNS -0.6 ps
+   ECO: threshold setup: place16581 BUFx5_ASAP7_75t_L -> BUFx5_ASAP7_75t_SL, setup at
+        u_timing_recovery/u_matched_filter/g_output[2].g_tap[4].u_multiplier/carry_row[16]_reg/D -0.7 -> 13.5 ps
+   ECO: threshold setup: u_pilot_path/u_cic/history_step[2]_reg SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_SL, setup at
+        u_pilot_path/u_cic/g_component[0].partial[30]_reg/D 0.4 -> 18.0 ps
+   ECO: threshold hold: u_frame_buffer/u_banks/bank_write_data[10]_reg SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R, hold at
+        u_frame_buffer/u_banks/g_bank[5].u_sram/u_macro/wd_in[10] -0.6 -> 8.0 ps
+   ECO after threshold swaps, the extracted wires read again: setup WNS 5.3 ps, TNS 0.0 ps, hold WNS 5.9 ps
+   ECO: 6 cells changed flavour (2 swaps for setup, 4 for hold, 0 for slew and capacitance); 0 pins over a slew or capacitance limit
+   ECO: threshold swaps alone meet setup, hold and the limits; the wires are kept
+
+Before the ECO the routed block read hold -0.6 ps on an SRAM write-data pin,
+not on a scan input (r15: -4.2 ps on ``scan_in[0]``). The line before the
+extracted wires were read again (setup -4,056.9 ps) is the known reading of
+the swapped cells on estimated wires and is not a result. ``make final``
+wrote the GDS at 02:43 UTC (ECO 14 minutes, final 11).
+
+.. image:: r16_routed.png
+   :alt: Run r16 after the threshold-swap ECO, layers M4 to M7 and the SRAMs
