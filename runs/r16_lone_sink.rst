@@ -133,9 +133,11 @@ the r16 build):
    ECO: threshold swaps alone meet setup, hold and the limits; the wires are kept
 
 Before the ECO the routed block read hold -0.6 ps on an SRAM write-data pin,
-not on a scan input (r15: -4.2 ps on ``scan_in[0]``). The line before the
-extracted wires were read again (setup -4,056.9 ps) is the known reading of
-the swapped cells on estimated wires and is not a result. ``make final``
+not on a scan input (r15: -4.2 ps on ``scan_in[0]``). The ECO also printed
+setup -4,056.9 ps after the swaps and before the SPEF was read again (r15
+printed -4,066.1 ps at the same point, r14 did not); its cause has not been
+found. The figure after the second reading is the one the ECO judges, and
+on r15 it equalled sign-off's setup at SS (+6.1 ps both). ``make final``
 wrote the GDS at 02:43 UTC (ECO 14 minutes, final 11).
 
 .. image:: r16_routed.png
