@@ -11,6 +11,12 @@ floorplan and placement results copied in, so the stage stamps redo the tree
 and every later stage. Every stage ran on 8 threads (``NUM_CORES=8``,
 ``ROUTE_CORES=8``).
 
+A clean clone of e08bb56 (run r17, started while r16's ECO ran) wrote
+floorplan and placement databases whose hashes equal those of the copied
+ones (``2_4_floorplan_pdn`` 252641f0, ``3_3_place_gp`` cb0ecdc3,
+``3_5_place_dp`` 2fd05106, as the flow's logs print them), so r16's start
+is what a clean run of its commit gives.
+
 Causes read on r15
 ------------------
 
