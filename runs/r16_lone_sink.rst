@@ -148,3 +148,54 @@ wrote the GDS at 02:43 UTC (ECO 14 minutes, final 11).
 
 .. image:: r16_routed.png
    :alt: Run r16 after the threshold-swap ECO, layers M4 to M7 and the SRAMs
+
+Sign-off
+--------
+
+``make views-commit`` and then ``signoff run signoff/rxfe.toml -j 14
+--record`` ran on r16's GDS in the r16 build (02:58 to 03:45 UTC, 47
+minutes; ``routing`` took 2,832 s). The build's pending list was that of
+4388ca9, which still held the rows ``rxfe:slack``, ``rxfe:electrical`` and
+``rxfe:clocks``. The verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rxfe (not signed off): 25 passed; failed: slack, clocks, electrical;
+     not applicable: lock, frozen, antenna, levels, faults, record
+
+Each of the three failed only on its pending row (``nothing fails under the
+pending row ...: remove the row``); every other item of them passed. The
+rows are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (sign-off)
+     - r15
+     - r16
+   * - Setup, worst (SS, func)
+     - +6.1 ps
+     - +5.3 ps (``cfg_mf_coef[23]_reg`` to a matched-filter ``sum_row`` flop)
+   * - Hold, worst of all corners and modes
+     - +0.3 ps at FF in shift (``scan_in[0]``)
+     - +5.9 ps at FF in func and shift (``midamble_misses[15]_reg`` to
+       ``frames_dropped[12]_reg/SI``); the worst from a scan input is
+       +9.7 ps at TT in shift (``scan_in[15]``)
+   * - Clock-pin slew at TT
+     - 78.9 ps on 1 pin (the lockup latch)
+     - 47.0 ps, 0 of 14,707 pins over 60
+   * - Data slew, worst
+     - 0.269 ns at SS, 0 pins over
+     - 0.279 ns at FF, 0 pins over
+   * - Static IR drop
+     - 1.36% VDD, 0.99% VSS
+     - 1.36% VDD, 0.99% VSS
+   * - Power on the workload at TT
+     - 160.4 mW
+     - 160.4 mW
+   * - Routing
+     - 0 violations, 0 opens
+     - 0 violations, 0 opens of 161,032 nets
+
+A second full run with the head's pending list (only the project's own rows
+``clock_window``, ``route_memory`` and ``eco``) is recorded below.
