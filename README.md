@@ -11,36 +11,38 @@ is one flat level, `rxfe`, implemented in ASAP7 for 1.0 GHz at the SS corner
 (0.63 V, 100 C), with 19 SRAM macros and four clocks in two modes (`func`,
 `shift`).
 
-![Routed layout of run r15, M4 to M7](runs/r15_routed.png)
+![Routed layout of run r16, M4 to M7](runs/r16_routed.png)
 
-**Status: not signed off.** Run r15 (`runs/r15_leaf_split.rst`) takes
-r14's placement through a tree whose slow leaves are split in two, a
-`clk_cfg` pad that allows for the routed block's shift, and a slew repair at
-global route that works 30% inside the limit. It routed to no violation in
-2:00:19 on 8 threads, and the threshold-swap ECO kept every wire. Sign-off
-on its GDS said SIGNOFF FAIL with one open item. A lockup latch's clock pin
-read 78.9 ps at TT against 60 (`scan_lockup_1_476`, alone on a `clk_cfg`
-tree net about 130 um from its buffer). Every other check passed: setup and
-hold at SS, TT and FF in both modes (hold +0.3 ps at FF in shift on
-`scan_in[0]`), data slew (0 pins over, worst 0.269 ns), IR drop (1.36%),
-DRC, LVS, routing and the equivalence and gate-level checks. Figures are in
-`runs/signoff.csv`. Run r16 takes the same placement through a tree step
-that gives such a lone sink its own buffer and gives the scan inputs hold
-margin; it has not finished. Every open item is in `signoff/pending`.
-Release 1.0 is not made (`doc/release_notes.rst`).
+**Status: sign-off items met on run r16; release 1.0 not made.** Run r16
+(`runs/r16_lone_sink.rst`) takes the placement that a clean clone repeats
+exactly through the tree step of 4388ca9, which splits slow clock leaves,
+gives a lone far sink such as a lockup latch its own buffer, and gives the
+scan inputs 25 ps of hold margin in the tree's repair. It routed to no
+violation in 2:01:21 on 8 threads, and the threshold-swap ECO kept every
+wire. Sign-off's first run on its GDS passed every item: setup +5.3 ps and
+hold +5.9 ps at worst over SS, TT and FF in both modes, clock-pin slew
+47.0 ps at TT (limit 60), no data slew pin over, IR drop 1.36%, DRC, LVS,
+routing and the equivalence and gate-level checks. It said SIGNOFF FAIL
+only because its build carried three pending rows that had gone stale, now
+removed; the second run with the head's list is in the r16 record. Figures
+are in `runs/signoff.csv`. The project's own clock report still misses the
+`clk_core` window and `scan_clk`'s spread in shift (`signoff/pending`).
+r16 is not a complete run from a clean checkout of one commit, so it is not
+release 1.0 (`doc/release_notes.rst`).
 
 What is closed and what is open, against the specification:
 
-- Met on a routed block, sign-off (r15): setup and hold at SS, TT and FF in
-  both modes; data slew and capacitance; static IR drop; DRC; LVS; routing;
-  the equivalence, RTL match, structure and gate-level checks; power; the
-  size bar. The project's reports on r15 also meet the `clk_cfg` match
-  (5.1 ps); hold cells, SLVT share, scan shift and the `clk_core`, `clk_cfg`
-  and `adc_dclk` spread were last met on r14.
+- Met on a routed block, sign-off (r16): setup and hold at SS, TT and FF in
+  both modes; clock-pin slew; data slew and capacitance; static IR drop;
+  DRC; LVS; routing; the equivalence, RTL match, structure and gate-level
+  checks; power; the size bar. The project's clock report on r16 meets the
+  `clk_cfg` window and match (0.5 ps) and the `clk_core`, `clk_cfg` and
+  `adc_dclk` spread.
 - Met before layout: throughput, testbench, coverage, mutants, utilization.
-- Open: clock-pin slew (one lockup latch, 78.9 ps at TT on r15); the
-  `clk_core` insertion window (316.0 to 381.7 ps on r15); `scan_clk`'s
-  spread in shift (95.1 ps on r15, limit 80); release 1.0 with its
+- Open: the `clk_core` insertion window (316.9 to 384.7 ps on r16, with the
+  constraints' derate; the hand-off Liberty model gives 263.0 to 341.1 ps);
+  `scan_clk`'s spread in shift (88.9 ps on r16, limit 80; the fix of
+  b302413 is carried by run r17 to global route); release 1.0 with its
   `--release` run and a complete run from a clean checkout.
 
 ## RTL freeze
@@ -69,20 +71,20 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 (96.7%), 20 of 20 in control logic, the survivor listed below | sign-off `mutants` at 6f3125d | met |
 | Size | bar: 300,000 cells | 159,312 cells, 145,113 logic cells | r10 synthesis (99fe0db) | met |
 | Setup at SS, placed | worst slack no worse than -50 ps | +0.8 ps after the placement repair; -0.2 ps after the tree; -26.7 ps at global route | r10 (99fe0db) | met placed |
-| Setup, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes, worst +6.1 ps at SS in func | r15 after the threshold-swap ECO (flow of 0d9864f from r14's placement), sign-off `slack` | met |
-| Hold, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes; worst +0.3 ps at FF in shift (`scan_in[0]`), +6.4 ps at FF in func | r15 after the threshold-swap ECO (flow of 0d9864f from r14's placement), sign-off `slack` | met |
-| `clk_core` insertion | 250 to 350 ps at every sink | 316.0 to 381.7 ps at SS, routed and extracted; `clk_cfg` 326.5 to 357.2 ps | r15 after the threshold-swap ECO, `scripts/clock_report.tcl` in its `make reports` (build of r15, scripts as at 28cec1a) | open |
-| Skew | 80 ps within each domain; `clk_cfg` mean within 15 ps of `clk_core`'s | `clk_core` 65.7 ps, `clk_cfg` 30.7 ps, `adc_dclk` 20.5 ps at SS; `clk_cfg` mean 5.1 ps above `clk_core`'s; `scan_clk` in shift 95.1 ps (r14: 74.8) | r15 after the threshold-swap ECO, `scripts/clock_report.tcl` in its `make reports` (build of r15, scripts as at 28cec1a) | open (`scan_clk` in shift) |
-| Clock-pin slew | 60 ps at TT | 78.9 ps on 1 of 14,707 pins (`scan_lockup_1_476/CLK`); r14: 81.1 ps on 36 | r15 after the threshold-swap ECO (flow of 0d9864f from r14's placement), sign-off `clocks` | open |
+| Setup, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes, worst +5.3 ps at SS in func | r16 after the threshold-swap ECO (flow of 4388ca9), sign-off `slack` | met |
+| Hold, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes; worst +5.9 ps at FF; from a scan input +9.7 ps at TT in shift | r16 after the threshold-swap ECO (flow of 4388ca9), sign-off `slack` | met |
+| `clk_core` insertion | 250 to 350 ps at every sink | 316.9 to 384.7 ps at SS, routed and extracted, with the 5% late derate; `clk_cfg` 335.6 to 349.0 ps (met); hand-off Liberty clock tree path 263.0 to 341.1 ps | r16 after the threshold-swap ECO, `scripts/clock_report.tcl` in its `make reports` (build of r16, scripts as at e08bb56) | open |
+| Skew | 80 ps within each domain; `clk_cfg` mean within 15 ps of `clk_core`'s | `clk_core` 67.9 ps, `clk_cfg` 13.5 ps, `adc_dclk` 19.6 ps at SS; `clk_cfg` mean 0.5 ps from `clk_core`'s; `scan_clk` in shift 88.9 ps | r16 after the threshold-swap ECO, `scripts/clock_report.tcl` in its `make reports` (build of r16, scripts as at e08bb56) | open (`scan_clk` in shift) |
+| Clock-pin slew | 60 ps at TT | 47.0 ps, 0 of 14,707 pins over (r15: 78.9 ps on one lockup latch) | r16 after the threshold-swap ECO (flow of 4388ca9), sign-off `clocks` | met |
 | Hold buffers | under 10% of standard-cell area | 5,614 cells, 1.89% of cell area (3,740 of them on scan shift paths) | r14 after the threshold-swap ECO, `scripts/hold_ledger.tcl` in its `make reports` (clone at 50ac3e8, scripts as at 0e620c2) | met |
 | SLVT share | at most 35% of cells | 7.44% of cells (6.92% of area) | r14 after the threshold-swap ECO, `scripts/cell_mix.tcl` in its `make reports` (clone at 50ac3e8, scripts as at 0e620c2) | met |
 | Utilization | 54% at global placement, 1.6:1 outline, 52 to 56% of the frozen outline at synthesis | 53.76% at global placement, 54.5% at synthesis, core 289.6 x 180.4 um (1.61:1) | r10, `scripts/check_floorplan.tcl` and the floorplan's own report | met |
-| Routing | no overflow, no marker | no overflow at global route, 0 router violations after 7 iterations (2:00:19 on 8 threads); sign-off `routing` 6 of 6 items, 0 opens of 160,989 nets | r15 flow logs; r15 after the threshold-swap ECO (flow of 0d9864f from r14's placement), sign-off `routing` | met |
-| Data slew and load | 0.32 ns slew at every corner, the Liberty load limits | 0 pins over; worst slew 0.269 ns at SS (0.273 ns at FF); r14: 72 pins over at SS | r15 after the threshold-swap ECO (flow of 0d9864f from r14's placement), sign-off `electrical` | met |
-| Static IR drop | 3% per rail | 1.36% on VDD, 0.99% on VSS | r15 after the threshold-swap ECO (flow of 0d9864f from r14's placement), sign-off `ir` | met |
-| DRC | no class beyond a stock block's | passed (3 of 3 items) | r15 after the threshold-swap ECO (flow of 0d9864f from r14's placement), sign-off `drc` | met |
-| LVS | every pin on its net | passed (7 of 7 items) | r15 after the threshold-swap ECO (flow of 0d9864f from r14's placement), sign-off `lvs` | met |
-| Power | reported | 160.4 mW on the workload at TT; sign-off `power` passed its items | r15 after the threshold-swap ECO (flow of 0d9864f from r14's placement), sign-off `power` | met |
+| Routing | no overflow, no marker | no overflow at global route, 0 router violations (2:01:21 on 8 threads); sign-off `routing` 6 of 6 items, 0 opens of 161,032 nets | r16 flow logs; r16 after the threshold-swap ECO (flow of 4388ca9), sign-off `routing` | met |
+| Data slew and load | 0.32 ns slew at every corner, the Liberty load limits | 0 pins over; worst slew 0.279 ns at FF | r16 after the threshold-swap ECO (flow of 4388ca9), sign-off `electrical` | met |
+| Static IR drop | 3% per rail | 1.36% on VDD, 0.99% on VSS | r16 after the threshold-swap ECO (flow of 4388ca9), sign-off `ir` | met |
+| DRC | no class beyond a stock block's | passed (3 of 3 items) | r16 after the threshold-swap ECO (flow of 4388ca9), sign-off `drc` | met |
+| LVS | every pin on its net | passed (7 of 7 items) | r16 after the threshold-swap ECO (flow of 4388ca9), sign-off `lvs` | met |
+| Power | reported | 160.4 mW on the workload at TT; sign-off `power` passed its items | r16 after the threshold-swap ECO (flow of 4388ca9), sign-off `power` | met |
 | Scan | every chain shifts | 16 of 16 chains on the final netlist (919 or 920 flops each) | r14 after the threshold-swap ECO, `scripts/scan_shift_sim.sh` in its `make reports` (clone at 50ac3e8, scripts as at 0e620c2) | met |
 | Reset | no unknown control output after reset | 13 of 13 checks on the RTL | `scripts/four_state_sim.sh` in r14's `make reports` (its clone at 50ac3e8, whose scripts equal 0e620c2's) | met |
 
@@ -178,6 +180,10 @@ are not closed:
   that no edit had touched (DRT-0206). The repair times every unchanged net
   on its extracted parasitics and a changed net on placement estimates, and
   the router routes the new nets without global-route guides.
+- After its threshold swaps the ECO prints a setup figure of about
+  -4,060 ps before it reads the SPEF again (r15 and r16; not r14). The cause
+  has not been found. The ECO judges the figure after the second reading,
+  which on r15 equalled sign-off's setup at SS.
 - The `clk_core` tree is later than the 250 to 350 ps window (316.0 to
   381.7 ps at SS on r15's routed and extracted block, the best of three
   attempts: the stock tree with SLVT buffers and M5 wire estimates in r07
