@@ -152,11 +152,20 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - as r10; 176 slew and 244 setup buffers inserted at global route
      - ``r15_leaf_split.rst``
    * - r16
-     - tree and global route from r14's placement with the lone clock sink buffered and a 25 ps hold margin on the scan inputs (flow of 4388ca9); detailed routing, ECO and sign-off in progress
-     - +0.06 after the tree, -24.1 at global route
-     - -82.3 at global route
-     - worst scan input +40.7 after the tree (estimates)
+     - tree, global and detailed route, the threshold-swap ECO and sign-off from r14's placement, with the lone clock sink buffered and a 25 ps hold margin on the scan inputs (flow of 4388ca9); sign-off: every item met, SIGNOFF FAIL only on three stale pending rows
+     - +0.06 after the tree, -24.1 at global route, -0.7 extracted after routing, +5.3 after the threshold swaps; sign-off +5.3
+     - -82.3 at global route, -0.7 extracted, 0 after the threshold swaps
+     - -0.6 extracted (flow mode), +5.9 after the threshold swaps; sign-off +5.9 at FF
      - 0
-     - in progress
+     - 0 router violations in 2:01:21 on 8 threads; sign-off routing, DRC and LVS met
      - as r10; 173 slew and 249 setup buffers inserted at global route
      - ``r16_lone_sink.rst``
+   * - r17
+     - clean clone of e08bb56 (the ``scan_clk`` delay at the ``clk_cfg`` mux added), synthesis to global route; floorplan and placement databases equal r14's
+     - +0.06 after the tree, -24.1 at global route
+     - -82.3 at global route
+     - 5,393 hold buffers at the tree, 199 at global route
+     - 0
+     - not run
+     - as r10; 174 slew and 244 setup buffers inserted at global route
+     - ``r17_clean_to_grt.rst``
