@@ -13,16 +13,16 @@ no open item, and the pending list has open items).
 Candidate of record
 ~~~~~~~~~~~~~~~~~~~
 
-The latest run through sign-off is r15 (``runs/r15_leaf_split.rst``): r14's
-placement (synthesis to placement at 898f1d5, whose placement inputs are
-unchanged since) through the tree, routing and threshold-swap ECO of
-0d9864f. Its sign-off run said SIGNOFF FAIL with one open item, a lockup
-latch's clock-pin slew of 78.9 ps at TT (limit 60). Setup and hold met at
-every corner in both modes, and data slew, IR drop, DRC, LVS, routing and
-the equivalence and gate-level checks passed. Its figures are in
-``runs/signoff.csv``. Run r16 (``runs/r16_lone_sink.rst``) gives that latch
-a buffer of its own; its sign-off is pending. Neither run is a complete run
-from a clean checkout, which release 1.0 needs.
+The latest run through sign-off is r16 (``runs/r16_lone_sink.rst``): the
+placement that a clean clone repeats exactly, through the tree, routing and
+threshold-swap ECO of 4388ca9. Sign-off's first run on it passed every item
+(setup +5.3 ps, hold +5.9 ps, clock-pin slew 47.0 ps at TT, no data slew
+pin over, IR drop 1.36%, DRC, LVS, routing, equivalence and gate-level
+checks) and failed only on three pending rows that its build still carried.
+Its figures are in ``runs/signoff.csv``. r16 is not a complete run from a
+clean checkout of one commit, which release 1.0 needs. Run r17
+(``runs/r17_clean_to_grt.rst``), a clean clone of e08bb56, has reached
+global route.
 
 What the candidate contains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -37,7 +37,7 @@ What the candidate contains
   description. The LEF, the Liberty models, the mode constraints and the
   scan description are committed under ``views/`` (``make views-commit``),
   where sign-off's ``rebuilt`` check compares each with the view rebuilt
-  from the routed database. The committed ones come from r15 after its
+  from the routed database. The committed ones come from r16 after its
   threshold-swap ECO, on which ``rebuilt`` passed 7 of 7 items.
 - The project's own reports (``make reports``): clock insertion and skew,
   hold ledger, cell flavours, multicycle hold, power split, floorplan and
@@ -46,13 +46,14 @@ What the candidate contains
 What is open
 ~~~~~~~~~~~~
 
-Every open item is a row of ``signoff/pending`` with the run that read it.
-On r15, sign-off read the lockup latch's clock pin at 78.9 ps at TT. The
-project's clock report read ``clk_core`` at 316.0 to 381.7 ps at SS against
-the 250 to 350 ps window, and ``scan_clk``'s spread in shift at 95.1 ps
-(limit 80). r16 addresses the latch. b302413 addresses the spread in shift
-and has not been routed. The window has no fix yet. No ``--release`` run and
-no complete run from a clean checkout have been made.
+Every open item is a row of ``signoff/pending``; none is a sign-off check.
+On r16 the project's clock report read ``clk_core`` at 316.9 to 384.7 ps at
+SS against the 250 to 350 ps window, measured with the constraints' 5% late
+derate and the ports' driving cell (the hand-off Liberty model of the same
+database gives 263.0 to 341.1 ps), and ``scan_clk``'s spread in shift at
+88.9 ps (limit 80). b302413 addresses the spread and has reached global
+route in r17. The window has no fix after three attempts. No ``--release``
+run and no complete run from a clean checkout have been made.
 
 Changes since the first routed pass (run r06)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
