@@ -8,11 +8,13 @@ edge. Signals route on M2 to M7 inside the block, and M8 and M9 carry its
 power grid. Signal pins lie on M4 on the west and east edges and on M5 on the
 north and south edges. The supply pins are the block's M9 straps.
 
-The figures below name the run that produced them. They come from run r14,
-the frozen RTL routed on the frozen 293.922 x 184.680 um outline, after its
-threshold-swap ECO, which is also the database that the committed views were
-written from. That database is not signed off (see the README), so a later
-database can move the latencies, the current and the drop.
+The figures below name the run that produced them. The clock insertion comes
+from run r16, the frozen RTL routed on the frozen 293.922 x 184.680 um
+outline, after its threshold-swap ECO, which is also the database that the
+committed views were written from; sign-off passed every item on it, but it
+is not release 1.0 (see the README). The pin positions, straps, current and
+drop below come from run r14, whose floorplan, pins and grid r16 shares; its
+power and drop figures are within 0.3 mW and equal at sign-off.
 
 Views
 -----
@@ -158,31 +160,34 @@ counted from the edge at the clock pin. SRAM clock pins are not in the mean.
      - FF (ps)
      - Registers
    * - ``clk_core``
-     - 294.4 (270.9 to 329.1)
-     - 228.7 (210.3 to 266.5)
-     - 193.1 (176.2 to 233.8)
+     - 293.4 (270.1 to 330.1)
+     - 227.5 (208.6 to 267.5)
+     - 191.7 (174.5 to 234.8)
      - 14,230
    * - ``clk_cfg``
-     - 307.6 (298.0 to 325.9)
-     - 236.6 (228.3 to 244.6)
-     - 197.4 (189.5 to 204.9)
+     - 288.1 (281.2 to 332.6)
+     - 222.0 (216.2 to 247.5)
+     - 185.6 (180.2 to 201.9)
      - 344
    * - ``adc_dclk``
-     - 96.8 (93.5 to 116.4)
-     - 74.0 (70.7 to 90.1)
-     - 61.8 (58.5 to 76.1)
+     - 98.9 (95.3 to 118.7)
+     - 75.7 (72.2 to 92.2)
+     - 63.3 (59.8 to 78.3)
      - 133
 
-These figures are those of the Liberty models of run r14 (the insertion
+These figures are those of the Liberty models of run r16 (the insertion
 files that ``scripts/views/timing_model.tcl`` writes beside each model). They
 start from an ideal edge at the pin, and the range gives the earliest and the
-latest register. The project's clock report (``scripts/clock_report.tcl``),
-which drives each clock pin with a ``BUFx4_ASAP7_75t_R`` as the block's
-constraints do and counts that cell's delay and slower edge in, read a
-``clk_core`` mean of 344.6, 261.1 and 217.1 ps at SS, TT and FF on r14, with
-SRAM clock pins included. In shift, ``scan_clk`` reached the registers at a
-mean of 403.3, 306.1 and 254.4 ps there. Those reports read every corner with
-the flow's one extraction.
+latest register. The models' own clock tree path at the ``clk_core`` pin,
+which counts clock gates and SRAM pins as well, spans 263.0 to 341.1 ps at
+SS, 204.0 to 275.3 ps at TT and 170.8 to 240.7 ps at FF. The project's clock
+report (``scripts/clock_report.tcl``), which drives each clock pin with a
+``BUFx4_ASAP7_75t_R`` as the block's constraints do, counts that cell's
+delay and slower edge in and applies the constraints' 5% late derate, read a
+``clk_core`` mean of 342.5 ps at SS and 259.4 ps at TT on r16, with SRAM
+clock pins included. In shift, ``scan_clk`` reached the registers at a mean
+of 403.9 ps at SS there. Those reports read every corner with the flow's one
+extraction.
 
 Port timing
 -----------
