@@ -156,6 +156,16 @@ Other targets:
 | `python3 tests/cases/gen_vectors.py` | regenerates the test vectors |
 | `python3 tests/model/test_model.py` | the model tests |
 
+`make signoff` from a clean checkout takes about five and a half hours on
+the project's machine (15 cores): synthesis to global route 81 minutes (run
+r17), detailed routing 2:01 (r16), the ECO 14 minutes, the final stage 11,
+the views 15, sign-off 47 with `-j 14` (r16; `make signoff` gives it
+`NUM_CORES`, 8 by default, and r15 took 49 minutes with `-j 10`) and the
+own reports about 30.
+Detailed routing needs about 49 GB, so the machine needs the swap file above.
+No single `make signoff` from a clean checkout has run to its end yet: these
+times come from stages of r16 and r17.
+
 `NUM_CORES` sets the thread count of every flow stage (default 8), and
 `ROUTE_CORES` that of detailed routing and the ECO (default 8).
 
