@@ -76,8 +76,8 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | `clk_core` insertion | 250 to 350 ps at every sink | 316.9 to 384.7 ps at SS, routed and extracted, with the 5% late derate; `clk_cfg` 335.6 to 349.0 ps (met); hand-off Liberty clock tree path 263.0 to 341.1 ps | r16 after the threshold-swap ECO, `scripts/clock_report.tcl` in its `make reports` (build of r16, scripts as at e08bb56) | open |
 | Skew | 80 ps within each domain; `clk_cfg` mean within 15 ps of `clk_core`'s | `clk_core` 67.9 ps, `clk_cfg` 13.5 ps, `adc_dclk` 19.6 ps at SS; `clk_cfg` mean 0.5 ps from `clk_core`'s; `scan_clk` in shift 88.9 ps | r16 after the threshold-swap ECO, `scripts/clock_report.tcl` in its `make reports` (build of r16, scripts as at e08bb56) | open (`scan_clk` in shift) |
 | Clock-pin slew | 60 ps at TT | 47.0 ps, 0 of 14,707 pins over (r15: 78.9 ps on one lockup latch) | r16 after the threshold-swap ECO (flow of 4388ca9), sign-off `clocks` | met |
-| Hold buffers | under 10% of standard-cell area | 5,614 cells, 1.89% of cell area (3,740 of them on scan shift paths) | r14 after the threshold-swap ECO, `scripts/hold_ledger.tcl` in its `make reports` (clone at 50ac3e8, scripts as at 0e620c2) | met |
-| SLVT share | at most 35% of cells | 7.44% of cells (6.92% of area) | r14 after the threshold-swap ECO, `scripts/cell_mix.tcl` in its `make reports` (clone at 50ac3e8, scripts as at 0e620c2) | met |
+| Hold buffers | under 10% of standard-cell area | 5,897 cells, 1.98% of cell area (3,809 of them on scan shift paths) | r16 after the threshold-swap ECO, `scripts/hold_ledger.tcl` in its `make reports` (build of r16, scripts as at e08bb56) | met |
+| SLVT share | at most 35% of cells | 7.38% of cells (6.89% of area) | r16 after the threshold-swap ECO, `scripts/cell_mix.tcl` in its `make reports` (build of r16, scripts as at e08bb56) | met |
 | Utilization | 54% at global placement, 1.6:1 outline, 52 to 56% of the frozen outline at synthesis | 53.76% at global placement, 54.5% at synthesis, core 289.6 x 180.4 um (1.61:1) | r10, `scripts/check_floorplan.tcl` and the floorplan's own report | met |
 | Routing | no overflow, no marker | no overflow at global route, 0 router violations (2:01:21 on 8 threads); sign-off `routing` 6 of 6 items, 0 opens of 161,032 nets | r16 flow logs; r16 after the threshold-swap ECO (flow of 4388ca9), sign-off `routing` | met |
 | Data slew and load | 0.32 ns slew at every corner, the Liberty load limits | 0 pins over; worst slew 0.279 ns at FF | r16 after the threshold-swap ECO (flow of 4388ca9), sign-off `electrical` | met |
