@@ -74,7 +74,7 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | Setup, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes, worst +5.3 ps at SS in func | r16 after the threshold-swap ECO (flow of 4388ca9), sign-off `slack` | met |
 | Hold, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes; worst +5.9 ps at FF; from a scan input +9.7 ps at TT in shift | r16 after the threshold-swap ECO (flow of 4388ca9), sign-off `slack` | met |
 | `clk_core` insertion | 250 to 350 ps at every sink | 316.9 to 384.7 ps at SS, routed and extracted, with the 5% late derate; `clk_cfg` 335.6 to 349.0 ps (met); hand-off Liberty clock tree path 263.0 to 341.1 ps | r16 after the threshold-swap ECO, `scripts/clock_report.tcl` in its `make reports` (build of r16, scripts as at e08bb56) | open |
-| Skew | 80 ps within each domain; `clk_cfg` mean within 15 ps of `clk_core`'s | `clk_core` 67.9 ps, `clk_cfg` 13.5 ps, `adc_dclk` 19.6 ps at SS; `clk_cfg` mean 0.5 ps from `clk_core`'s; `scan_clk` in shift 88.9 ps | r16 after the threshold-swap ECO, `scripts/clock_report.tcl` in its `make reports` (build of r16, scripts as at e08bb56) | open (`scan_clk` in shift) |
+| Skew | 80 ps within each domain; `clk_cfg` mean within 15 ps of `clk_core`'s | `clk_core` 67.9 ps, `clk_cfg` 13.5 ps, `adc_dclk` 19.6 ps at SS; `clk_cfg` mean 0.5 ps from `clk_core`'s; `scan_clk` in shift 88.9 ps (82.6 at TT, 80.9 at FF) | r16 after the threshold-swap ECO, `scripts/clock_report.tcl` in its `make reports` (build of r16, scripts as at e08bb56) | open (`scan_clk` in shift) |
 | Clock-pin slew | 60 ps at TT | 47.0 ps, 0 of 14,707 pins over (r15: 78.9 ps on one lockup latch) | r16 after the threshold-swap ECO (flow of 4388ca9), sign-off `clocks` | met |
 | Hold buffers | under 10% of standard-cell area | 5,897 cells, 1.98% of cell area (3,809 of them on scan shift paths) | r16 after the threshold-swap ECO, `scripts/hold_ledger.tcl` in its `make reports` (build of r16, scripts as at e08bb56) | met |
 | SLVT share | at most 35% of cells | 7.38% of cells (6.89% of area) | r16 after the threshold-swap ECO, `scripts/cell_mix.tcl` in its `make reports` (build of r16, scripts as at e08bb56) | met |
