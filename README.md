@@ -85,8 +85,8 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | DRC | no class beyond a stock block's | passed (3 of 3 items) | r16 after the threshold-swap ECO (flow of 4388ca9), sign-off `drc` | met |
 | LVS | every pin on its net | passed (7 of 7 items) | r16 after the threshold-swap ECO (flow of 4388ca9), sign-off `lvs` | met |
 | Power | reported | 160.4 mW on the workload at TT; sign-off `power` passed its items | r16 after the threshold-swap ECO (flow of 4388ca9), sign-off `power` | met |
-| Scan | every chain shifts | 16 of 16 chains on the final netlist (919 or 920 flops each) | r14 after the threshold-swap ECO, `scripts/scan_shift_sim.sh` in its `make reports` (clone at 50ac3e8, scripts as at 0e620c2) | met |
-| Reset | no unknown control output after reset | 13 of 13 checks on the RTL | `scripts/four_state_sim.sh` in r14's `make reports` (its clone at 50ac3e8, whose scripts equal 0e620c2's) | met |
+| Scan | every chain shifts | 16 of 16 chains on the final netlist (919 or 920 flops each) | r16 after the threshold-swap ECO, `scripts/scan_shift_sim.sh` in its `make reports` (build of r16, scripts as at e08bb56) | met |
+| Reset | no unknown control output after reset | 13 of 13 checks on the RTL | `scripts/four_state_sim.sh` in r16's `make reports` (build of r16, scripts and RTL as at e08bb56) | met |
 
 ## Repository
 
