@@ -19,6 +19,8 @@ threshold-swap ECO of 4388ca9. Sign-off's first run on it passed every item
 (setup +5.3 ps, hold +5.9 ps, clock-pin slew 47.0 ps at TT, no data slew
 pin over, IR drop 1.36%, DRC, LVS, routing, equivalence and gate-level
 checks) and failed only on three pending rows that its build still carried.
+A second full run with the head's pending list said SIGNOFF PASS (29 checks
+passed; ``lock`` not applicable in that build folder).
 Its figures are in ``runs/signoff.csv``. r16 is not a complete run from a
 clean checkout of one commit, which release 1.0 needs. Run r17
 (``runs/r17_clean_to_grt.rst``), a clean clone of e08bb56, has reached

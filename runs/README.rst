@@ -152,7 +152,7 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - as r10; 176 slew and 244 setup buffers inserted at global route
      - ``r15_leaf_split.rst``
    * - r16
-     - tree, global and detailed route, the threshold-swap ECO and sign-off from r14's placement, with the lone clock sink buffered and a 25 ps hold margin on the scan inputs (flow of 4388ca9); sign-off: every item met, SIGNOFF FAIL only on three stale pending rows
+     - tree, global and detailed route, the threshold-swap ECO and sign-off from r14's placement, with the lone clock sink buffered and a 25 ps hold margin on the scan inputs (flow of 4388ca9); sign-off: every item met, SIGNOFF FAIL only on three stale pending rows, then SIGNOFF PASS with the head's pending list
      - +0.06 after the tree, -24.1 at global route, -0.7 extracted after routing, +5.3 after the threshold swaps; sign-off +5.3
      - -82.3 at global route, -0.7 extracted, 0 after the threshold swaps
      - -0.6 extracted (flow mode), +5.9 after the threshold swaps; sign-off +5.9 at FF

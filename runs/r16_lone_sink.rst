@@ -199,3 +199,23 @@ rows are removed.
 
 A second full run with the head's pending list (only the project's own rows
 ``clock_window``, ``route_memory`` and ``eco``) is recorded below.
+
+Second sign-off run
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rxfe.toml -j 10 --out build/signoff/rxfe_confirm`` in
+the r16 build, with ``signoff/pending`` replaced by the head's list (only the
+project's own rows ``clock_window``, ``route_memory`` and ``eco``), on the
+same GDS, views and ``runs/signoff.csv`` (03:45 to 04:26 UTC, 41 minutes):
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rxfe: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+``lock`` was not applicable because the build lies outside the project's
+usual place, where sign-off finds no locked copy to compare. ``record``
+compared the run's figures with those of the first run's ``--record``. The
+project's own reports still miss the ``clk_core`` window and ``scan_clk``'s
+spread in shift (``signoff/pending``), and r16 is not a complete run from a
+clean checkout, so this is not release 1.0.
