@@ -45,7 +45,7 @@ Changes (``flow/cts_post.tcl`` at 4388ca9)
   their paths get hold buffers before routing. The budget is set back after
   the repair, so the written constraints and later stages keep the
   specification's.
-- One buffer-and-net helper serves the SRAM clock hookup and the split,
+- One buffer-and-net procedure serves the SRAM clock hookup and the split,
   and one procedure gives the three slew summaries. The split's log lines
   are unchanged.
 
