@@ -346,4 +346,6 @@ P17 from the tree of r16 and r17.
      - Split those two gates at their sink clusters before the tree, and
        feed SRAMs that share a tree net from one branch buffer (ae44323).
      - Tree step on r17's placement, SS estimates: 363.7 to 429.9 ps became
-       329.1 to 386.4 ps. Not routed.
+       329.1 to 386.4 ps. Routed in r18: 289.6 to 346.3 ps at SS, extracted,
+       inside the window (``scripts/clock_report.tcl`` in r18's ``make
+       reports``); closed.

@@ -9,12 +9,13 @@ power grid. Signal pins lie on M4 on the west and east edges and on M5 on the
 north and south edges. The supply pins are the block's M9 straps.
 
 The figures below name the run that produced them. The clock insertion comes
-from run r17, the frozen RTL routed on the frozen 293.922 x 184.680 um
+from run r18, the frozen RTL routed on the frozen 293.922 x 184.680 um
 outline from a clean clone, after its threshold-swap ECO, which is also the
-database that the committed views were written from and on which sign-off
-said SIGNOFF PASS. The pin positions, straps, current and drop below come
-from run r14, whose floorplan, pins and grid r17 shares. Its power and drop
-figures are within 0.3 mW and equal at sign-off.
+database that the committed views of release 1.1 were written from and on
+which sign-off said SIGNOFF PASS. The pin positions, straps, current and
+drop below come from run r14, whose floorplan, pins and grid r18 shares.
+Sign-off read the same drop on both (1.36% on ``VDD``, 0.99% on ``VSS``),
+and 160.09 mW on r14 against 158.71 mW on r18.
 
 Views
 -----
@@ -160,33 +161,34 @@ counted from the edge at the clock pin. SRAM clock pins are not in the mean.
      - FF (ps)
      - Registers
    * - ``clk_core``
-     - 293.3 (271.2 to 330.0)
-     - 227.5 (209.7 to 267.6)
-     - 191.8 (175.3 to 234.9)
+     - 267.0 (244.9 to 298.2)
+     - 207.8 (188.8 to 237.3)
+     - 175.5 (158.0 to 205.2)
      - 14,230
    * - ``clk_cfg``
-     - 283.6 (276.7 to 327.2)
-     - 218.1 (212.4 to 242.5)
-     - 182.0 (176.7 to 197.3)
+     - 262.5 (256.1 to 301.9)
+     - 202.5 (197.2 to 225.4)
+     - 169.5 (164.7 to 184.4)
      - 344
    * - ``adc_dclk``
-     - 99.9 (96.3 to 120.5)
-     - 76.6 (73.2 to 94.2)
-     - 64.4 (60.9 to 80.3)
+     - 99.8 (96.2 to 120.6)
+     - 76.6 (73.1 to 94.3)
+     - 64.3 (60.8 to 80.5)
      - 133
 
-These figures are those of the Liberty models of run r17 (the insertion
+These figures are those of the Liberty models of run r18 (the insertion
 files that ``scripts/views/timing_model.tcl`` writes beside each model). They
 start from an ideal edge at the pin, and the range gives the earliest and the
 latest register. The models' own clock tree path at the ``clk_core`` pin,
-which counts clock gates and SRAM pins as well, spans 263.3 to 341.0 ps at
-SS, 204.8 to 275.4 ps at TT and 171.6 to 240.8 ps at FF. The project's clock
+which counts clock gates and SRAM pins as well, spans 237.7 to 305.5 ps at
+SS, 183.9 to 242.8 ps at TT and 154.2 to 209.7 ps at FF. The project's clock
 report (``scripts/clock_report.tcl``), which drives each clock pin with a
 ``BUFx4_ASAP7_75t_R`` as the block's constraints do, counts that cell's
 delay and slower edge in and applies the constraints' 5% late derate, read a
-``clk_core`` mean of 342.2 ps at SS and 259.3 ps at TT on r17, with SRAM
-clock pins included. In shift, ``scan_clk`` reached the registers at a mean
-of 405.2 ps at SS there. Those reports read every corner with the flow's one
+``clk_core`` mean of 313.3 ps at SS and 237.8 ps at TT on r18, with SRAM
+clock pins included, and every sink between 289.6 and 346.3 ps at SS. In
+shift, ``scan_clk`` reached the registers at a mean of 377.6 ps at SS
+there. Those reports read every corner with the flow's one
 extraction.
 
 Port timing

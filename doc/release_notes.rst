@@ -1,11 +1,78 @@
 Topminnow-RXFE release notes
 ============================
 
+Release 1.1
+-----------
+
+**State: released at e0d004c.** Release 1.1 is the block signed off by
+``signoff run signoff/rxfe.toml --release`` with the verdict SIGNOFF PASS,
+and the first on which the project's own reports meet every target of the
+specification, the ``clk_core`` insertion window included.
+
+Commit of record
+~~~~~~~~~~~~~~~~
+
+The commit of record is e0d004c. Its database is run r18
+(``runs/r18_release.rst``), a clean clone of ae44323 taken from synthesis to
+GDS in one build folder. The commits between ae44323 and e0d004c change
+documents, the committed views and ``runs/signoff.csv`` only, so the flow
+inputs of e0d004c are those of r18. On r18's build at e0d004c,
+``signoff run signoff/rxfe.toml --release`` said SIGNOFF PASS with 29
+checks passed, including ``rebuilt`` (7 of 7 views equal) and ``record``
+(18 of 18 figures within tolerance of the first run's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off on r18)
+     - Value
+   * - Setup, worst over SS, TT and FF in both modes
+     - +5.6 ps (SS, ``func``)
+   * - Hold, worst
+     - +3.9 ps (FF, ``shift``); +5.1 ps in ``func``
+   * - Clock-pin slew at TT
+     - 58.7 ps, 0 of 14,707 pins over 60 ps
+   * - Static IR drop
+     - 1.36% on VDD, 0.99% on VSS
+   * - Power on the workload at TT
+     - 158.7 mW, 10.4 mW of it clock
+   * - Standard-cell area
+     - 21,466.3 um2
+   * - ``clk_core`` insertion at SS (project's clock report)
+     - 289.6 to 346.3 ps, window 250 to 350 ps
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Clock tree (ae44323, design review row P17): the matched filter's clock
+  gate is split into four and the frame sync's into three at their sink
+  clusters before the tree is built (``CTS_GATE_CLONES`` in
+  ``flow/config.mk``), and SRAMs that share a tree net are fed from one
+  branch buffer. ``clk_core`` moved from 318.7-384.6 ps (r17) to
+  289.6-346.3 ps at SS, routed and extracted, and the clock power on the
+  workload from 12.0 to 10.4 mW.
+- The block has 25 clock gates in place of 20. Sign-off's ``equiv`` proves
+  every register's clock and edge equal to the synthesized netlist's.
+- Margins that fell: hold from +6.9 to +3.9 ps and clock-pin slew from
+  47.9 to 58.7 ps of its 60 ps limit. The hand-off Liberty model's clock
+  tree path at the ``clk_core`` pin spans 237.7 to 305.5 ps at SS (r17:
+  263.3 to 341.0 ps), since it counts neither the driving cell nor the
+  derate (integration notes, Clock insertion).
+
+What is open
+~~~~~~~~~~~~
+
+Every open item is a row of ``signoff/pending``, and none is a sign-off
+check or a target of the specification: detailed routing needs about
+49 GB, and the ECO's rerouting repair stops on this block, so the ECO makes
+threshold swaps only.
+
 Release 1.0
 -----------
 
-**State: released at 1ad8939.** Release 1.0 is the block signed off by
-``signoff run signoff/rxfe.toml --release`` with the verdict SIGNOFF PASS.
+**State: released at 1ad8939, replaced by release 1.1.** Release 1.0 is
+the block signed off by ``signoff run signoff/rxfe.toml --release`` with the
+verdict SIGNOFF PASS. Its clock report missed the ``clk_core`` window.
 
 Commit of record
 ~~~~~~~~~~~~~~~~
@@ -71,9 +138,8 @@ Liberty model of the same database gives 263.3 to 341.0 ps. Four attempts
 have missed the window. ae44323, after the commit of record, splits the two
 deepest clock gates and gives the SRAMs one branch buffer per shared net
 (design review, row P17). It moves the estimated insertion at the tree step
-from 363.7-429.9 to 329.1-386.4 ps. Run r18 carries it to global route,
-and it has not been routed. Detailed
-routing needs about 49 GB, and the ECO's rerouting repair stops on this
+from 363.7-429.9 to 329.1-386.4 ps. Release 1.1 carries it, routed and
+signed off in run r18, where the window is met. Detailed routing needs about 49 GB, and the ECO's rerouting repair stops on this
 block, so the ECO makes threshold swaps only.
 
 Changes since the first routed pass (run r06)

@@ -170,11 +170,11 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - 21,571.8 after the ECO; 174 slew and 244 setup buffers inserted at global route
      - ``r17_release.rst``
    * - r18
-     - clean clone of ae44323 (the matched filter's and the frame sync's clock gates split at their sink clusters, SRAMs sharing a tree net fed from one branch buffer), synthesis to global route; floorplan and placement databases equal r17's
-     - -5.2 after the tree, -23.7 at global route
-     - -175.1 at global route
-     - 4,646 hold buffers at the tree, 240 at global route
+     - clean clone of ae44323 (the matched filter's and the frame sync's clock gates split at their sink clusters, SRAMs sharing a tree net fed from one branch buffer) from synthesis through detailed routing, the threshold-swap ECO, views, sign-off and the own reports in one build folder; floorplan and placement databases equal r17's; SIGNOFF PASS on the first run and every own report met, the ``clk_core`` window included (289.6 to 346.3 ps at SS); release 1.1 (commit e0d004c)
+     - -5.2 after the tree, -23.7 at global route, -6.3 extracted after routing, +5.6 after the threshold swaps; sign-off +5.6
+     - -175.1 at global route, -11.6 extracted, 0 after the threshold swaps
+     - 4,646 hold buffers at the tree, 240 at global route; +4.1 extracted (flow mode), +5.1 after the threshold swaps; sign-off +3.9 at FF in shift
      - 0
-     - not run
-     - 179 slew and 218 setup buffers inserted at global route
-     - ``r18_gate_split_grt.rst``
+     - 0 router violations in 1:31:22 on 8 threads; sign-off routing, DRC and LVS met
+     - 21,466.3 after the ECO; 179 slew and 218 setup buffers inserted at global route
+     - ``r18_gate_split_grt.rst``, ``r18_release.rst``

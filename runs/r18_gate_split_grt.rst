@@ -76,7 +76,8 @@ on. The repair's last lines for setup and hold:
    final |  5 |  691 |  218 |  2 |  181 | +0.1% |  -23.685 |  -13851.4 |  -175.1 |  16 | u_pilot_path\/u_cic\/g_component\[0\].partial\[30\]_reg/D
    final |  0 |  240 |    0 | +0.1% |  15.001 |  0.000 | u_pilot_path/u_mixer/word_delay[3][12]_reg/D
 
-No layout picture exists, since r18 has no GDS.
+No layout picture existed at this stage. The routed run, its picture and its
+sign-off are in ``r18_release.rst``.
 
 If r18's routed figures fall by as much as r17's did, ``clk_core`` would lie
 at about 284 to 341 ps. That is an estimate and no routed figure exists.

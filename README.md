@@ -11,40 +11,38 @@ is one flat level, `rxfe`, implemented in ASAP7 for 1.0 GHz at the SS corner
 (0.63 V, 100 C), with 19 SRAM macros and four clocks in two modes (`func`,
 `shift`).
 
-![Routed layout of run r17, M4 to M7](runs/r17_routed.png)
+![Routed layout of run r18, M4 to M7](runs/r18_routed.png)
 
-**Status: SIGNOFF PASS on run r17, a complete run from a clean clone.**
-Run r17 (`runs/r17_release.rst`) took a clean clone of e08bb56 from
-synthesis to GDS. Its flow inputs equal those of the release commit
-1ad8939, which adds only its views and figures. It routed to no violation in
-1:53:58 on 8 threads, and the threshold-swap ECO kept every wire. Sign-off
-on its GDS said **SIGNOFF PASS** on the first run (28 checks passed): setup
-+6.3 ps and hold +6.9 ps at worst over SS, TT and FF in both modes,
-clock-pin slew 47.9 ps at TT (limit 60), no data slew pin over, IR drop
-1.36%, DRC, LVS, routing and the equivalence and gate-level checks. Figures
-are in `runs/signoff.csv`. `signoff run --release` on the release commit
-1ad8939 said **SIGNOFF PASS** too (29 checks passed, `record` within
-tolerance of the first run), so r17 is **release 1.0**
-(`doc/release_notes.rst`). The project's own clock report still misses the
-`clk_core` window (`signoff/pending`).
+**Status: SIGNOFF PASS on run r18, a complete run from a clean clone, with
+every target of the specification met.** Run r18 (`runs/r18_release.rst`)
+took a clean clone of ae44323 from synthesis to GDS. Its flow inputs equal
+those of the release commit e0d004c, which adds only its views and figures.
+It routed to no violation in 1:31:22 of detailed routing on 8 threads, and
+the threshold-swap ECO kept every wire. Sign-off on its GDS said **SIGNOFF
+PASS** on the first run (28 checks passed): setup +5.6 ps and hold +3.9 ps
+at worst over SS, TT and FF in both modes, clock-pin slew 58.7 ps at TT
+(limit 60), no data slew pin over, IR drop 1.36%, DRC, LVS, routing and the
+equivalence and gate-level checks. Figures are in `runs/signoff.csv`. The
+project's own reports (`make reports`) all pass, among them the `clk_core`
+insertion window (289.6 to 346.3 ps at SS against 250 to 350), which release
+1.0 (run r17) missed. `signoff run --release` on e0d004c said **SIGNOFF
+PASS** too (29 checks passed, `record` within tolerance of the first run),
+so r18 is **release 1.1** (`doc/release_notes.rst`).
 
 What is closed and what is open, against the specification:
 
-- Met on a routed block, sign-off (r17): setup and hold at SS, TT and FF in
+- Met on a routed block, sign-off (r18): setup and hold at SS, TT and FF in
   both modes; clock-pin slew; data slew and capacitance; static IR drop;
   DRC; LVS; routing; the equivalence, RTL match, structure and gate-level
-  checks; power; the size bar. The project's clock report on r17 meets the
-  `clk_cfg` window and match (8.4 ps), the `clk_core`, `clk_cfg` and
-  `adc_dclk` spread, and `scan_clk`'s spread in shift (65.8 ps).
+  checks; power; the size bar.
+- Met on a routed block, the project's reports (r18): the `clk_core` and
+  `clk_cfg` windows, the `clk_cfg` match (2.6 ps), the spread in each
+  domain and `scan_clk`'s spread in shift (61.5 ps), hold cells, SLVT share,
+  multicycle hold, scan shift and the four-state reset run.
 - Met before layout: throughput, testbench, coverage, mutants, utilization.
-- Open: the `clk_core` insertion window (318.7 to 384.6 ps on r17, with the
-  constraints' derate; the hand-off Liberty model gives 263.3 to 341.0 ps).
-  ae44323, after the release commit, splits the two deepest clock gates and
-  takes the estimated insertion from 363.7-429.9 to 329.1-386.4 ps at the
-  tree step. Run r18 (`runs/r18_gate_split_grt.rst`), a clean clone of
-  ae44323, reached global route with no overflow, setup -23.7 ps (r17:
-  -24.1 ps) and `clk_core` at 329.1 to 386.4 ps on the estimates. It has
-  not been routed.
+- Open (`signoff/pending`), neither a target nor a sign-off check: detailed
+  routing needs about 49 GB, so the machine needs a swap file (see Tools),
+  and the ECO's rerouting repair stops on this block.
 
 ## RTL freeze
 
@@ -72,23 +70,23 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 (96.7%), 20 of 20 in control logic, the survivor listed below | sign-off `mutants` at 6f3125d | met |
 | Size | bar: 300,000 cells | 159,312 cells, 145,113 logic cells | r10 synthesis (99fe0db) | met |
 | Setup at SS, placed | worst slack no worse than -50 ps | +0.8 ps after the placement repair; -0.2 ps after the tree; -26.7 ps at global route | r10 (99fe0db) | met placed |
-| Setup, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes, worst +6.3 ps at SS in func | r17 after the threshold-swap ECO (clean clone of e08bb56; flow as at 1ad8939), sign-off `slack` | met |
-| Hold, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes; worst +6.9 ps at FF; from a scan input +7.7 ps at SS in shift | r17 after the threshold-swap ECO (clean clone of e08bb56; flow as at 1ad8939), sign-off `slack` | met |
-| `clk_core` insertion | 250 to 350 ps at every sink | 318.7 to 384.6 ps at SS, routed and extracted, with the 5% late derate; `clk_cfg` 326.4 to 339.6 ps (met); hand-off Liberty clock tree path 263.3 to 341.0 ps | r17 after the threshold-swap ECO (clean clone of e08bb56; flow as at 1ad8939), `scripts/clock_report.tcl` in its `make reports` | open |
-| Skew | 80 ps within each domain; `clk_cfg` mean within 15 ps of `clk_core`'s | `clk_core` 65.8 ps, `clk_cfg` 13.1 ps, `adc_dclk` 20.2 ps at SS; `clk_cfg` mean 8.4 ps from `clk_core`'s; `scan_clk` in shift 65.8 ps (64.6 at TT, 65.3 at FF; r16 88.9 ps) | r17 after the threshold-swap ECO (clean clone of e08bb56; flow as at 1ad8939), `scripts/clock_report.tcl` in its `make reports` | met |
-| Clock-pin slew | 60 ps at TT | 47.9 ps, 0 of 14,707 pins over (r15: 78.9 ps on one lockup latch) | r17 after the threshold-swap ECO (clean clone of e08bb56; flow as at 1ad8939), sign-off `clocks` | met |
-| Hold buffers | under 10% of standard-cell area | 5,592 cells, 1.88% of cell area (3,792 of them on scan shift paths) | r17 after the threshold-swap ECO (clean clone of e08bb56; flow as at 1ad8939), `scripts/hold_ledger.tcl` in its `make reports` | met |
-| SLVT share | at most 35% of cells | 7.40% of cells (6.90% of area) | r17 after the threshold-swap ECO (clean clone of e08bb56; flow as at 1ad8939), `scripts/cell_mix.tcl` in its `make reports` | met |
-| Utilization | 54% at global placement, 1.6:1 outline, 52 to 56% of the frozen outline at synthesis | 53.76% at global placement, 54.5% at synthesis, core 289.6 x 180.4 um (1.61:1) | r10 (99fe0db); r17's placement (flow as at 1ad8939) is the same database and `scripts/check_floorplan.tcl` in its `make reports` read 53.76% | met |
-| Multicycle hold | a hold check beside each multicycle exception | the status snapshot's setup 2 / hold 1 pair: hold +58.0 ps at SS, +36.9 ps at TT, +26.1 ps at FF; setup +1,544.5 ps at SS; the snapshot's own assertion checks that it changes only at coincident edges | r17 after the threshold-swap ECO (clean clone of e08bb56; flow as at 1ad8939), `scripts/multicycle_hold.tcl` in its `make reports` | met |
-| Routing | no overflow, no marker | no overflow at global route, 0 router violations (1:53:58 on 8 threads); sign-off `routing` 6 of 6 items, 0 opens of 160,724 nets | r17 flow logs; r17 after the threshold-swap ECO (clean clone of e08bb56; flow as at 1ad8939), sign-off `routing` | met |
-| Data slew and load | 0.32 ns slew at every corner, the Liberty load limits | 0 pins over; worst slew 0.273 ns at FF | r17 after the threshold-swap ECO (clean clone of e08bb56; flow as at 1ad8939), sign-off `electrical` | met |
-| Static IR drop | 3% per rail | 1.36% on VDD, 0.99% on VSS | r17 after the threshold-swap ECO (clean clone of e08bb56; flow as at 1ad8939), sign-off `ir` | met |
-| DRC | no class beyond a stock block's | passed (3 of 3 items) | r17 after the threshold-swap ECO (clean clone of e08bb56; flow as at 1ad8939), sign-off `drc` | met |
-| LVS | every pin on its net | passed (7 of 7 items) | r17 after the threshold-swap ECO (clean clone of e08bb56; flow as at 1ad8939), sign-off `lvs` | met |
-| Power | reported | 160.4 mW on the workload at TT: macros 94.4, combinational 32.1, sequential 21.9, clock 12.0 (clock gates and the trees behind them 78.1% of it), with 2.7 mW of leakage across the groups; sign-off `power` passed its items | r17 after the threshold-swap ECO (clean clone of e08bb56; flow as at 1ad8939), sign-off `power` and `scripts/power_split.tcl` | met |
-| Scan | every chain shifts | 16 of 16 chains on the final netlist (919 or 920 flops each) | r17 after the threshold-swap ECO (clean clone of e08bb56; flow as at 1ad8939), `scripts/scan_shift_sim.sh` in its `make reports` | met |
-| Reset | no unknown control output after reset | 13 of 13 checks on the RTL | r17 (RTL and scripts as at 1ad8939), `scripts/four_state_sim.sh` in its `make reports` | met |
+| Setup, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes, worst +5.6 ps at SS in func | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), sign-off `slack` | met |
+| Hold, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes; worst +3.9 ps at FF in shift (`s_axil_wdata[25]`), +5.1 ps in func; from a scan input +9.1 ps at SS in shift | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), sign-off `slack` | met |
+| `clk_core` insertion | 250 to 350 ps at every sink | 289.6 to 346.3 ps at SS, routed and extracted, with the 5% late derate and the ports' BUFx4 driving cell, SRAM clock pins included (r17: 318.7 to 384.6 ps); `clk_cfg` 303.8 to 316.9 ps; hand-off Liberty clock tree path 237.7 to 305.5 ps | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), `scripts/clock_report.tcl` in its `make reports` | met |
+| Skew | 80 ps within each domain; `clk_cfg` mean within 15 ps of `clk_core`'s | `clk_core` 56.7 ps, `clk_cfg` 13.1 ps, `adc_dclk` 20.4 ps at SS; `clk_cfg` mean 2.6 ps from `clk_core`'s; `scan_clk` in shift 61.5 ps (52.1 at TT, 50.8 at FF) | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), `scripts/clock_report.tcl` in its `make reports` | met |
+| Clock-pin slew | 60 ps at TT | 58.7 ps, 0 of 14,707 pins over (r17: 47.9 ps) | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), sign-off `clocks` | met |
+| Hold buffers | under 10% of standard-cell area | 4,886 cells, 1.65% of cell area (3,548 of them on scan shift paths) | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), `scripts/hold_ledger.tcl` in its `make reports` | met |
+| SLVT share | at most 35% of cells | 7.50% of cells (6.98% of area) | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), `scripts/cell_mix.tcl` in its `make reports` | met |
+| Utilization | 54% at global placement, 1.6:1 outline, 52 to 56% of the frozen outline at synthesis | 53.76% at global placement, 54.5% at synthesis, core 289.6 x 180.4 um (1.61:1) | r10 (99fe0db); r18's placement (flow as at e0d004c) is the same database and `scripts/check_floorplan.tcl` in its `make reports` read 53.76% | met |
+| Multicycle hold | a hold check beside each multicycle exception | the status snapshot's setup 2 / hold 1 pair: hold +58.9 ps at SS, +37.7 ps at TT, +26.4 ps at FF; setup +1,546.5 ps at SS; the snapshot's own assertion checks that it changes only at coincident edges | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), `scripts/multicycle_hold.tcl` in its `make reports` | met |
+| Routing | no overflow, no marker | no overflow at global route, 0 router violations (1:31:22 on 8 threads); sign-off `routing` 6 of 6 items, 0 opens of 159,808 nets | r18 flow logs; r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), sign-off `routing` | met |
+| Data slew and load | 0.32 ns slew at every corner, the Liberty load limits | 0 pins over; worst slew 0.262 ns at FF | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), sign-off `electrical` | met |
+| Static IR drop | 3% per rail | 1.36% on VDD, 0.99% on VSS | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), sign-off `ir` | met |
+| DRC | no class beyond a stock block's | passed (3 of 3 items) | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), sign-off `drc` | met |
+| LVS | every pin on its net | passed (7 of 7 items) | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), sign-off `lvs` | met |
+| Power | reported | 158.7 mW on the workload at TT (sign-off); the own split reads 158.6 mW: macros 94.4, combinational 32.0, sequential 21.9, clock 10.4 (clock gates and the trees behind them 75.1% of it), with 2.7 mW of leakage across the groups; sign-off `power` passed its items | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), sign-off `power` and `scripts/power_split.tcl` | met |
+| Scan | every chain shifts | 16 of 16 chains on the final netlist (919 or 920 flops each) | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), `scripts/scan_shift_sim.sh` in its `make reports` | met |
+| Reset | no unknown control output after reset | 13 of 13 checks on the RTL | r18 (RTL and scripts as at e0d004c), `scripts/four_state_sim.sh` in its `make reports` | met |
 
 ## Repository
 
@@ -158,21 +156,25 @@ Other targets:
 | `python3 tests/cases/gen_vectors.py` | regenerates the test vectors |
 | `python3 tests/model/test_model.py` | the model tests |
 
-`make signoff` from a clean checkout takes about five hours on the project's
-machine (15 cores). Run r17, a clean clone taken through the same stages,
-took 81 minutes from synthesis to global route, 1:59 for `make route`
-(1:53:58 of it detailed routing), 4 minutes for the ECO (threshold swaps
-only; r15 with its rerouting checks took 14), 10 for the final stage, 12 for
-the views, 33 for sign-off with `-j 11` and 22 for the own reports.
-Detailed routing peaked at 48.8 GB, so the machine needs the swap file
-above. r17 ran as `make grt`, `make route`, `make eco`, `make final` and
+`make signoff` from a clean checkout takes about four to five hours on the
+project's machine (15 cores). Run r18, a clean clone taken through the same
+stages, took 77 minutes from synthesis to global route on 4 threads, 1:41
+for `make route` on 8 (1:31:22 of it detailed routing), 7 minutes for the
+ECO (threshold swaps only), 7 for the final stage, 11 for the views, 33 for
+sign-off with `-j 11` and 23 for the own reports on 4 threads. Detailed
+routing peaked at 48.9 GB, so the machine needs the swap file above. r18
+ran as `make grt NUM_CORES=4`, `make route`, `make eco`, `make final` and
 `make views-commit` in one build folder, followed by sign-off and `make
 reports`, and not as one `make signoff` command.
 
-To rebuild release 1.0 and its views, check out 1ad8939 in an empty folder,
-give the machine the swap file, and run `make signoff` and then `make
-views-commit`. The views land in `build/views`, and the committed ones in
-`views/` must come out unchanged within sign-off's `rebuilt` tolerance.
+To rebuild release 1.1 and its views, check out e0d004c in an empty folder,
+give the machine the swap file, and run `make grt NUM_CORES=4`, then `make
+signoff` and `make views-commit`. The views land in `build/views`, and the
+committed ones in `views/` must come out unchanged within sign-off's
+`rebuilt` tolerance. r17 (8 threads) and r18 (4 threads) wrote the same
+floorplan and placement databases; whether the tree and global-route stages
+give the same result on 8 threads as on 4 has not been compared. Release 1.0
+is rebuilt the same way from 1ad8939, with `make signoff` alone.
 
 `NUM_CORES` sets the thread count of every flow stage (default 8), and
 `ROUTE_CORES` that of detailed routing and the ECO (default 8).
@@ -199,24 +201,27 @@ are not closed:
   on its extracted parasitics and a changed net on placement estimates, and
   the router routes the new nets without global-route guides.
 - After its threshold swaps the ECO prints a setup figure of about
-  -4,060 ps before it reads the SPEF again (r15 and r16; not r14 or r17). The
-  cause has not been found. The ECO judges the figure after the second reading,
-  which on r15 equalled sign-off's setup at SS.
-- The `clk_core` tree is later than the 250 to 350 ps window (318.7 to
-  384.6 ps at SS on r17's routed and extracted block; r15's 381.7 ps is the
-  best of four attempts: the stock tree with SLVT buffers and M5 wire
-  estimates in r07 to r10, a planned tree in r11, and the early-leaf and pad
-  steps in r14 to r17). The report measures the late arrival with the
-  constraints' 5% derate and the ports' BUFx4 driving cell. The hand-off
-  Liberty model of r17, written without either, gives `clk_core`'s clock tree
-  path as 263.3 to 341.0 ps at SS, inside the window; the target is still
-  judged on the report's figure. The tree builder pads every branch to the
-  deepest gated branch, the matched filter's and the frame sync's gates
-  (design review, row P17). ae44323 splits both gates at their sink clusters
-  and gives SRAMs that share a tree net one branch buffer. On the tree's
-  estimates from r17's placement that takes 34 to 44 ps off, with setup at
-  -5.2 ps after the tree's repair; it has not been routed. A planned tree
-  (r11) was later still and is kept beside its record, not in the flow.
+  -4,000 ps before it reads the SPEF again (r15, r16 and r18; not r14 or
+  r17). The cause has not been found. The ECO judges the figure after the
+  second reading, which on r15 and r18 equalled sign-off's setup at SS.
+- The `clk_core` window is met on r18 with 3.7 ps to spare at the latest
+  sink (289.6 to 346.3 ps at SS, with the constraints' 5% derate and the
+  ports' BUFx4 driving cell). Four earlier attempts missed it (r07 to r17;
+  r15's 381.7 ps was the best of them). What closed it is design review row
+  P17: the matched filter's clock gate split into four and the frame sync's
+  into three at their sink clusters before the tree, and SRAMs that share a
+  tree net fed from one branch buffer. The gates to split are a named list
+  in `flow/config.mk` (`CTS_GATE_CLONES`), not a general rule; splitting the
+  mixer's gate as well made the tree later on the estimates. A change of
+  placement that moves those clusters can open the window again. The
+  hand-off Liberty model of r18, written without the derate and the driving
+  cell, gives `clk_core`'s clock tree path as 237.7 to 305.5 ps at SS; the
+  target is judged on the report's figure. A planned tree (r11) was later
+  still and is kept beside its record, not in the flow.
+- Margins on r18 are narrow: clock-pin slew 58.7 ps of its 60 ps limit at
+  TT, on a leaf net of the derotator whose name, driver and sinks are those
+  of r17, where the worst pin read 47.9 ps elsewhere; the cause of the rise
+  was not read. Hold is +3.9 ps at FF in shift.
 - The ECO's last step gives every port net its port's name (r14: 9 nets),
   a safety net for databases placed before the placement hook's fix of the
   scan output buffering. r14's full sign-off ran on a database that went
