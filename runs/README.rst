@@ -178,3 +178,12 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - 0 router violations in 1:31:22 on 8 threads; sign-off routing, DRC and LVS met
      - 21,466.3 after the ECO; 179 slew and 218 setup buffers inserted at global route
      - ``r18_gate_split_grt.rst``, ``r18_release.rst``
+   * - r18 thread probe
+     - detailed routing of r18's global-route database on 4 threads, stopped at 40% of the first iteration, to compare memory with r18's 8 threads
+     - not read
+     - not read
+     - not read
+     - 0 (r18's)
+     - not run to the end; 0.7 to 0.9 GB less memory than 8 threads at 10 to 40% of the first iteration
+     - r18's
+     - ``r18_route_threads.rst``

@@ -124,8 +124,11 @@ Give the machine a swap file of 32 GB before `make route` or `make eco`:
     mkswap /var/cache/swapfile && swapon /var/cache/swapfile
 
 and run nothing else beside detailed routing. `make route` and the ECO's
-routing step run on `ROUTE_CORES` threads, pinned at 8 (r15: 2:00:19, peak
-48.9 GB with the swap file).
+routing step run on `ROUTE_CORES` threads, pinned at 8 (r18: 1:40:46, peak
+48.9 GB with the swap file). A probe with 4 threads on r18's database
+(`runs/r18_route_threads.rst`) held only 0.7 to 0.9 GB less than 8 threads
+at the same points of the first iteration, so fewer threads do not remove
+the need for the swap file.
 
 ## Use
 
