@@ -139,8 +139,9 @@ have missed the window. ae44323, after the commit of record, splits the two
 deepest clock gates and gives the SRAMs one branch buffer per shared net
 (design review, row P17). It moves the estimated insertion at the tree step
 from 363.7-429.9 to 329.1-386.4 ps. Release 1.1 carries it, routed and
-signed off in run r18, where the window is met. Detailed routing needs about 49 GB, and the ECO's rerouting repair stops on this
-block, so the ECO makes threshold swaps only.
+signed off in run r18, where the window is met. Detailed routing needs
+about 49 GB, and the ECO's rerouting repair stops on this block, so the ECO
+makes threshold swaps only.
 
 Changes since the first routed pass (run r06)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -80,7 +80,8 @@ No layout picture existed at this stage. The routed run, its picture and its
 sign-off are in ``r18_release.rst``.
 
 If r18's routed figures fall by as much as r17's did, ``clk_core`` would lie
-at about 284 to 341 ps. That is an estimate and no routed figure exists.
+at about 284 to 341 ps. That was an estimate, written before routing; the
+routed figure is 289.6 to 346.3 ps (``r18_release.rst``).
 
 Not run
 -------
