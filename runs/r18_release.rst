@@ -116,8 +116,10 @@ registers' clocks and edges proved equal to the synthesized netlist),
 lies 1.3 ps inside its limit. Its worst pin hangs on the leaf net
 ``clknet_leaf_14`` of the derotator's first rotator, 30 clock pins in a
 16 x 15 um box driven by a ``BUFx12_ASAP7_75t_SL``, with the same name,
-driver, sink count and box as in r17. The cause of the 10.8 ps rise from r17's worst pin was not read; the
-routes of that net were not compared.
+driver, sink count and box as in r17. Its extracted capacitance is
+10.36 fF against 9.79 fF in r17 (each run's ``6_final.spef``). The cause of
+the 10.8 ps rise over r17's worst pin, which lay elsewhere, was not read
+further; the routes of that net were not compared.
 
 Own reports
 -----------
