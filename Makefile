@@ -169,11 +169,14 @@ ci: directed
 # Directed tests and proofs
 # The FIFO's write-side reset, the DELAY bounds against the model, the proofs that the
 # restructured CIC and NCO equal their earlier form, the timing loop's length and the delay-line
-# enables, and the ECO's check that threshold flavours share their geometry. Each also runs its
-# bad inputs.
-directed:
+# enables, the status counters' limits on the ECO's patched RTL, and the ECO's check that
+# threshold flavours share their geometry. Each also runs its bad inputs. The counters' bad input
+# is the frozen RTL, whose loss counters wrap.
+directed: eco-src
 	FLOW_HOME=$(FLOW_HOME) tests/eco/bad_family.sh
 	python3 tests/fifo/run_fifo_reset.py
+	python3 tests/counters/run_counters.py $(ECO_SRC)/rtl
+	python3 tests/counters/run_counters.py rtl --expect-wrapping-fails
 	python3 tests/delay_bounds/run_delay_bounds.py --jobs 2
 	python3 tests/equiv/run_equiv.py --self-test --jobs 2
 	STAGES=1 tests/timing_loop/extra_stage.sh
@@ -194,8 +197,14 @@ signoff: final views
 # chain of the final netlist (written without physical-only cells) and the four-state reset run.
 # Each corner and mode reads the one extracted SPEF that the flow writes. Every script's last
 # line is its verdict.
+# An ECO runs the same reports on its own database, extraction, activity and RTL by setting these.
 OWN := build/reports
 FINAL_ODB := $(RESULTS)/6_final.odb
+FINAL_SPEF := $(RESULTS)/6_final.spef
+FINAL_NETLIST := $(RESULTS)/6_final.v
+FINAL_CHAINS := $(RESULTS)/scan_chains.txt
+ACTIVITY := build/signoff/rxfe/activity/activity.tcl
+REPORT_RTL := rtl
 OPENROAD_OWN = openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: reports
@@ -204,11 +213,11 @@ reports:
 	@status=0; \
 	for corner in SS TT FF; do \
 		for mode in func shift; do \
-			ODB=$(FINAL_ODB) SPEF=$(RESULTS)/6_final.spef CORNER=$$corner MODE=$$mode OUT=$(OWN) \
+			ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) CORNER=$$corner MODE=$$mode OUT=$(OWN) \
 				$(OPENROAD_OWN) scripts/clock_report.tcl > $(OWN)/clock_$${corner}_$${mode}.log 2>&1 || status=1; \
 			echo "$$corner $$mode: $$(tail -n 1 $(OWN)/clock_$${corner}_$${mode}.log)"; \
 		done; \
-		ODB=$(FINAL_ODB) SPEF=$(RESULTS)/6_final.spef CORNER=$$corner MODE=func OUT=$(OWN) \
+		ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) CORNER=$$corner MODE=func OUT=$(OWN) \
 			$(OPENROAD_OWN) scripts/multicycle_hold.tcl > $(OWN)/multicycle_$$corner.log 2>&1 || status=1; \
 		echo "$$corner: $$(tail -n 1 $(OWN)/multicycle_$$corner.log)"; \
 	done; \
@@ -216,15 +225,15 @@ reports:
 	tail -n 1 $(OWN)/hold_ledger.log; \
 	ODB=$(FINAL_ODB) OUT=$(OWN) $(OPENROAD_OWN) scripts/cell_mix.tcl > $(OWN)/cell_mix.log 2>&1 || status=1; \
 	tail -n 1 $(OWN)/cell_mix.log; \
-	ODB=$(FINAL_ODB) SPEF=$(RESULTS)/6_final.spef ACTIVITY=build/signoff/rxfe/activity/activity.tcl OUT=$(OWN) \
+	ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) ACTIVITY=$(ACTIVITY) OUT=$(OWN) \
 		$(OPENROAD_OWN) scripts/power_split.tcl > $(OWN)/power_split.log 2>&1 || status=1; \
 	tail -n 1 $(OWN)/power_split.log; \
 	CHECK_DB=$(PLACED) $(OPENROAD_OWN) scripts/check_floorplan.tcl > $(OWN)/floorplan.log 2>&1 || status=1; \
 	tail -n 1 $(OWN)/floorplan.log; \
-	NETLIST=$(RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt BUILD_DIR=$(OWN)/scan_shift \
+	NETLIST=$(FINAL_NETLIST) CHAINS=$(FINAL_CHAINS) BUILD_DIR=$(OWN)/scan_shift \
 		scripts/scan_shift_sim.sh > $(OWN)/scan_shift.log 2>&1 || status=1; \
 	tail -n 1 $(OWN)/scan_shift.log; \
-	BUILD_DIR=$(OWN)/four_state scripts/four_state_sim.sh > $(OWN)/four_state.log 2>&1 || status=1; \
+	RTL_DIR=$(REPORT_RTL) BUILD_DIR=$(OWN)/four_state scripts/four_state_sim.sh > $(OWN)/four_state.log 2>&1 || status=1; \
 	tail -n 1 $(OWN)/four_state.log; \
 	exit $$status
 
@@ -238,3 +247,6 @@ reports-bad-inputs:
 	tests/four_state/bad_reset.sh
 	ODB=$(FINAL_ODB) SPEF=$(RESULTS)/6_final.spef CHAINS=$(RESULTS)/scan_chains.txt \
 		ACTIVITY=build/signoff/rxfe/activity/activity.tcl WORK=$(OWN)/views_bad_inputs tests/views/bad_inputs.sh
+
+# Functional ECOs on the signed-off database
+include $(wildcard eco/*.mk)
