@@ -349,3 +349,77 @@ P17 from the tree of r16 and r17.
        329.1 to 386.4 ps. Routed in r18: 289.6 to 346.3 ps at SS, extracted,
        inside the window (``scripts/clock_report.tcl`` in r18's ``make
        reports``); closed.
+
+Review of the loss-counter ECO plan
+-----------------------------------
+
+The plan for the loss-counter ECO on release 1.1 (commit e0d004c) was read
+with the same rule before its work began. Rows E1 to E5 are its faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The sign-off bench already has twelve runs, its maximum, and may not
+       reach inside the block, so a new saturation run or a preset counter
+       fails the design check. 65,535 dropped frames take about 2 x 10^8
+       cycles, so neither ``FRAMES_DROPPED`` nor ``MIDAMBLE_MISSES`` reaches
+       its top in any run, and a mutant restoring their wrap survives.
+     - high
+     - ``LOST_WORDS`` reaches 0xFFFF by traffic inside the ``clock_stop``
+       run. The frame counters' limits and ``FRAMES_SENT``'s wrap are tested
+       at unit level in ``make directed`` and shown failing on the frozen,
+       wrapping RTL.
+     - ``clock_stop`` with the ``lost_words`` case (the fault
+       ``eco/faults/lost_words_wrap.patch`` fails it), and
+       ``tests/counters/run_counters.py`` on the patched and the frozen RTL.
+   * - E2
+     - The patched copy's design description still names ``rtl/``, the
+       testbench and ``tests/cases`` from the project's root, and the
+       testbench builds its case path from the working directory, so the
+       bench, rtl, coverage and mutants checks read the frozen, wrapping RTL
+       and the old expected values.
+     - high
+     - Make writes the ECO's design description with every path inside the
+       copy (``eco/write_design.py``), and the testbench takes its case
+       folder by the plusarg ``+cases``.
+     - The ECO configuration's bench run, which reads
+       ``build/eco/src/tests/cases/lost_words``, and its rtl and mutants
+       checks on the patched RTL.
+   * - E3
+     - A gap is a 14-bit difference, so one outage of 16,384 words adds
+       nothing to ``LOST_WORDS`` and one of about 18,000 adds about 1,600.
+       The stated reason, that a stopped counter shows losses past its
+       range, is false for a single outage.
+     - medium
+     - The specification, the interface document and the integration notes
+       state the 2^14 limit, and the model and one bench case show it.
+     - ``clock_stop``'s last two outages of the ``lost_words`` case (16,384
+       words add 0, 18,000 add 1,616), compared with the model.
+   * - E4
+     - The counters clear on the core reset, whose synchroniser output roots
+       a buffer tree across the die. Copying cones by register name ties them
+       to that root, which then reroutes it with distant loads, on paths with
+       5.6 ps of setup margin.
+     - medium
+     - Each copied input joins the net that fed the swept cone at that place,
+       and the placed patch is timed on estimates before routing.
+     - The ECO record's timing on estimates before routing and its sign-off
+       slack after it.
+   * - E5
+     - The reports target reads release 1.1's placed database, sign-off
+       activity and the root RTL, so the ECO's figures would be release
+       1.1's. A new script matching ``flow/eco*.tcl`` would change release
+       1.1's ECO stamp and rerun its stages.
+     - medium
+     - ``make eco-reports`` runs the own reports on the ECO's database,
+       extraction, activity and patched RTL. The ECO's scripts lie in
+       ``eco/``, outside release 1.1's hashed inputs.
+     - The ECO's own reports, and a stage-stamp comparison showing release
+       1.1's stamps unchanged.

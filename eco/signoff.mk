@@ -1,0 +1,24 @@
+# ECO views, sign-off and own reports
+
+ECO_VIEWS := $(ECO_DIR)/views
+ECO_OWN := $(ECO_DIR)/reports
+COMMITTED_ECO_VIEWS := $(COMMITTED_VIEWS)
+
+# Write the hand-off views from the ECO's database
+.PHONY: eco-views eco-views-commit
+eco-views: $(ECO_RESULTS)/6_final.gds
+	RESULTS=$(ECO_RESULTS) CHAINS=$(RESULTS)/scan_chains.txt VIEWS_DIR=$(ECO_VIEWS) FLOW_HOME=$(FLOW_HOME) \
+		scripts/views/write_views.sh
+
+eco-views-commit: eco-views
+	@mkdir -p views/eco
+	cp $(addprefix $(ECO_VIEWS)/,$(COMMITTED_ECO_VIEWS)) views/eco/
+
+# Run the own reports on the ECO's database, extraction, workload activity and patched RTL.
+# The floorplan check reads release 1.1's placed database, which the ECO keeps.
+.PHONY: eco-reports
+eco-reports:
+	$(MAKE) --no-print-directory reports OWN=$(ECO_OWN) FINAL_ODB=$(ECO_RESULTS)/6_final.odb \
+		FINAL_SPEF=$(ECO_RESULTS)/6_final.spef FINAL_NETLIST=$(ECO_RESULTS)/6_final.v \
+		FINAL_CHAINS=$(RESULTS)/scan_chains.txt ACTIVITY=build/signoff/rxfe-eco/activity/activity.tcl \
+		REPORT_RTL=$(ECO_SRC)/rtl
