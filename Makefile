@@ -95,8 +95,34 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/route.hash | $(RESULTS)/4_cts.odb
 # follows the die's area, not the thread count: r14 on 6 threads took 2:42 with a peak of 48.95 GB
 # and r15 on 8 took 2:00 with 48.9 GB, both with a swap file (see the README).
 ROUTE_CORES ?= 8
+
+# Memory guard
+# Routing stops before the router starts when memory and swap together are under the router's
+# peak and a headroom, since the kernel would otherwise end it about an hour in. The peak is that
+# of runs r15 and r18, in the kB of /proc/meminfo over 10^6. The headroom is for the system and
+# the page cache: r12 was ended at 49.0 GB on a machine of 49.5 GB without swap.
+ROUTE_PEAK_GB := 48.9
+ROUTE_HEADROOM_GB := 4
+MEMINFO ?= /proc/meminfo
+ROUTE_MEMORY_CHECK = test -r $(MEMINFO) || { echo "Routing stopped: $(MEMINFO) cannot be read"; exit 1; }; \
+	awk -v peak='$(ROUTE_PEAK_GB)' -v headroom='$(ROUTE_HEADROOM_GB)' ' \
+	$$1 == "MemTotal:" && $$2 ~ /^[0-9]+$$/ { memory = $$2 } \
+	$$1 == "SwapTotal:" && $$2 ~ /^[0-9]+$$/ { swap = $$2 } \
+	END { \
+		if (peak !~ /^[0-9]+(\.[0-9]+)?$$/ || headroom !~ /^[0-9]+(\.[0-9]+)?$$/ || memory == "" || swap == "") { \
+			print "Routing stopped: no MemTotal and SwapTotal in $(MEMINFO), or ROUTE_PEAK_GB or ROUTE_HEADROOM_GB is not a number"; exit 1 } \
+		total = (memory + swap) / 1e6; \
+		if (total < peak + headroom) { \
+			printf "Routing stopped: memory and swap hold %.1f GB, under the router'"'"'s peak of %s GB and %s GB of headroom. Add a swap file (see the README, Tools).\n", total, peak, headroom; exit 1 } \
+		printf "Memory and swap hold %.1f GB, above the router'"'"'s peak of %s GB and %s GB of headroom\n", total, peak, headroom }' $(MEMINFO)
+
+.PHONY: route-memory
+route-memory:
+	@$(ROUTE_MEMORY_CHECK)
+
 route: $(RESULTS)/5_3_fillcell.odb
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+	@$(ROUTE_MEMORY_CHECK)
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	$(ORFS) do-5_3_fillcell do-5_route.sdc
 
@@ -149,22 +175,55 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # Checks
-# The CI run: the directed tests, model tests, the vectors against their generator, the sign-off command's
-# function checks, the flow through placement, the early sign-off run on the placed
-# database, the floorplan and scan check, and that check's supply-layer item failing on three
-# bad copies of the placed database.
+# CI runs three lanes at once, each with its own output folders and threads: the flow through
+# placement, the function checks and the directed tests. The early sign-off run, the floorplan
+# and scan check and its bad copies then read the placed database side by side. Every step
+# writes its output to build/checks/STEP.log and prints its time as it ends. A failing lane
+# leaves the others running, so that one CI run shows every failure.
 PLACED := $(RESULTS)/3_place.odb
+CHECKS := build/checks
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+FUNCTION_JOBS ?= 4
 
-.PHONY: ci signoff directed
-ci: directed
-	python3 tests/model/test_model.py
-	python3 tests/cases/gen_vectors.py
-	git diff --exit-code --stat -- tests/cases
-	signoff run signoff/rxfe.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci-function
-	$(MAKE) place
-	signoff run signoff/rxfe.toml --early $(PLACED) -j $(NUM_CORES) --out build/signoff/ci-early
-	CHECK_DB=$(PLACED) openroad -no_init -exit scripts/check_floorplan.tcl
-	ODB=$(PLACED) WORK=build/bad_grid tests/floorplan/bad_grid.sh
+# Run one step into its own log
+step = @mkdir -p $(CHECKS); start=$$(date +%s); echo "$(1): started"; \
+	$(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	echo "$(1) $$status $$seconds" >> $(CHECKS)/times.txt; \
+	if [ $$status -ne 0 ]; then \
+		echo "$(1): FAIL after $$seconds s, the end of $(CHECKS)/$(1).log:"; tail -n 30 $(CHECKS)/$(1).log; exit 1; \
+	fi; \
+	echo "$(1): passed in $$seconds s"
+
+.PHONY: ci ci-place ci-early ci-floorplan ci-bad-grid ci-function directed signoff
+ci:
+	@rm -rf $(CHECKS)
+	@echo "ci: flow on $(NUM_CORES) threads, function checks on $(FUNCTION_JOBS), directed tests on 2"
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -k -j 5 ci-early ci-floorplan ci-bad-grid ci-function directed || status=1; \
+	echo "ci: step times in seconds"; sort -k 3 -n -r $(CHECKS)/times.txt | awk '{ printf "  %-18s %6d%s\n", $$1, $$3, $$2 ? "  FAILED" : "" }'; \
+	echo "ci: $$([ $$status -eq 0 ] && echo PASS || echo FAIL) in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+ci-function: eco-src
+	$(call step,model,python3 tests/model/test_model.py)
+	$(call step,vectors,python3 tests/cases/gen_vectors.py)
+	$(call step,vectors_unchanged,git diff --exit-code --stat -- tests/cases)
+	$(call step,function,signoff run signoff/rxfe.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out build/signoff/ci-function)
+	$(call step,eco_function,signoff run signoff/rxfe_eco.toml --only design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/signoff/ci-eco-function)
+	$(call step,route_guard,tests/route/memory_guard.sh)
+
+# The flow's own make must not run its goals in parallel, so placement leaves the job server.
+ci-place:
+	$(call step,place,$(MAKE) --no-print-directory -j 1 place)
+
+ci-early: ci-place
+	$(call step,early,signoff run signoff/rxfe.toml --early $(PLACED) -j $(NUM_CORES) --out build/signoff/ci-early)
+
+ci-floorplan: ci-place
+	$(call step,floorplan,CHECK_DB=$(PLACED) openroad -no_init -exit scripts/check_floorplan.tcl)
+
+ci-bad-grid: ci-place
+	$(call step,bad_grid,ODB=$(PLACED) WORK=build/bad_grid tests/floorplan/bad_grid.sh)
 
 # Directed tests and proofs
 # The FIFO's write-side reset, the DELAY bounds against the model, the proofs that the
@@ -173,22 +232,24 @@ ci: directed
 # threshold flavours share their geometry. Each also runs its bad inputs. The counters' bad input
 # is the frozen RTL, whose loss counters wrap.
 directed: eco-src
-	FLOW_HOME=$(FLOW_HOME) tests/eco/bad_family.sh
-	python3 tests/fifo/run_fifo_reset.py
-	python3 tests/counters/run_counters.py $(ECO_SRC)/rtl
-	python3 tests/counters/run_counters.py rtl --expect-wrapping-fails
-	python3 tests/delay_bounds/run_delay_bounds.py --jobs 2
-	python3 tests/equiv/run_equiv.py --self-test --jobs 2
-	STAGES=1 tests/timing_loop/extra_stage.sh
-	tests/delay_line/stuck_enable.sh
+	$(call step,bad_family,FLOW_HOME=$(FLOW_HOME) tests/eco/bad_family.sh)
+	$(call step,fifo_reset,python3 tests/fifo/run_fifo_reset.py)
+	$(call step,counters,python3 tests/counters/run_counters.py $(ECO_SRC)/rtl)
+	$(call step,counters_frozen,python3 tests/counters/run_counters.py rtl --expect-wrapping-fails)
+	$(call step,delay_bounds,python3 tests/delay_bounds/run_delay_bounds.py --jobs 2)
+	$(call step,equiv,python3 tests/equiv/run_equiv.py --self-test --jobs 2)
+	$(call step,timing_loop,STAGES=1 tests/timing_loop/extra_stage.sh)
+	$(call step,stuck_enable,tests/delay_line/stuck_enable.sh)
 
 # Sign-off from the routed database
-# The full sign-off run and the project's own reports both run, and the target fails when
-# either fails.
-signoff: final views
+# Release 1.1 and the loss-counter ECO on its database are each signed off and measured by the
+# own reports. The target fails when any of the four fails.
+signoff: final views eco-final eco-views
 	@status=0; \
 	signoff run signoff/rxfe.toml -j $(NUM_CORES) --out build/signoff/rxfe || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
+	signoff run signoff/rxfe_eco.toml -j $(NUM_CORES) --out build/signoff/rxfe-eco || status=1; \
+	$(MAKE) --no-print-directory eco-reports || status=1; \
 	exit $$status
 
 # Own reports

@@ -28,7 +28,7 @@ ECO_SAT_PATCH_INPUTS = $(ECO_SAT_START)/1_2_yosys.v $(ECO_SAT_SYNTH) $(ECO_SAT_S
 	$(ECO_SAT_START)/6_final.sdc eco/cone_diff.py eco/netlist.py eco/cone_patch.tcl flow/cts_wire_rc.tcl
 ECO_SAT_SETTINGS = $(ECO_SAT_REGISTERS) $(ECO_SAT_PREFIX) $(ECO_SAT_SLEW_MARGIN) $(ECO_SAT_PLATFORM)
 
-$(ECO_SAT_STAMPS)/patch.hash: eco-synth FORCE
+$(ECO_SAT_STAMPS)/patch.hash: eco-synth FORCE | $(RESULTS)/6_final.gds
 	@mkdir -p $(ECO_SAT_STAMPS)
 	@{ for file in $(sort $(ECO_SAT_PATCH_INPUTS)); do echo "$$file"; cat "$$file"; done; \
 		echo '$(ECO_SAT_SETTINGS)'; } | sha256sum > $@.new

@@ -119,7 +119,7 @@ puts "hold_ledger: [dict size $domain] registers, gates and macros assigned to c
 
 # Collect the fan-in of a net back to registers and ports
 # The tags are launch:CLOCK for a register, adc for the ADC bus ports, scan for scan_in and
-# scan_en, port for other inputs and undriven for a net without a driver.
+# scan_en, port:NAME for other inputs and undriven for a net without a driver.
 set fanin_memo [dict create]
 proc fanin_tags {net} {
   global fanin_memo domain
@@ -140,7 +140,7 @@ proc fanin_tags {net} {
       } elseif {[regexp {^(scan_in\[|scan_en$)} $name]} {
         set tags scan
       } else {
-        set tags port
+        set tags port:$name
       }
     }
     iterm {
@@ -195,12 +195,21 @@ proc fanout_domains {net} {
 # Find the hold cells
 # The flow's hold repair names its buffers hold<N>. Their total is counted here on its own,
 # and again below through the chains, so that a buffer the chains miss shows up in the sum.
+# The standard-cell area is sign-off's cell area: logic and tie cells, without macros, well
+# taps, fillers and decaps. The taps are summed apart so that the two figures can be matched.
 set hold [dict create]
 set hold_total_area 0.0
 set cell_area 0.0
-set physical_types {CORE_SPACER}
+set tap_area 0.0
+set tap_count 0
+set physical_types {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
+    set tap_area [expr {$tap_area + [area_of $inst]}]
+    incr tap_count
+    continue
+  }
   if {[$master isBlock] || [$master getType] in $physical_types || [regexp {^(FILLER|DECAP)} [$master getName]]} {
     continue
   }
@@ -240,6 +249,13 @@ proc hold_ports {inst} {
 #   SRAM pins      a load is a macro input pin
 #   clk_cfg        the source's fan-in launches in one of clk_cfg and clk_core and the
 #   crossing       loads capture in the other
+#   register       the source's fan-in holds an AXI4-Lite input (s_axil_*), timed
+#   ports          against clk_cfg
+#   stream ready   the source's fan-in holds m_axis_tready, timed against clk_core
+#   adc_dclk       the source's fan-in launches in one of adc_dclk and clk_core and the
+#   crossing       loads capture in the other (the sample FIFO's synchronisers)
+#   one domain     none of the above, and the source's fan-in launches in a clock that
+#                  also captures at the loads, so the hold is against that clock's own skew
 #   other          every chain that can be traced and meets none of the above
 # A cell that meets several origins is counted under the first, and the others go into the
 # ledger's also column and the summary's table of shared cells.
@@ -247,8 +263,11 @@ proc hold_ports {inst} {
 # load cannot be classified and fails the check.
 set ledger {}
 set unclassified {}
-array set origin_count {scan 0 adc 0 sram 0 cfg_crossing 0 other 0}
-array set origin_area {scan 0.0 adc 0.0 sram 0.0 cfg_crossing 0.0 other 0.0}
+set origin_names {scan adc sram cfg_crossing register_ports stream_ready adc_crossing one_domain other}
+foreach origin $origin_names {
+  set origin_count($origin) 0
+  set origin_area($origin) 0.0
+}
 set shared_count {}
 set shared_area {}
 proc hold_children {inst} {
@@ -370,6 +389,26 @@ proc classify {inst source_tags source_ok} {
       || ("launch:clk_core" in $source_tags && "clk_cfg" in $capture)} {
     lappend origins cfg_crossing
   }
+  if {[lsearch -glob $source_tags port:s_axil_*] >= 0} {
+    lappend origins register_ports
+  }
+  if {"port:m_axis_tready" in $source_tags} {
+    lappend origins stream_ready
+  }
+  if {("launch:adc_dclk" in $source_tags && "clk_core" in $capture)
+      || ("launch:clk_core" in $source_tags && "adc_dclk" in $capture)} {
+    lappend origins adc_crossing
+  }
+
+  # Count hold within one clock only when nothing above applies
+  if {![llength $origins]} {
+    foreach clock {clk_core clk_cfg adc_dclk} {
+      if {"launch:$clock" in $source_tags && $clock in $capture} {
+        lappend origins one_domain
+        break
+      }
+    }
+  }
   if {![llength $origins]} {
     lappend origins other
   }
@@ -442,7 +481,9 @@ foreach row $ledger {
 close $csv
 puts "hold_ledger: wrote $csv_path"
 
-set labels {scan "scan shift" adc "ADC bus" sram "SRAM pins" cfg_crossing "clk_cfg crossing" other other}
+set labels {scan "scan shift" adc "ADC bus" sram "SRAM pins" cfg_crossing "clk_cfg crossing"
+  register_ports "register ports" stream_ready "stream ready" adc_crossing "adc_dclk crossing"
+  one_domain "one domain" other other}
 set sum_count 0
 set sum_area 0.0
 set summary_path [file join $out_dir hold_ledger.txt]
@@ -465,7 +506,14 @@ set line [format "%-18s %8d %12.2f" "all hold cells" $hold_total $hold_total_are
 puts $summary $line
 puts "hold_ledger: $line"
 set share [expr {100.0 * $hold_total_area / $cell_area}]
-puts $summary [format "Standard-cell area %.1f um2, of which hold cells %.2f%%." $cell_area $share]
+set line [format "Standard-cell area %.1f um2 (logic and tie cells, as sign-off's cell area), of which hold cells %.2f%%." \
+  $cell_area $share]
+puts $summary $line
+puts "hold_ledger: $line"
+set line [format "Left out: macros, fillers, decaps and %d well taps of %.1f um2 (%.1f um2 with the taps)." \
+  $tap_count $tap_area [expr {$cell_area + $tap_area}]]
+puts $summary $line
+puts "hold_ledger: $line"
 
 # Explain the rule and list the cells that serve more than one origin
 set rule {
@@ -473,7 +521,12 @@ set rule {
   "scan shift (an SI or SE pin, a lockup latch or scan_out among its loads, or scan_in or"
   "scan_en in the source's fan-in), ADC bus (adc_data or adc_valid in the fan-in), SRAM pins"
   "(a macro input among its loads), clk_cfg crossing (launched in one of clk_cfg and clk_core"
-  "and captured in the other), other. Loads are seen through buffers and inverters."
+  "and captured in the other), register ports (an s_axil input in the fan-in), stream ready"
+  "(m_axis_tready in the fan-in), adc_dclk crossing (launched in one of adc_dclk and clk_core"
+  "and captured in the other), one domain (none of these, launched and captured in the same"
+  "clock), other. Loads are seen through buffers and inverters. Hold between adc_dclk and"
+  "clk_core is a false path, so the adc_dclk crossing cells answer another check of the same"
+  "flops, such as scan_clk's in the flow mode."
 }
 puts $summary ""
 foreach line $rule {
@@ -510,5 +563,6 @@ result ledger_sum [expr {$sum_count == $hold_total && abs($sum_area - $hold_tota
   [format "origins sum to %d cells and %.2f um2, against %d cells and %.2f um2 in the database" \
     $sum_count $sum_area $hold_total $hold_total_area]
 result hold_area [expr {$share < 10.0}] \
-  [format "hold cells take %.2f um2, %.2f%% of %.1f um2 of standard cells, limit 10%%" $hold_total_area $share $cell_area]
+  [format "hold cells take %.2f um2, %.2f%% of %.1f um2 of standard cells without taps, limit 10%%" \
+    $hold_total_area $share $cell_area]
 finish

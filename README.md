@@ -47,15 +47,18 @@ What is closed and what is open, against the specification:
 ## RTL freeze
 
 The RTL is frozen from commit 060f3ef, which split the CIC block sum and the
-NCO odd phase after run r06 missed setup there. A later RTL change needs a
-reason from a report, a review row or a failing test (specification, RTL
-freeze). The frozen outline, from the synthesized area with scan flops and
-taps at 54% and 1.61:1, is a 293.922 x 184.680 um die with a
-289.602 x 180.360 um core (run r08). The frozen RTL met setup after
-placement, reached -26.7 ps at global route with no overflow (runs r10 and
-r12) and -3.7 ps after detailed routing (r12). The routed figures below come
-from run r12's pre-ECO copy where a row names it, and from run r06, which is
-older than the freeze, elsewhere.
+NCO odd phase after run r06 missed setup there, and no RTL file has changed
+since. A later RTL change needs a reason from a report, a review row or a
+failing test (specification, RTL freeze). The frozen outline, from the
+synthesized area with scan flops and taps at 54% and 1.61:1, is a
+293.922 x 184.680 um die with a 289.602 x 180.360 um core (run r08).
+
+The frozen RTL met setup after placement (+0.8 ps, run r10). In release 1.1
+(run r18) it reached -5.2 ps after the clock tree's repair and -23.7 ps at
+global route with no overflow, still on the CIC. After detailed routing the
+ECO's extraction read -6.3 ps on two endpoints, and seven threshold swaps
+brought the block to setup +5.6 ps and hold +3.9 ps at sign-off. Every
+routed figure in the targets below comes from r18 after that ECO.
 Coverage and mutants run in CI on every landing.
 
 ## Targets and results
@@ -75,7 +78,7 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | `clk_core` insertion | 250 to 350 ps at every sink | 289.6 to 346.3 ps at SS, routed and extracted, with the 5% late derate and the ports' BUFx4 driving cell, SRAM clock pins included (r17: 318.7 to 384.6 ps); `clk_cfg` 303.8 to 316.9 ps; hand-off Liberty clock tree path 237.7 to 305.5 ps | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), `scripts/clock_report.tcl` in its `make reports` | met |
 | Skew | 80 ps within each domain; `clk_cfg` mean within 15 ps of `clk_core`'s | `clk_core` 56.7 ps, `clk_cfg` 13.1 ps, `adc_dclk` 20.4 ps at SS; `clk_cfg` mean 2.6 ps from `clk_core`'s; `scan_clk` in shift 61.5 ps (52.1 at TT, 50.8 at FF) | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), `scripts/clock_report.tcl` in its `make reports` | met |
 | Clock-pin slew | 60 ps at TT | 58.7 ps, 0 of 14,707 pins over (r17: 47.9 ps) | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), sign-off `clocks` | met |
-| Hold buffers | under 10% of standard-cell area | 4,886 cells, 1.65% of cell area (3,548 of them on scan shift paths) | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), `scripts/hold_ledger.tcl` in its `make reports` | met |
+| Hold buffers | under 10% of standard-cell area | 4,886 cells, 1.66% of the 21,466.3 um2 of standard cells, the area that sign-off reports, which leaves out macros, well taps, fillers and decaps (1.65% of 21,591.3 um2 with the taps, as `make reports` printed it); by origin: scan shift 3,548, SRAM pins 785, `clk_cfg` crossing 179, ADC bus 123, AXI4-Lite inputs 63, `m_axis_tready` 4, `adc_dclk` crossing 20, hold within one clock 164 | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), `scripts/hold_ledger.tcl` with its origin groups, run again on that final database | met |
 | SLVT share | at most 35% of cells | 7.50% of cells (6.98% of area) | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), `scripts/cell_mix.tcl` in its `make reports` | met |
 | Utilization | 54% at global placement, 1.6:1 outline, 52 to 56% of the frozen outline at synthesis | 53.76% at global placement, 54.5% at synthesis, core 289.6 x 180.4 um (1.61:1) | r10 (99fe0db); r18's placement (flow as at e0d004c) is the same database and `scripts/check_floorplan.tcl` in its `make reports` read 53.76% | met |
 | Multicycle hold | a hold check beside each multicycle exception | the status snapshot's setup 2 / hold 1 pair: hold +58.9 ps at SS, +37.7 ps at TT, +26.4 ps at FF; setup +1,546.5 ps at SS; the snapshot's own assertion checks that it changes only at coincident edges | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), `scripts/multicycle_hold.tcl` in its `make reports` | met |
@@ -136,20 +139,41 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model tests, checks that the committed vectors regenerate
-unchanged, runs `signoff run signoff/rxfe.toml --only lock,design,bench,coverage,mutants`,
-takes the design through global and detailed placement, runs
-`signoff run --early` on the placed database, holds it to the floorplan
-and scan targets with `scripts/check_floorplan.tcl`, and shows that check's
-supply-layer item failing on three bad copies of the placed database
-(`tests/floorplan/bad_grid.sh`).
+It runs three lanes at once, each with its own output folders and threads.
+The flow lane takes the design through global and detailed placement on
+`NUM_CORES` threads. Three checks then read the placed database side by
+side: `signoff run --early`, `scripts/check_floorplan.tcl`, which holds it
+to the floorplan and scan targets, and `tests/floorplan/bad_grid.sh`, which
+shows that check's supply-layer item failing on three bad copies of the
+database. The function lane runs the model tests, checks that the committed
+vectors regenerate unchanged, runs `signoff run signoff/rxfe.toml --only
+lock,design,bench,coverage,mutants` on `FUNCTION_JOBS` threads (default 4)
+and shows `make route` stopping on bad memory figures
+(`tests/route/memory_guard.sh`). The third lane is `make directed`. Every
+step writes its output to `build/checks/STEP.log` and prints its time when
+it ends. A failing lane leaves the others running, and `make ci` ends with
+a table of the step times and its verdict.
+
+CI aims at 20 minutes. One `.ci/run` from a clean clone of the tree that
+introduced the lanes, with an empty HOME, at `NUM_CORES=8` and under
+`nice -n 10` beside other work on the project's machine, took 1,383 seconds
+(23 minutes). When the same checks ran one after another they took 2,340
+seconds (landing of a15c31a). The flow lane sets the time:
+
+| Lane | Steps, in seconds | Lane, in seconds |
+|---|---|---|
+| Flow | placement 1,200 (synthesis 435, floorplan 72, placement 689), then side by side the early sign-off run 183, the floorplan and scan check 159 and its bad copies 167 | 1,383 |
+| Function | model tests 5, vectors 10, sign-off function checks 242 on 4 threads, route memory guard under 1 | 257 |
+| Directed | timing loop 115, delay-line enables 58, CIC and NCO proofs 34, `DELAY` bounds 8, FIFO reset 4, threshold families under 1 | 219 |
 
 Other targets:
 
 | Command | Result |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | one stage each, redone only when its inputs' content changes |
-| `make directed` | the directed tests and proofs (FIFO write-side reset, `DELAY` bounds, CIC and NCO proofs, timing loop with an extra stage, delay-line enables), each with its bad inputs |
+| `make directed` | the directed tests and proofs (FIFO write-side reset, `DELAY` bounds, CIC and NCO proofs, timing loop with an extra stage, delay-line enables), each with its bad inputs, logged into `build/checks` |
+| `make route-memory` | the check that `make route` makes before the router starts: memory and swap together (`MemTotal` plus `SwapTotal` in `/proc/meminfo`) must reach the router's 48.9 GB peak of runs r15 and r18 (`ROUTE_PEAK_GB`, in kB over 10^6 as the run records count). On the project's machine `MemTotal` alone gives 49.5 GB and passes, but the router was ended there at 49.0 GB without swap (r12), so keep the swap file of Tools |
+| `tests/route/memory_guard.sh` | shows `make route` stopping before the router on six bad memory inputs, in a scratch copy whose flow is replaced by `echo`; `make ci` runs it |
 | `make views`, `make views-commit` | the hand-off views from the routed database into `build/views`, and the committed ones into `views/` |
 | `make grt` | the flow to global routing, to read overflow and slack before detailed routing |
 | `make signoff` | every stage from a clean checkout to GDS, then the full `signoff run` and `make reports` |
@@ -230,8 +254,9 @@ are not closed:
   scan output buffering. r14's full sign-off ran on a database that went
   through both, and its `equiv`, `structure`, `rtl` and `gatesim` checks
   passed; no database placed before the fix has been through it since.
-- CI runs `make directed` as well. It passed at the landing of a15c31a in
-  2,340 seconds (about 39 minutes), over the 20 minutes it aims at.
+- CI takes 23 minutes (see Use), over the 20 minutes it aims at. Synthesis
+  and placement alone take 20 of them on 8 threads, and every other check
+  already runs beside them or reads their database side by side.
 
 - One mutant of the last sign-off mutation run (29 of 30, at 6f3125d)
   survives: the shadow registers' load in the first cycle of a core reset.
