@@ -640,7 +640,9 @@ foreach drive $drives {
 }
 
 # Sweep the old cells without loads
+set swept {}
 foreach inst [dict keys $dead] {
+  lappend swept [plain [$inst getName]]
   foreach iterm [concat [signal_iterms $inst INPUT] [signal_iterms $inst OUTPUT]] {
     if {[$iterm getNet] ne "NULL"} {
       dict set lost [$iterm getNet] 1
@@ -1205,12 +1207,16 @@ close $stream
 set stream [open [file join $out_dir eco_removed_nets.txt] w]
 puts $stream [join [lsort $destroyed] \n]
 close $stream
+set stream [open [file join $out_dir eco_removed_cells.txt] w]
+puts $stream [join [lsort $swept] \n]
+close $stream
 set stream [open [file join $out_dir eco_inputs.txt] w]
 foreach connection $connections {
   puts $stream [join $connection "  "]
 }
 close $stream
-puts "cone_patch: wrote eco_placed.odb, eco_placed.sdc, eco_nets.txt, eco_removed_nets.txt and eco_inputs.txt in $out_dir"
+puts "cone_patch: wrote eco_placed.odb, eco_placed.sdc, eco_nets.txt, eco_removed_nets.txt, eco_removed_cells.txt\
+  and eco_inputs.txt in $out_dir"
 
 puts "cone_patch: cells added [llength $added_insts] ([llength $new_cells] copied, [llength $ties] ties,\
   [llength $repair_insts] repair buffers, [llength $taps] taps)"

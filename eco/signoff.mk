@@ -22,3 +22,9 @@ eco-reports:
 		FINAL_SPEF=$(ECO_RESULTS)/6_final.spef FINAL_NETLIST=$(ECO_RESULTS)/6_final.v \
 		FINAL_CHAINS=$(RESULTS)/scan_chains.txt ACTIVITY=build/signoff/rxfe-eco/activity/activity.tcl \
 		REPORT_RTL=$(ECO_SRC)/rtl
+
+# Write the frozen table's exceptions from the cells that the patch swept
+.PHONY: eco-frozen
+eco-frozen: $(ECO_SAT_FLOW)/eco_placed.odb
+	python3 eco/write_frozen.py $(ECO_SAT_FLOW)/eco_removed_cells.txt $(ECO_SAT_START)/6_final.odb \
+		signoff/rxfe_eco.frozen.toml
