@@ -183,6 +183,7 @@ clean-flow:
 PLACED := $(RESULTS)/3_place.odb
 CHECKS := build/checks
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+ECO_FUNCTION_CHECKS := design,bench,coverage,mutants
 FUNCTION_JOBS ?= 4
 
 # Run one step into its own log
@@ -209,7 +210,7 @@ ci-function: eco-src
 	$(call step,vectors,python3 tests/cases/gen_vectors.py)
 	$(call step,vectors_unchanged,git diff --exit-code --stat -- tests/cases)
 	$(call step,function,signoff run signoff/rxfe.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out build/signoff/ci-function)
-	$(call step,eco_function,signoff run signoff/rxfe_eco.toml --only design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/signoff/ci-eco-function)
+	$(call step,eco_function,signoff run signoff/rxfe_eco.toml --only $(ECO_FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out build/signoff/ci-eco-function)
 	$(call step,route_guard,tests/route/memory_guard.sh)
 
 # The flow's own make must not run its goals in parallel, so placement leaves the job server.
