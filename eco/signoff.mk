@@ -28,3 +28,13 @@ eco-reports:
 eco-frozen: $(ECO_SAT_FLOW)/eco_placed.odb
 	python3 eco/write_frozen.py $(ECO_SAT_FLOW)/eco_removed_cells.txt $(ECO_SAT_START)/6_final.odb \
 		signoff/rxfe_eco.frozen.toml
+
+# Draw the ECO's layout with the new cells in red and the swept ones in blue
+.PHONY: eco-picture
+eco-picture: $(ECO_RESULTS)/6_final.gds
+	ODB=$(ECO_RESULTS)/6_final.odb PREFIX=$(ECO_SAT_PREFIX) REMOVED=$(ECO_SAT_FLOW)/eco_removed_cells.txt \
+		START=$(ECO_SAT_START)/6_final.odb OUT=$(ECO_SAT_FLOW)/patch_cells.txt \
+		openroad -no_init -exit eco/patch_cells.tcl
+	klayout -b -rd gds=$(ECO_RESULTS)/6_final.gds -rd cells=$(ECO_SAT_FLOW)/patch_cells.txt \
+		-rd out=$(ECO_SAT_FLOW)/eco_patch.png -rd layers="40/0 50/0 60/0 70/0" \
+		-rd layer_properties=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -r eco/patch_picture.py
