@@ -1,7 +1,7 @@
 # ECO views, sign-off and own reports
 
-ECO_VIEWS := $(ECO_DIR)/views
-ECO_OWN := $(ECO_DIR)/reports
+ECO_VIEWS = $(ECO_DIR)/views
+ECO_OWN = $(ECO_DIR)/reports
 COMMITTED_ECO_VIEWS := $(COMMITTED_VIEWS)
 
 # Write the hand-off views from the ECO's database
