@@ -37,4 +37,4 @@ eco-picture: $(ECO_RESULTS)/6_final.gds
 		openroad -no_init -exit eco/patch_cells.tcl
 	klayout -b -rd gds=$(ECO_RESULTS)/6_final.gds -rd cells=$(ECO_SAT_FLOW)/patch_cells.txt \
 		-rd out=$(ECO_SAT_FLOW)/eco_patch.png -rd layers="40/0 50/0 60/0 70/0" \
-		-rd layer_properties=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -r eco/patch_picture.py
+		-rd layer_properties=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -r scripts/gds_picture.py
