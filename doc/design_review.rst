@@ -376,9 +376,13 @@ with the same rule before its work began. Rows E1 to E5 are its faults.
        run. The frame counters' limits and ``FRAMES_SENT``'s wrap are tested
        at unit level in ``make directed`` and shown failing on the frozen,
        wrapping RTL.
-     - ``clock_stop`` with the ``lost_words`` case (the fault
-       ``eco/faults/lost_words_wrap.patch`` fails it), and
-       ``tests/counters/run_counters.py`` on the patched and the frozen RTL.
+     - ``clock_stop`` with the ``lost_words`` case, which reads 0xFFFF where
+       a wrapping counter reads 3 and passes in r19's sign-off; the fault
+       ``eco/faults/lost_words_wrap.patch`` fails it (``faults`` 1 of 1).
+       ``tests/counters/run_counters.py`` passes on the patched RTL and
+       fails on the frozen RTL for the three saturating counters, in
+       ``make directed``. The mutation run on the patched RTL left no
+       survivor in the frame writer or the frame sync; closed.
    * - E2
      - The patched copy's design description still names ``rtl/``, the
        testbench and ``tests/cases`` from the project's root, and the
@@ -390,8 +394,8 @@ with the same rule before its work began. Rows E1 to E5 are its faults.
        copy (``eco/write_design.py``), and the testbench takes its case
        folder by the plusarg ``+cases``.
      - The ECO configuration's bench run, which reads
-       ``build/eco/src/tests/cases/lost_words``, and its rtl and mutants
-       checks on the patched RTL.
+       ``build/eco/src/tests/cases/lost_words``, and its rtl, coverage and
+       mutants checks on the patched RTL, all passed in r19; closed.
    * - E3
      - A gap is a 14-bit difference, so one outage of 16,384 words adds
        nothing to ``LOST_WORDS`` and one of about 18,000 adds about 1,600.
@@ -401,7 +405,7 @@ with the same rule before its work began. Rows E1 to E5 are its faults.
      - The specification, the interface document and the integration notes
        state the 2^14 limit, and the model and one bench case show it.
      - ``clock_stop``'s last two outages of the ``lost_words`` case (16,384
-       words add 0, 18,000 add 1,616), compared with the model.
+       words add 0, 18,000 add 1,616), compared with the model; closed.
    * - E4
      - The counters clear on the core reset, whose synchroniser output roots
        a buffer tree across the die. Copying cones by register name ties them
@@ -410,8 +414,11 @@ with the same rule before its work began. Rows E1 to E5 are its faults.
      - medium
      - Each copied input joins the net that fed the swept cone at that place,
        and the placed patch is timed on estimates before routing.
-     - The ECO record's timing on estimates before routing and its sign-off
-       slack after it.
+     - r19's timing on estimates before routing: setup +103.1 ps through the
+       new cells and +30.3 ps through the changed nets, +5.6 ps overall.
+       Sign-off after routing read +0.04 ps overall, on a matched-filter
+       path among the new cells, not on a reset or ``frame_position``
+       branch; closed, with the margin listed as a known gap.
    * - E5
      - The reports target reads release 1.1's placed database, sign-off
        activity and the root RTL, so the ECO's figures would be release
@@ -421,5 +428,6 @@ with the same rule before its work began. Rows E1 to E5 are its faults.
      - ``make eco-reports`` runs the own reports on the ECO's database,
        extraction, activity and patched RTL. The ECO's scripts lie in
        ``eco/``, outside release 1.1's hashed inputs.
-     - The ECO's own reports, and a stage-stamp comparison showing release
-       1.1's stamps unchanged.
+     - ``make eco-reports`` on r19, every report passing. The seven stage
+       stamps computed again at 2957f39 equal r18's (synthesis 61b0509f to
+       final 74d9d2fd); closed.

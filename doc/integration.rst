@@ -17,6 +17,27 @@ drop below come from run r14, whose floorplan, pins and grid r18 shares.
 Sign-off read the same drop on both (1.36% on ``VDD``, 0.99% on ``VSS``),
 and 160.09 mW on r14 against 158.71 mW on r18.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with one functional ECO on its routed database.
+The loss counters ``LOST_WORDS`` (0xC4), ``FRAMES_DROPPED`` (0xCC) and
+``MIDAMBLE_MISSES`` (0xD0) stop at 0xFFFF instead of wrapping, so a reading
+of 0xFFFF tells you that the losses since the last core reset passed the
+counter's range. ``FRAMES_SENT`` (0xC8) still wraps. ``LOST_WORDS`` counts
+each gap in the 14-bit ADC word count modulo 2^14, so a single outage of
+16,384 words adds nothing and one of 18,000 words adds 1,616. If your system
+can lose that many words at once, it needs another way to detect the outage.
+
+The ECO changed cells inside the block only. The ports, pins, outline,
+power grid and clock tree are those of release 1.1, and every kept cell is
+in its old place. Its views are written by ``make eco-views`` from run r19
+and committed under ``views/eco/``, with the same names as those of release
+1.1 under ``views/``. Use ``views/eco/`` for release 1.2. The figures in
+the sections below are release 1.1's. On r19 the project's clock report
+reads ``clk_core`` at 290.5 to 347.9 ps at SS (r18: 289.6 to 346.3 ps), and
+sign-off reads 158.7 mW and the same drop as on r18.
+
 Views
 -----
 

@@ -1,10 +1,71 @@
 Topminnow-RXFE release notes
 ============================
 
+Release 1.2
+-----------
+
+**State: released at 9eb8221.** Release 1.2 is release 1.1 with one
+functional ECO on its routed database. ``LOST_WORDS``, ``FRAMES_DROPPED`` and
+``MIDAMBLE_MISSES`` stop at 0xFFFF instead of wrapping, and ``FRAMES_SENT``
+still wraps. ``LOST_WORDS`` still counts each gap modulo 2^14, so a single
+outage of 16,384 words adds nothing (integration notes, Release 1.2).
+
+Commit of record
+~~~~~~~~~~~~~~~~
+
+The commit of record is 9eb8221. Its database is run r19
+(``runs/r19_eco.rst``), the loss-counter ECO on r18's routed database, which
+is release 1.1's. The frozen RTL, flow and release 1.1's configuration are
+unchanged. The change lives in ``eco/``, and its sign-off configuration is
+``signoff/rxfe_eco.toml``. On r19's build at 9eb8221, ``signoff run
+signoff/rxfe_eco.toml --release`` said SIGNOFF PASS with 31 checks
+passed, including ``rebuilt`` (7 of 7 views equal), ``record`` (18 of 18
+figures within tolerance of the first run's), ``frozen`` and ``goals``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off on r19)
+     - Value
+   * - Setup, worst over SS, TT and FF in both modes
+     - +0.04 ps (SS, ``func``, a matched-filter multiplier path)
+   * - Hold, worst
+     - +4.4 ps (FF, ``shift``, ``s_axil_wdata[25]``); +5.5 ps in ``func``
+   * - Clock-pin slew at TT
+     - 58.7 ps, 0 of 14,707 pins over 60 ps
+   * - Static IR drop
+     - 1.36% on VDD, 0.99% on VSS
+   * - Power on the workload at TT
+     - 158.7 mW
+   * - Standard-cell area
+     - 21,472.1 um2
+   * - ``clk_core`` insertion at SS (project's clock report)
+     - 290.5 to 347.9 ps, window 250 to 350 ps
+   * - ECO size
+     - 269 cells added, 210 removed, 0 moved, 839 nets rerouted
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Function: the three loss counters stop at 0xFFFF. The patch
+  (``eco/saturating_counters.patch``) also carries the model, the bench's
+  ``lost_words`` case in the ``clock_stop`` run, and the specification,
+  interface and integration text. Unit benches in ``make directed`` test
+  the frame counters' limits and ``FRAMES_SENT``'s wrap, which no bench run
+  reaches, and fail on release 1.1's RTL.
+- Layout: the 48 counter bits' cones were copied into the routed database
+  and the old cones swept. No register, clock gate, scan connection, port or
+  kept cell changed or moved. The LEF is byte for byte release 1.1's.
+- Margins that fell: setup from +5.6 to +0.04 ps, on a matched-filter
+  multiplier path whose launching register lies among the new cells (at
+  99.0, 131.5 um). The detailed router moves neighbouring wires too, and 839
+  nets were rerouted against the 483 that the ECO cleared. The path's nets
+  were not compared one by one with r18's. Hold rose from +3.9 to +4.4 ps.
+
 Release 1.1
 -----------
 
-**State: released at e0d004c.** Release 1.1 is the block signed off by
+**State: released at e0d004c, replaced by release 1.2.** Release 1.1 is the block signed off by
 ``signoff run signoff/rxfe.toml --release`` with the verdict SIGNOFF PASS,
 and the first on which the project's own reports meet every target of the
 specification, the ``clk_core`` insertion window included.

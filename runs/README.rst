@@ -178,6 +178,15 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - 0 router violations in 1:31:22 on 8 threads; sign-off routing, DRC and LVS met
      - 21,466.3 after the ECO; 179 slew and 218 setup buffers inserted at global route
      - ``r18_gate_split_grt.rst``, ``r18_release.rst``
+   * - r19
+     - the loss-counter ECO on r18's routed database: the patched copy synthesized, 48 registers' cones copied (269 cells added, 210 swept, none moved), routed incrementally to 0 violations, final stage, views, sign-off and the own reports (``signoff/rxfe_eco.toml``); release 1.2 (commit 9eb8221)
+     - +5.6 on estimates before routing (+103.1 through the new cells); sign-off +0.04
+     - 0 on estimates; sign-off 0
+     - +38.5 on estimates at SS; sign-off +4.4 at FF in shift
+     - 0 (483 nets routed globally)
+     - 2,236, 446, 320 and 0 router violations in four iterations (57:59 on 8 threads, peak 48.9 GB); sign-off routing, DRC and LVS met
+     - 21,472.1
+     - ``r19_eco.rst``
    * - r18 thread probe
      - detailed routing of r18's global-route database on 4 threads, stopped at 40% of the first iteration, to compare memory with r18's 8 threads
      - not read
