@@ -279,6 +279,19 @@ incremental worst-slack and total-slack result in the timer after
 ``replace_cell`` amid path queries. No path and no parasitics are missing,
 and reading the SPEF again forces a full update.
 
+Release 1.1's configuration
+---------------------------
+
+``signoff/rxfe.toml`` now takes the settings that it shares with the ECO's
+configuration from ``signoff/rxfe.common.toml``. Run at 9eb8221 with ``-j 3``
+on r18's database in the same build, it still passed with release 1.1's
+figures (setup +5.62 ps, hold +3.89 ps, 158.71 mW):
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rxfe: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
 Not done or not checked
 -----------------------
 

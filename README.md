@@ -13,36 +13,43 @@ is one flat level, `rxfe`, implemented in ASAP7 for 1.0 GHz at the SS corner
 
 ![Routed layout of run r18, M4 to M7](runs/r18_routed.png)
 
-**Status: SIGNOFF PASS on run r18, a complete run from a clean clone, with
-every target of the specification met.** Run r18 (`runs/r18_release.rst`)
-took a clean clone of ae44323 from synthesis to GDS. Its flow inputs equal
-those of the release commit e0d004c, which adds only its views and figures.
-It routed to no violation in 1:31:22 of detailed routing on 8 threads, and
-the threshold-swap ECO kept every wire. Sign-off on its GDS said **SIGNOFF
-PASS** on the first run (28 checks passed): setup +5.6 ps and hold +3.9 ps
-at worst over SS, TT and FF in both modes, clock-pin slew 58.7 ps at TT
-(limit 60), no data slew pin over, IR drop 1.36%, DRC, LVS, routing and the
-equivalence and gate-level checks. Figures are in `runs/signoff.csv`. The
-project's own reports (`make reports`) all pass, among them the `clk_core`
-insertion window (289.6 to 346.3 ps at SS against 250 to 350), which release
-1.0 (run r17) missed. `signoff run --release` on e0d004c said **SIGNOFF
-PASS** too (29 checks passed, `record` within tolerance of the first run),
-so r18 is **release 1.1** (`doc/release_notes.rst`).
+**Status: release 1.2, SIGNOFF PASS on run r19, with every target of the
+specification met.** Release 1.2 is release 1.1 (run r18) with one
+functional ECO, made as a script on r18's routed database: the loss
+counters `LOST_WORDS`, `FRAMES_DROPPED` and `MIDAMBLE_MISSES` stop at 0xFFFF
+instead of wrapping (`runs/r19_eco.rst`). The frozen RTL and flow stay as
+they are, so `make signoff` still rebuilds release 1.1, and the ECO's RTL,
+model, bench and document changes are one patch in `eco/` that make applies
+to a copy. The ECO added 269 cells, removed 210, moved none and rerouted 839
+nets, with 0 router violations. Sign-off on its GDS
+(`signoff/rxfe_eco.toml`) passed every check: setup +0.04 ps and hold
++4.4 ps at worst over SS, TT and FF in both modes, clock-pin slew 58.7 ps at
+TT (limit 60), IR drop 1.36%, DRC, LVS, routing, `frozen` (ports, pins,
+outline, clock tree and placement kept), `equiv` against the resynthesized
+patched netlist and `rtl` against the patched RTL. The project's own reports
+on the ECO's database (`make eco-reports`) all pass, among them the
+`clk_core` window (290.5 to 347.9 ps at SS against 250 to 350).
+`signoff run signoff/rxfe_eco.toml --release` on 9eb8221 said **SIGNOFF
+PASS** (31 checks passed, `rebuilt` and `record` included), so r19 is
+**release 1.2** (`doc/release_notes.rst`). Release 1.1's own configuration,
+`signoff/rxfe.toml`, now with the settings it shares with the ECO in
+`signoff/rxfe.common.toml`, still says SIGNOFF PASS on r18's database at
+9eb8221 (29 checks passed, `record` 18 of 18 against release 1.1's figures).
 
 What is closed and what is open, against the specification:
 
-- Met on a routed block, sign-off (r18): setup and hold at SS, TT and FF in
+- Met on a routed block, sign-off (r19): setup and hold at SS, TT and FF in
   both modes; clock-pin slew; data slew and capacitance; static IR drop;
   DRC; LVS; routing; the equivalence, RTL match, structure and gate-level
-  checks; power; the size bar.
-- Met on a routed block, the project's reports (r18): the `clk_core` and
-  `clk_cfg` windows, the `clk_cfg` match (2.6 ps), the spread in each
-  domain and `scan_clk`'s spread in shift (61.5 ps), hold cells, SLVT share,
+  checks; power; the size bar; the ECO's frozen table and goals.
+- Met on a routed block, the project's reports (r19): the `clk_core` and
+  `clk_cfg` windows, the `clk_cfg` match (3.7 ps), the spread in each
+  domain and `scan_clk`'s spread in shift (59.6 ps), hold cells, SLVT share,
   multicycle hold, scan shift and the four-state reset run.
 - Met before layout: throughput, testbench, coverage, mutants, utilization.
 - Open (`signoff/pending`), neither a target nor a sign-off check: detailed
-  routing needs about 49 GB, so the machine needs a swap file (see Tools),
-  and the ECO's rerouting repair stops on this block.
+  routing, the ECO's included, needs about 49 GB, so the machine needs a
+  swap file (see Tools).
 
 ## RTL freeze
 
@@ -58,7 +65,8 @@ The frozen RTL met setup after placement (+0.8 ps, run r10). In release 1.1
 global route with no overflow, still on the CIC. After detailed routing the
 ECO's extraction read -6.3 ps on two endpoints, and seven threshold swaps
 brought the block to setup +5.6 ps and hold +3.9 ps at sign-off. Every
-routed figure in the targets below comes from r18 after that ECO.
+routed figure in the targets below comes from r19, the loss-counter ECO on
+r18's database, which changes the RTL only through the patch in `eco/`.
 Coverage and mutants run in CI on every landing.
 
 ## Targets and results
@@ -68,28 +76,28 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput | at least 0.600 symbols per `clk_core` cycle | 0.600 | sign-off `bench` (`workload` run) at 060f3ef | met |
-| Testbench | 12 runs pass on the RTL | 12 of 12 | sign-off `bench` at 060f3ef | met |
-| Coverage | 90% of lines and branches | 98.6% of lines, 98.0% of branches | sign-off `coverage` at 060f3ef | met |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 (96.7%), 20 of 20 in control logic, the survivor listed below | sign-off `mutants` at 6f3125d | met |
+| Testbench | 12 runs pass on the RTL | 12 of 12 on the patched RTL, `clock_stop` taking `LOST_WORDS` to 0xFFFF; 12 of 12 at 060f3ef | sign-off `bench` of `signoff/rxfe_eco.toml` in r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221) | met |
+| Coverage | 90% of lines and branches | 98.6% of lines, 97.6% of branches on the patched RTL (98.0% of branches at 060f3ef) | sign-off `coverage` in r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221) | met |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 (96.7%), 20 of 20 in control logic on the patched RTL, the survivor listed below | sign-off `mutants` in r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221) | met |
 | Size | bar: 300,000 cells | 159,312 cells, 145,113 logic cells | r10 synthesis (99fe0db) | met |
 | Setup at SS, placed | worst slack no worse than -50 ps | +0.8 ps after the placement repair; -0.2 ps after the tree; -26.7 ps at global route | r10 (99fe0db) | met placed |
-| Setup, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes, worst +5.6 ps at SS in func | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), sign-off `slack` | met |
-| Hold, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes; worst +3.9 ps at FF in shift (`s_axil_wdata[25]`), +5.1 ps in func; from a scan input +9.1 ps at SS in shift | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), sign-off `slack` | met |
-| `clk_core` insertion | 250 to 350 ps at every sink | 289.6 to 346.3 ps at SS, routed and extracted, with the 5% late derate and the ports' BUFx4 driving cell, SRAM clock pins included (r17: 318.7 to 384.6 ps); `clk_cfg` 303.8 to 316.9 ps; hand-off Liberty clock tree path 237.7 to 305.5 ps | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), `scripts/clock_report.tcl` in its `make reports` | met |
-| Skew | 80 ps within each domain; `clk_cfg` mean within 15 ps of `clk_core`'s | `clk_core` 56.7 ps, `clk_cfg` 13.1 ps, `adc_dclk` 20.4 ps at SS; `clk_cfg` mean 2.6 ps from `clk_core`'s; `scan_clk` in shift 61.5 ps (52.1 at TT, 50.8 at FF) | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), `scripts/clock_report.tcl` in its `make reports` | met |
-| Clock-pin slew | 60 ps at TT | 58.7 ps, 0 of 14,707 pins over (r17: 47.9 ps) | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), sign-off `clocks` | met |
-| Hold buffers | under 10% of standard-cell area | 4,886 cells, 1.66% of the 21,466.3 um2 of standard cells, the area that sign-off reports, which leaves out macros, well taps, fillers and decaps (1.65% of 21,591.3 um2 with the taps, as `make reports` printed it); by origin: scan shift 3,548, SRAM pins 785, `clk_cfg` crossing 179, ADC bus 123, AXI4-Lite inputs 63, `m_axis_tready` 4, `adc_dclk` crossing 20, hold within one clock 164 | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), `scripts/hold_ledger.tcl` with its origin groups, run again on that final database | met |
-| SLVT share | at most 35% of cells | 7.50% of cells (6.98% of area) | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), `scripts/cell_mix.tcl` in its `make reports` | met |
+| Setup, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes, worst +0.04 ps at SS in func on a matched-filter multiplier path (r18: +5.6 ps) | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), sign-off `slack` | met |
+| Hold, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes; worst +4.4 ps at FF in shift (`s_axil_wdata[25]`), +5.5 ps in func; from a scan input +9.5 ps at SS in shift | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), sign-off `slack` | met |
+| `clk_core` insertion | 250 to 350 ps at every sink | 290.5 to 347.9 ps at SS, routed and extracted, with the 5% late derate and the ports' BUFx4 driving cell, SRAM clock pins included (r18: 289.6 to 346.3 ps); `clk_cfg` 303.8 to 316.8 ps | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), `scripts/clock_report.tcl` in its `make eco-reports` | met |
+| Skew | 80 ps within each domain; `clk_cfg` mean within 15 ps of `clk_core`'s | `clk_core` 57.5 ps, `clk_cfg` 13.0 ps, `adc_dclk` 21.1 ps at SS; `clk_cfg` mean 3.7 ps from `clk_core`'s; `scan_clk` in shift 59.6 ps (52.6 at TT, 51.2 at FF) | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), `scripts/clock_report.tcl` in its `make eco-reports` | met |
+| Clock-pin slew | 60 ps at TT | 58.7 ps, 0 of 14,707 pins over | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), sign-off `clocks` | met |
+| Hold buffers | under 10% of standard-cell area | 4,886 cells, 1.66% of the 21,472.1 um2 of standard cells, the area that sign-off reports, which leaves out macros, well taps, fillers and decaps; by origin: scan shift 3,548, SRAM pins 785, `clk_cfg` crossing 179, ADC bus 123, AXI4-Lite inputs 63, `m_axis_tready` 4, `adc_dclk` crossing 20, hold within one clock 164 | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), `scripts/hold_ledger.tcl` in its `make eco-reports` | met |
+| SLVT share | at most 35% of cells | 7.52% of cells (7.00% of area) | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), `scripts/cell_mix.tcl` in its `make eco-reports` | met |
 | Utilization | 54% at global placement, 1.6:1 outline, 52 to 56% of the frozen outline at synthesis | 53.76% at global placement, 54.5% at synthesis, core 289.6 x 180.4 um (1.61:1) | r10 (99fe0db); r18's placement (flow as at e0d004c) is the same database and `scripts/check_floorplan.tcl` in its `make reports` read 53.76% | met |
-| Multicycle hold | a hold check beside each multicycle exception | the status snapshot's setup 2 / hold 1 pair: hold +58.9 ps at SS, +37.7 ps at TT, +26.4 ps at FF; setup +1,546.5 ps at SS; the snapshot's own assertion checks that it changes only at coincident edges | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), `scripts/multicycle_hold.tcl` in its `make reports` | met |
-| Routing | no overflow, no marker | no overflow at global route, 0 router violations (1:31:22 on 8 threads); sign-off `routing` 6 of 6 items, 0 opens of 159,808 nets | r18 flow logs; r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), sign-off `routing` | met |
-| Data slew and load | 0.32 ns slew at every corner, the Liberty load limits | 0 pins over; worst slew 0.262 ns at FF | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), sign-off `electrical` | met |
-| Static IR drop | 3% per rail | 1.36% on VDD, 0.99% on VSS | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), sign-off `ir` | met |
-| DRC | no class beyond a stock block's | passed (3 of 3 items) | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), sign-off `drc` | met |
-| LVS | every pin on its net | passed (7 of 7 items) | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), sign-off `lvs` | met |
-| Power | reported | 158.7 mW on the workload at TT (sign-off); the own split reads 158.6 mW: macros 94.4, combinational 32.0, sequential 21.9, clock 10.4 (clock gates and the trees behind them 75.1% of it), with 2.7 mW of leakage across the groups; sign-off `power` passed its items | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), sign-off `power` and `scripts/power_split.tcl` | met |
-| Scan | every chain shifts | 16 of 16 chains on the final netlist (919 or 920 flops each) | r18 after the threshold-swap ECO (clean clone of ae44323; flow as at e0d004c), `scripts/scan_shift_sim.sh` in its `make reports` | met |
-| Reset | no unknown control output after reset | 13 of 13 checks on the RTL | r18 (RTL and scripts as at e0d004c), `scripts/four_state_sim.sh` in its `make reports` | met |
+| Multicycle hold | a hold check beside each multicycle exception | the status snapshot's setup 2 / hold 1 pair: hold +61.9 ps at SS, +39.7 ps at TT, +28.1 ps at FF; setup +1,540.0 ps at SS; the snapshot's own assertion checks that it changes only at coincident edges | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), `scripts/multicycle_hold.tcl` in its `make eco-reports` | met |
+| Routing | no overflow, no marker | the ECO's 483 cleared nets and 73 kept nets that met a pin off its access points rerouted to 0 violations in 4 iterations (57:59 on 8 threads); sign-off `routing` 6 of 6 items, 0 opens of 159,867 nets | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), `eco/eco_route.tcl` and sign-off `routing` | met |
+| Data slew and load | 0.32 ns slew at every corner, the Liberty load limits | 0 pins over; worst slew 0.304 ns at SS on a new cell's pin (`eco_sat_midamble_misses_cell23/B2`) | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), sign-off `electrical` | met |
+| Static IR drop | 3% per rail | 1.36% on VDD, 0.99% on VSS | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), sign-off `ir` | met |
+| DRC | no class beyond a stock block's | passed (3 of 3 items) | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), sign-off `drc` | met |
+| LVS | every pin on its net | passed (7 of 7 items) | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), sign-off `lvs` | met |
+| Power | reported | 158.7 mW on the workload at TT (sign-off); the own split reads 158.7 mW: macros 94.4, combinational 32.0, sequential 21.9, clock 10.4, with 2.7 mW of leakage across the groups | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), sign-off `power` and `scripts/power_split.tcl` | met |
+| Scan | every chain shifts | 16 of 16 chains on the final netlist (919 or 920 flops each) | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), `scripts/scan_shift_sim.sh` in its `make eco-reports` | met |
+| Reset | no unknown control output after reset | 13 of 13 checks on the patched RTL | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), `scripts/four_state_sim.sh` in its `make eco-reports` | met |
 
 ## Repository
 
@@ -98,11 +106,12 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | `rtl/` | SystemVerilog RTL, one module per file, and the project's own SRAM models in `rtl/macro_models/` |
 | `tb/` | The self-checking top-level testbench |
 | `model/` | The bit-exact Python reference model and the test-signal generator |
-| `tests/` | Model tests (`tests/model/`), the generated test vectors with their generator (`tests/cases/`), and the bad-input tests of the own reports (`tests/scripts/`, `tests/scan/`, `tests/four_state/`) |
+| `tests/` | Model tests (`tests/model/`), the generated test vectors with their generator (`tests/cases/`), the unit benches of the status counters' limits (`tests/counters/`), the memory guard's bad inputs (`tests/route/`) and the bad-input tests of the own reports (`tests/scripts/`, `tests/scan/`, `tests/four_state/`) |
 | `constraints/` | The SDC for the `func`, `shift` and flow modes |
 | `flow/` | The flow's settings and Tcl scripts: synthesis, scan, floorplan, macros, pins, power grid, placement, clock tree |
 | `scripts/` | The project's own reports (clock insertion and skew, hold ledger, cell flavours, multicycle hold, floorplan and scan check, scan shift and four-state simulations) and the layout pictures |
-| `signoff/` | The sign-off configuration, the specification's limits and the list of open items |
+| `eco/` | The loss-counter ECO on release 1.1's database: its RTL, model, bench and document patch, the make targets and the scripts that synthesize the patched copy, copy the changed cones, route, and draw and prove the patch |
+| `signoff/` | The sign-off configurations of release 1.1 (`rxfe.toml`) and of the ECO (`rxfe_eco.toml`, with its generated frozen table), the settings they share, the specification's limits and the list of open items |
 | `doc/` | Specification, interface, implementation plan, integration notes and design review |
 | `runs/` | The table of runs and a record of each run that decided something |
 
@@ -128,7 +137,8 @@ Give the machine a swap file of 32 GB before `make route` or `make eco`:
 
 and run nothing else beside detailed routing. `make route` and the ECO's
 routing step run on `ROUTE_CORES` threads, pinned at 8 (r18: 1:40:46, peak
-48.9 GB with the swap file). A probe with 4 threads on r18's database
+48.9 GB with the swap file), and `make eco-route` on `ECO_SAT_ROUTE_CORES`,
+also 8 (r19: 57:59, peak 48.9 GB). A probe with 4 threads on r18's database
 (`runs/r18_route_threads.rst`) held only 0.7 to 0.9 GB less than 8 threads
 at the same points of the first iteration, so fewer threads do not remove
 the need for the swap file.
@@ -147,61 +157,68 @@ to the floorplan and scan targets, and `tests/floorplan/bad_grid.sh`, which
 shows that check's supply-layer item failing on three bad copies of the
 database. The function lane runs the model tests, checks that the committed
 vectors regenerate unchanged, runs `signoff run signoff/rxfe.toml --only
-lock,design,bench,coverage,mutants` on `FUNCTION_JOBS` threads (default 4)
-and shows `make route` stopping on bad memory figures
+lock,design,bench,coverage,mutants` on `FUNCTION_JOBS` threads (default 4),
+then the design, bench, coverage and mutants checks of
+`signoff/rxfe_eco.toml` on the ECO's patched copy, and shows `make route` stopping on bad memory figures
 (`tests/route/memory_guard.sh`). The third lane is `make directed`. Every
 step writes its output to `build/checks/STEP.log` and prints its time when
 it ends. A failing lane leaves the others running, and `make ci` ends with
 a table of the step times and its verdict.
 
-CI aims at 20 minutes. One `.ci/run` from a clean clone of the tree that
-introduced the lanes, with an empty HOME, at `NUM_CORES=8` and under
-`nice -n 10` beside other work on the project's machine, took 1,383 seconds
-(23 minutes). When the same checks ran one after another they took 2,340
-seconds (landing of a15c31a). The flow lane sets the time:
+CI aims at 20 minutes. One `.ci/run` from a clean clone of c161067, with an
+empty HOME, at `NUM_CORES=8` and under `nice -n 10` beside two sign-off runs
+on the project's machine, took 1,365 seconds (23 minutes). When the checks
+ran one after another they took 2,340 seconds (landing of a15c31a). The flow
+lane sets the time:
 
 | Lane | Steps, in seconds | Lane, in seconds |
 |---|---|---|
-| Flow | placement 1,200 (synthesis 435, floorplan 72, placement 689), then side by side the early sign-off run 183, the floorplan and scan check 159 and its bad copies 167 | 1,383 |
-| Function | model tests 5, vectors 10, sign-off function checks 242 on 4 threads, route memory guard under 1 | 257 |
-| Directed | timing loop 115, delay-line enables 58, CIC and NCO proofs 34, `DELAY` bounds 8, FIFO reset 4, threshold families under 1 | 219 |
+| Flow | placement 1,221 (synthesis, floorplan and placement), then side by side the early sign-off run 144, the floorplan and scan check 125 and its bad copies 136 | about 1,365 |
+| Function | model tests 6, vectors 10, release 1.1's function checks 268 and the ECO's 272 on 4 threads, route memory guard under 1 | 556 |
+| Directed | timing loop 130, delay-line enables 63, CIC and NCO proofs 36, `DELAY` bounds 11, counters on the patched and the frozen RTL 7 and 6, FIFO reset 4, threshold families under 1 | 257 |
 
 Other targets:
 
 | Command | Result |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | one stage each, redone only when its inputs' content changes |
-| `make directed` | the directed tests and proofs (FIFO write-side reset, `DELAY` bounds, CIC and NCO proofs, timing loop with an extra stage, delay-line enables), each with its bad inputs, logged into `build/checks` |
-| `make route-memory` | the check that `make route` makes before the router starts: memory and swap together (`MemTotal` plus `SwapTotal` in `/proc/meminfo`) must reach the router's 48.9 GB peak of runs r15 and r18 (`ROUTE_PEAK_GB`, in kB over 10^6 as the run records count). On the project's machine `MemTotal` alone gives 49.5 GB and passes, but the router was ended there at 49.0 GB without swap (r12), so keep the swap file of Tools |
-| `tests/route/memory_guard.sh` | shows `make route` stopping before the router on six bad memory inputs, in a scratch copy whose flow is replaced by `echo`; `make ci` runs it |
+| `make directed` | the directed tests and proofs (FIFO write-side reset, the status counters' limits on the patched RTL, `DELAY` bounds, CIC and NCO proofs, timing loop with an extra stage, delay-line enables), each with its bad inputs (the counters' is the frozen RTL), logged into `build/checks` |
+| `make route-memory` | the check that `make route` and `make eco-route` make before the router starts: memory and swap together (`MemTotal` plus `SwapTotal` in `/proc/meminfo`) must reach the router's 48.9 GB peak of runs r15 and r18 (`ROUTE_PEAK_GB`, in kB over 10^6 as the run records count) and 4 GB of headroom (`ROUTE_HEADROOM_GB`), since r12 was ended at 49.0 GB on this machine's 49.5 GB without swap |
+| `tests/route/memory_guard.sh` | shows `make route` stopping before the router on seven bad memory inputs, this machine's memory without swap among them, in a scratch copy whose flow is replaced by `echo`; `make ci` runs it |
 | `make views`, `make views-commit` | the hand-off views from the routed database into `build/views`, and the committed ones into `views/` |
 | `make grt` | the flow to global routing, to read overflow and slack before detailed routing |
-| `make signoff` | every stage from a clean checkout to GDS, then the full `signoff run` and `make reports` |
+| `make signoff` | release 1.1 from a clean checkout to GDS and views, then the ECO to its GDS and views, both `signoff run` configurations and both sets of own reports |
+| `make eco-src` | the patched copy `build/eco/src` (the tracked files with `eco/saturating_counters.patch` applied) and the ECO's design description `build/eco/design.json`, whose paths all lie in the copy |
+| `make eco-synth`, `make eco-patch` | the copy's synthesis with the flow's settings, and the cone copy into release 1.1's routed database (`build/eco/flow/eco_placed.odb`), which prints its estimate from the netlists first |
+| `make eco-timing`, `make eco-equiv` | the placed patch timed at SS on release 1.1's SPEF and placement estimates, and the proof that the copied cones equal the patched netlist's, with its failing case |
+| `make eco-route`, `make eco-final` | the ECO's incremental routing (needs the swap file), then the flow's final stage and GDS merge as the variant `eco` |
+| `make eco-views`, `make eco-views-commit` | release 1.2's views into `build/eco/views`, and the committed ones into `views/eco/` |
+| `make eco-reports`, `make eco-picture`, `make eco-frozen` | the own reports on the ECO's database, extraction, activity and patched RTL; the layout with the patch's cells marked; the generated frozen table `signoff/rxfe_eco.frozen.toml` |
 | `make reports` | the project's own reports on the final database, into `build/reports` |
 | `make reports-bad-inputs` | shows each own report failing on a bad input |
 | `tests/floorplan/bad_grid.sh` | shows the floorplan check's supply-layer item failing on three bad copies of the placed database (a 1.0 um M7 strap, M7 straps over a quarter of the core, a supply pin on M8); `make ci` runs it |
 | `python3 tests/cases/gen_vectors.py` | regenerates the test vectors |
 | `python3 tests/model/test_model.py` | the model tests |
 
-`make signoff` from a clean checkout takes about four to five hours on the
-project's machine (15 cores). Run r18, a clean clone taken through the same
-stages, took 77 minutes from synthesis to global route on 4 threads, 1:41
-for `make route` on 8 (1:31:22 of it detailed routing), 7 minutes for the
-ECO (threshold swaps only), 7 for the final stage, 11 for the views, 33 for
-sign-off with `-j 11` and 23 for the own reports on 4 threads. Detailed
-routing peaked at 48.9 GB, so the machine needs the swap file above. r18
-ran as `make grt NUM_CORES=4`, `make route`, `make eco`, `make final` and
-`make views-commit` in one build folder, followed by sign-off and `make
-reports`, and not as one `make signoff` command.
+`make signoff` from a clean checkout runs as one command at the default 8
+threads, with the swap file of Tools. A rebuild of release 1.1 that way, in
+a clean clone of 35c1616, gave SIGNOFF PASS with r18's figures (setup
++5.62 ps, hold +3.89 ps, the same seven threshold swaps) in 4 h 31 min, 1:47
+of it detailed routing, so the earlier advice to run `make grt NUM_CORES=4`
+first is not needed. The ECO's part was timed in run r19, one target at a
+time in one build folder:
 
-To rebuild release 1.1 and its views, check out e0d004c in an empty folder,
-give the machine the swap file, and run `make grt NUM_CORES=4`, then `make
-signoff` and `make views-commit`. The views land in `build/views`, and the
-committed ones in `views/` must come out unchanged within sign-off's
-`rebuilt` tolerance. r17 (8 threads) and r18 (4 threads) wrote the same
-floorplan and placement databases; whether the tree and global-route stages
-give the same result on 8 threads as on 4 has not been compared. Release 1.0
-is rebuilt the same way from 1ad8939, with `make signoff` alone.
+| Part | Time on the project's machine |
+|---|---|
+| Patched copy, its synthesis, the patch, its timing and its proof | 12 min |
+| ECO routing on 8 threads (peak 48.9 GB) | 58 min |
+| Final stage and GDS | 7 min |
+| Views | 11 min |
+| `signoff run signoff/rxfe_eco.toml` with `-j 11` | 32 min |
+| `make eco-reports` on 4 threads | 22 min |
+
+The whole command therefore takes about 7 hours. `make signoff` itself has
+not been run as one command with the ECO in it.
 
 `NUM_CORES` sets the thread count of every flow stage (default 8), and
 `ROUTE_CORES` that of detailed routing and the ECO (default 8).
@@ -214,25 +231,27 @@ are not closed:
 - Detailed routing needs more than the machine's 48 GB (see Tools). Run r12's
   router was ended by the kernel at 49.0 GB in its first iteration and
   finished only with a swap file.
-- The ECO stage runs in four sessions (`flow/eco_extract.tcl`,
-  `eco_repair.tcl`, `eco_route.tcl`, `eco_finish.tcl`). By default it makes
-  only threshold swaps (`flow/eco_threshold.tcl`) and keeps every wire, so
-  what the swaps cannot mend stays a miss (r14: hold -0.0 ps, 72 pins over
-  the slew limit; r15: hold -0.9 ps on the flow's extraction, which sign-off
-  read as +0.3 ps). The rerouting repair (`ECO_ROUTE_REPAIR=1`) was shown to
-  work end to end only on the platform's small test design (21 hold buffers,
-  264 nets rerouted to no violation); on this block its router stopped with
-  DRT-1231 in r12, r13 and r14. A one-session form failed there: the
-  extractor rewrote the wires in memory, and the router then found nets open
-  that no edit had touched (DRT-0206). The repair times every unchanged net
-  on its extracted parasitics and a changed net on placement estimates, and
-  the router routes the new nets without global-route guides.
-- After its threshold swaps the ECO prints a setup figure of about
-  -4,000 ps before it reads the SPEF again (r15, r16 and r18; not r14 or
-  r17). The cause has not been found. The ECO judges the figure after the
-  second reading, which on r15 and r18 equalled sign-off's setup at SS.
-- The `clk_core` window is met on r18 with 3.7 ps to spare at the latest
-  sink (289.6 to 346.3 ps at SS, with the constraints' 5% derate and the
+- Release 1.1's own ECO stage (`flow/eco_extract.tcl`, `eco_repair.tcl`,
+  `eco_route.tcl`, `eco_finish.tcl`) keeps its threshold swaps by default,
+  and its rerouting repair (`ECO_ROUTE_REPAIR=1`) still retries on DRT-1231
+  instead of avoiding it, because any edit of `flow/eco*.tcl` would change
+  that stage's stamp and move release 1.1's database. The cause of DRT-1231
+  is now known (`runs/r19_eco.rst`): a kept wire that the last routing pass
+  split at a worker's edge can end on an M2 pin bar of a scan flop beyond
+  the pin's access points. `eco/eco_route.tcl` finds such wires and routes
+  their nets again, and the loss-counter ECO routed with it to 0 violations
+  without a stop. Release 1.1's stage has not been run with that step.
+- Release 1.1's ECO printed a setup figure of about -4,000 ps after its
+  threshold swaps, before it read the SPEF again (r15, r16 and r18). A replay
+  of its sequence on r18's database gave -4,032.4 ps again, while
+  `report_worst_slack`, `report_tns` and every register's `slack_max` read
+  +5.62 ps and 0 at the same point, and no net lost its parasitics. The
+  figure is a stale incremental worst-slack and total-slack result in the
+  timer after `replace_cell` amid path queries, and the second reading of
+  the SPEF forces a full update. The ECO judges only the figure after that
+  reading, which equalled sign-off's.
+- The `clk_core` window is met on r19 with 2.1 ps to spare at the latest
+  sink (290.5 to 347.9 ps at SS; r18 289.6 to 346.3 ps, with the constraints' 5% derate and the
   ports' BUFx4 driving cell). Four earlier attempts missed it (r07 to r17;
   r15's 381.7 ps was the best of them). What closed it is design review row
   P17: the matched filter's clock gate split into four and the frame sync's
@@ -245,10 +264,23 @@ are not closed:
   cell, gives `clk_core`'s clock tree path as 237.7 to 305.5 ps at SS; the
   target is judged on the report's figure. A planned tree (r11) was later
   still and is kept beside its record, not in the flow.
-- Margins on r18 are narrow: clock-pin slew 58.7 ps of its 60 ps limit at
-  TT, on a leaf net of the derotator whose name, driver and sinks are those
-  of r17, where the worst pin read 47.9 ps elsewhere; the cause of the rise
-  was not read. Hold is +3.9 ps at FF in shift.
+- Margins on r19 are narrow. Setup is +0.04 ps at SS in func, on a
+  matched-filter multiplier path whose launching register lies among the
+  ECO's new cells (r18: +5.6 ps); that path's nets were not compared one by
+  one with r18's. Clock-pin slew is 58.7 ps of its 60 ps limit at TT, on a
+  leaf net of the derotator whose name, driver and sinks are those of r17,
+  where the worst pin read 47.9 ps elsewhere; the cause of the rise was not
+  read. Hold is +4.4 ps at FF in shift. A new cell's input
+  (`eco_sat_midamble_misses_cell23/B2`) has the worst data slew, 0.304 ns
+  of 0.32 at SS.
+- The ECO's new cells for `FRAMES_DROPPED` and `MIDAMBLE_MISSES` lie along a
+  line from x = 40 to 246 um (`runs/r19_eco_patch.png`), between the
+  counters' registers and the sources of their enables, because each cell
+  is aimed at the pins that it connects. Four repair buffers and two branch
+  taps mend the slews that this gives on the estimates.
+- `make signoff` has not been run as one command since the ECO joined it.
+  r19 ran the ECO's targets one at a time in a clone whose `build/flow` held
+  r18's results.
 - The ECO's last step gives every port net its port's name (r14: 9 nets),
   a safety net for databases placed before the placement hook's fix of the
   scan output buffering. r14's full sign-off ran on a database that went
@@ -256,10 +288,11 @@ are not closed:
   passed; no database placed before the fix has been through it since.
 - CI takes 23 minutes (see Use), over the 20 minutes it aims at. Synthesis
   and placement alone take 20 of them on 8 threads, and every other check
-  already runs beside them or reads their database side by side.
+  already runs beside them or reads their database side by side. Its time
+  was measured beside two sign-off runs, not on an idle machine.
 
-- One mutant of the last sign-off mutation run (29 of 30, at 6f3125d)
-  survives: the shadow registers' load in the first cycle of a core reset.
+- One mutant of the sign-off mutation runs (29 of 30, at 6f3125d and on the
+  patched RTL in r19) survives: the shadow registers' load in the first cycle of a core reset.
   It is not equivalent, since a `TIMING_STEP` read early in a core reset
   after an uncommitted `TIMING_RATE` write returns the old rate one cycle
   longer, but the specification leaves that read undefined (Resets), so no
