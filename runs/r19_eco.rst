@@ -299,3 +299,11 @@ Not done or not checked
 - The stand-in route was not finished (see Routing).
 - Hold at FF was not read on the placed patch, only after routing.
 - Setup's fall to +0.04 ps was not traced net by net.
+- No route of this block without the pin scan was run, so the stop that
+  the scan prevents rests on the probes of r18's database and on two of
+  r12 to r14's stopped pins, not on a reproduced stop.
+- The scan compares a wire's contacts with the access points stored for each
+  cell type and pin, not for each placed instance, so it can miss a few.
+- The ECO's antenna rounds found nothing to repair, but the kit has no
+  antenna rules (sign-off's ``antenna`` is not applicable), so that step is
+  not tested here.
