@@ -163,9 +163,11 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.hash | $(RESULTS)/5_route.odb
 # in a session of its own. The committed ones are copied into views/ by views-commit.
 COMMITTED_VIEWS := rxfe.lef rxfe_SS.lib rxfe_TT.lib rxfe_FF.lib rxfe_func.sdc rxfe_shift.sdc rxfe_scan.rst
 
+WRITE_VIEWS = RESULTS=$(RESULTS) VIEWS_DIR=$(VIEWS) FLOW_HOME=$(FLOW_HOME) scripts/views/write_views.sh
+
 .PHONY: views-commit
 views: $(RESULTS)/6_final.gds
-	RESULTS=$(RESULTS) VIEWS_DIR=$(VIEWS) FLOW_HOME=$(FLOW_HOME) scripts/views/write_views.sh
+	$(WRITE_VIEWS)
 
 views-commit: views
 	@mkdir -p views
@@ -243,14 +245,37 @@ directed: eco-src
 	$(call step,stuck_enable,tests/delay_line/stuck_enable.sh)
 
 # Sign-off from the routed database
-# Release 1.1 and the loss-counter ECO on its database are each signed off and measured by the
-# own reports. The target fails when any of the four fails.
-signoff: final views eco-final eco-views
-	@status=0; \
-	signoff run signoff/rxfe.toml -j $(NUM_CORES) --out build/signoff/rxfe || status=1; \
-	$(MAKE) --no-print-directory reports || status=1; \
-	signoff run signoff/rxfe_eco.toml -j $(NUM_CORES) --out build/signoff/rxfe-eco || status=1; \
-	$(MAKE) --no-print-directory eco-reports || status=1; \
+# Release 1.1 is built to its final stage, and then the ECO is patched, timed, proved and routed
+# on its database. Each detailed route needs most of the machine's memory, so nothing runs beside
+# them. Release 1.1's views, sign-off and own reports then run beside the ECO's final stage,
+# views, sign-off and own reports, on RELEASE_CORES and NUM_CORES threads. Release 1.1's side
+# calls no target with stamps, so that only one side hashes the stages' inputs. Each side logs
+# to build/signoff/SIDE.log and prints each step's verdict and time. The target fails when any
+# step fails.
+RELEASE_CORES ?= 4
+
+# Run one step of a side into the side's log
+side_step = start=$$(date +%s); echo "$(1): $(2) started"; \
+	if $(3) >> build/signoff/$(1).log 2>&1; then \
+		echo "$(1): $(2) passed in $$(( ($$(date +%s) - start) / 60 )) min"; \
+	else \
+		echo "$(1): $(2) FAILED after $$(( ($$(date +%s) - start) / 60 )) min, see build/signoff/$(1).log"; status=1; \
+	fi
+
+signoff: final eco-timing eco-equiv eco-route
+	@mkdir -p build/signoff; rm -f build/signoff/release-1.1.log build/signoff/eco.log; start=$$(date +%s); \
+	( status=0; \
+		$(call side_step,release-1.1,views,$(WRITE_VIEWS)); \
+		$(call side_step,release-1.1,sign-off,signoff run signoff/rxfe.toml -j $(RELEASE_CORES) --out build/signoff/rxfe); \
+		$(call side_step,release-1.1,own reports,$(MAKE) --no-print-directory reports REPORT_CORES=$(RELEASE_CORES)); \
+		exit $$status ) & release=$$!; \
+	( status=0; \
+		$(call side_step,eco,final stage and views,$(MAKE) --no-print-directory eco-final eco-views); \
+		$(call side_step,eco,sign-off,signoff run signoff/rxfe_eco.toml -j $(NUM_CORES) --out build/signoff/rxfe-eco); \
+		$(call side_step,eco,own reports,$(MAKE) --no-print-directory eco-reports); \
+		exit $$status ) & eco=$$!; \
+	status=0; wait $$release || status=1; wait $$eco || status=1; \
+	echo "signoff: both sides $$([ $$status -eq 0 ] && echo passed || echo 'did not pass') in $$(( ($$(date +%s) - start) / 60 )) min"; \
 	exit $$status
 
 # Own reports
@@ -267,7 +292,8 @@ FINAL_NETLIST := $(RESULTS)/6_final.v
 FINAL_CHAINS := $(RESULTS)/scan_chains.txt
 ACTIVITY := build/signoff/rxfe/activity/activity.tcl
 REPORT_RTL := rtl
-OPENROAD_OWN = openroad -no_init -exit -threads $(NUM_CORES)
+REPORT_CORES ?= $(NUM_CORES)
+OPENROAD_OWN = openroad -no_init -exit -threads $(REPORT_CORES)
 
 .PHONY: reports
 reports:
