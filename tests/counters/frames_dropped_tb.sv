@@ -23,8 +23,6 @@ module frames_dropped_tb;
     logic [1:0][5:0]  header_metric;
     logic [15:0]      frames_dropped;
 
-    always #0.5 clk = !clk;
-
     rxfe_frame_writer dut (
         .clk             (clk),
         .rst             (rst),
@@ -51,15 +49,13 @@ module frames_dropped_tb;
         .frames_dropped  (frames_dropped)
     );
 
-    int errors = 0;
+    localparam realtime WATCHDOG = 1ms;
+
+    `include "counter_bench.svh"
+
 
     task automatic check(input logic [15:0] expected, input string when);
-        if (frames_dropped !== expected) begin
-            errors++;
-            $display("FAIL: FRAMES_DROPPED is %0d %s, expected %0d", frames_dropped, when, expected);
-        end else begin
-            $display("FRAMES_DROPPED %0d %s", frames_dropped, when);
-        end
+        check_counter("FRAMES_DROPPED", frames_dropped, expected, when);
     endtask
 
     // Start a frame on every beat at a bank whose unread flag is set
@@ -135,19 +131,7 @@ module frames_dropped_tb;
         drop_at_full_bank(3);
         check(16'd3, "after three drops following the reset");
 
-        if (errors == 0) begin
-            $display("PASS");
-        end else begin
-            $display("FAIL: %0d errors", errors);
-        end
-        $finish;
-    end
-
-    // Stop a bench that hangs
-    initial begin
-        #1ms;
-        $display("FAIL: watchdog expired");
-        $finish;
+        finish_bench();
     end
 
 endmodule

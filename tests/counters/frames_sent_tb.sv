@@ -19,8 +19,6 @@ module frames_sent_tb;
     logic             m_axis_tuser;
     logic [15:0]      frames_sent;
 
-    always #0.5 clk = !clk;
-
     rxfe_stream_output #(
         .DEPTH (DEPTH)
     ) dut (
@@ -41,18 +39,16 @@ module frames_sent_tb;
         .frames_sent     (frames_sent)
     );
 
-    int errors = 0;
+    localparam realtime WATCHDOG = 2ms;
+
+    `include "counter_bench.svh"
+
     int credits = DEPTH;
     int words_left = 0;
     int last_words = 0;
 
     task automatic check(input logic [15:0] expected, input string when);
-        if (frames_sent !== expected) begin
-            errors++;
-            $display("FAIL: FRAMES_SENT is %0d %s, expected %0d", frames_sent, when, expected);
-        end else begin
-            $display("FRAMES_SENT %0d %s", frames_sent, when);
-        end
+        check_counter("FRAMES_SENT", frames_sent, expected, when);
     endtask
 
     // Offer one-word frames while the queue has credit, as the frame reader does
@@ -106,19 +102,7 @@ module frames_sent_tb;
             $display("FAIL: %0d words with tlast left, expected 65541", last_words);
         end
 
-        if (errors == 0) begin
-            $display("PASS");
-        end else begin
-            $display("FAIL: %0d errors", errors);
-        end
-        $finish;
-    end
-
-    // Stop a bench that hangs
-    initial begin
-        #2ms;
-        $display("FAIL: watchdog expired");
-        $finish;
+        finish_bench();
     end
 
 endmodule

@@ -22,8 +22,6 @@ module lost_words_tb;
     logic        fifo_live;
     logic [15:0] lost_words;
 
-    always #0.5 clk = !clk;
-
     rxfe_fifo_ram_32x46 ram (
         .write_clock   (clk),
         .write_enable  (write_enable),
@@ -52,7 +50,10 @@ module lost_words_tb;
         .lost_words         (lost_words)
     );
 
-    int errors = 0;
+    localparam realtime WATCHDOG = 1ms;
+
+    `include "counter_bench.svh"
+
     int expected_lost = 0;
     logic [13:0] next_count = '0;
     bit first_word = 1'b1;
@@ -99,12 +100,7 @@ module lost_words_tb;
         write_pointer = write_pointer + 6'd1;
         write_pointer_gray = write_pointer ^ (write_pointer >> 1);
         repeat (12) @(negedge clk);
-        if (lost_words !== 16'(expected_lost)) begin
-            errors++;
-            $display("FAIL: LOST_WORDS is %0d %s, expected %0d", lost_words, when, expected_lost);
-        end else begin
-            $display("LOST_WORDS %0d %s", lost_words, when);
-        end
+        check_counter("LOST_WORDS", lost_words, 16'(expected_lost), when);
     endtask
 
     initial begin
@@ -125,29 +121,14 @@ module lost_words_tb;
 
         // Clear with a core reset, then take gaps modulo 2^14
         core_reset();
-        if (lost_words !== 16'd0) begin
-            errors++;
-            $display("FAIL: LOST_WORDS is %0d after a core reset", lost_words);
-        end
+        check_counter("LOST_WORDS", lost_words, 16'd0, "after a core reset");
         next_count = 14'd16380;
         send_word(0);
         send_word(16384);
         send_word(18000);
         send_word(1);
 
-        if (errors == 0) begin
-            $display("PASS");
-        end else begin
-            $display("FAIL: %0d errors", errors);
-        end
-        $finish;
-    end
-
-    // Stop a bench that hangs
-    initial begin
-        #1ms;
-        $display("FAIL: watchdog expired");
-        $finish;
+        finish_bench();
     end
 
 endmodule

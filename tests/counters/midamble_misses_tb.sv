@@ -24,8 +24,6 @@ module midamble_misses_tb;
     logic        tracking;
     logic [15:0] midamble_misses;
 
-    always #0.5 clk = !clk;
-
     rxfe_frame_sync dut (
         .clk                 (clk),
         .rst                 (rst),
@@ -47,17 +45,15 @@ module midamble_misses_tb;
         .midamble_misses     (midamble_misses)
     );
 
-    int errors = 0;
+    localparam realtime WATCHDOG = 1ms;
+
+    `include "counter_bench.svh"
+
     int sent = 0;
     int misses_seen = 0;
 
     task automatic check(input logic [15:0] expected, input string when);
-        if (midamble_misses !== expected) begin
-            errors++;
-            $display("FAIL: MIDAMBLE_MISSES is %0d %s, expected %0d", midamble_misses, when, expected);
-        end else begin
-            $display("MIDAMBLE_MISSES %0d %s", midamble_misses, when);
-        end
+        check_counter("MIDAMBLE_MISSES", midamble_misses, expected, when);
     endtask
 
     // Send the midamble once, then symbols that never match it, one symbol on every beat
@@ -135,19 +131,7 @@ module midamble_misses_tb;
         repeat (2) @(negedge clk);
         check(16'd0, "after a core reset at the top");
 
-        if (errors == 0) begin
-            $display("PASS");
-        end else begin
-            $display("FAIL: %0d errors", errors);
-        end
-        $finish;
-    end
-
-    // Stop a bench that hangs
-    initial begin
-        #1ms;
-        $display("FAIL: watchdog expired");
-        $finish;
+        finish_bench();
     end
 
 endmodule

@@ -31,7 +31,7 @@ def log(message):
 def simulate(counter, bench, sources, work, timeout):
     work.mkdir(parents=True, exist_ok=True)
     image = work / "bench.vvp"
-    compile_command = ["iverilog", "-g2012", "-o", str(image), str(HERE / bench)] + [str(s) for s in sources]
+    compile_command = ["iverilog", "-g2012", "-I", str(HERE), "-o", str(image), str(HERE / bench)] + [str(s) for s in sources]
     result = subprocess.run(compile_command, capture_output=True, text=True)
     (work / "compile.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0:
