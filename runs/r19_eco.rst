@@ -182,8 +182,37 @@ the wires of 356 nets beyond the 483 that the ECO's step routed again.
 Setup fell from +5.6 ps to +0.04 ps at SS in ``func``, on
 ``u_timing_recovery/u_matched_filter/g_output[0].g_tap[4].u_multiplier/carry_row[9]_reg``
 to ``product[30]_reg``. That register lies at (99.0, 131.5) um, among the
-new cells of the frame counters. The path's nets were not compared one by
-one with r18's.
+new cells of the frame counters.
+
+The path was later traced from the SS reports and SS SPEF files of both
+sign-off runs. It is r18's worst path too, with the same cells and
+flavours. Every stage is 0.1 to 0.6 ps slower: the launching clock arrives
+2.4 ps later, the data take 4.1 ps longer and the capturing clock arrives
+0.8 ps later. The path's nets keep their resistor networks (the same number
+of segments, one more on ``clknet_0_core_clock``) and gain coupling
+capacitance, with more capacitor entries in the SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net (driver)
+     - r18
+     - r19
+   * - ``clknet_leaf_1_core_clock`` (``clkbuf_leaf_1_core_clock``)
+     - 6.7 fF
+     - 7.7 fF
+   * - ``clknet_1_0__leaf_core_clock`` (``clkbuf_1_0__f_core_clock``)
+     - 24.0 fF
+     - 24.3 fF
+   * - ``net17986`` (``place17987``)
+     - 7.2 fF
+     - 7.3 fF
+   * - ``_079077_`` (``_211963_``)
+     - 1.6 fF
+     - 1.9 fF
+
+The new and rerouted wires therefore run beside the ``clk_core`` trunk and
+this multiplier's nets. Which of the 839 rerouted nets they are was not read.
 
 Own reports
 -----------
@@ -298,7 +327,7 @@ Not done or not checked
 - ``make signoff`` was not run as one command with the ECO in it.
 - The stand-in route was not finished (see Routing).
 - Hold at FF was not read on the placed patch, only after routing.
-- Setup's fall to +0.04 ps was not traced net by net.
+- The wires that add the coupling on the worst path were not named.
 - No route of this block without the pin scan was run, so the stop that
   the scan prevents rests on the probes of r18's database and on two of
   r12 to r14's stopped pins, not on a reproduced stop.

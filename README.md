@@ -266,8 +266,10 @@ are not closed:
   still and is kept beside its record, not in the flow.
 - Margins on r19 are narrow. Setup is +0.04 ps at SS in func, on a
   matched-filter multiplier path whose launching register lies among the
-  ECO's new cells (r18: +5.6 ps); that path's nets were not compared one by
-  one with r18's. Clock-pin slew is 58.7 ps of its 60 ps limit at TT, on a
+  ECO's new cells (r18: +5.6 ps on the same path). Every stage of that path
+  is 0.1 to 0.6 ps slower than in r18, because its nets and the `clk_core`
+  trunk kept their wires and gained coupling capacitance from new or
+  rerouted neighbours (up to 1.0 fF a net, `runs/r19_eco.rst`). Clock-pin slew is 58.7 ps of its 60 ps limit at TT, on a
   leaf net of the derotator whose name, driver and sinks are those of r17,
   where the worst pin read 47.9 ps elsewhere; the cause of the rise was not
   read. Hold is +4.4 ps at FF in shift. A new cell's input
