@@ -187,6 +187,15 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - 2,236, 446, 320 and 0 router violations in four iterations (57:59 on 8 threads, peak 48.9 GB); sign-off routing, DRC and LVS met
      - 21,472.1
      - ``r19_eco.rst``
+   * - r20
+     - ``make signoff`` as one command in a clean clone of 28bb126 whose ``build/flow`` held r18's results: the ECO's patch, route, final stage and views, then release 1.1's and the ECO's sign-off and own reports side by side, in 2:28:29; SIGNOFF PASS on both configurations, every own report met; the ECO's database byte for byte r19's
+     - sign-off +0.04 (ECO), +5.6 (release 1.1)
+     - 0
+     - sign-off +4.4 (ECO), +3.9 (release 1.1), at FF in shift
+     - 0 (483 nets routed globally)
+     - 2,236, 446, 320 and 0 router violations in four iterations (54:26 on 8 threads, peak 48.8 GB); sign-off routing, DRC and LVS met
+     - 21,472.1 (ECO), 21,466.3 (release 1.1)
+     - ``r20_signoff_command.rst``
    * - r18 thread probe
      - detailed routing of r18's global-route database on 4 threads, stopped at 40% of the first iteration, to compare memory with r18's 8 threads
      - not read

@@ -1,0 +1,97 @@
+Run r20: make signoff as one command with the ECO
+=================================================
+
+Run r20 ran ``make signoff`` as one command in a clean clone of 28bb126, at
+the default thread counts, to show that the command carries release 1.1's
+database through the ECO, both sign-off configurations and both sets of own
+reports. The clone's ``build/flow`` was seeded with r18's results, the
+database of release 1.1, copied from r19's build folder. Everything else
+(the patched copy, its synthesis, the patch, the route, both final stages,
+views, sign-off runs and reports) started from nothing.
+
+28bb126 changed the target. Release 1.1 is built to its final stage, and
+the ECO is then patched, timed, proved and routed on its database. Release
+1.1's views, sign-off and own reports then run beside the ECO's final stage,
+views, sign-off and own reports, on 4 and 8 threads, each side with its own
+log. In the earlier form every step ran after the other, and the ECO's
+placed-patch timing and proof were not part of the command.
+
+Result
+------
+
+The command passed in 2:28:29. Release 1.1's seven stage stamps were
+computed again and equalled r18's, so none of its stages ran.
+
+.. code-block:: text
+
+   cone_diff: estimate from the netlists: 311 cells added (311 cone cells, 0 ties), 211 cone cells removed of 297, 472 nets rerouted (311 new, 161 existing)
+   patch_timing: setup overall 5.6 ps
+   cone_equiv: PASS, 48 changed cones proven and 59887 other endpoints unchanged
+   ECO route: PASS: 0 violations, 0 antenna violations, 0 unrouted nets; wrote build/eco/flow/eco_routed.odb.new (3257 s)
+   release-1.1: views passed in 9 min
+   eco: final stage and views passed in 16 min
+   eco: sign-off passed in 34 min
+   release-1.1: sign-off passed in 52 min
+   eco: own reports passed in 20 min
+   release-1.1: own reports passed in 20 min
+   signoff: both sides passed in 82 min
+
+``signoff run signoff/rxfe_eco.toml`` said SIGNOFF PASS with 31 checks
+passed, ``rebuilt`` 7 of 7 against release 1.2's committed views, ``frozen``
+7 of 7 and ``goals`` 9 of 9 (269 cells added, 210 removed, 839 nets
+rerouted, none moved). ``signoff run signoff/rxfe.toml`` said SIGNOFF PASS
+with 29 checks passed and ``record`` 18 of 18. Every own report passed on
+both databases, with r19's and r18's figures (``clk_core`` 290.5 to
+347.9 ps at SS on the ECO's database, ledger 4,886 cells, SLVT 7.52%).
+
+The ECO's results equal r19's. The router took the same four iterations
+(2,236, 446, 320 and 0 violations). The routed database
+``eco_routed.odb`` and the final database, DEF and netlist are byte for byte
+r19's. The SPEF differs only in its ``*DATE`` line, and the GDS only in the
+time stamps of its structures: KLayout's layout comparison found the two
+GDS files equal.
+
+Time and memory
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time
+   * - Patched copy and its synthesis (4 threads)
+     - 7:10
+   * - Patch, its timing on estimates and its proof
+     - 4:19
+   * - ECO route (8 threads)
+     - 54:26
+   * - Release 1.1 side: views, sign-off (``-j 4``), own reports (4 threads)
+     - 9, 52 and 20 min
+   * - ECO side: final stage and views, sign-off (``-j 8``), own reports (8 threads)
+     - 16, 34 and 20 min
+   * - Whole command
+     - 2:28:29
+
+The route peaked at 48.83 GB resident (``/usr/bin/time``), as r19's did,
+and the machine used up to 11.5 GB of swap during it. With both sign-off
+runs going, the machine used up to 44.5 GB. Each sign-off run's own process
+held 8 to 17 GB and its routing check's tiles up to 11 GB more, so neither
+sign-off run can go beside a detailed route on this machine's 48 GB and
+32 GB of swap. That is why both sides start after the ECO's route.
+
+From a clean checkout, release 1.1's flow to its final stage comes first.
+The rebuild of 35c1616 measured detailed routing at 1:47, and r18's own
+build folder took 1:14 to global routing and 18 minutes from the end of
+routing to the final GDS, so that part takes about 3 h 20 min. The whole
+command therefore takes about 5 h 50 min from an empty build folder. The
+longest sign-off check, ``routing``, took 34 minutes in the ECO's run, so a
+side cannot finish in much less than an hour however many threads it gets.
+
+Not done or not checked
+-----------------------
+
+- ``make signoff`` was not run from an empty build folder in one piece.
+  Release 1.1's part was taken from r18's results, whose stamps this commit
+  computes again unchanged.
+- The peak swap figure comes from a sample every 20 seconds of the
+  machine's memory, not from the router's own report.

@@ -49,7 +49,9 @@ What is closed and what is open, against the specification:
 - Met before layout: throughput, testbench, coverage, mutants, utilization.
 - Open (`signoff/pending`), neither a target nor a sign-off check: detailed
   routing, the ECO's included, needs about 49 GB, so the machine needs a
-  swap file (see Tools).
+  swap file (see Tools), and `make signoff` has not been run from an empty
+  build folder in one piece (about 5 h 50 min; run r20 ran it on release
+  1.1's stage results).
 
 ## RTL freeze
 
@@ -201,24 +203,33 @@ Other targets:
 | `python3 tests/model/test_model.py` | the model tests |
 
 `make signoff` from a clean checkout runs as one command at the default 8
-threads, with the swap file of Tools. A rebuild of release 1.1 that way, in
-a clean clone of 35c1616, gave SIGNOFF PASS with r18's figures (setup
-+5.62 ps, hold +3.89 ps, the same seven threshold swaps) in 4 h 31 min, 1:47
-of it detailed routing, so the earlier advice to run `make grt NUM_CORES=4`
-first is not needed. The ECO's part was timed in run r19, one target at a
-time in one build folder:
+threads, with the swap file of Tools. It builds release 1.1 to its final
+stage, then patches, times, proves and routes the ECO on that database.
+Once the route is done, release 1.1's views, sign-off and own reports run
+beside the ECO's final stage, views, sign-off and own reports (4 and 8
+threads, `RELEASE_CORES` and `NUM_CORES`). Each side logs to
+`build/signoff/release-1.1.log` and `build/signoff/eco.log` and prints each
+step's verdict and time. Neither sign-off run can go beside a detailed
+route, since each needs up to 20 GB.
+
+A rebuild of release 1.1 in a clean clone of 35c1616 gave SIGNOFF PASS with
+r18's figures (setup +5.62 ps, hold +3.89 ps, the same seven threshold
+swaps) in 4 h 31 min, 1:47 of it detailed routing. Run r20 ran `make
+signoff` in a clean clone of 28bb126 whose `build/flow` held r18's results.
+It passed in 2:28:29, with SIGNOFF PASS on both configurations and an ECO
+database byte for byte r19's:
 
 | Part | Time on the project's machine |
 |---|---|
-| Patched copy, its synthesis, the patch, its timing and its proof | 12 min |
-| ECO routing on 8 threads (peak 48.9 GB) | 58 min |
-| Final stage and GDS | 7 min |
-| Views | 11 min |
-| `signoff run signoff/rxfe_eco.toml` with `-j 11` | 32 min |
-| `make eco-reports` on 4 threads | 22 min |
+| Release 1.1's flow to its final stage (rebuild of 35c1616 and r18's build folder) | about 3 h 20 min |
+| Patched copy and its synthesis (r20) | 7 min |
+| Patch, its timing and its proof (r20) | 4 min |
+| ECO routing on 8 threads, peak 48.8 GB (r20) | 54 min |
+| Release 1.1's views, sign-off and own reports, beside the next row (r20) | 81 min |
+| The ECO's final stage and views, sign-off and own reports (r20) | 70 min |
 
-The whole command therefore takes about 7 hours. `make signoff` itself has
-not been run as one command with the ECO in it.
+The whole command therefore takes about 5 h 50 min from an empty build
+folder. It has not been run that way in one piece (`signoff/pending`).
 
 `NUM_CORES` sets the thread count of every flow stage (default 8), and
 `ROUTE_CORES` that of detailed routing and the ECO (default 8).
@@ -280,9 +291,12 @@ are not closed:
   counters' registers and the sources of their enables, because each cell
   is aimed at the pins that it connects. Four repair buffers and two branch
   taps mend the slews that this gives on the estimates.
-- `make signoff` has not been run as one command since the ECO joined it.
-  r19 ran the ECO's targets one at a time in a clone whose `build/flow` held
-  r18's results.
+- `make signoff` has not been run from an empty build folder in one piece
+  since the ECO joined it. It takes about 5 h 50 min. Run r20 ran it in a
+  clean clone whose `build/flow` held r18's results (2:28:29, both
+  configurations passed). Release 1.1's part was last rebuilt alone, from
+  35c1616, and r20 computed its stage stamps again and found them equal to
+  r18's.
 - The ECO's last step gives every port net its port's name (r14: 9 nets),
   a safety net for databases placed before the placement hook's fix of the
   scan output buffering. r14's full sign-off ran on a database that went
