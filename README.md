@@ -167,17 +167,17 @@ step writes its output to `build/checks/STEP.log` and prints its time when
 it ends. A failing lane leaves the others running, and `make ci` ends with
 a table of the step times and its verdict.
 
-CI aims at 20 minutes. One `.ci/run` from a clean clone of c161067, with an
-empty HOME, at `NUM_CORES=8` and under `nice -n 10` beside two sign-off runs
-on the project's machine, took 1,365 seconds (23 minutes). When the checks
-ran one after another they took 2,340 seconds (landing of a15c31a). The flow
-lane sets the time:
+CI aims at 20 minutes. One `.ci/run` from a clean clone of b0f2a21, with an
+empty HOME and a bare PATH, at `NUM_CORES=8` on the otherwise idle project's
+machine, took 1,223 seconds (20 minutes and 23 seconds for the whole script).
+When the checks ran one after another they took 2,340 seconds (landing of
+a15c31a). The flow lane sets the time:
 
 | Lane | Steps, in seconds | Lane, in seconds |
 |---|---|---|
-| Flow | placement 1,221 (synthesis, floorplan and placement), then side by side the early sign-off run 144, the floorplan and scan check 125 and its bad copies 136 | about 1,365 |
-| Function | model tests 6, vectors 10, release 1.1's function checks 268 and the ECO's 272 on 4 threads, route memory guard under 1 | 556 |
-| Directed | timing loop 130, delay-line enables 63, CIC and NCO proofs 36, `DELAY` bounds 11, counters on the patched and the frozen RTL 7 and 6, FIFO reset 4, threshold families under 1 | 257 |
+| Flow | placement 1,084 (synthesis, floorplan and placement), then side by side the early sign-off run 139, the floorplan and scan check 120 and its bad copies 126 | about 1,223 |
+| Function | model tests 5, vectors 10, release 1.1's function checks 235 and the ECO's 243 on 4 threads, route memory guard under 1 | about 500 |
+| Directed | timing loop 113, delay-line enables 55, CIC and NCO proofs 33, `DELAY` bounds 8, counters on the patched and the frozen RTL 6 and 6, FIFO reset 4, threshold families under 1 | about 230 |
 
 Other targets:
 
@@ -302,10 +302,10 @@ are not closed:
   scan output buffering. r14's full sign-off ran on a database that went
   through both, and its `equiv`, `structure`, `rtl` and `gatesim` checks
   passed; no database placed before the fix has been through it since.
-- CI takes 23 minutes (see Use), over the 20 minutes it aims at. Synthesis
-  and placement alone take 20 of them on 8 threads, and every other check
-  already runs beside them or reads their database side by side. Its time
-  was measured beside two sign-off runs, not on an idle machine.
+- CI takes 20 minutes and 23 seconds on an idle machine (see Use), just over
+  the 20 minutes it aims at. Synthesis and placement alone take 18 of them
+  on 8 threads, and every other check already runs beside them or reads
+  their database side by side.
 
 - One mutant of the sign-off mutation runs (29 of 30, at 6f3125d and on the
   patched RTL in r19) survives: the shadow registers' load in the first cycle of a core reset.
