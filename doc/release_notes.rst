@@ -21,6 +21,9 @@ unchanged. The change lives in ``eco/``, and its sign-off configuration is
 signoff/rxfe_eco.toml --release`` said SIGNOFF PASS with 31 checks
 passed, including ``rebuilt`` (7 of 7 views equal), ``record`` (18 of 18
 figures within tolerance of the first run's), ``frozen`` and ``goals``.
+Run r20 (``runs/r20_signoff_command.rst``) rebuilt the ECO's database with
+``make signoff`` from r18's results at 28bb126, byte for byte r19's, and
+both configurations passed again.
 
 .. list-table::
    :header-rows: 1
