@@ -196,6 +196,15 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - 2,236, 446, 320 and 0 router violations in four iterations (54:26 on 8 threads, peak 48.8 GB); sign-off routing, DRC and LVS met
      - 21,472.1 (ECO), 21,466.3 (release 1.1)
      - ``r20_signoff_command.rst``
+   * - r21
+     - ``make signoff`` in a clean clone of b19f56d from an empty build folder, stopped by its id after release 1.1's final GDS (2:20:49 on 8 threads); synthesis, floorplan, placement, clock tree, detailed route and final databases byte for byte r18's
+     - +5.6 after the threshold swaps (as r18)
+     - 0 after the threshold swaps
+     - as r18
+     - 0
+     - 44,740 to 0 router violations in six iterations (1:20:16 stage, peak 48.9 GB)
+     - 21,466.3 (r18's database)
+     - ``r20_signoff_command.rst``
    * - r18 thread probe
      - detailed routing of r18's global-route database on 4 threads, stopped at 40% of the first iteration, to compare memory with r18's 8 threads
      - not read

@@ -79,19 +79,57 @@ held 8 to 17 GB and its routing check's tiles up to 11 GB more, so neither
 sign-off run can go beside a detailed route on this machine's 48 GB and
 32 GB of swap. That is why both sides start after the ECO's route.
 
-From a clean checkout, release 1.1's flow to its final stage comes first.
-The rebuild of 35c1616 measured detailed routing at 1:47, and r18's own
-build folder took 1:14 to global routing and 18 minutes from the end of
-routing to the final GDS, so that part takes about 3 h 20 min. The whole
-command therefore takes about 5 h 50 min from an empty build folder. The
-longest sign-off check, ``routing``, took 34 minutes in the ECO's run, so a
-side cannot finish in much less than an hour however many threads it gets.
+From a clean checkout, release 1.1's flow to its final stage comes first
+(r21 below). The longest sign-off check, ``routing``, took 34 minutes in the
+ECO's run, so a side cannot finish in much less than an hour however many
+threads it gets.
+
+From an empty build folder (r21)
+--------------------------------
+
+Run r21 started ``make signoff`` in a clean clone of b19f56d with an empty
+build folder, at the default thread counts, and was stopped by its process
+id once release 1.1's final GDS was written and the ECO's copy was in
+synthesis, because the rest could not end in the time left on the machine.
+Every stage was redone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Compared with r18's build folder
+   * - Synthesis
+     - 6:49
+     - netlist byte for byte equal
+   * - Floorplan and placement
+     - 10:53
+     - floorplan and placed databases and scan chains byte for byte equal
+   * - Clock tree
+     - 10:35
+     - database byte for byte equal
+   * - Global route
+     - 17:07
+     - database differs in bytes, log equal line for line but for the
+       thread count (r18 ran this stage on 4 threads, 34 minutes)
+   * - Detailed route
+     - 1:20:16
+     - database byte for byte equal, the same six iterations (44,740 to 0
+       violations), peak 48.9 GB
+   * - Threshold-swap ECO and final stage, to the GDS
+     - 15:07
+     - the same seven threshold swaps; final database, DEF and netlist byte
+       for byte equal
+
+Release 1.1's flow from an empty build folder to its final GDS took 2:20:49
+on 8 threads and gave release 1.1's database byte for byte. With r20's
+2:28:29 for the rest, the whole command takes about 4 h 50 min.
 
 Not done or not checked
 -----------------------
 
 - ``make signoff`` was not run from an empty build folder in one piece.
-  Release 1.1's part was taken from r18's results, whose stamps this commit
-  computes again unchanged.
+  r20 took release 1.1's part from r18's results, whose stamps it computed
+  again unchanged, and r21 stopped after release 1.1's detailed route.
 - The peak swap figure comes from a sample every 20 seconds of the
   machine's memory, not from the router's own report.

@@ -50,8 +50,8 @@ What is closed and what is open, against the specification:
 - Open (`signoff/pending`), neither a target nor a sign-off check: detailed
   routing, the ECO's included, needs about 49 GB, so the machine needs a
   swap file (see Tools), and `make signoff` has not been run from an empty
-  build folder in one piece (about 5 h 50 min; run r20 ran it on release
-  1.1's stage results).
+  build folder in one piece (about 4 h 50 min; runs r21 and r20 ran its two
+  halves).
 
 ## RTL freeze
 
@@ -212,23 +212,23 @@ threads, `RELEASE_CORES` and `NUM_CORES`). Each side logs to
 step's verdict and time. Neither sign-off run can go beside a detailed
 route, since each needs up to 20 GB.
 
-A rebuild of release 1.1 in a clean clone of 35c1616 gave SIGNOFF PASS with
-r18's figures (setup +5.62 ps, hold +3.89 ps, the same seven threshold
-swaps) in 4 h 31 min, 1:47 of it detailed routing. Run r20 ran `make
-signoff` in a clean clone of 28bb126 whose `build/flow` held r18's results.
-It passed in 2:28:29, with SIGNOFF PASS on both configurations and an ECO
-database byte for byte r19's:
+Run r21 started `make signoff` from an empty build folder in a clean clone
+of b19f56d. Release 1.1's flow took 2:20:49 to its final GDS, and every
+database on the way was byte for byte r18's, the routed and final ones
+included. Run r20 ran the rest of the command, in a clean clone of 28bb126
+whose `build/flow` held r18's results, and passed in 2:28:29, with SIGNOFF
+PASS on both configurations and an ECO database byte for byte r19's:
 
 | Part | Time on the project's machine |
 |---|---|
-| Release 1.1's flow to its final stage (rebuild of 35c1616 and r18's build folder) | about 3 h 20 min |
+| Release 1.1's flow to its final GDS, 1:20 of it detailed routing (r21) | 2 h 21 min |
 | Patched copy and its synthesis (r20) | 7 min |
 | Patch, its timing and its proof (r20) | 4 min |
 | ECO routing on 8 threads, peak 48.8 GB (r20) | 54 min |
 | Release 1.1's views, sign-off and own reports, beside the next row (r20) | 81 min |
 | The ECO's final stage and views, sign-off and own reports (r20) | 70 min |
 
-The whole command therefore takes about 5 h 50 min from an empty build
+The whole command therefore takes about 4 h 50 min from an empty build
 folder. It has not been run that way in one piece (`signoff/pending`).
 
 `NUM_CORES` sets the thread count of every flow stage (default 8), and
@@ -292,11 +292,10 @@ are not closed:
   is aimed at the pins that it connects. Four repair buffers and two branch
   taps mend the slews that this gives on the estimates.
 - `make signoff` has not been run from an empty build folder in one piece
-  since the ECO joined it. It takes about 5 h 50 min. Run r20 ran it in a
-  clean clone whose `build/flow` held r18's results (2:28:29, both
-  configurations passed). Release 1.1's part was last rebuilt alone, from
-  35c1616, and r20 computed its stage stamps again and found them equal to
-  r18's.
+  since the ECO joined it. It takes about 4 h 50 min. Run r21 ran it from an
+  empty build folder to release 1.1's final GDS (byte for byte r18's) and
+  was stopped there, and run r20 ran the rest from r18's results (2:28:29,
+  both configurations passed).
 - The ECO's last step gives every port net its port's name (r14: 9 nets),
   a safety net for databases placed before the placement hook's fix of the
   scan output buffering. r14's full sign-off ran on a database that went
