@@ -198,9 +198,9 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - ``r20_signoff_command.rst``
    * - r21
      - ``make signoff`` in a clean clone of b19f56d from an empty build folder, stopped by its id after release 1.1's final GDS (2:20:49 on 8 threads); synthesis, floorplan, placement, clock tree, detailed route and final databases byte for byte r18's
-     - +5.6 after the threshold swaps (as r18)
+     - +5.6 after the threshold swaps (flow's ECO stage); sign-off not run, database equal to r18's
      - 0 after the threshold swaps
-     - as r18
+     - +5.1 after the threshold swaps (flow mode); sign-off not run
      - 0
      - 44,740 to 0 router violations in six iterations (1:20:16 stage, peak 48.9 GB)
      - 21,466.3 (r18's database)

@@ -51,6 +51,21 @@ r19's. The SPEF differs only in its ``*DATE`` line, and the GDS only in the
 time stamps of its structures: KLayout's layout comparison found the two
 GDS files equal.
 
+The worst paths in sign-off (``timing/func/SS/setup.rpt`` and
+``timing/shift/FF/hold.rpt`` of each run) are those of r19 and r18:
+
+.. code-block:: text
+
+   rxfe-eco setup 0.0000 ns  u_timing_recovery/u_matched_filter/g_output[0].g_tap[4].u_multiplier/carry_row[9]_reg -> u_timing_recovery/u_matched_filter/g_output[0].g_tap[4].product[30]_reg
+   rxfe-eco hold  0.0044 ns  s_axil_wdata[25] -> u_regfile/write_data[25]_reg
+   rxfe     setup 0.0056 ns  u_config_shadow/cfg_timing_rate[1]_reg -> u_timing_recovery/u_nco/step_register[0]_reg
+   rxfe     hold  0.0039 ns  s_axil_wdata[25] -> u_regfile/write_data[25]_reg
+
+The setup figure of 0.0000 ns is the report's rounding of +0.04 ps
+(``setup_slack_ns`` 4.1e-05 in ``report.json``). No new layout picture was
+drawn, since the GDS equals r19's: ``r19_eco_patch.png`` shows it with the
+patch's cells marked.
+
 Time and memory
 ---------------
 
@@ -120,6 +135,16 @@ Every stage was redone:
      - 15:07
      - the same seven threshold swaps; final database, DEF and netlist byte
        for byte equal
+
+The flow's own ECO stage printed r18's lines:
+
+.. code-block:: text
+
+   ECO after threshold swaps, the extracted wires read again: setup WNS 5.6 ps, TNS 0.0 ps, hold WNS 5.1 ps
+   ECO: 7 cells changed flavour (6 swaps for setup, 1 for hold, 0 for slew and capacitance); 0 pins over a slew or capacitance limit
+
+No sign-off ran on r21's database, which equals r18's, and no picture was
+drawn (``r18_routed.png`` shows it).
 
 Release 1.1's flow from an empty build folder to its final GDS took 2:20:49
 on 8 threads and gave release 1.1's database byte for byte. With r20's
