@@ -185,7 +185,6 @@ clean-flow:
 PLACED := $(RESULTS)/3_place.odb
 CHECKS := build/checks
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-ECO_FUNCTION_CHECKS := design,bench,coverage,mutants
 FUNCTION_JOBS ?= 4
 
 # Run one step into its own log
@@ -207,12 +206,11 @@ ci:
 	echo "ci: $$([ $$status -eq 0 ] && echo PASS || echo FAIL) in $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
-ci-function: eco-src
+ci-function:
 	$(call step,model,python3 tests/model/test_model.py)
 	$(call step,vectors,python3 tests/cases/gen_vectors.py)
 	$(call step,vectors_unchanged,git diff --exit-code --stat -- tests/cases)
 	$(call step,function,signoff run signoff/rxfe.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out build/signoff/ci-function)
-	$(call step,eco_function,signoff run signoff/rxfe_eco.toml --only $(ECO_FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out build/signoff/ci-eco-function)
 	$(call step,route_guard,tests/route/memory_guard.sh)
 
 # The flow's own make must not run its goals in parallel, so placement leaves the job server.
@@ -229,32 +227,23 @@ ci-bad-grid: ci-place
 	$(call step,bad_grid,ODB=$(PLACED) WORK=build/bad_grid tests/floorplan/bad_grid.sh)
 
 # Directed tests and proofs
-# The FIFO's write-side reset, the DELAY bounds against the model, the proofs that the
-# restructured CIC and NCO equal their earlier form, the timing loop's length and the delay-line
-# enables, the status counters' limits on the ECO's patched RTL, and the ECO's check that
-# threshold flavours share their geometry. Each also runs its bad inputs. The counters' bad input
-# is the frozen RTL, whose loss counters wrap.
-directed: eco-src
+# The FIFO's write-side reset, the status counters' limits, the DELAY bounds against the model,
+# the proofs that the restructured CIC and NCO equal their earlier form, the timing loop's length
+# and the delay-line enables, and the routed-block ECO's check that threshold flavours share their
+# geometry. Each also runs its bad inputs.
+directed:
 	$(call step,bad_family,FLOW_HOME=$(FLOW_HOME) tests/eco/bad_family.sh)
 	$(call step,fifo_reset,python3 tests/fifo/run_fifo_reset.py)
-	$(call step,counters,python3 tests/counters/run_counters.py $(ECO_SRC)/rtl)
-	$(call step,counters_frozen,python3 tests/counters/run_counters.py rtl --expect-wrapping-fails)
+	$(call step,counters,python3 tests/counters/run_counters.py rtl)
 	$(call step,delay_bounds,python3 tests/delay_bounds/run_delay_bounds.py --jobs 2)
 	$(call step,equiv,python3 tests/equiv/run_equiv.py --self-test --jobs 2)
 	$(call step,timing_loop,STAGES=1 tests/timing_loop/extra_stage.sh)
 	$(call step,stuck_enable,tests/delay_line/stuck_enable.sh)
 
 # Sign-off from the routed database
-# Release 1.1 is built to its final stage, and then the ECO is patched, timed, proved and routed
-# on its database. Each detailed route needs most of the machine's memory, so nothing runs beside
-# them. Release 1.1's views, sign-off and own reports then run beside the ECO's final stage,
-# views, sign-off and own reports, on RELEASE_CORES and NUM_CORES threads. Release 1.1's side
-# calls no target with stamps, so that only one side hashes the stages' inputs. Each side logs
-# to build/signoff/SIDE.log and prints each step's verdict and time. The target fails when any
-# step fails.
-RELEASE_CORES ?= 4
-
-# Run one step of a side into the side's log
+# The block is built to its final stage, and its views, the sign-off run and the own reports
+# follow in that order. Each step logs to build/signoff/signoff.log and prints its verdict and
+# time. The target fails when any step fails, after running the rest.
 side_step = start=$$(date +%s); echo "$(1): $(2) started"; \
 	if $(3) >> build/signoff/$(1).log 2>&1; then \
 		echo "$(1): $(2) passed in $$(( ($$(date +%s) - start) / 60 )) min"; \
@@ -262,20 +251,12 @@ side_step = start=$$(date +%s); echo "$(1): $(2) started"; \
 		echo "$(1): $(2) FAILED after $$(( ($$(date +%s) - start) / 60 )) min, see build/signoff/$(1).log"; status=1; \
 	fi
 
-signoff: final eco-timing eco-equiv eco-route
-	@mkdir -p build/signoff; rm -f build/signoff/release-1.1.log build/signoff/eco.log; start=$$(date +%s); \
-	( status=0; \
-		$(call side_step,release-1.1,views,$(WRITE_VIEWS)); \
-		$(call side_step,release-1.1,sign-off,signoff run signoff/rxfe.toml -j $(RELEASE_CORES) --out build/signoff/rxfe); \
-		$(call side_step,release-1.1,own reports,$(MAKE) --no-print-directory reports REPORT_CORES=$(RELEASE_CORES)); \
-		exit $$status ) & release=$$!; \
-	( status=0; \
-		$(call side_step,eco,final stage and views,$(MAKE) --no-print-directory eco-final eco-views); \
-		$(call side_step,eco,sign-off,signoff run signoff/rxfe_eco.toml -j $(NUM_CORES) --out build/signoff/rxfe-eco); \
-		$(call side_step,eco,own reports,$(MAKE) --no-print-directory eco-reports); \
-		exit $$status ) & eco=$$!; \
-	status=0; wait $$release || status=1; wait $$eco || status=1; \
-	echo "signoff: both sides $$([ $$status -eq 0 ] && echo passed || echo 'did not pass') in $$(( ($$(date +%s) - start) / 60 )) min"; \
+signoff: final
+	@mkdir -p build/signoff; rm -f build/signoff/signoff.log; start=$$(date +%s); status=0; \
+	$(call side_step,signoff,views,$(WRITE_VIEWS)); \
+	$(call side_step,signoff,sign-off,signoff run signoff/rxfe.toml -j $(NUM_CORES) --out build/signoff/rxfe); \
+	$(call side_step,signoff,own reports,$(MAKE) --no-print-directory reports); \
+	echo "signoff: $$([ $$status -eq 0 ] && echo passed || echo 'did not pass') in $$(( ($$(date +%s) - start) / 60 )) min"; \
 	exit $$status
 
 # Own reports
@@ -284,7 +265,6 @@ signoff: final eco-timing eco-equiv eco-route
 # chain of the final netlist (written without physical-only cells) and the four-state reset run.
 # Each corner and mode reads the one extracted SPEF that the flow writes. Every script's last
 # line is its verdict.
-# An ECO runs the same reports on its own database, extraction, activity and RTL by setting these.
 OWN := build/reports
 FINAL_ODB := $(RESULTS)/6_final.odb
 FINAL_SPEF := $(RESULTS)/6_final.spef
@@ -335,6 +315,3 @@ reports-bad-inputs:
 	tests/four_state/bad_reset.sh
 	ODB=$(FINAL_ODB) SPEF=$(RESULTS)/6_final.spef CHAINS=$(RESULTS)/scan_chains.txt \
 		ACTIVITY=build/signoff/rxfe/activity/activity.tcl WORK=$(OWN)/views_bad_inputs tests/views/bad_inputs.sh
-
-# Functional ECOs on the signed-off database
-include $(wildcard eco/*.mk)

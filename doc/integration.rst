@@ -424,6 +424,18 @@ live (bit 1) and delay line filled (bit 2). The register map and the
 recommended values are in the Topminnow-RXFE interface, section Registers,
 and the behaviour of each register is in the Topminnow-RXFE specification.
 
+The loss counters ``LOST_WORDS`` (0xC4), ``FRAMES_DROPPED`` (0xCC) and
+``MIDAMBLE_MISSES`` (0xD0) stop at 0xFFFF, so a value of 0xFFFF tells you
+that the losses since the last core reset passed the counter's range.
+``FRAMES_SENT`` (0xC8) wraps, so take the difference of two reads modulo
+2^16.
+
+``LOST_WORDS`` cannot show a single long outage. Each gap is counted modulo
+2^14, the width of the ADC word count, so an outage of 16,384 words (about
+18 us of ``adc_dclk``) adds nothing and one of 18,000 words adds 1,616. If
+your system can lose that many words at once, it needs another way to detect
+the outage.
+
 Scan
 ----
 

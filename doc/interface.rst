@@ -169,8 +169,12 @@ Registers
 Configuration registers take effect in the core only when you write 1 to
 ``CONTROL.commit``, or when the core leaves reset. Every shadow register
 then loads at one ``clk_core`` edge. Status registers are read from the
-status snapshot, and counters are 16 bits wide, wrap, and are cleared by a
-``clk_core`` reset.
+status snapshot. The four counters are 16 bits wide and are cleared by a
+``clk_core`` reset. ``LOST_WORDS``, ``FRAMES_DROPPED`` and
+``MIDAMBLE_MISSES`` stop at 0xFFFF and hold it until that reset, while
+``FRAMES_SENT`` wraps. ``LOST_WORDS`` adds each gap in the 14-bit word
+sequence count at once, modulo 2^14, so a single outage of 16,384 words adds
+nothing and one of 18,000 words adds 1,616.
 
 .. list-table::
    :header-rows: 1
@@ -234,22 +238,22 @@ status snapshot, and counters are 16 bits wide, wrap, and are cleared by a
      - ``LOST_WORDS``
      - RO
      - 0
-     - words lost before the FIFO
+     - words lost before the FIFO, each gap modulo 2^14; stops at 0xFFFF
    * - 0xC8
      - ``FRAMES_SENT``
      - RO
      - 0
-     - frames whose last word has left
+     - frames whose last word has left; wraps
    * - 0xCC
      - ``FRAMES_DROPPED``
      - RO
      - 0
-     - frames dropped whole: buffer full or data-path clear
+     - frames dropped whole: buffer full or data-path clear; stops at 0xFFFF
    * - 0xD0
      - ``MIDAMBLE_MISSES``
      - RO
      - 0
-     - frames dropped for a missed midamble
+     - frames dropped for a missed midamble; stops at 0xFFFF
    * - 0xD4
      - ``PILOT_CONTROL``
      - RO

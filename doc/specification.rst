@@ -109,8 +109,15 @@ empty, so it never fills in normal operation (0.9 words arrive per
 
 The core checks each word's sequence count against the previous word's count
 plus one (modulo 2^14). A difference ``d`` adds ``d`` to the ``LOST_WORDS``
-counter. The first word after any FIFO reset sets the expected count and
-counts nothing.
+counter in one step. When the sum would pass 0xFFFF, the counter takes
+0xFFFF and keeps it until a ``clk_core`` reset. The first word after any FIFO
+reset sets the expected count and counts nothing.
+
+Because the sequence count is 14 bits, ``d`` is the number of words lost in
+one gap modulo 2^14. An outage of 16,384 words adds nothing, and one of
+18,000 words adds 1,616. The stop at 0xFFFF therefore shows that many
+shorter gaps passed the counter's range, but a single outage of 16,384 words
+or more can leave the counter small or unchanged.
 
 FIFO reset handshake
 ~~~~~~~~~~~~~~~~~~~~
@@ -479,6 +486,12 @@ coincident edges, and the ``clk_cfg`` register that reads it sees a path of
 two ``clk_core`` periods. The snapshot and its phase registers have no reset
 and no forced enable, so a ``clk_core`` reset changes them only through the
 cleared status sources, at a coincident edge.
+
+The loss counters ``LOST_WORDS``, ``FRAMES_DROPPED`` and
+``MIDAMBLE_MISSES`` stop at 0xFFFF instead of wrapping, because a reader
+that polls them less often than they could wrap would otherwise read a small
+count after many losses. ``FRAMES_SENT`` is a running count and wraps from
+0xFFFF to 0. A ``clk_core`` reset clears all four.
 
 RTL freeze
 ----------

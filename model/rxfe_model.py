@@ -11,6 +11,7 @@ FRAME_LENGTH = 2048
 MIDAMBLE_END = 1039
 MIDAMBLE = 0x1B9E4C27D8A365F0
 HEADER_MAGIC = 0xF5A1
+COUNTER_TOP = 0xFFFF
 CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1)
 PILOT_FIR = (2, 5, 9, 16, 16, 9, 5, 2)
 W_MIN = 0x14000
@@ -30,6 +31,11 @@ def wrap32(value):
 
 def sat16(value):
     return max(-32768, min(32767, value))
+
+
+def count_up(count, amount=1):
+    # LOST_WORDS, FRAMES_DROPPED and MIDAMBLE_MISSES stop at 0xFFFF instead of wrapping
+    return min(count + amount, COUNTER_TOP)
 
 
 def sine(t):
@@ -384,7 +390,7 @@ class FrameSync:
             self.misses = 0
             return ("midamble", position, metric, rotation)
         self.misses += 1
-        self.midamble_misses = (self.midamble_misses + 1) & 0xFFFF
+        self.midamble_misses = count_up(self.midamble_misses)
         if self.misses >= self.miss_limit:
             self.state = "SEARCH"
             self.misses = 0
@@ -419,7 +425,7 @@ class FrameBuffer:
         # drop the whole frame at an unread bank
         if position % 256 == 0 and self.unread[bank]:
             self.writing = False
-            self.frames_dropped = (self.frames_dropped + 1) & 0xFFFF
+            self.frames_dropped = count_up(self.frames_dropped)
             return "drop"
         self.memory[address] = ((symbol[1] & 0xFFFF) << 16) | (symbol[0] & 0xFFFF)
         return "write"
@@ -476,6 +482,7 @@ class FrameBuffer:
             if index == len(words):
                 self.current = None
                 self.ready.popleft()
+                # FRAMES_SENT is a running count and wraps
                 self.frames_sent = (self.frames_sent + 1) & 0xFFFF
 
 
@@ -645,11 +652,14 @@ class Rxfe:
 
 
 def lost_words(counts):
+    # Each gap is taken modulo 2^14, the width of the word sequence count, so a
+    # gap of 16,384 words adds 0 and one of 18,000 adds 1,616. The sum stops at
+    # 0xFFFF.
     lost = 0
     expected = None
     for count in counts:
         if expected is not None:
-            lost = (lost + ((count - expected) & 0x3FFF)) & 0xFFFF
+            lost = count_up(lost, (count - expected) & 0x3FFF)
         expected = (count + 1) & 0x3FFF
     return lost
 

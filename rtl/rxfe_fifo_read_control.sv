@@ -28,6 +28,7 @@ module rxfe_fifo_read_control (
     logic [13:0] expected_sequence;
     logic        expecting_first;
     logic [13:0] sequence_gap;
+    logic [16:0] lost_words_sum;
 
     // Synchronise the write side's state
     rxfe_bit_sync reset_state_sync (
@@ -121,12 +122,14 @@ module rxfe_fifo_read_control (
         end
     end
 
-    // Count lost words
+    // Count lost words, stopping at 0xFFFF: the sum's carry selects all ones
+    assign lost_words_sum = {1'b0, lost_words} + {3'b000, sequence_gap};
+
     always_ff @(posedge clk) begin
         if (reset) begin
             lost_words <= '0;
         end else begin
-            lost_words <= lost_words + {2'b00, sequence_gap};
+            lost_words <= lost_words_sum[16] ? 16'hFFFF : lost_words_sum[15:0];
         end
     end
 

@@ -252,12 +252,16 @@ module rxfe_frame_sync (
 
     assign tracking = state == TRACK;
 
-    // Count misses until the next core reset
+    // Count misses until the next core reset, stopping at 0xFFFF
+    logic [16:0] midamble_misses_sum;
+
+    assign midamble_misses_sum = {1'b0, midamble_misses} + 17'd1;
+
     always_ff @(posedge gated_clk) begin
         if (rst) begin
             midamble_misses <= '0;
         end else if (!clear && midamble_missed) begin
-            midamble_misses <= midamble_misses + 16'd1;
+            midamble_misses <= midamble_misses_sum[16] ? 16'hFFFF : midamble_misses_sum[15:0];
         end
     end
 

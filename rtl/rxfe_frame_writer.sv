@@ -121,12 +121,16 @@ module rxfe_frame_writer (
         end
     end
 
-    // Count frames dropped for a full buffer or a clear
+    // Count frames dropped for a full buffer or a clear, stopping at 0xFFFF
+    logic [16:0] frames_dropped_sum;
+
+    assign frames_dropped_sum = {1'b0, frames_dropped} + 17'd1;
+
     always_ff @(posedge gated_clk) begin
         if (rst) begin
             frames_dropped <= '0;
         end else if (clear ? active : bank_full) begin
-            frames_dropped <= frames_dropped + 16'd1;
+            frames_dropped <= frames_dropped_sum[16] ? 16'hFFFF : frames_dropped_sum[15:0];
         end
     end
 

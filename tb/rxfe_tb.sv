@@ -11,6 +11,7 @@ module rxfe_tb;
     localparam int MAX_CONFIG = 256;
     localparam int STATUS_ENTRIES = 5;
     localparam int STEP_ENTRIES = 16;
+    localparam int MAX_OUTAGES = 16;
     localparam int ERROR_LIMIT = 40;
     localparam real SCAN_PERIOD_NS = 10.0;
 
@@ -48,6 +49,7 @@ module rxfe_tb;
     localparam int ADC_WORDS = 1;
     localparam int ADC_RANDOM = 2;
     localparam int ADC_RANDOM_GAPS = 3;
+    localparam int ADC_RANDOM_WORDS = 4;
 
     localparam int TREADY_HIGH = 0;
     localparam int TREADY_LOW = 1;
@@ -107,6 +109,7 @@ module rxfe_tb;
     // Run settings
     string test_name = "workload";
     string scenario = "";
+    string cases_dir = "tests/cases";
     int seed = 1;
     real period_ns = 1.0;
     real cfg_period_ns = 2.0;
@@ -118,6 +121,7 @@ module rxfe_tb;
     real deadline_ns = 1.0e6;
     int errors = 0;
     longint core_cycle = 0;
+    bit core_clock_enable = 1'b1;
     bit adc_clock_enable = 1'b1;
 
     // Scenario data
@@ -178,6 +182,7 @@ module rxfe_tb;
     // Clocks
     task automatic run_core_clocks();
         forever begin
+            wait (core_clock_enable);
             #(period_ns / 2.0);
             clk_core = 1'b1;
             clk_cfg = ~clk_cfg;
@@ -271,6 +276,17 @@ module rxfe_tb;
                 adc_valid = random_range(0, 99) < adc_valid_percent;
                 if (adc_valid)
                     adc_words_driven++;
+            end
+            ADC_RANDOM_WORDS: begin
+                if (adc_index < adc_end) begin
+                    adc_data = random_next();
+                    adc_valid = 1'b1;
+                    adc_index++;
+                    adc_words_driven++;
+                end else begin
+                    adc_valid = 1'b0;
+                    adc_mode = ADC_IDLE;
+                end
             end
             default: begin
                 adc_valid = 1'b0;
@@ -416,7 +432,7 @@ module rxfe_tb;
     // Scenario files
     task automatic load_scenario(input string name);
         string directory;
-        directory = {"tests/cases/", name, "/"};
+        directory = {cases_dir, "/", name, "/"};
         for (int i = 0; i < MAX_WORDS; i++)
             adc_words[i] = 33'h1_0000_0000;
         for (int i = 0; i < MAX_STREAM; i++)
@@ -460,7 +476,7 @@ module rxfe_tb;
             fail($sformatf("scenario %s has no ADC words", name));
         if (stream_count % FRAME_WORDS != 0)
             fail($sformatf("scenario %s: expected stream of %0d words is not whole frames", name, stream_count));
-        $display("[bench] scenario %s: %0d ADC words, %0d configuration writes, %0d expected frames", name,
+        $display("[bench] scenario %s: %0d ADC words, %0d configuration writes, %0d expected frames", directory,
                  word_count, config_count, frame_count);
 
         // Allow the run about three times the time that its words take
@@ -973,6 +989,79 @@ module rxfe_tb;
         check_register(REG_STATUS, 32'h0000_0005, 32'h0, "STATUS");
     endtask
 
+    // Sequence gaps
+    logic [88:0] outages [MAX_OUTAGES];
+    int outage_count = 0;
+
+    task automatic load_outages(input string name);
+        string path;
+        path = {cases_dir, "/", name, "/outages.hex"};
+        for (int i = 0; i < MAX_OUTAGES; i++)
+            outages[i] = {1'b1, 88'h0};
+        $readmemh(path, outages);
+        outage_count = 0;
+        while (outage_count < MAX_OUTAGES && !outages[outage_count][88])
+            outage_count++;
+        if (outage_count == 0)
+            fail($sformatf("%s has no outages", path));
+        $display("[bench] %0d clk_core outages from %s", outage_count, path);
+    endtask
+
+    task automatic send_random_words(input int count);
+        adc_index = 0;
+        adc_end = count;
+        adc_mode = ADC_RANDOM_WORDS;
+    endtask
+
+    // Stop clk_core and clk_cfg while the ADC sends, then restart them and send a few more words.
+    // The FIFO must be empty when the clocks stop, so that it keeps exactly its 32 words and drops the rest.
+    task automatic core_outage(input int stopped_words, input int running_words);
+        @(posedge core_clock);
+        #(core_drive_ns);
+        core_clock_enable = 1'b0;
+        send_random_words(stopped_words);
+        wait_words_sent();
+
+        // Let the last word reach the write side's full check before the read pointer moves again
+        repeat (8) @(posedge adc_clock);
+        core_clock_enable = 1'b1;
+        repeat (100) @(posedge core_clock);
+
+        // Send the words that carry the gap
+        send_random_words(running_words);
+        wait_words_sent();
+        repeat (100) @(posedge core_clock);
+    endtask
+
+    // Count sequence gaps up to and past the top of LOST_WORDS, and after a core reset
+    task automatic check_lost_words(input string name);
+        logic [31:0] expected;
+        longint words;
+        int stopped_words;
+        int running_words;
+        load_outages(name);
+        words = 0;
+        for (int i = 0; i < outage_count; i++)
+            words += outages[i][79:56] + outages[i][55:32];
+        deadline_ns = $realtime + 3.0 * words * adc_period_ns + 200000.0;
+        mon_mode = MON_FORBID;
+        for (int i = 0; i < outage_count; i++) begin
+            stopped_words = int'(outages[i][79:56]);
+            running_words = int'(outages[i][55:32]);
+            expected = outages[i][31:0];
+            if (outages[i][87:80] != 8'h0) begin
+                $display("[bench] core reset before outage %0d", i);
+                core_reset_pulse();
+                wait_fifo_live();
+                compare_status(REG_LOST_WORDS, "LOST_WORDS", 32'h0);
+            end
+            $display("[bench] outage %0d: %0d ADC words with clk_core stopped, then %0d with it running", i,
+                     stopped_words, running_words);
+            core_outage(stopped_words, running_words);
+            compare_status(REG_LOST_WORDS, "LOST_WORDS", expected);
+        end
+    endtask
+
     task automatic test_clock_stop();
         logic [31:0] data;
         start_scenario(scenario == "" ? "short" : scenario);
@@ -1001,6 +1090,9 @@ module rxfe_tb;
         wait_fifo_live();
         run_scenario(0);
         check_status(0, 0);
+
+        // Lose words while clk_core is stopped and adc_dclk runs
+        check_lost_words("lost_words");
     endtask
 
     task automatic test_backpressure();
@@ -1655,6 +1747,7 @@ module rxfe_tb;
     initial begin
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("scenario=%s", scenario));
+        void'($value$plusargs("cases=%s", cases_dir));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("period_ns=%f", period_ns));
         random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);

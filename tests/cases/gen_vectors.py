@@ -69,6 +69,25 @@ SCENARIOS = {
 }
 
 
+# Sequence gaps for the clock_stop run. Each outage is (core reset before it, ADC words sent while
+# clk_core is stopped, words sent once it runs again). The FIFO is empty when clk_core stops, so it
+# keeps FIFO_DEPTH words of each outage and drops the rest.
+FIFO_DEPTH = 32
+OUTAGES = {
+    "lost_words": [
+        (False, 16000 + FIFO_DEPTH, 8),
+        (False, 16000 + FIFO_DEPTH, 8),
+        (False, 16000 + FIFO_DEPTH, 8),
+        (False, 16000 + FIFO_DEPTH, 8),
+        (False, 1534 + FIFO_DEPTH, 8),
+        (False, 5 + FIFO_DEPTH, 8),
+        (False, 1 + FIFO_DEPTH, 8),
+        (True, 16384 + FIFO_DEPTH, 8),
+        (False, 18000 + FIFO_DEPTH, 8),
+    ],
+}
+
+
 def make_signal(settings, words):
     arguments = dict(settings)
     step_symbol = arguments.pop("step_symbol", None)
@@ -171,11 +190,39 @@ def build(name, scenario):
         " ".join("%s=%08x" % item for item in status.items())))
 
 
+def build_outages(name, outages):
+    lines = []
+    counts = []
+    sequence = 0
+    for reset, stopped, running in outages:
+        # a core reset clears LOST_WORDS and restarts the FIFO and its word count
+        if reset:
+            counts = []
+            sequence = 0
+        kept = min(stopped, FIFO_DEPTH)
+        counts += [(sequence + index) & 0x3FFF for index in range(kept)]
+        sequence += stopped
+        counts += [(sequence + index) & 0x3FFF for index in range(running)]
+        sequence += running
+        lines.append((int(reset), stopped, running, rxfe_model.lost_words(counts)))
+
+    folder = os.path.join(HERE, name)
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "outages.hex"), "w") as handle:
+        for line in lines:
+            handle.write("%02x%06x%06x%08x\n" % line)
+    print("%-13s %d outages  LOST_WORDS %s" % (
+        name, len(lines), " ".join("%d" % line[3] for line in lines)))
+
+
 def main():
-    names = sys.argv[1:] or list(SCENARIOS)
+    names = sys.argv[1:] or list(SCENARIOS) + list(OUTAGES)
     for name in names:
         print("generating %s" % name)
-        build(name, SCENARIOS[name])
+        if name in OUTAGES:
+            build_outages(name, OUTAGES[name])
+        else:
+            build(name, SCENARIOS[name])
     return 0
 
 
