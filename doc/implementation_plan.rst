@@ -414,18 +414,22 @@ Power grid
      - stripes over the core
      - 0.288, pitch 5.4
    * - M7
-     - signals, plus the via stacks of the grid
-     -
+     - straps over the core, shared with signals
+     - 0.544, pitch 5.4
    * - M8
-     - straps
-     - 1.6, pitch 10.8
+     - straps over the core
+     - 1.6, pitch 5.4
    * - M9
      - straps and the supply pins of the block
-     - 1.6, pitch 21.6
+     - 1.6, pitch 10.8
 
-Signals route from M2 to M7, and M8 and M9 carry power only. The macros take
-their supplies from M4 through the M5 macro grid. The M5 to M8 via stacks and
-the M8 to M9 vias use cut pitches of 0.078 um and 0.114 um, because arrays at
+Each pitch holds one strap of each net. Signals route from M2 to M7, and M8
+and M9 carry power only. The M7 straps cover about 20% of M7 and leave the
+rest to signals. They are there because every via above M5 must join two
+straps: a via stack from M5 to M8 leaves M6 and M7 patches that break the
+deck's width and enclosure rules (M6.W.2 and V7.M7.EN.1). The macros take
+their supplies from M4 through the M5 macro grid. The M6 to M8 vias and the
+M8 to M9 vias use cut pitches of 0.078 um and 0.114 um, because arrays at
 the default pitch break the ASAP7 deck's cut spacing. The platform gives no
 RC for M8 and M9, so the flow sets one for each.
 
@@ -454,17 +458,23 @@ its average density reached that of the banks.
      - 0.54 um band, 28 ohm/um for the pair, 5.4 um between M5 stripes
      - 0.5
    * - M5 stripe
-     - 5.4 um band, 3.9 ohm/um, 10.8 um between M8 straps
-     - 2.5
+     - 5.4 um band, 3.9 ohm/um, 5.4 um between M6 stripes
+     - 0.6
+   * - M6 stripe
+     - 5.4 um band, 1.32 ohm/um, 5.4 um between M7 straps
+     - 0.2
+   * - M7 strap
+     - 5.4 um band, 0.74 ohm/um, 5.4 um between M8 straps
+     - 0.1
    * - M8 strap
-     - 10.8 um band, 0.21 ohm/um, 21.6 um between M9 straps
-     - 1.1
+     - 5.4 um band, 0.25 ohm/um, 10.8 um between M9 straps
+     - 0.2
    * - Via stacks
      - not derived
      - about 1
    * - Total
      -
-     - about 5 (0.7%)
+     - about 2.6 (0.4%)
 
 Each drop is that of a uniformly loaded line fed at both ends,
 J x band x R x L\ :sup:`2` / 8, with the resistances that the flow uses.

@@ -4,8 +4,8 @@ Topminnow-RXFE integration notes
 ``rxfe`` is a hard block that you place once for each optical channel. It
 takes the ADC bus on its west edge, sends frames east on AXI4-Stream, is
 programmed over AXI4-Lite from the north and has its scan ports on the south
-edge. Signals route on M2 to M7 inside the block, and M8 and M9 carry its
-power grid. Signal pins lie on M4 on the west and east edges and on M5 on the
+edge. Signals route on M2 to M7 inside the block. M7 also carries supply
+straps across the whole core, and M8 and M9 carry the power grid. Signal pins lie on M4 on the west and east edges and on M5 on the
 north and south edges. The supply pins are the block's M9 straps.
 
 The figures below name the run that produced them. The clock insertion comes
@@ -164,6 +164,8 @@ Clocks
 
 The block times ``clk_cfg`` and ``clk_core`` as synchronous clocks with no
 synchroniser between them, and ``adc_dclk`` as asynchronous to both.
+``clk_core`` and ``clk_cfg`` may stop together while ``adc_dclk`` runs. The
+FIFO then fills, and ``LOST_WORDS`` counts the words that find it full.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -284,7 +286,11 @@ Resets
 
 Each domain has an active-low reset that is asynchronous at its pin. You can
 assert it at any time. A two-flop synchroniser in its domain releases it, so
-its release needs no timing relation to the clock.
+its release needs no timing relation to the clock. The synchroniser asserts
+the reset on its clock as well, so ``s_axil_awready``, ``s_axil_wready`` and
+``s_axil_arready`` are low after the second ``clk_cfg`` edge after
+``cfg_rst_n`` falls, and ``m_axis_tvalid`` after the third ``clk_core`` edge
+after ``core_rst_n`` falls.
 
 .. list-table::
    :header-rows: 1
@@ -302,8 +308,8 @@ its release needs no timing relation to the clock.
      - 4 ``adc_dclk`` cycles, with ``adc_dclk`` running
      - Clears the capture registers and the FIFO write side. The core clears
        its data path up to the frame buffer and drops the frame being
-       written, which it counts in ``FRAMES_DROPPED``. Frames already stored
-       are still sent.
+       written, which it counts in ``FRAMES_DROPPED`` unless that frame has
+       already missed its midamble. Frames already stored are still sent.
    * - ``cfg_rst_n``
      - 4 ``clk_cfg`` cycles
      - Restores the register file to its reset values. The core keeps running
@@ -420,9 +426,18 @@ address bits 1:0 are ignored. Configuration registers take effect in the core
 only when you write 1 to ``CONTROL.commit`` (0x04), or when the core leaves
 reset. Read ``ID`` (0x00) and check that it returns 0x5258_4645 before you
 program the block. ``STATUS`` (0xC0) gives frame sync tracking (bit 0), FIFO
-live (bit 1) and delay line filled (bit 2). The register map and the
-recommended values are in the Topminnow-RXFE interface, section Registers,
-and the behaviour of each register is in the Topminnow-RXFE specification.
+live (bit 1) and delay line filled (bit 2). The register map and the reset
+values are in the Topminnow-RXFE interface, section Registers, and the
+behaviour of each register is in the Topminnow-RXFE specification. The reset
+value of ``MF_COEF`` is a single centre tap, so load the matched filter of
+your pulse shape before the first commit.
+
+The block removes the pilot's phase only. The symbols keep the signal's
+constant phase to the pilot, less the multiple of 90 degrees that the frame
+header reports, and they turn at the difference between the true
+pilot-to-signal spacing and ``PILOT_FREQ``. Frame sync needs that phase
+within about 34 degrees of a multiple of 90 degrees at a signal-to-noise
+ratio of 20 dB (Topminnow-RXFE specification, De-rotation).
 
 The loss counters ``LOST_WORDS`` (0xC4), ``FRAMES_DROPPED`` (0xCC) and
 ``MIDAMBLE_MISSES`` (0xD0) stop at 0xFFFF, so a value of 0xFFFF tells you
@@ -441,8 +456,9 @@ Scan
 
 Hold ``scan_mode`` at 1 for the whole test, which switches the root of each
 clock tree to ``scan_clk``, and hold ``scan_en`` at 1 to shift. The 16 chains
-run from ``scan_in[N]`` to ``scan_out[N]`` and hold 897 or 898 flops each. The
-scan description view (rxfe scan chains) lists each chain's sections, trees,
+run from ``scan_in[N]`` to ``scan_out[N]`` and hold 919 or 920 flops each, so
+a full load or unload takes 920 ``scan_clk`` cycles. The scan description
+view (rxfe scan chains) lists each chain's sections, trees,
 lockup latches and polarity. In functional mode, tie ``scan_mode`` and
 ``scan_en`` to 0.
 

@@ -168,7 +168,9 @@ Registers
 
 Configuration registers take effect in the core only when you write 1 to
 ``CONTROL.commit``, or when the core leaves reset. Every shadow register
-then loads at one ``clk_core`` edge. Status registers are read from the
+then loads at one ``clk_core`` edge. While words flow, each unit changes
+over at a beat of its own near that edge, and which beat that is is not
+defined. Status registers are read from the
 status snapshot. The four counters are 16 bits wide and are cleared by a
 ``clk_core`` reset. ``LOST_WORDS``, ``FRAMES_DROPPED`` and
 ``MIDAMBLE_MISSES`` stop at 0xFFFF and hold it until that reset, while
@@ -209,6 +211,8 @@ nothing and one of 18,000 words adds 1,616.
      - RW
      - 200
      - bits 9:0, delay line length in beats. Bit 0 is ignored, and 0 acts as 2.
+       Keep it at 200 (see the specification, De-rotation). A commit without
+       a clear leaves the delayed stream undefined until the next clear.
    * - 0x14
      - ``TIMING_GAIN``
      - RW
@@ -218,7 +222,8 @@ nothing and one of 18,000 words adds 1,616.
      - ``TIMING_RATE``
      - RW
      - 0x0001_8000
-     - bits 17:0, nominal step ``W`` (16 fraction bits)
+     - bits 17:0, nominal step ``W`` (16 fraction bits). It must lie from
+       0x14000 to 0x1C000 (1.25 to 1.75).
    * - 0x1C
      - ``SYNC``
      - RW
@@ -228,12 +233,15 @@ nothing and one of 18,000 words adds 1,616.
      - ``MF_COEF[k]``
      - RW
      - 0x7FFF for k = (MF_TAPS - 1) / 2, else 0
-     - bits 15:0, coefficient ``h(k)``, k = 0 to MF_TAPS - 1
+     - bits 15:0, signed coefficient ``h(k)``, k = 0 to MF_TAPS - 1. Bits
+       31:16 read 0.
    * - 0xC0
      - ``STATUS``
      - RO
      - 0
-     - bit 0 frame sync tracking, bit 1 FIFO live, bit 2 delay line filled
+     - bit 0 frame sync in ``TRACK`` (0 in ``SEARCH`` and ``WAIT``), bit 1
+       FIFO live (0 while either side of the FIFO is in reset or restarting),
+       bit 2 delay line filled
    * - 0xC4
      - ``LOST_WORDS``
      - RO
@@ -248,7 +256,9 @@ nothing and one of 18,000 words adds 1,616.
      - ``FRAMES_DROPPED``
      - RO
      - 0
-     - frames dropped whole: buffer full or data-path clear; stops at 0xFFFF
+     - frames dropped whole: buffer full or data-path clear; stops at 0xFFFF.
+       A frame that has already missed its midamble is not counted again by
+       a clear.
    * - 0xD0
      - ``MIDAMBLE_MISSES``
      - RO
@@ -258,14 +268,16 @@ nothing and one of 18,000 words adds 1,616.
      - ``PILOT_CONTROL``
      - RO
      - 0
-     - pilot loop control word ``C``
+     - pilot loop control word ``C`` in effect (it changes on beat
+       32k + 56)
    * - 0xD8
      - ``TIMING_STEP``
      - RO
      - 0x0001_8000
      - bits 17:0, timing step ``W`` in use
 
-Other addresses read 0 and ignore writes. Writes honour ``s_axil_wstrb`` per
+Other addresses read 0 and ignore writes. Bits outside the listed fields
+read 0 and ignore writes. Writes honour ``s_axil_wstrb`` per
 byte, and writes to read-only registers are ignored.
 
 AXI4-Lite ordering

@@ -276,6 +276,17 @@ has delivered one. A delayed sample that leaves on beat ``b + D`` is rotated
 by the ``theta`` in effect on beat ``b + D``. With the default ``D = 200``,
 ``theta(k)`` rotates the 32 beats centred on the first beat of block
 ``k - 4``, which is where the filter output of block ``k`` is centred.
+Keep ``DELAY`` at 200, which centres ``theta`` on its samples. Another value
+applies ``theta`` ``D - 200`` beats away from them, so a frequency offset of
+the pilot turns the symbols and a phase step of the laser reaches them at the
+wrong time.
+
+The block removes the pilot's phase only. The symbols keep the signal's
+constant phase to the pilot, less the multiple of 90 degrees that the header
+reports, and they turn at the difference between the true pilot-to-signal
+spacing and ``PILOT_FREQ``. Frame sync's hard decisions need that phase
+within about 34 degrees of a multiple of 90 degrees at a signal-to-noise
+ratio of 20 dB.
 
 With ``t = theta[31:20]``, ``c = cos(t)`` and ``s = sin(t)`` from ``S``, both
 samples of the beat are rotated:
@@ -325,7 +336,7 @@ and passes a pair on the beat on which its second interpolant is made.
 Matched filter
 ~~~~~~~~~~~~~~
 
-The matched filter is an FIR filter of ``MF_TAPS`` real 16-bit coefficients
+The matched filter is an FIR filter of ``MF_TAPS`` signed 16-bit coefficients
 ``h(0) .. h(MF_TAPS - 1)`` (register ``MF_COEF``) on the interpolant stream
 ``u = a(0), b(0), a(1), b(1), ...``. For each pair it gives two outputs, per
 component:
@@ -422,13 +433,18 @@ the last:
      - bits 31:16 are ``sQ``, bits 15:0 ``sI``
 
 The sequence number counts stored frames since the last ``clk_core`` reset.
+The first frame stored after that reset has sequence number 0.
 
 Resets
 ------
 
 Each domain has an active-low reset port, asynchronous at the pin. It enters
 a two-flop synchroniser in its domain, and every other register uses the
-synchroniser's output as a synchronous reset.
+synchroniser's output as a synchronous reset. The synchroniser asserts the
+reset on its clock as well, so ``s_axil_awready``, ``s_axil_wready`` and
+``s_axil_arready`` are low after the second ``clk_cfg`` edge after
+``cfg_rst_n`` falls, and ``m_axis_tvalid`` after the third ``clk_core`` edge
+after ``core_rst_n`` falls.
 
 .. list-table::
    :header-rows: 1
@@ -447,8 +463,9 @@ synchroniser's output as a synchronous reset.
      - Clears the capture registers and the FIFO write side and restarts the
        word count. The read side sees ``wr_in_reset`` and clears the data
        path up to the frame buffer's write side. A frame being written is
-       dropped and counted in ``FRAMES_DROPPED``. Frames already stored
-       are still sent.
+       dropped and counted in ``FRAMES_DROPPED``, unless it has already
+       missed its midamble, which is not counted again. Frames already
+       stored are still sent.
    * - ``cfg_rst_n``
      - 4 ``clk_cfg`` cycles
      - Restores the register file. The core keeps running on its shadow

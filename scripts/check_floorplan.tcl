@@ -326,8 +326,8 @@ result routing_layers [expr {$min_layer eq "M2" && $max_layer eq "M7"}] \
   "$config_path sets signals on $min_layer to $max_layer, want M2 to M7"
 
 # Check supply pins on M9 and M7 straps narrow enough to leave M7 to signals
-# The grid's M7 straps join the M6 stripes to M8 over the macros, so M7 may carry supply
-# straps of up to 0.6 um that take at most a quarter of the layer.
+# The grid's M7 straps run over the whole core and join the M6 stripes to M8, so M7 may carry
+# supply straps of up to 0.6 um that take at most a quarter of the layer.
 set supply_problems {}
 set m7_supply_area 0.0
 foreach net_name {VDD VSS} {
