@@ -55,8 +55,10 @@ module rxfe_pilot_loop (
         end
     end
 
-    // Keep PILOT_FREQ + integ ready for the NCO
-    always_ff @(posedge gated_clk) begin
+    // Keep PILOT_FREQ + integ ready for the NCO. Load it in every cycle, as the NCO's other
+    // PILOT_FREQ terms are, so that a commit made in a pause reaches an update beat and the
+    // beat before it alike.
+    always_ff @(posedge clk) begin
         if (clear) begin
             frequency_base <= cfg_pilot_freq;
         end else begin
