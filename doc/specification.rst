@@ -218,12 +218,19 @@ A vectoring CORDIC gives the phase ``e(k)`` of ``f(k)`` in units of
 
 with ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1``.
 
-The PI loop works in NCO units. With ``E = e(k) << 16`` (32-bit signed):
+The PI loop works in NCO units. With ``E = e(k) << 16`` (32-bit signed),
+``ki = PILOT_GAIN.ki_shift`` and ``kp = PILOT_GAIN.kp_shift``:
 
 ::
 
-    integ = integ + (E >> PILOT_GAIN.ki_shift)
-    C     = integ + (E >> PILOT_GAIN.kp_shift)      (32-bit wrapping)
+    step  = E                               if ki == 0
+            (E + 2^(ki-1)) >> ki            otherwise (sum not wrapped)
+    integ = integ + step                    (32-bit wrapping)
+    C     = integ + (E >> kp)               (32-bit wrapping)
+
+The integral step is rounded to nearest because a ``ki`` above 16 would
+otherwise drop bits of ``E`` and bias the integrator downward. Up to 16 the
+rounding changes nothing, since the low 16 bits of ``E`` are 0.
 
 The new ``C`` takes effect on beat ``32k + 56``, the 25th beat after block
 ``k`` ends. Until then the NCO uses the previous value. This latency is part
@@ -348,13 +355,22 @@ When the outputs of pair ``m + 1`` are known, the Gardner detector gives
 
     g(m) = (ya(m).I - ya(m+1).I) * yb(m).I + (ya(m).Q - ya(m+1).Q) * yb(m).Q
 
-(33-bit signed), and ``G = g(m) >> 8``. The PI loop filter and the step are
+(33-bit signed), and ``G = g(m) >> 8``. With ``ki = TIMING_GAIN.ki_shift``,
+``kp = TIMING_GAIN.kp_shift`` and ``R = TIMING_RATE`` (18 bits, 16 fraction
+bits), the PI loop filter and the step are
 
 ::
 
-    integ = integ + (G >> TIMING_GAIN.ki_shift)
-    v     = integ + (G >> TIMING_GAIN.kp_shift)           (32-bit wrapping)
-    W     = clamp(TIMING_RATE + v, 1.25, 1.75)            (16 fraction bits)
+    step  = G                               if ki == 0
+            (G + 2^(ki-1)) >> ki            otherwise
+    integ = clamp(integ + step, 0x14000 - R, 0x1C000 - R)
+    v     = integ + (G >> kp)               (32-bit wrapping)
+    W     = clamp(R + v, 0x14000, 0x1C000)  (1.25 to 1.75)
+
+The integral step is rounded to nearest so that the small errors near lock and
+on noise do not drift the integrator, and the integrator is held where
+``R + integ`` stays within 1.25 to 1.75, so the loop leaves the clamp as soon
+as the detector pulls back.
 
 The loop has a fixed latency of 20 beats. ``g(m)`` belongs to pair
 ``m + 1``, the pair that completes it: if that pair's second interpolant is

@@ -33,6 +33,13 @@ def sat16(value):
     return max(-32768, min(32767, value))
 
 
+def round_shift(value, shift):
+    # round to nearest, halves up, so that a loop integrator fed small errors has no bias
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
 def count_up(count, amount=1):
     # LOST_WORDS, FRAMES_DROPPED and MIDAMBLE_MISSES stop at 0xFFFF instead of wrapping
     return min(count + amount, COUNTER_TOP)
@@ -211,7 +218,7 @@ class PilotLoop:
 
     def step(self, error):
         scaled = wrap32(error << 16)
-        self.integrator = wrap32(self.integrator + (scaled >> self.ki))
+        self.integrator = wrap32(self.integrator + round_shift(scaled, self.ki))
         return wrap32(self.integrator + (scaled >> self.kp))
 
 
@@ -303,7 +310,8 @@ class TimingRecovery:
             a_old, b_old = self.previous
             error = (a_old[0] - y_a[0]) * b_old[0] + (a_old[1] - y_a[1]) * b_old[1]
             scaled = error >> 8
-            self.integrator = wrap32(self.integrator + (scaled >> self.ki))
+            self.integrator = max(W_MIN - self.rate, min(W_MAX - self.rate,
+                                  self.integrator + round_shift(scaled, self.ki)))
             control = wrap32(self.integrator + (scaled >> self.kp))
             step_size = max(W_MIN, min(W_MAX, self.rate + control))
             self.pending.append((beat + TIMING_LATENCY, step_size))

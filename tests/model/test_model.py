@@ -17,7 +17,8 @@ from model.waveform import TestSignal
 
 import gen_vectors
 
-FAULTS = ("pilot_sign", "gardner_sign", "midamble_order", "theta_sign", "delay_clamp")
+FAULTS = ("pilot_sign", "gardner_sign", "midamble_order", "theta_sign", "delay_clamp",
+          "truncating_loop")
 DELAY_BOUNDS = {0: 2, 1: 2, 2: 2, 3: 2, 1020: 1020, 1021: 1020, 1022: 1022, 1023: 1022}
 
 
@@ -39,6 +40,8 @@ def apply_fault(name):
     elif name == "delay_clamp":
         delay_beats = rxfe_model.delay_beats
         rxfe_model.delay_beats = lambda register: min(delay_beats(register), 1020)
+    elif name == "truncating_loop":
+        rxfe_model.round_shift = lambda value, shift: value >> shift
 
 
 def stream_frames(stream):
@@ -165,6 +168,75 @@ def test_decisions():
     return good
 
 
+def noise_words(count, rms, seed):
+    random = numpy.random.RandomState(seed)
+    values = numpy.clip(numpy.round(random.normal(0.0, rms, (2 * count, 2))), -128, 127).astype(int) & 0xFF
+    return [int(values[2 * b, 0] | (values[2 * b, 1] << 8) | (values[2 * b + 1, 0] << 16)
+                | (values[2 * b + 1, 1] << 24)) for b in range(count)]
+
+
+def stored_beats(model):
+    return [model.symbol_beats[entry[1]] + model.delay for entry in model.frame_log if entry[0] == "stored"]
+
+
+def test_dropout():
+    # 3,000 words of noise after lock, then the same signal again for about seven frames
+    locked_words = 14400
+    dropout_words = 3000
+    return_beat = locked_words + dropout_words
+    config = rxfe_model.Config(gen_vectors.registers(gen_vectors.MAIN_COEFFICIENTS))
+    good = True
+    for seed in (11, 12, 13):
+        signal = TestSignal(40000, seed=seed, frame_offset=300, timing_offset=0.37, signal_rms=36.0,
+                            pilot_amplitude=8.0, snr_db=20.0, frequency_offset=100e3, linewidth=10e3)
+        words = (signal.words[:locked_words] + noise_words(dropout_words, 6.0, seed)
+                 + signal.words[return_beat:])
+        model = rxfe_model.Rxfe(config)
+        model.run(words[:locked_words])
+        step_locked = model.timing.step_size
+        model.run(words[locked_words:return_beat])
+        step_return = model.timing.step_size
+        model.run(words[return_beat:])
+        stream = model.drain()
+
+        # after the return every frame is stored, the first within four frame periods
+        beat_of = lambda index: model.symbol_beats[index] + model.delay
+        stored = [entry for entry in model.frame_log if entry[0] == "stored"]
+        before = [entry for entry in stored if beat_of(entry[1]) < locked_words]
+        after = [entry for entry in stored if beat_of(entry[3]) > return_beat]
+        later = [entry[0] for entry in model.frame_log if after and entry[1] > after[0][1]]
+        first = beat_of(after[0][1]) - return_beat if after else None
+        recovered = (first is not None and first < 4 * 3072 and len(after) >= 4
+                     and all(event == "stored" for event in later))
+
+        # frames made wholly after the return decode without error
+        sequences = [entry[2] for entry in after]
+        errors = [result[3] for result in decision_errors(stream, signal) if result[0] in sequences]
+        print("  seed %d: W 0x%05x at the dropout, 0x%05x at the return, 0x%05x at the end, "
+              "%d frames stored before, %d after (first %s beats after the return, errors %s)" % (
+                  seed, step_locked, step_return, model.timing.step_size, len(before), len(after),
+                  first, errors))
+        good &= len(before) >= 2 and recovered and len(errors) == len(after) and not any(errors)
+    return good
+
+
+def test_weak_start():
+    # 12 LSB peak per component at 0.5 LSB rms noise per component
+    config = rxfe_model.Config(gen_vectors.registers(gen_vectors.MAIN_COEFFICIENTS))
+    good = True
+    for seed in (21, 22, 23):
+        signal = TestSignal(15000, seed=seed, frame_offset=300, timing_offset=0.37, signal_rms=7.2,
+                            pilot_amplitude=8.0, snr_db=24.9, frequency_offset=100e3, linewidth=10e3)
+        model = rxfe_model.Rxfe(config).run(signal.words)
+        results = decision_errors(model.drain(), signal)
+        step = model.timing.step_size
+        print("  seed %d: W 0x%05x at the end, frames (sequence, rotation, tx frame, errors) %s" % (
+            seed, step, results))
+        good &= [result[2] for result in results] == [1, 2, 3] and results[1][3] == results[2][3] == 0
+        good &= abs(step - 0x18000) < 0x200
+    return good
+
+
 def test_delay_bounds():
     words = [(0x01000000 * (index % 97)) ^ index for index in range(2600)]
     good = True
@@ -193,7 +265,8 @@ def main():
         apply_fault(arguments.fault)
 
     tests = [("phase step", test_phase_step), ("frames and rate", test_frames_and_rate),
-             ("decisions", test_decisions), ("delay bounds", test_delay_bounds)]
+             ("decisions", test_decisions), ("dropout", test_dropout), ("weak start", test_weak_start),
+             ("delay bounds", test_delay_bounds)]
     passed = 0
     failed = 0
     for name, test in tests:
