@@ -100,28 +100,24 @@ module rxfe_cordic (
     assign candidate_up = z[12] + (y[12][18] ? 16'hfffe : 16'd4);
     assign candidate_down = z[12] + (y[12][18] ? 16'hfffc : 16'd2);
 
-    // Round the integral term to nearest. Below a ki_shift of 17 the shift is exact. Above
-    // it, half a step is added to the angle in a 17-bit sum. Its low 16 bits come from one
-    // adder beside the candidate's, and its sign is set only where the angle is negative and
-    // stays so, because half a step is less than 2^14.
-    logic        [15:0] half_step;
-    logic        [15:0] rounded_low_up;
-    logic        [15:0] rounded_low_down;
-    logic        [16:0] rounded_up;
-    logic        [16:0] rounded_down;
+    // Round the integral term to nearest by adding the last bit shifted out. Below a
+    // ki_shift of 17 that bit is 0, since the low 16 bits of the scaled angle are 0.
+    logic        [31:0] scaled_up;
+    logic        [31:0] scaled_down;
+    logic               round_up;
+    logic               round_down;
 
-    assign half_step = (cfg_pilot_ki > 5'd16) ? 16'd1 << (cfg_pilot_ki - 5'd17) : 16'd0;
-    assign rounded_low_up = z[12] + (y[12][18] ? 16'hfffe : 16'd4) + half_step;
-    assign rounded_low_down = z[12] + (y[12][18] ? 16'hfffc : 16'd2) + half_step;
-    assign rounded_up = {candidate_up[15] & rounded_low_up[15], rounded_low_up};
-    assign rounded_down = {candidate_down[15] & rounded_low_down[15], rounded_low_down};
+    assign scaled_up = $signed({candidate_up, 16'd0}) >>> cfg_pilot_ki;
+    assign scaled_down = $signed({candidate_down, 16'd0}) >>> cfg_pilot_ki;
+    assign round_up = cfg_pilot_ki > 5'd16 && candidate_up[4'(cfg_pilot_ki - 5'd17)];
+    assign round_down = cfg_pilot_ki > 5'd16 && candidate_down[4'(cfg_pilot_ki - 5'd17)];
 
     always_ff @(posedge gated_clk) begin
         direction <= (y[12][18] ? y[12] + (x[12] >>> 12) : y[12] - (x[12] >>> 12)) >= 0;
         angle_up <= candidate_up;
         angle_down <= candidate_down;
-        integral_up <= 32'($signed({rounded_up, 16'd0}) >>> cfg_pilot_ki);
-        integral_down <= 32'($signed({rounded_down, 16'd0}) >>> cfg_pilot_ki);
+        integral_up <= scaled_up + 32'(round_up);
+        integral_down <= scaled_down + 32'(round_down);
         proportional_up <= $signed({candidate_up, 16'd0}) >>> cfg_pilot_kp;
         proportional_down <= $signed({candidate_down, 16'd0}) >>> cfg_pilot_kp;
     end
