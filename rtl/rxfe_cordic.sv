@@ -100,12 +100,24 @@ module rxfe_cordic (
     assign candidate_up = z[12] + (y[12][18] ? 16'hfffe : 16'd4);
     assign candidate_down = z[12] + (y[12][18] ? 16'hfffc : 16'd2);
 
+    // Round the integral term to nearest by adding the last bit shifted out. Below a
+    // ki_shift of 17 that bit is 0, since the low 16 bits of the scaled angle are 0.
+    logic        [31:0] scaled_up;
+    logic        [31:0] scaled_down;
+    logic               round_up;
+    logic               round_down;
+
+    assign scaled_up = $signed({candidate_up, 16'd0}) >>> cfg_pilot_ki;
+    assign scaled_down = $signed({candidate_down, 16'd0}) >>> cfg_pilot_ki;
+    assign round_up = cfg_pilot_ki > 5'd16 && candidate_up[4'(cfg_pilot_ki - 5'd17)];
+    assign round_down = cfg_pilot_ki > 5'd16 && candidate_down[4'(cfg_pilot_ki - 5'd17)];
+
     always_ff @(posedge gated_clk) begin
         direction <= (y[12][18] ? y[12] + (x[12] >>> 12) : y[12] - (x[12] >>> 12)) >= 0;
         angle_up <= candidate_up;
         angle_down <= candidate_down;
-        integral_up <= $signed({candidate_up, 16'd0}) >>> cfg_pilot_ki;
-        integral_down <= $signed({candidate_down, 16'd0}) >>> cfg_pilot_ki;
+        integral_up <= scaled_up + 32'(round_up);
+        integral_down <= scaled_down + 32'(round_down);
         proportional_up <= $signed({candidate_up, 16'd0}) >>> cfg_pilot_kp;
         proportional_down <= $signed({candidate_down, 16'd0}) >>> cfg_pilot_kp;
     end
