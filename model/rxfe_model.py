@@ -666,7 +666,7 @@ def lost_words(counts):
 
 def read_hex(path):
     with open(path) as handle:
-        return [int(line.split()[0], 16) for line in handle if line.strip()]
+        return [int(line.split()[0], 16) for line in handle if line.strip() and not line.startswith("//")]
 
 
 def main():

@@ -39,7 +39,8 @@ class TestSignal:
     def __init__(self, words, seed=1, frame_offset=300, timing_offset=0.37, clock_ppm=0.0,
                  snr_db=20.0, signal_rms=28.0, pilot_amplitude=9.0, pilot_freq=0x55555555,
                  frequency_offset=0.0, linewidth=0.0, phase_step=0.0, step_sample=None,
-                 initial_phase=None, data_rotation=0, corrupt_frames=(), corrupt_symbols=16):
+                 initial_phase=None, data_rotation=0, corrupt_frames=(), corrupt_symbols=16,
+                 roll_off=ROLL_OFF, signal_peak=None, noise_rms=None):
         random = numpy.random.RandomState(seed)
         samples = 2 * words
         self.words_count = words
@@ -79,10 +80,15 @@ class TestSignal:
         for offset in range(-span, span + 1):
             index = numpy.floor(times).astype(int) + offset
             keep = (index >= 0) & (index < samples)
-            pulse = root_raised_cosine((index[keep] - times[keep]) / self.period)
+            pulse = root_raised_cosine((index[keep] - times[keep]) / self.period, roll_off)
             numpy.add.at(waveform, index[keep], symbols[keep] * pulse)
-        power = numpy.mean(numpy.abs(waveform[samples // 4:]) ** 2)
-        waveform *= signal_rms / math.sqrt(power)
+
+        # scale to the rms or to the peak magnitude
+        if signal_peak is None:
+            power = numpy.mean(numpy.abs(waveform[samples // 4:]) ** 2)
+            waveform *= signal_rms / math.sqrt(power)
+        else:
+            waveform *= signal_peak / numpy.max(numpy.abs(waveform))
 
         # build the common laser phase
         n = numpy.arange(samples)
@@ -101,8 +107,9 @@ class TestSignal:
         pilot_turns = ((n.astype(numpy.uint64) * numpy.uint64(pilot_freq)) & numpy.uint64(0xFFFFFFFF))
         pilot_phase = 2 * math.pi * pilot_turns.astype(float) / 2.0 ** 32
         received = waveform * numpy.exp(1j * phase) + pilot_amplitude * numpy.exp(1j * (pilot_phase + phase))
-        noise_power = signal_rms ** 2 * SAMPLES_PER_SYMBOL / 10 ** (snr_db / 10.0)
-        noise = random.normal(0.0, math.sqrt(noise_power / 2), (samples, 2))
+        if noise_rms is None:
+            noise_rms = math.sqrt(signal_rms ** 2 * SAMPLES_PER_SYMBOL / 10 ** (snr_db / 10.0) / 2)
+        noise = random.normal(0.0, noise_rms, (samples, 2))
         received = received + noise[:, 0] + 1j * noise[:, 1]
 
         # quantize and pack
