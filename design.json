@@ -96,17 +96,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
-      "+test=reset_adc",
-      "+test=reset_cfg",
+      "+test=reset_core,reset_adc,reset_cfg",
       "+test=reset_all +seed=1",
       "+test=clock_stop",
       "+test=backpressure +seed=3",
       "+test=registers",
-      "+test=phase_step",
-      "+test=coefficients",
-      "+test=impaired",
-      "+test=scan_clock"
+      "+test=phase_step,coefficients,impaired",
+      "+test=scan_clock",
+      "+test=timing_lock",
+      "+test=drain",
+      "+test=commit_pause"
     ]
   },
   "spec": "doc/specification.rst",

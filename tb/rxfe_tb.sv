@@ -44,6 +44,7 @@ module rxfe_tb;
     localparam int MON_EXACT = 1;
     localparam int MON_FORBID = 2;
     localparam int MON_FRAMES = 3;
+    localparam int MON_RECORD = 4;
 
     localparam int ADC_IDLE = 0;
     localparam int ADC_WORDS = 1;
@@ -246,6 +247,7 @@ module rxfe_tb;
     int adc_end = 0;
     int adc_valid_percent = 50;
     int adc_gap_period = 0;
+    int adc_spacing = 1;
     int adc_slot = 0;
     longint adc_words_driven = 0;
 
@@ -255,6 +257,8 @@ module rxfe_tb;
             ADC_WORDS: begin
                 adc_slot++;
                 if (adc_gap_period > 0 && adc_slot % adc_gap_period == 0) begin
+                    adc_valid = 1'b0;
+                end else if (adc_index < adc_end && adc_slot % adc_spacing != 0) begin
                     adc_valid = 1'b0;
                 end else if (adc_index < adc_end) begin
                     adc_data = adc_words[adc_index][31:0];
@@ -330,6 +334,16 @@ module rxfe_tb;
     int frames_delivered = 0;
     int next_candidate = 0;
 
+    // Recorded stream and frame log
+    localparam int MAX_LOGGED = 32;
+    logic [33:0] recorded_stream [MAX_STREAM];
+    int recorded_count = 0;
+    int log_fill = 0;
+    int log_word = 0;
+    int logged_frames = 0;
+    int logged_metric [MAX_LOGGED];
+    int logged_word [MAX_LOGGED];
+
     function automatic logic [33:0] expected_word(input int index, input int seq_offset);
         logic [33:0] word;
         word = expected_stream[index][33:0];
@@ -363,6 +377,38 @@ module rxfe_tb;
         frames_delivered++;
     endfunction
 
+    // Check the frame format and log each frame's metric and the ADC word count when its header left
+    function automatic void log_frame_word(input logic [33:0] word);
+        if (log_fill == 0) begin
+            log_word = adc_index;
+            if (!word[33] || word[31:16] != 16'hF5A1)
+                fail($sformatf("stream word %h where header 0 of frame %0d was due", word, logged_frames));
+        end else if ((log_fill == 1) != word[33]) begin
+            fail($sformatf("word %0d of frame %0d is %h, with tuser %0b", log_fill, logged_frames, word, word[33]));
+        end
+        if (log_fill == 1 && logged_frames < MAX_LOGGED) begin
+            logged_metric[logged_frames] = int'(word[5:0]);
+            logged_word[logged_frames] = log_word;
+        end
+        log_fill++;
+        if (word[32] || log_fill == FRAME_WORDS) begin
+            if (!word[32] || log_fill != FRAME_WORDS)
+                fail($sformatf("frame %0d has %0d words and tlast %0b", logged_frames, log_fill, word[32]));
+            else
+                $display("[bench] frame %0d sent: metric %0d, header at ADC word %0d", logged_frames,
+                         logged_frames < MAX_LOGGED ? logged_metric[logged_frames] : -1, log_word);
+            logged_frames++;
+            log_fill = 0;
+        end
+    endfunction
+
+    task automatic monitor_record();
+        recorded_count = 0;
+        log_fill = 0;
+        logged_frames = 0;
+        mon_mode = MON_RECORD;
+    endtask
+
     function automatic void accept_word(input logic [33:0] word);
         logic [33:0] expected;
         words_received++;
@@ -388,6 +434,12 @@ module rxfe_tb;
             end
             MON_FORBID: begin
                 fail($sformatf("stream word %h where no frame may leave", word));
+            end
+            MON_RECORD: begin
+                if (recorded_count < MAX_STREAM)
+                    recorded_stream[recorded_count] = word;
+                recorded_count++;
+                log_frame_word(word);
             end
             MON_FRAMES: begin
                 if (frame_fill < FRAME_WORDS)
@@ -1599,6 +1651,309 @@ module rxfe_tb;
             fail($sformatf("STATUS %h: frame sync is not tracking at the end", status));
     endtask
 
+    // Stimulus of a case without a model prediction
+    task automatic load_stimulus(input string name);
+        string directory;
+        directory = {cases_dir, "/", name, "/"};
+        for (int i = 0; i < MAX_WORDS; i++)
+            adc_words[i] = 33'h1_0000_0000;
+        for (int i = 0; i < MAX_CONFIG; i++)
+            config_entries[i] = 41'h100_0000_0000;
+        $readmemh({directory, "adc_words.hex"}, adc_words);
+        $readmemh({directory, "config.hex"}, config_entries);
+        word_count = 0;
+        while (word_count < MAX_WORDS && !adc_words[word_count][32])
+            word_count++;
+        config_count = 0;
+        while (config_count < MAX_CONFIG && !config_entries[config_count][40])
+            config_count++;
+        stream_count = 0;
+        frame_count = 0;
+        if (word_count == 0 || config_count == 0)
+            fail($sformatf("case %s has %0d ADC words and %0d configuration writes", name, word_count, config_count));
+        $display("[bench] case %s: %0d ADC words, %0d configuration writes", directory, word_count, config_count);
+        deadline_ns = $realtime + 3.0 * word_count * adc_period_ns + 200000.0;
+    endtask
+
+    // Timing loop acquisition and recovery
+    // A locked loop holds the step near the signal's 3 samples per symbol, and frame sync then finds midambles
+    // with at most two wrong symbols. Recovery is judged by the ADC word count at which each frame's header leaves.
+    localparam logic [31:0] SIGNAL_STEP = 32'h0001_8000;
+    localparam int STEP_TOLERANCE = 'h400;
+    localparam int GOOD_METRIC = 30;
+    localparam int RESUMED_FRAMES = 2;
+
+    int noise_first = 0;
+    int signal_return = 0;
+    int resume_deadline = 0;
+
+    task automatic load_segments(input string name);
+        logic [96:0] segments [1];
+        segments[0] = {1'b1, 96'h0};
+        $readmemh({cases_dir, "/", name, "/segments.hex"}, segments);
+        if (segments[0][96])
+            fail($sformatf("case %s has no segments.hex line", name));
+        noise_first = int'(segments[0][95:64]);
+        signal_return = int'(segments[0][63:32]);
+        resume_deadline = int'(segments[0][31:0]);
+    endtask
+
+    function automatic int good_frames(input int first_word, input int last_word);
+        int count;
+        count = 0;
+        for (int frame = 0; frame < logged_frames && frame < MAX_LOGGED; frame++)
+            if (logged_metric[frame] >= GOOD_METRIC && logged_word[frame] >= first_word && logged_word[frame] <= last_word)
+                count++;
+        return count;
+    endfunction
+
+    task automatic check_step_near_rate(input string when);
+        logic [31:0] data;
+        axi_read(REG_TIMING_STEP, data);
+        $display("[bench] TIMING_STEP 0x%h %s, expected 0x%h +- 0x%0h", data, when, SIGNAL_STEP, STEP_TOLERANCE);
+        if (int'(data) < int'(SIGNAL_STEP) - STEP_TOLERANCE || int'(data) > int'(SIGNAL_STEP) + STEP_TOLERANCE)
+            fail($sformatf("TIMING_STEP reads %h %s, outside %h +- %0h", data, when, SIGNAL_STEP, STEP_TOLERANCE));
+    endtask
+
+    task automatic run_lock_case(input string name);
+        logic [31:0] data;
+        int checkpoint;
+        int next;
+        int resumed;
+        load_stimulus(name);
+        load_segments(name);
+        power_up();
+        apply_config();
+        monitor_record();
+        send_words(0, word_count);
+
+        // Report the step as the words go by, and check the lock before the dropout
+        checkpoint = 0;
+        forever begin
+            next = checkpoint + 2000;
+            if (checkpoint < noise_first && noise_first < next)
+                next = noise_first;
+            if (next >= word_count)
+                break;
+            checkpoint = next;
+            wait (adc_index >= checkpoint || adc_mode == ADC_IDLE);
+            if (checkpoint == noise_first) begin
+                check_step_near_rate("before the dropout");
+                if (good_frames(0, noise_first) == 0)
+                    fail($sformatf("no frame with a metric of %0d or more before the dropout at word %0d", GOOD_METRIC,
+                                   noise_first));
+            end else begin
+                axi_read(REG_TIMING_STEP, data);
+                $display("[bench] word %0d: TIMING_STEP 0x%h, %0d frames sent", adc_index, data, logged_frames);
+            end
+        end
+        wait_words_sent();
+        repeat (FRAME_WORDS + 500) @(posedge core_clock);
+
+        // Frames with a full midamble must leave between the signal's return and the deadline
+        resumed = good_frames(signal_return, resume_deadline);
+        $display("[bench] %0d frames with a metric of %0d or more left between words %0d and %0d", resumed, GOOD_METRIC,
+                 signal_return, resume_deadline);
+        if (resumed < RESUMED_FRAMES)
+            fail($sformatf("%s: %0d frames with a metric of %0d or more between words %0d and %0d, expected %0d", name,
+                           resumed, GOOD_METRIC, signal_return, resume_deadline, RESUMED_FRAMES));
+        check_step_near_rate("at the end");
+    endtask
+
+    task automatic test_timing_lock();
+        $display("[bench] signal, 3,000 words of noise, then the signal again");
+        run_lock_case("dropout");
+        $display("[bench] weak clean signal from the start");
+        run_lock_case("weak_signal");
+    endtask
+
+    // Frames after a pause in the words
+    // Each pause starts k words after the word that completes a frame's last symbol. The bound on the header
+    // counts clk_core cycles from the last word's capture.
+    localparam int DRAIN_LIMIT = 200;
+    localparam int PAUSE_CYCLES = 3000;
+    localparam int MAX_PAUSES = 8;
+
+    logic [64:0] pauses [MAX_PAUSES];
+    int pause_count = 0;
+
+    task automatic load_pauses(input string name);
+        for (int i = 0; i < MAX_PAUSES; i++)
+            pauses[i] = {1'b1, 64'h0};
+        $readmemh({cases_dir, "/", name, "/pauses.hex"}, pauses);
+        pause_count = 0;
+        while (pause_count < MAX_PAUSES && !pauses[pause_count][64])
+            pause_count++;
+        if (pause_count == 0)
+            fail($sformatf("case %s has no pauses", name));
+    endtask
+
+    task automatic run_drain_case(input string name);
+        int frame;
+        int extra;
+        int words;
+        int first;
+        int header_cycles;
+        int end_cycles;
+        start_scenario(name);
+        load_pauses(name);
+        monitor_exact(0, stream_count);
+        first = 0;
+        for (int pause = 0; pause < pause_count; pause++) begin
+            frame = int'(pauses[pause][63:48]);
+            extra = int'(pauses[pause][47:32]);
+            words = int'(pauses[pause][31:0]);
+            send_words(first, words);
+            wait (adc_mode == ADC_IDLE);
+
+            // Watch the frame's header and last word during the pause
+            header_cycles = -1;
+            end_cycles = -1;
+            for (int cycle = 1; cycle <= PAUSE_CYCLES; cycle++) begin
+                @(posedge core_clock);
+                if (header_cycles < 0 && mon_index > frame * FRAME_WORDS)
+                    header_cycles = cycle;
+                if (end_cycles < 0 && mon_index >= (frame + 1) * FRAME_WORDS)
+                    end_cycles = cycle;
+            end
+            $display("[bench] frame %0d, pause at word n + %0d: header after %s, last word after %s", frame, extra,
+                     header_cycles < 0 ? "none" : $sformatf("%0d cycles", header_cycles),
+                     end_cycles < 0 ? "none" : $sformatf("%0d cycles", end_cycles));
+            if (header_cycles < 0)
+                fail($sformatf("%s: frame %0d header not sent in a %0d-cycle pause at word n + %0d (limit %0d cycles)",
+                               name, frame, PAUSE_CYCLES, extra, DRAIN_LIMIT));
+            else if (header_cycles > DRAIN_LIMIT)
+                fail($sformatf("%s: frame %0d header sent %0d cycles into the pause at word n + %0d (limit %0d cycles)",
+                               name, frame, header_cycles, extra, DRAIN_LIMIT));
+            if (end_cycles < 0)
+                fail($sformatf("%s: frame %0d not sent whole in a %0d-cycle pause at word n + %0d", name, frame,
+                               PAUSE_CYCLES, extra));
+            first = words;
+        end
+
+        // Send the rest and compare the whole stream and the status
+        send_words(first, word_count);
+        wait_words_sent();
+        wait_stream_drained();
+        check_status(0, 0);
+    endtask
+
+    task automatic test_drain();
+        run_drain_case("drain");
+        run_drain_case("drain_delay_2");
+        run_drain_case("drain_delay_600");
+    endtask
+
+    // PILOT_FREQ commit in a pause, at two word rates
+    // Both passes send the same words and stop them just before a pilot loop update. After the commit one pass
+    // sends a word in every adc_dclk cycle and the other one word every 54 cycles (60 ns), and both pause for
+    // each read. Every read and every stream word must agree.
+    localparam logic [31:0] COMMIT_FREQ = 32'h5A5A_1234;
+    localparam int SLOW_SPACING = 54;
+    localparam int READ_POINTS = 5;
+    localparam int SETTLE_CYCLES = 500;
+    localparam int MIN_COMMIT_FRAMES = 4;
+
+    logic [33:0] reference_stream [MAX_STREAM];
+    int reference_count = 0;
+    logic [31:0] read_control [2][READ_POINTS];
+    logic [31:0] read_step [2][READ_POINTS];
+    logic [32:0] commit_points [READ_POINTS];
+
+    task automatic run_commit(input int pass);
+        logic [31:0] data;
+        longint start;
+        power_up();
+        apply_config();
+        monitor_record();
+
+        // Stop the words, commit in the pause
+        send_words(0, int'(commit_points[0][31:0]));
+        wait_words_sent();
+        start = core_cycle;
+        repeat (300) @(posedge core_clock);
+        axi_read(REG_PILOT_CONTROL, read_control[pass][0]);
+        axi_read(REG_TIMING_STEP, read_step[pass][0]);
+        $display("[bench] after word %0d, before the commit: PILOT_CONTROL 0x%h, TIMING_STEP 0x%h",
+                 commit_points[0][31:0], read_control[pass][0], read_step[pass][0]);
+        while (core_cycle < start + 400)
+            @(posedge core_clock);
+        axi_write(REG_PILOT_FREQ, COMMIT_FREQ);
+        axi_write(REG_CONTROL, 32'h1);
+        repeat (300) @(posedge core_clock);
+        check_register(REG_PILOT_FREQ, 32'hFFFF_FFFF, COMMIT_FREQ, "PILOT_FREQ after the commit");
+
+        // Read with the words paused
+        adc_spacing = pass == 0 ? 1 : SLOW_SPACING;
+        for (int point = 1; point < READ_POINTS; point++) begin
+            send_words(int'(commit_points[point - 1][31:0]), int'(commit_points[point][31:0]));
+            wait_words_sent();
+            repeat (SETTLE_CYCLES) @(posedge core_clock);
+            axi_read(REG_PILOT_CONTROL, read_control[pass][point]);
+            axi_read(REG_TIMING_STEP, read_step[pass][point]);
+            $display("[bench] after word %0d: PILOT_CONTROL 0x%h, TIMING_STEP 0x%h", commit_points[point][31:0],
+                     read_control[pass][point], read_step[pass][point]);
+        end
+
+        // Send the rest at full rate and let the last frame leave
+        adc_spacing = 1;
+        send_words(int'(commit_points[READ_POINTS - 1][31:0]), word_count);
+        wait_words_sent();
+        repeat (FRAME_WORDS + 1000) @(posedge core_clock);
+        $display("[bench] %0d frames sent", logged_frames);
+    endtask
+
+    task automatic test_commit_pause();
+        int differ;
+        int first_differ;
+        load_stimulus("commit_pause");
+        for (int i = 0; i < READ_POINTS; i++)
+            commit_points[i] = {1'b1, 32'h0};
+        $readmemh({cases_dir, "/commit_pause/pauses.hex"}, commit_points);
+        for (int i = 0; i < READ_POINTS; i++)
+            if (commit_points[i][32])
+                fail($sformatf("commit_pause/pauses.hex has fewer than %0d lines", READ_POINTS));
+
+        $display("[bench] pass A: a word in every adc_dclk cycle after the commit");
+        run_commit(0);
+        if (logged_frames < MIN_COMMIT_FRAMES)
+            fail($sformatf("pass A sent %0d frames, expected at least %0d", logged_frames, MIN_COMMIT_FRAMES));
+        reference_count = recorded_count;
+        for (int i = 0; i < recorded_count && i < MAX_STREAM; i++)
+            reference_stream[i] = recorded_stream[i];
+
+        $display("[bench] pass B: one word every %0d adc_dclk cycles after the commit", SLOW_SPACING);
+        run_commit(1);
+
+        // Compare the reads, then the frames word by word
+        for (int point = 0; point < READ_POINTS; point++) begin
+            if (read_control[0][point] != read_control[1][point])
+                fail($sformatf("PILOT_CONTROL after word %0d: %h in pass A, %h in pass B", commit_points[point][31:0],
+                               read_control[0][point], read_control[1][point]));
+            if (read_step[0][point] != read_step[1][point])
+                fail($sformatf("TIMING_STEP after word %0d: %h in pass A, %h in pass B", commit_points[point][31:0],
+                               read_step[0][point], read_step[1][point]));
+        end
+        if (recorded_count != reference_count)
+            fail($sformatf("pass A sent %0d stream words, pass B %0d", reference_count, recorded_count));
+        for (int frame = 0; frame * FRAME_WORDS < reference_count && frame * FRAME_WORDS < recorded_count; frame++) begin
+            differ = 0;
+            first_differ = -1;
+            for (int i = frame * FRAME_WORDS; i < (frame + 1) * FRAME_WORDS && i < reference_count && i < recorded_count; i++)
+                if (reference_stream[i] != recorded_stream[i]) begin
+                    if (first_differ < 0)
+                        first_differ = i - frame * FRAME_WORDS;
+                    differ++;
+                end
+            if (differ != 0)
+                fail($sformatf("frame %0d: %0d of %0d words differ between passes A and B, first word %0d (%h in A, %h in B)",
+                               frame, differ, FRAME_WORDS, first_differ, reference_stream[frame * FRAME_WORDS + first_differ],
+                               recorded_stream[frame * FRAME_WORDS + first_differ]));
+            else
+                $display("[bench] frame %0d equal in passes A and B", frame);
+        end
+    endtask
+
     // Every domain on scan_clk with scan_en low, the functional clocks held low
     task automatic test_scan_clock();
         load_scenario(scenario == "" ? "short" : scenario);
@@ -1744,9 +2099,64 @@ module rxfe_tb;
 `endif
 
     // Run selection
+    // A run may name several tests, separated by commas. Each starts from its own power-up, with the drivers and
+    // the monitor back in their first state.
+    string test_list = "workload";
+    string scenario_setting = "";
+    string tests [$];
+
+    task automatic run_test(input string name);
+        test_name = name;
+        scenario = scenario_setting;
+        mon_mode = MON_OFF;
+        adc_mode = ADC_IDLE;
+        adc_gap_period = 0;
+        adc_spacing = 1;
+        tready_mode = TREADY_HIGH;
+        if (tests.size() > 1)
+            $display("[bench] test %s", name);
+        case (name)
+            "workload": test_workload();
+            "phase_step": begin
+                if (scenario == "")
+                    scenario = "phase_step";
+                test_scenario();
+            end
+            "coefficients": begin
+                if (scenario == "")
+                    scenario = "coefficients";
+                test_scenario();
+            end
+            "scenario": test_scenario();
+            "reset_core": test_reset_core();
+            "reset_adc": test_reset_adc();
+            "reset_cfg": test_reset_cfg();
+            "reset_all": test_reset_all();
+            "clock_stop": test_clock_stop();
+            "backpressure": test_backpressure();
+            "registers": test_registers();
+            "impaired": test_impaired();
+            "scan_clock": test_scan_clock();
+            "timing_lock": test_timing_lock();
+            "drain": test_drain();
+            "commit_pause": test_commit_pause();
+            default: fail($sformatf("unknown test %s", name));
+        endcase
+        if (tests.size() > 1)
+            $display("[bench] test %s done, %0d errors so far", name, errors);
+    endtask
+
     initial begin
-        void'($value$plusargs("test=%s", test_name));
-        void'($value$plusargs("scenario=%s", scenario));
+        int start;
+        void'($value$plusargs("test=%s", test_list));
+        void'($value$plusargs("scenario=%s", scenario_setting));
+        start = 0;
+        for (int i = 0; i <= test_list.len(); i++)
+            if (i == test_list.len() || test_list[i] == ",") begin
+                tests.push_back(test_list.substr(start, i - 1));
+                start = i + 1;
+            end
+        test_name = test_list;
         void'($value$plusargs("cases=%s", cases_dir));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("period_ns=%f", period_ns));
@@ -1760,7 +2170,7 @@ module rxfe_tb;
         adc_phase_ns = 0.377 * adc_period_ns;
 
         // Select scan_clk before its first edge and hold the functional clocks
-        if (test_name == "scan_clock") begin
+        if (test_list == "scan_clock") begin
             scan_mode = 1'b1;
             scan_en = 1'b0;
             period_ns = SCAN_PERIOD_NS;
@@ -1783,30 +2193,13 @@ module rxfe_tb;
                 run_adc_clock();
             join_none
 
-        case (test_name)
-            "workload": test_workload();
-            "phase_step": begin
-                if (scenario == "")
-                    scenario = "phase_step";
-                test_scenario();
-            end
-            "coefficients": begin
-                if (scenario == "")
-                    scenario = "coefficients";
-                test_scenario();
-            end
-            "scenario": test_scenario();
-            "reset_core": test_reset_core();
-            "reset_adc": test_reset_adc();
-            "reset_cfg": test_reset_cfg();
-            "reset_all": test_reset_all();
-            "clock_stop": test_clock_stop();
-            "backpressure": test_backpressure();
-            "registers": test_registers();
-            "impaired": test_impaired();
-            "scan_clock": test_scan_clock();
-            default: fail($sformatf("unknown test %s", test_name));
-        endcase
+        foreach (tests[i]) begin
+            if (tests[i] == "scan_clock" && tests.size() > 1)
+                fail("scan_clock selects scan_clk from the start, so it must run alone");
+            else
+                run_test(tests[i]);
+        end
+        test_name = test_list;
         finish_run();
     end
 

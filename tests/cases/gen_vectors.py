@@ -95,15 +95,17 @@ OUTAGES = {
 
 # Timing loop acquisition at roll-off 0.25, with the signal sized by its peak magnitude. The dropout
 # case replaces a stretch of the signal with noise alone, and the signal then goes on where it would
-# have been. Frames must resume within RESUME_FRAMES frame periods of the signal's return.
+# have been. Frames must flow within the given number of frame periods of the signal's return, which
+# leaves a cold start time for the pilot loop as well.
 LOCK_COEFFICIENTS = rrc_coefficients(32767, roll_off=0.25)
-RESUME_FRAMES = 4
 LOCK_CASES = {
     "dropout": dict(
         dropout=(14000, 3000),
         dropout_rms=6.0,
+        resume_frames=4,
         signal=dict(seed=21, frame_offset=300, timing_offset=0.37, signal_peak=38.0, noise_rms=1.0)),
     "weak_signal": dict(
+        resume_frames=6,
         signal=dict(seed=22, frame_offset=300, timing_offset=0.37, signal_peak=12.0, noise_rms=0.5)),
 }
 
@@ -266,7 +268,7 @@ def build_lock(name, case):
     config = rxfe_model.Config(registers(LOCK_COEFFICIENTS))
     first_noise, noise_words = case.get("dropout", (0, 0))
     signal_return = first_noise + noise_words
-    deadline = signal_return + RESUME_FRAMES * FRAME_PERIOD_WORDS
+    deadline = signal_return + case["resume_frames"] * FRAME_PERIOD_WORDS
     count = deadline + TRAILING_BEATS
     signal = TestSignal(count, pilot_amplitude=20.0, roll_off=0.25, **case["signal"])
     words = list(signal.words)
