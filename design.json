@@ -36,6 +36,7 @@
     "rtl/rxfe_sincos.sv",
     "rtl/rxfe_sram_256x32.sv",
     "rtl/rxfe_sram_256x64.sv",
+    "rtl/rxfe_stage_delay.sv",
     "rtl/rxfe_status_snapshot.sv",
     "rtl/rxfe_stream_output.sv",
     "rtl/rxfe_timing_loop_filter.sv",

@@ -58,16 +58,24 @@ synchroniser.
 Beats
 -----
 
-A beat is one FIFO word: two complex samples. The data path advances by one
-step on every beat and holds still between beats, so every result depends on
-the sample sequence alone and never on the cycle pattern in which the FIFO
-delivers it. Beat ``b`` (counted from 0 after the last data-path clear)
-carries samples ``n = 2b`` and ``n = 2b + 1``.
+A beat is one FIFO word: two complex samples. Beat ``b`` (counted from 0
+after the last data-path clear) carries samples ``n = 2b`` and ``n = 2b + 1``.
+
+The front half of the data path (pilot NCO, mixer, pilot filter, pilot loop
+and the delay line) advances by one step on every beat and holds still
+between beats. The back half (de-rotation, timing recovery, matched filter,
+frame sync and the frame writer) works on tokens. Each delayed beat that the
+delay line releases is one token, which moves through the back half by one
+pipeline stage in every ``clk_core`` cycle, and every unit updates its state
+exactly once per token. Every result therefore depends on the sample
+sequence alone and never on the cycle pattern in which the FIFO delivers it.
 
 The beat enable is decided two cycles before the word enters the data path,
-from the FIFO's read request, and reaches each unit through its own register
-and clock gate. While a unit's reset or clear is asserted, its clock gates
-are forced open so that gated registers see the clock edges that clear them.
+from the FIFO's read request, and reaches each front-half unit through its
+own register and clock gate. A back-half stage is clocked only in the cycles
+in which a token enters it. While a unit's reset or clear is asserted, its
+clock gates are forced open so that gated registers see the clock edges that
+clear them.
 
 Data path
 ---------
@@ -245,12 +253,18 @@ it is overwritten. The sample of beat ``b`` leaves the delay line as beat
 ``b`` of the delayed stream, while beat ``b + D`` is entering.
 
 The delayed stream is valid only once ``D`` beats have been written since the
-last clear. Before that, timing recovery, the matched filter and frame sync
-see no beats at all, so old or random contents of the macros never reach
-them. The back half of the data path therefore takes the sample of beat
-``b`` as its beat ``b``, once beat ``b + D`` has entered. The de-rotation
-pipeline adds a fixed lag of at most 16 beats, which is visible only in
-``TIMING_STEP``.
+last clear. Before that, the back half sees no tokens at all, so old or
+random contents of the macros never reach it. When beat ``b + D`` enters,
+the sample of beat ``b`` and the ``theta`` in effect on beat ``b + D`` are
+known, and they start the token of delayed beat ``b``. From then on the
+token needs no further beat. It reaches timing recovery 9 ``clk_core``
+cycles after the edge on which beat ``b + D`` enters. The frame writer
+issues the write of a symbol that it determines 29 cycles after that edge,
+and when that symbol completes a frame, the frame's unread flags are set
+30 cycles after that edge and the reader starts to send it. A frame whose
+last symbol comes from samples that have entered therefore leaves without
+further input. ``TIMING_STEP`` shows the step of the last token that has
+passed the timing NCO.
 
 De-rotation
 ~~~~~~~~~~~
@@ -358,9 +372,14 @@ When the outputs of pair ``m + 1`` are known, the Gardner detector gives
 
 The loop has a fixed latency of 20 beats. ``g(m)`` belongs to pair
 ``m + 1``, the pair that completes it: if that pair's second interpolant is
-made on delayed beat ``j``, the new ``W`` is used from beat ``j + 20`` on. At 0.9 beats per ``clk_core`` cycle, 20 beats take at most 24
-cycles. The ``W`` that a beat uses is the one in effect on that beat, and
-``W = TIMING_RATE`` until the first update after a clear.
+made on delayed beat ``j``, the new ``W`` is used from beat ``j + 20`` on.
+The loop's arithmetic ends 19 ``clk_core`` cycles after the token of beat
+``j`` enters timing recovery, and the new ``W`` is held until the token of
+beat ``j + 20`` uses it. Tokens enter at most one per cycle, so that token
+comes 20 cycles after the token of beat ``j`` at the earliest, and the
+latency holds at every word rate. The ``W`` that a beat uses is the one in
+effect on that beat, and ``W = TIMING_RATE`` until the first update after a
+clear.
 
 Frame sync
 ~~~~~~~~~~

@@ -225,22 +225,18 @@ module rxfe #(
     );
 
     // Replicate the beat enable
-    logic       derotated_valid;
     logic [0:0] beat_front;
-    logic [1:0] beat_back;
 
     rxfe_beat_fanout #(
-        .FRONT_COPIES (1),
-        .BACK_COPIES  (2)
+        .FRONT_COPIES (1)
     ) u_beat_fanout (
-        .clk             (core_clock),
-        .beat_early      (beat_early),
-        .derotated_valid (derotated_valid),
-        .beat_front      (beat_front),
-        .beat_back       (beat_back)
+        .clk        (core_clock),
+        .beat_early (beat_early),
+        .beat_front (beat_front)
     );
 
     // Track the pilot, delay and de-rotate
+    logic        derotated_valid;
     logic [15:0] derotated_i0;
     logic [15:0] derotated_q0;
     logic [15:0] derotated_i1;
@@ -278,7 +274,7 @@ module rxfe #(
     ) u_timing_recovery (
         .clk             (core_clock),
         .clear           (data_path_clear),
-        .beat            (beat_back[0]),
+        .token           (derotated_valid),
         .test_enable     (scan_en),
         .in_i0           (derotated_i0),
         .in_q0           (derotated_q0),
@@ -304,7 +300,6 @@ module rxfe #(
         .clk                 (core_clock),
         .rst                 (core_reset),
         .clear               (data_path_clear),
-        .beat                (beat_back[1]),
         .test_enable         (scan_en),
         .symbol_valid        (symbol_valid),
         .symbol_i            (symbol_i),

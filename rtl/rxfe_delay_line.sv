@@ -7,7 +7,7 @@ module rxfe_delay_line (
     input  logic        test_enable,
     input  logic [31:0] word,
     input  logic [9:0]  cfg_delay,
-    output logic        delayed_valid,
+    output logic        delayed_start,
     output logic [31:0] delayed_word,
     output logic        filled
 );
@@ -70,11 +70,27 @@ module rxfe_delay_line (
     assign bank_address = odd_beat ? write_word[8:1] : read_word[8:1];
     assign bank_select = odd_beat ? write_word[0] : read_word[0];
 
+    // Clock the macros in the cycle after each request
+    logic access;
+    logic access_clk;
+
+    always_ff @(posedge clk) begin
+        access <= beat && (write_request || read_request);
+    end
+
+    rxfe_clock_gate u_access_gate (
+        .clk         (clk),
+        .enable      (access),
+        .test_enable (test_enable),
+        .gated_clk   (access_clk)
+    );
+
     logic [63:0] read_data [2];
 
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
         rxfe_sram_256x64 u_sram (
             .clk          (gated_clk),
+            .access_clk   (access_clk),
             .chip_enable  ((write_request || read_request) && bank_select == bank[0]),
             .write_enable (odd_beat),
             .address      (bank_address),
@@ -83,32 +99,54 @@ module rxfe_delay_line (
         );
     end
 
-    // Take the word two beats after the read and send its halves out in turn
-    logic [1:0]  bank_delay;
-    logic [2:0]  valid_delay;
+    // Start a token on every beat once filled. The sample of beat b leaves as beat b + D
+    // enters, and its word reaches delayed_word two cycles later, whatever beats follow.
+    logic        token_valid;
+    logic        token_odd;
+    logic        token_bank;
+    logic        read_valid;
+    logic        read_odd;
+    logic        read_bank;
+    logic        output_clk;
     logic [31:0] odd_hold;
     logic [63:0] read_word_data;
 
-    assign read_word_data = bank_delay[1] ? read_data[1] : read_data[0];
+    assign delayed_start = beat && !clear && filled;
 
     always_ff @(posedge gated_clk) begin
-        bank_delay <= {bank_delay[0], read_word[0]};
-        if (odd_beat) begin
+        token_odd <= odd_beat;
+        token_bank <= read_word[0];
+    end
+
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            token_valid <= 1'b0;
+            read_valid <= 1'b0;
+        end else begin
+            token_valid <= delayed_start;
+            read_valid <= token_valid;
+        end
+        read_odd <= token_odd;
+        read_bank <= token_bank;
+    end
+
+    // Take the even half from the macro and keep the odd half for the next token
+    rxfe_clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (read_valid | clear),
+        .test_enable (test_enable),
+        .gated_clk   (output_clk)
+    );
+
+    assign read_word_data = read_bank ? read_data[1] : read_data[0];
+
+    always_ff @(posedge output_clk) begin
+        if (read_odd) begin
             delayed_word <= odd_hold;
         end else begin
             delayed_word <= read_word_data[31:0];
             odd_hold <= read_word_data[63:32];
         end
     end
-
-    always_ff @(posedge gated_clk) begin
-        if (clear) begin
-            valid_delay <= '0;
-        end else begin
-            valid_delay <= {valid_delay[1:0], filled};
-        end
-    end
-
-    assign delayed_valid = valid_delay[2];
 
 endmodule

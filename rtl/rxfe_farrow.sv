@@ -3,7 +3,6 @@
 module rxfe_farrow (
     input  logic               clk,
     input  logic               clear,
-    input  logic               beat,
     input  logic               test_enable,
     input  logic               valid_in,
     input  logic        [11:0] mu,
@@ -20,42 +19,69 @@ module rxfe_farrow (
     output logic signed [15:0] y_q
 );
 
-    logic gated_clk;
+    localparam int STAGES = 9;
 
-    rxfe_clock_gate u_clock_gate (
-        .clk         (clk),
-        .enable      (beat | clear),
-        .test_enable (test_enable),
-        .gated_clk   (gated_clk)
+    // Move each interpolant one stage per cycle, and clock a stage only when one enters it.
+    // The multipliers have no clear, so their contents after a clear are masked by the
+    // valid flags.
+    logic [STAGES:0] valid;
+    logic [STAGES:1] stage_clk;
+
+    assign valid[0] = valid_in;
+
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            valid[STAGES:1] <= '0;
+        end else begin
+            valid[STAGES:1] <= valid[STAGES-1:0];
+        end
+    end
+
+    for (genvar s = 1; s <= STAGES; s++) begin : g_stage
+        rxfe_clock_gate u_clock_gate (
+            .clk         (clk),
+            .enable      (valid[s-1] | clear),
+            .test_enable (test_enable),
+            .gated_clk   (stage_clk[s])
+        );
+    end
+
+    assign valid_out = valid[STAGES];
+
+    // Carry mu to the three Horner steps
+    logic [11:0] mu_first;
+    logic [11:0] mu_second;
+    logic [11:0] mu_third;
+
+    rxfe_stage_delay #(
+        .WIDTH  (12),
+        .STAGES (1)
+    ) u_mu_first (
+        .stage_clk (stage_clk[1]),
+        .clear     (clear),
+        .data_in   (mu),
+        .data_out  (mu_first)
     );
 
-    // Valid and mu ride along the nine stages. The multipliers have no clear, so
-    // their contents after a clear are masked by the valid flags.
-    logic [9:1]  valid;
-    logic [11:0] mu_stage [1:7];
+    rxfe_stage_delay #(
+        .WIDTH  (12),
+        .STAGES (3)
+    ) u_mu_second (
+        .stage_clk (stage_clk[4:2]),
+        .clear     (clear),
+        .data_in   (mu_first),
+        .data_out  (mu_second)
+    );
 
-    always_ff @(posedge gated_clk) begin
-        if (clear) begin
-            valid <= '0;
-        end else begin
-            valid <= {valid[8:1], valid_in};
-        end
-    end
-
-    always_ff @(posedge gated_clk) begin
-        if (clear) begin
-            for (int s = 1; s <= 7; s++) begin
-                mu_stage[s] <= '0;
-            end
-        end else begin
-            mu_stage[1] <= mu;
-            for (int s = 2; s <= 7; s++) begin
-                mu_stage[s] <= mu_stage[s-1];
-            end
-        end
-    end
-
-    assign valid_out = valid[9];
+    rxfe_stage_delay #(
+        .WIDTH  (12),
+        .STAGES (3)
+    ) u_mu_third (
+        .stage_clk (stage_clk[7:5]),
+        .clear     (clear),
+        .data_in   (mu_second),
+        .data_out  (mu_third)
+    );
 
     logic signed [16:0] a1_in [2];
     logic signed [19:0] a2_in [2];
@@ -77,39 +103,50 @@ module rxfe_farrow (
     for (genvar c = 0; c < 2; c++) begin : g_component
 
         logic signed [18:0] a3;
-        logic signed [19:0] a2 [1:3];
-        logic signed [16:0] a1 [1:6];
-        logic signed [15:0] x0 [1:9];
+        logic signed [19:0] a2;
+        logic signed [16:0] a1;
+        logic signed [15:0] x0;
 
         // Register the coefficients and delay them to their Horner step
-        always_ff @(posedge gated_clk) begin
-            if (clear) begin
-                a3 <= '0;
-                for (int s = 1; s <= 3; s++) begin
-                    a2[s] <= '0;
-                end
-                for (int s = 1; s <= 6; s++) begin
-                    a1[s] <= '0;
-                end
-                for (int s = 1; s <= 9; s++) begin
-                    x0[s] <= '0;
-                end
-            end else begin
-                a3 <= a3_in[c];
-                a2[1] <= a2_in[c];
-                a1[1] <= a1_in[c];
-                x0[1] <= x0_in[c];
-                for (int s = 2; s <= 3; s++) begin
-                    a2[s] <= a2[s-1];
-                end
-                for (int s = 2; s <= 6; s++) begin
-                    a1[s] <= a1[s-1];
-                end
-                for (int s = 2; s <= 9; s++) begin
-                    x0[s] <= x0[s-1];
-                end
-            end
-        end
+        rxfe_stage_delay #(
+            .WIDTH  (19),
+            .STAGES (1)
+        ) u_a3 (
+            .stage_clk (stage_clk[1]),
+            .clear     (clear),
+            .data_in   (a3_in[c]),
+            .data_out  (a3)
+        );
+
+        rxfe_stage_delay #(
+            .WIDTH  (20),
+            .STAGES (3)
+        ) u_a2 (
+            .stage_clk (stage_clk[3:1]),
+            .clear     (clear),
+            .data_in   (a2_in[c]),
+            .data_out  (a2)
+        );
+
+        rxfe_stage_delay #(
+            .WIDTH  (17),
+            .STAGES (6)
+        ) u_a1 (
+            .stage_clk (stage_clk[6:1]),
+            .clear     (clear),
+            .data_in   (a1_in[c]),
+            .data_out  (a1)
+        );
+
+        rxfe_stage_delay #(
+            .WIDTH  (16),
+            .STAGES (9)
+        ) u_x0 (
+            .stage_clk (stage_clk[9:1]),
+            .clear     (clear),
+            .data_in   (x0_in[c]),
+            .data_out  (x0)
+        );
 
         // Multiply a3 by mu
         /* verilator lint_off UNUSEDSIGNAL */
@@ -120,20 +157,21 @@ module rxfe_farrow (
             .A_WIDTH (19),
             .B_WIDTH (13)
         ) u_multiplier_3 (
-            .clk     (gated_clk),
-            .a       (a3),
-            .b       ($signed({1'b0, mu_stage[1]})),
-            .product (product_3)
+            .row_clk     (stage_clk[2]),
+            .product_clk (stage_clk[3]),
+            .a           (a3),
+            .b           ($signed({1'b0, mu_first})),
+            .product     (product_3)
         );
 
         // Add a2 to t3
         logic signed [20:0] sum_2;
 
-        always_ff @(posedge gated_clk) begin
+        always_ff @(posedge stage_clk[4]) begin
             if (clear) begin
                 sum_2 <= '0;
             end else begin
-                sum_2 <= 21'($signed(product_3[31:12])) + 21'(a2[3]);
+                sum_2 <= 21'($signed(product_3[31:12])) + 21'(a2);
             end
         end
 
@@ -146,20 +184,21 @@ module rxfe_farrow (
             .A_WIDTH (21),
             .B_WIDTH (13)
         ) u_multiplier_2 (
-            .clk     (gated_clk),
-            .a       (sum_2),
-            .b       ($signed({1'b0, mu_stage[4]})),
-            .product (product_2)
+            .row_clk     (stage_clk[5]),
+            .product_clk (stage_clk[6]),
+            .a           (sum_2),
+            .b           ($signed({1'b0, mu_second})),
+            .product     (product_2)
         );
 
         // Add a1 to t2
         logic signed [21:0] sum_1;
 
-        always_ff @(posedge gated_clk) begin
+        always_ff @(posedge stage_clk[7]) begin
             if (clear) begin
                 sum_1 <= '0;
             end else begin
-                sum_1 <= $signed(product_2[33:12]) + 22'(a1[6]);
+                sum_1 <= $signed(product_2[33:12]) + 22'(a1);
             end
         end
 
@@ -172,16 +211,17 @@ module rxfe_farrow (
             .A_WIDTH (22),
             .B_WIDTH (13)
         ) u_multiplier_1 (
-            .clk     (gated_clk),
-            .a       (sum_1),
-            .b       ($signed({1'b0, mu_stage[7]})),
-            .product (product_1)
+            .row_clk     (stage_clk[8]),
+            .product_clk (stage_clk[9]),
+            .a           (sum_1),
+            .b           ($signed({1'b0, mu_third})),
+            .product     (product_1)
         );
 
         // Add x0 to t1 and saturate
         logic signed [22:0] total;
 
-        assign total = 23'($signed(product_1[34:13])) + 23'(x0[9]);
+        assign total = 23'($signed(product_1[34:13])) + 23'(x0);
 
         always_comb begin
             if (total > 23'sd32767) begin

@@ -4,7 +4,6 @@ module rxfe_frame_sync (
     input  logic        clk,
     input  logic        rst,
     input  logic        clear,
-    input  logic        beat,
     input  logic        test_enable,
     input  logic        symbol_valid,
     input  logic [15:0] symbol_i,
@@ -67,36 +66,81 @@ module rxfe_frame_sync (
         return total;
     endfunction
 
-    logic gated_clk;
+    // Move each symbol one stage per cycle, and clock a stage only when a symbol enters it
+    logic input_valid;
+    logic group_valid;
+    logic total_valid;
+    logic metric_valid;
+    logic input_clk;
+    logic group_clk;
+    logic total_clk;
+    logic metric_clk;
+    logic track_clk;
+
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            input_valid <= 1'b0;
+            group_valid <= 1'b0;
+            total_valid <= 1'b0;
+            metric_valid <= 1'b0;
+        end else begin
+            input_valid <= symbol_valid;
+            group_valid <= input_valid;
+            total_valid <= group_valid;
+            metric_valid <= total_valid;
+        end
+    end
+
+    rxfe_clock_gate u_input_gate (
+        .clk         (clk),
+        .enable      (symbol_valid | clear),
+        .test_enable (test_enable),
+        .gated_clk   (input_clk)
+    );
+
+    rxfe_clock_gate u_group_gate (
+        .clk         (clk),
+        .enable      (input_valid | clear),
+        .test_enable (test_enable),
+        .gated_clk   (group_clk)
+    );
+
+    rxfe_clock_gate u_total_gate (
+        .clk         (clk),
+        .enable      (group_valid | clear),
+        .test_enable (test_enable),
+        .gated_clk   (total_clk)
+    );
+
+    rxfe_clock_gate u_metric_gate (
+        .clk         (clk),
+        .enable      (total_valid | clear),
+        .test_enable (test_enable),
+        .gated_clk   (metric_clk)
+    );
 
     rxfe_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (beat | clear | rst),
+        .enable      (metric_valid | clear | rst),
         .test_enable (test_enable),
-        .gated_clk   (gated_clk)
+        .gated_clk   (track_clk)
     );
 
     // Shift in the decisions
     logic [63:0] history;
-    logic        input_valid;
     logic [31:0] input_data;
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge input_clk) begin
         if (clear) begin
             history <= '0;
-            input_valid <= 1'b0;
-        end else begin
-            input_valid <= symbol_valid;
-            if (symbol_valid) begin
-                history <= {history[61:0], symbol_i[15], symbol_q[15]};
-                input_data <= {symbol_q, symbol_i};
-            end
+        end else if (symbol_valid) begin
+            history <= {history[61:0], symbol_i[15], symbol_q[15]};
+            input_data <= {symbol_q, symbol_i};
         end
     end
 
     // Count agreements in groups of eight
     logic [31:0] agreement [4];
-    logic        group_valid;
     logic [3:0]  group_count [4][4];
     logic [31:0] group_data;
 
@@ -108,35 +152,24 @@ module rxfe_frame_sync (
         end
     end
 
-    always_ff @(posedge gated_clk) begin
-        if (clear) begin
-            group_valid <= 1'b0;
-        end else begin
-            group_valid <= input_valid;
-            group_data <= input_data;
-            for (int r = 0; r < 4; r++) begin
-                for (int g = 0; g < 4; g++) begin
-                    group_count[r][g] <= count_ones(agreement[r][8*g+:8]);
-                end
+    always_ff @(posedge group_clk) begin
+        group_data <= input_data;
+        for (int r = 0; r < 4; r++) begin
+            for (int g = 0; g < 4; g++) begin
+                group_count[r][g] <= count_ones(agreement[r][8*g+:8]);
             end
         end
     end
 
     // Add the groups
-    logic        total_valid;
     logic [5:0]  total_count [4];
     logic [31:0] total_data;
 
-    always_ff @(posedge gated_clk) begin
-        if (clear) begin
-            total_valid <= 1'b0;
-        end else begin
-            total_valid <= group_valid;
-            total_data <= group_data;
-            for (int r = 0; r < 4; r++) begin
-                total_count[r] <= 6'(group_count[r][0]) + 6'(group_count[r][1])
-                                + 6'(group_count[r][2]) + 6'(group_count[r][3]);
-            end
+    always_ff @(posedge total_clk) begin
+        total_data <= group_data;
+        for (int r = 0; r < 4; r++) begin
+            total_count[r] <= 6'(group_count[r][0]) + 6'(group_count[r][1])
+                            + 6'(group_count[r][2]) + 6'(group_count[r][3]);
         end
     end
 
@@ -146,7 +179,6 @@ module rxfe_frame_sync (
     logic        third_wins;
     logic [5:0]  best_count;
     logic [1:0]  best_rotation;
-    logic        metric_valid;
     logic [5:0]  metric;
     logic [1:0]  rotation;
     logic [31:0] metric_data;
@@ -177,15 +209,10 @@ module rxfe_frame_sync (
         end
     end
 
-    always_ff @(posedge gated_clk) begin
-        if (clear) begin
-            metric_valid <= 1'b0;
-        end else begin
-            metric_valid <= total_valid;
-            metric <= best_count;
-            rotation <= best_rotation;
-            metric_data <= total_data;
-        end
+    always_ff @(posedge metric_clk) begin
+        metric <= best_count;
+        rotation <= best_rotation;
+        metric_data <= total_data;
     end
 
     // Track frames
@@ -202,15 +229,13 @@ module rxfe_frame_sync (
     assign midamble_missed = metric_valid && state == TRACK && position == MIDAMBLE_END && !metric_good;
     assign limit_reached = {1'b0, miss_run} + 4'd1 >= miss_limit;
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge track_clk) begin
         if (clear) begin
             state <= SEARCH;
             position <= '0;
             miss_run <= '0;
-            frame_valid <= 1'b0;
             frame_miss <= 1'b0;
         end else begin
-            frame_valid <= 1'b0;
             frame_miss <= 1'b0;
             if (metric_valid) begin
                 case (state)
@@ -227,7 +252,6 @@ module rxfe_frame_sync (
                         end
                     end
                     default: begin
-                        frame_valid <= 1'b1;
                         frame_miss <= midamble_missed;
                         position <= position + 11'd1;
                         if (position == MIDAMBLE_END) begin
@@ -252,12 +276,21 @@ module rxfe_frame_sync (
 
     assign tracking = state == TRACK;
 
+    // Flag each tracked symbol for one cycle
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            frame_valid <= 1'b0;
+        end else begin
+            frame_valid <= metric_valid && state == TRACK;
+        end
+    end
+
     // Count misses until the next core reset, stopping at 0xFFFF
     logic [16:0] midamble_misses_sum;
 
     assign midamble_misses_sum = {1'b0, midamble_misses} + 17'd1;
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge track_clk) begin
         if (rst) begin
             midamble_misses <= '0;
         end else if (!clear && midamble_missed) begin

@@ -4,7 +4,6 @@ module rxfe_frame_writer (
     input  logic             clk,
     input  logic             rst,
     input  logic             clear,
-    input  logic             beat,
     input  logic             test_enable,
     input  logic             frame_valid,
     input  logic [10:0]      frame_position,
@@ -33,7 +32,7 @@ module rxfe_frame_writer (
 
     rxfe_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (beat | clear | rst),
+        .enable      (frame_valid | clear | rst),
         .test_enable (test_enable),
         .gated_clk   (gated_clk)
     );
@@ -77,7 +76,7 @@ module rxfe_frame_writer (
             end
 
             // Move entry_bank on at each entry, and to the next half at bank 7, because the reader
-            // looks up its flag a cycle late and a new frame can start on the next beat.
+            // looks up its flag a cycle late and a new frame can start on the next symbol.
             if (bank_full || (in_frame && frame_miss)) begin
                 entry_bank <= {write_half, 3'd0};
             end else if (write_now && bank_entry) begin
@@ -135,17 +134,17 @@ module rxfe_frame_writer (
     end
 
     // Turn the held requests into one-cycle strobes
-    logic beat_delayed;
+    logic symbol_delayed;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            beat_delayed <= 1'b0;
+            symbol_delayed <= 1'b0;
         end else begin
-            beat_delayed <= beat & ~clear;
+            symbol_delayed <= frame_valid & ~clear;
         end
     end
 
-    assign write_enable = valid_write & beat_delayed;
-    assign store_enable = valid_store & beat_delayed;
+    assign write_enable = valid_write & symbol_delayed;
+    assign store_enable = valid_store & symbol_delayed;
 
 endmodule

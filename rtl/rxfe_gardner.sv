@@ -3,7 +3,6 @@
 module rxfe_gardner (
     input  logic               clk,
     input  logic               clear,
-    input  logic               beat,
     input  logic               test_enable,
     input  logic               in_valid,
     input  logic signed [15:0] ya_i,
@@ -14,21 +13,54 @@ module rxfe_gardner (
     output logic signed [24:0] error
 );
 
-    logic gated_clk;
+    // Track which products belong to a pair and which close an error
+    logic [2:1] product_valid;
+    logic [2:1] cross_valid;
+    logic       have_previous;
+
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            product_valid <= '0;
+            cross_valid <= '0;
+            error_valid <= 1'b0;
+        end else begin
+            product_valid <= {product_valid[1], in_valid};
+            cross_valid <= {cross_valid[1], in_valid & have_previous};
+            error_valid <= cross_valid[2];
+        end
+    end
+
+    // Clock each stage only when a pair enters it
+    logic input_clk;
+    logic product_clk;
+    logic error_clk;
 
     rxfe_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (beat | clear),
+        .enable      (in_valid | clear),
         .test_enable (test_enable),
-        .gated_clk   (gated_clk)
+        .gated_clk   (input_clk)
+    );
+
+    rxfe_clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (product_valid[1] | clear),
+        .test_enable (test_enable),
+        .gated_clk   (product_clk)
+    );
+
+    rxfe_clock_gate u_error_gate (
+        .clk         (clk),
+        .enable      (product_valid[2] | clear),
+        .test_enable (test_enable),
+        .gated_clk   (error_clk)
     );
 
     // Hold the previous pair's midpoint
-    logic               have_previous;
     logic signed [15:0] held_i;
     logic signed [15:0] held_q;
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge input_clk) begin
         if (clear) begin
             have_previous <= 1'b0;
             held_i <= '0;
@@ -52,55 +84,45 @@ module rxfe_gardner (
         .A_WIDTH (16),
         .B_WIDTH (16)
     ) u_own_i (
-        .clk     (gated_clk),
-        .a       (ya_i),
-        .b       (yb_i),
-        .product (own_i)
+        .row_clk     (input_clk),
+        .product_clk (product_clk),
+        .a           (ya_i),
+        .b           (yb_i),
+        .product     (own_i)
     );
 
     rxfe_multiplier #(
         .A_WIDTH (16),
         .B_WIDTH (16)
     ) u_own_q (
-        .clk     (gated_clk),
-        .a       (ya_q),
-        .b       (yb_q),
-        .product (own_q)
+        .row_clk     (input_clk),
+        .product_clk (product_clk),
+        .a           (ya_q),
+        .b           (yb_q),
+        .product     (own_q)
     );
 
     rxfe_multiplier #(
         .A_WIDTH (16),
         .B_WIDTH (16)
     ) u_cross_i (
-        .clk     (gated_clk),
-        .a       (ya_i),
-        .b       (held_i),
-        .product (cross_i)
+        .row_clk     (input_clk),
+        .product_clk (product_clk),
+        .a           (ya_i),
+        .b           (held_i),
+        .product     (cross_i)
     );
 
     rxfe_multiplier #(
         .A_WIDTH (16),
         .B_WIDTH (16)
     ) u_cross_q (
-        .clk     (gated_clk),
-        .a       (ya_q),
-        .b       (held_q),
-        .product (cross_q)
+        .row_clk     (input_clk),
+        .product_clk (product_clk),
+        .a           (ya_q),
+        .b           (held_q),
+        .product     (cross_q)
     );
-
-    // Track which products belong to a pair and which close an error
-    logic [2:1] product_valid;
-    logic [2:1] cross_valid;
-
-    always_ff @(posedge gated_clk) begin
-        if (clear) begin
-            product_valid <= '0;
-            cross_valid <= '0;
-        end else begin
-            product_valid <= {product_valid[1], in_valid};
-            cross_valid <= {cross_valid[1], in_valid & have_previous};
-        end
-    end
 
     // Sum the error and keep this pair's own term
     logic signed [32:0] own_sum;
@@ -110,16 +132,14 @@ module rxfe_gardner (
 
     assign detector = own_sum - 33'(cross_i) - 33'(cross_q);
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge error_clk) begin
         if (clear) begin
             own_sum <= '0;
-            error_valid <= 1'b0;
             error <= '0;
         end else begin
             if (product_valid[2]) begin
                 own_sum <= 33'(own_i) + 33'(own_q);
             end
-            error_valid <= cross_valid[2];
             error <= detector[32:8];
         end
     end

@@ -5,7 +5,6 @@ module rxfe_matched_filter #(
 ) (
     input  logic                      clk,
     input  logic                      clear,
-    input  logic                      beat,
     input  logic                      test_enable,
     input  logic [16*MF_TAPS-1:0]     cfg_mf_coef,
     input  logic                      pair_valid,
@@ -44,26 +43,54 @@ module rxfe_matched_filter #(
 
     localparam int LEVELS = tree_levels();
 
-    logic gated_clk;
+    // Move each pair one stage per cycle, and clock a stage only when a pair enters it.
+    // The first stage holds the history and the products' rows, the second the products,
+    // the third the carry-save sums and the fourth the results.
+    logic [4:0] valid;
+    logic       history_clk;
+    logic       product_clk;
+    logic       sum_clk;
+    logic       result_clk;
+
+    assign valid[0] = pair_valid;
+
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            valid[4:1] <= '0;
+        end else begin
+            valid[4:1] <= valid[3:0];
+        end
+    end
 
     rxfe_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (beat | clear),
+        .enable      (valid[0] | clear),
         .test_enable (test_enable),
-        .gated_clk   (gated_clk)
+        .gated_clk   (history_clk)
     );
 
-    logic [3:1] valid;
+    rxfe_clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (valid[1] | clear),
+        .test_enable (test_enable),
+        .gated_clk   (product_clk)
+    );
 
-    always_ff @(posedge gated_clk) begin
-        if (clear) begin
-            valid <= '0;
-            out_valid <= 1'b0;
-        end else begin
-            valid <= {valid[2:1], pair_valid};
-            out_valid <= valid[3];
-        end
-    end
+    rxfe_clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (valid[2] | clear),
+        .test_enable (test_enable),
+        .gated_clk   (sum_clk)
+    );
+
+    rxfe_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (valid[3] | clear),
+        .test_enable (test_enable),
+        .gated_clk   (result_clk)
+    );
+
+    assign out_valid = valid[4];
 
     logic signed [15:0] pair_a [2];
     logic signed [15:0] pair_b [2];
@@ -84,7 +111,7 @@ module rxfe_matched_filter #(
     for (genvar c = 0; c < 2; c++) begin : g_component
         logic signed [15:0] history [HISTORY];
 
-        always_ff @(posedge gated_clk) begin
+        always_ff @(posedge history_clk) begin
             if (clear) begin
                 for (int k = 0; k < HISTORY; k++) begin
                     history[k] <= '0;
@@ -121,10 +148,11 @@ module rxfe_matched_filter #(
                 .A_WIDTH (16),
                 .B_WIDTH (16)
             ) u_multiplier (
-                .clk     (gated_clk),
-                .a       (window[C][k+LAG]),
-                .b       (cfg_mf_coef[16*k +: 16]),
-                .product (product)
+                .row_clk     (history_clk),
+                .product_clk (product_clk),
+                .a           (window[C][k+LAG]),
+                .b           (cfg_mf_coef[16*k +: 16]),
+                .product     (product)
             );
 
             assign rows[0][k] = SUM_WIDTH'(product);
@@ -156,7 +184,7 @@ module rxfe_matched_filter #(
         logic [SUM_WIDTH-1:0] sum_row;
         logic [SUM_WIDTH-1:0] carry_row;
 
-        always_ff @(posedge gated_clk) begin
+        always_ff @(posedge sum_clk) begin
             if (clear) begin
                 sum_row <= '0;
                 carry_row <= '0;
@@ -175,7 +203,7 @@ module rxfe_matched_filter #(
         assign total = sum_row + carry_row;
         assign scaled = $signed(total[SUM_WIDTH-1:15]);
 
-        always_ff @(posedge gated_clk) begin
+        always_ff @(posedge result_clk) begin
             if (clear) begin
                 result[o] <= '0;
             end else if (scaled > 22'sd32767) begin

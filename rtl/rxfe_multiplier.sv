@@ -4,7 +4,8 @@ module rxfe_multiplier #(
     parameter int A_WIDTH = 16,
     parameter int B_WIDTH = 16
 ) (
-    input  logic                              clk,
+    input  logic                              row_clk,
+    input  logic                              product_clk,
     input  logic signed [A_WIDTH-1:0]         a,
     input  logic signed [B_WIDTH-1:0]         b,
     output logic signed [A_WIDTH+B_WIDTH-1:0] product
@@ -98,13 +99,13 @@ module rxfe_multiplier #(
     logic [WIDTH-1:0] sum_row;
     logic [WIDTH-1:0] carry_row;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge row_clk) begin
         sum_row <= rows[LEVELS][0];
         carry_row <= rows[LEVELS][1];
     end
 
     // Add the two rows
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
         product <= $signed(sum_row + carry_row);
     end
 

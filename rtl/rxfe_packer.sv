@@ -3,7 +3,6 @@
 module rxfe_packer (
     input  logic               clk,
     input  logic               clear,
-    input  logic               beat,
     input  logic               test_enable,
     input  logic               valid_0,
     input  logic signed [15:0] y0_i,
@@ -18,11 +17,12 @@ module rxfe_packer (
     output logic signed [15:0] b_q
 );
 
+    // Every token brings a first interpolant, so valid_0 marks the token
     logic gated_clk;
 
     rxfe_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (beat | clear),
+        .enable      (valid_0 | clear),
         .test_enable (test_enable),
         .gated_clk   (gated_clk)
     );
@@ -36,20 +36,27 @@ module rxfe_packer (
 
     assign count = 2'(pending_valid) + 2'(valid_0) + 2'(valid_1);
 
+    // Flag a pair for one cycle
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            pair_valid <= 1'b0;
+        end else begin
+            pair_valid <= valid_0 && count[1];
+        end
+    end
+
     // Pair the oldest two and keep an odd one
     always_ff @(posedge gated_clk) begin
         if (clear) begin
             pending_valid <= 1'b0;
             pending_i <= '0;
             pending_q <= '0;
-            pair_valid <= 1'b0;
             a_i <= '0;
             a_q <= '0;
             b_i <= '0;
             b_q <= '0;
         end else begin
             pending_valid <= count[0];
-            pair_valid <= count[1];
             if (pending_valid) begin
                 a_i <= pending_i;
                 a_q <= pending_q;

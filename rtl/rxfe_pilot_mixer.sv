@@ -31,7 +31,7 @@ module rxfe_pilot_mixer (
     logic [10:0] cosine_magnitude [2];
 
     rxfe_sincos u_sincos_even (
-        .clk              (gated_clk),
+        .stage_clk        ({6{gated_clk}}),
         .phase            (phase_even),
         .sine_negative    (sine_negative[0]),
         .cosine_negative  (cosine_negative[0]),
@@ -40,7 +40,7 @@ module rxfe_pilot_mixer (
     );
 
     rxfe_sincos u_sincos_odd (
-        .clk              (gated_clk),
+        .stage_clk        ({6{gated_clk}}),
         .phase            (phase_odd),
         .sine_negative    (sine_negative[1]),
         .cosine_negative  (cosine_negative[1]),
@@ -66,7 +66,7 @@ module rxfe_pilot_mixer (
         rxfe_pilot_rotator #(
             .SHIFT (5)
         ) u_rotator (
-            .clk              (gated_clk),
+            .stage_clk        ({4{gated_clk}}),
             .sample_i         (word_delay[4][16*sample+7:16*sample]),
             .sample_q         (word_delay[4][16*sample+15:16*sample+8]),
             .cosine_negative  (cosine_negative[sample]),

@@ -165,7 +165,7 @@ module rxfe_pilot_path (
     assign status_control = control;
 
     // Delay line and de-rotation
-    logic        delayed_valid;
+    logic        delayed_start;
     logic [31:0] delayed_word;
 
     rxfe_delay_line u_delay_line (
@@ -175,7 +175,7 @@ module rxfe_pilot_path (
         .test_enable   (test_enable),
         .word          (word),
         .cfg_delay     (cfg_delay),
-        .delayed_valid (delayed_valid),
+        .delayed_start (delayed_start),
         .delayed_word  (delayed_word),
         .filled        (status_filled)
     );
@@ -183,10 +183,9 @@ module rxfe_pilot_path (
     rxfe_derotator u_derotator (
         .clk             (clk),
         .clear           (clear),
-        .beat            (beat),
         .test_enable     (test_enable),
         .theta_phase     (theta_phase),
-        .delayed_valid   (delayed_valid),
+        .delayed_start   (delayed_start),
         .delayed_word    (delayed_word),
         .derotated_valid (derotated_valid),
         .out_i0          (out_i0),

@@ -3,7 +3,7 @@
 module rxfe_pilot_rotator #(
     parameter int SHIFT = 5
 ) (
-    input  logic               clk,
+    input  logic [4:1]         stage_clk,
     input  logic signed [7:0]  sample_i,
     input  logic signed [7:0]  sample_q,
     input  logic               cosine_negative,
@@ -32,7 +32,7 @@ module rxfe_pilot_rotator #(
 
     // Move the signs of sine and cosine onto the samples. This saves a negation stage
     // after the sine, and the operands take nine bits because -(-128) is 128.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[1]) begin
         i_cosine <= cosine_negative ? -wide_i : wide_i;
         q_sine <= sine_negative ? -wide_q : wide_q;
         q_cosine <= cosine_negative ? -wide_q : wide_q;
@@ -44,47 +44,51 @@ module rxfe_pilot_rotator #(
         .A_WIDTH (9),
         .B_WIDTH (12)
     ) u_i_cosine (
-        .clk     (clk),
-        .a       (i_cosine),
-        .b       ({1'b0, cosine_magnitude}),
-        .product (product_i_cosine)
+        .row_clk     (stage_clk[2]),
+        .product_clk (stage_clk[3]),
+        .a           (i_cosine),
+        .b           ({1'b0, cosine_magnitude}),
+        .product     (product_i_cosine)
     );
 
     rxfe_multiplier #(
         .A_WIDTH (9),
         .B_WIDTH (12)
     ) u_q_sine (
-        .clk     (clk),
-        .a       (q_sine),
-        .b       ({1'b0, sine_magnitude}),
-        .product (product_q_sine)
+        .row_clk     (stage_clk[2]),
+        .product_clk (stage_clk[3]),
+        .a           (q_sine),
+        .b           ({1'b0, sine_magnitude}),
+        .product     (product_q_sine)
     );
 
     rxfe_multiplier #(
         .A_WIDTH (9),
         .B_WIDTH (12)
     ) u_q_cosine (
-        .clk     (clk),
-        .a       (q_cosine),
-        .b       ({1'b0, cosine_magnitude}),
-        .product (product_q_cosine)
+        .row_clk     (stage_clk[2]),
+        .product_clk (stage_clk[3]),
+        .a           (q_cosine),
+        .b           ({1'b0, cosine_magnitude}),
+        .product     (product_q_cosine)
     );
 
     rxfe_multiplier #(
         .A_WIDTH (9),
         .B_WIDTH (12)
     ) u_i_sine (
-        .clk     (clk),
-        .a       (i_sine),
-        .b       ({1'b0, sine_magnitude}),
-        .product (product_i_sine)
+        .row_clk     (stage_clk[2]),
+        .product_clk (stage_clk[3]),
+        .a           (i_sine),
+        .b           ({1'b0, sine_magnitude}),
+        .product     (product_i_sine)
     );
 
     // Combine and scale
     assign sum_i = 22'(product_i_cosine) + 22'(product_q_sine);
     assign sum_q = 22'(product_q_cosine) - 22'(product_i_sine);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[4]) begin
         rotated_i <= 16'(sum_i >>> SHIFT);
         rotated_q <= 16'(sum_q >>> SHIFT);
     end

@@ -1,7 +1,7 @@
 // Parabolic sine and cosine
 
 module rxfe_sincos (
-    input  logic        clk,
+    input  logic [6:1]  stage_clk,
     input  logic [11:0] phase,
     output logic        sine_negative,
     output logic        cosine_negative,
@@ -27,10 +27,9 @@ module rxfe_sincos (
         logic [11:0] level_hold;
         logic [10:0] slope;
         logic [24:0] product;
-        logic [4:0]  sign_delay;
 
         // Split the half turn
-        always_ff @(posedge clk) begin
+        always_ff @(posedge stage_clk[1]) begin
             half <= angle[lane][10:0];
             rest <= 12'd2048 - {1'b0, angle[lane][10:0]};
         end
@@ -40,10 +39,11 @@ module rxfe_sincos (
             .A_WIDTH (12),
             .B_WIDTH (13)
         ) u_parabola (
-            .clk     (clk),
-            .a       ({1'b0, half}),
-            .b       ({1'b0, rest}),
-            .product (parabola)
+            .row_clk     (stage_clk[2]),
+            .product_clk (stage_clk[3]),
+            .a           ({1'b0, half}),
+            .b           ({1'b0, rest}),
+            .product     (parabola)
         );
 
         // Apply the correction slope 1586 + 461 y / 2048
@@ -51,7 +51,7 @@ module rxfe_sincos (
         assign scaled = ({8'd0, level} << 9) - ({8'd0, level} << 6) + ({8'd0, level} << 4)
                       - ({8'd0, level} << 2) + {8'd0, level};
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge stage_clk[4]) begin
             level_hold <= level;
             slope <= 11'd1586 + 11'(scaled >> 11);
         end
@@ -61,20 +61,25 @@ module rxfe_sincos (
             .A_WIDTH (13),
             .B_WIDTH (12)
         ) u_scale (
-            .clk     (clk),
-            .a       ({1'b0, level_hold}),
-            .b       ({1'b0, slope}),
-            .product (product)
+            .row_clk     (stage_clk[5]),
+            .product_clk (stage_clk[6]),
+            .a           ({1'b0, level_hold}),
+            .b           ({1'b0, slope}),
+            .product     (product)
         );
 
         assign magnitude[lane] = 11'(product >> 11);
 
         // Delay the sign to one stage ahead of the magnitude
-        always_ff @(posedge clk) begin
-            sign_delay <= {sign_delay[3:0], angle[lane][11]};
-        end
-
-        assign negative[lane] = sign_delay[4];
+        rxfe_stage_delay #(
+            .WIDTH  (1),
+            .STAGES (5)
+        ) u_sign_delay (
+            .stage_clk (stage_clk[5:1]),
+            .clear     (1'b0),
+            .data_in   (angle[lane][11]),
+            .data_out  (negative[lane])
+        );
     end
 
     assign sine_negative = negative[0];

@@ -2,6 +2,7 @@
 
 module rxfe_sram_256x64 (
     input  logic        clk,
+    input  logic        access_clk,
     input  logic        chip_enable,
     input  logic        write_enable,
     input  logic [7:0]  address,
@@ -22,8 +23,10 @@ module rxfe_sram_256x64 (
         write_data_hold <= write_data;
     end
 
+    // Clock the macro only in the cycle after a request, which completes a read without
+    // waiting for the next beat
     fakeram_256x64 u_macro (
-        .clk     (clk),
+        .clk     (access_clk),
         .ce_in   (chip_enable_hold),
         .we_in   (write_enable_hold),
         .addr_in (address_hold),

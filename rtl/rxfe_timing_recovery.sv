@@ -5,7 +5,7 @@ module rxfe_timing_recovery #(
 ) (
     input  logic                  clk,
     input  logic                  clear,
-    input  logic                  beat,
+    input  logic                  token,
     input  logic                  test_enable,
     input  logic [15:0]           in_i0,
     input  logic [15:0]           in_q0,
@@ -28,17 +28,19 @@ module rxfe_timing_recovery #(
     logic [11:0]        mu_1;
     logic               second_valid;
     logic               step_updated;
-    logic               control_valid;
-    logic signed [31:0] control;
+    logic               update_valid;
+    logic signed [31:0] update;
+    logic        [17:0] update_rate;
 
     rxfe_timing_nco u_nco (
         .clk             (clk),
         .clear           (clear),
-        .beat            (beat),
+        .token           (token),
         .test_enable     (test_enable),
         .cfg_timing_rate (cfg_timing_rate),
-        .control_valid   (control_valid),
-        .control         (control),
+        .update_valid    (update_valid),
+        .update          (update),
+        .update_rate     (update_rate),
         .late_0          (late_0),
         .mu_0            (mu_0),
         .late_1          (late_1),
@@ -61,7 +63,7 @@ module rxfe_timing_recovery #(
     rxfe_timing_window u_window_i (
         .clk         (clk),
         .clear       (clear),
-        .beat        (beat),
+        .token       (token),
         .test_enable (test_enable),
         .sample_0    (in_i0),
         .sample_1    (in_i1),
@@ -80,7 +82,7 @@ module rxfe_timing_recovery #(
     rxfe_timing_window u_window_q (
         .clk         (clk),
         .clear       (clear),
-        .beat        (beat),
+        .token       (token),
         .test_enable (test_enable),
         .sample_0    (in_q0),
         .sample_1    (in_q1),
@@ -103,16 +105,15 @@ module rxfe_timing_recovery #(
     logic [15:0] farrow_i [2];
     logic [15:0] farrow_q [2];
 
-    assign interpolant_valid[0] = 1'b1;
+    assign interpolant_valid[0] = token;
     assign interpolant_mu[0] = mu_0;
-    assign interpolant_valid[1] = second_valid;
+    assign interpolant_valid[1] = token && second_valid;
     assign interpolant_mu[1] = mu_1;
 
     for (genvar n = 0; n < 2; n++) begin : g_farrow
         rxfe_farrow u_farrow (
             .clk         (clk),
             .clear       (clear),
-            .beat        (beat),
             .test_enable (test_enable),
             .valid_in    (interpolant_valid[n]),
             .mu          (interpolant_mu[n]),
@@ -140,7 +141,6 @@ module rxfe_timing_recovery #(
     rxfe_packer u_packer (
         .clk         (clk),
         .clear       (clear),
-        .beat        (beat),
         .test_enable (test_enable),
         .valid_0     (farrow_valid[0]),
         .y0_i        (farrow_i[0]),
@@ -167,7 +167,6 @@ module rxfe_timing_recovery #(
     ) u_matched_filter (
         .clk         (clk),
         .clear       (clear),
-        .beat        (beat),
         .test_enable (test_enable),
         .cfg_mf_coef (cfg_mf_coef),
         .pair_valid  (pair_valid),
@@ -193,7 +192,6 @@ module rxfe_timing_recovery #(
     rxfe_gardner u_gardner (
         .clk         (clk),
         .clear       (clear),
-        .beat        (beat),
         .test_enable (test_enable),
         .in_valid    (filter_valid),
         .ya_i        (ya_i),
@@ -206,57 +204,50 @@ module rxfe_timing_recovery #(
 
     // Loop filter
     rxfe_timing_loop_filter u_loop_filter (
-        .clk           (clk),
-        .clear         (clear),
-        .beat          (beat),
-        .test_enable   (test_enable),
-        .cfg_timing_kp (cfg_timing_kp),
-        .cfg_timing_ki (cfg_timing_ki),
-        .error_valid   (error_valid),
-        .error         (error),
-        .control_valid (control_valid),
-        .control       (control)
+        .clk             (clk),
+        .clear           (clear),
+        .test_enable     (test_enable),
+        .cfg_timing_kp   (cfg_timing_kp),
+        .cfg_timing_ki   (cfg_timing_ki),
+        .cfg_timing_rate (cfg_timing_rate),
+        .error_valid     (error_valid),
+        .error           (error),
+        .control_valid   (update_valid),
+        .control         (update),
+        .control_rate    (update_rate)
     );
 
-    // The step written at the end of beat j+19 comes from the pair completed on
-    // beat j, so the loop time is the span of the last 20 beats. It must stay
-    // within 24 cycles whenever the loop is running.
-    logic [22:0] beat_history;
-    logic [4:0]  loop_cycles;
-    logic [4:0]  beats_seen;
+    // Every stage from the NCO to the loop filter's output takes one cycle, so the update of
+    // the pair completed by token j leaves the filter 19 cycles after token j and is held by
+    // the next edge. Token j + 19, which loads it, comes in that cycle at the earliest,
+    // because at most one token enters per cycle. Check the 19 cycles for every update.
+    logic        interpolant_odd;
+    logic        pair_seen;
+    logic [1:0]  interpolants;
+    logic        pair_done;
+    logic [19:1] loop_open;
 
-    // Record the beats of the last 23 cycles
+    assign interpolants = 2'(token) + 2'(token && second_valid);
+    assign pair_done = 2'(interpolant_odd) + interpolants >= 2'd2;
+
     always_ff @(posedge clk) begin
         if (clear) begin
-            beat_history <= '0;
+            interpolant_odd <= 1'b0;
+            pair_seen <= 1'b0;
+            loop_open <= '0;
         end else begin
-            beat_history <= {beat_history[21:0], beat};
+            interpolant_odd <= interpolant_odd ^ interpolants[0];
+            pair_seen <= pair_seen || pair_done;
+            loop_open <= {loop_open[18:1], pair_done && pair_seen};
         end
     end
 
-    // Count back to the twentieth beat, 25 meaning more than 24 cycles
-    always_comb begin
-        beats_seen = 5'd1;
-        loop_cycles = 5'd25;
-        for (int i = 0; i < 23; i++) begin
-            beats_seen = beats_seen + 5'(beat_history[i]);
-            if (beats_seen == 5'd20 && loop_cycles == 5'd25) begin
-                loop_cycles = 5'(i + 2);
-            end
-        end
-    end
-
-    // Judge only windows of steady ADC traffic, at most 3 cycles without a beat in the last 24.
-    // A pause of the ADC stretches any loop, and the bound is stated for the full ADC rate.
-    logic steady_traffic;
-
-    assign steady_traffic = beats_seen >= 5'd21;
-
-    // Check every step update after the first
     always @(posedge clk) begin
-        if (beat && !clear && control_valid && step_updated && steady_traffic) begin
-            assert (loop_cycles <= 5'd24)
-            else $error("timing loop took more than 24 cycles");
+        if (!clear) begin
+            assert (!loop_open[19] || update_valid)
+            else $error("timing loop: no update 19 cycles after its pair, so the step is late");
+            assert (loop_open[19] || !update_valid)
+            else $error("timing loop: an update without a pair 19 cycles before it");
         end
     end
 

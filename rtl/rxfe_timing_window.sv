@@ -3,7 +3,7 @@
 module rxfe_timing_window (
     input  logic               clk,
     input  logic               clear,
-    input  logic               beat,
+    input  logic               token,
     input  logic               test_enable,
     input  logic signed [15:0] sample_0,
     input  logic signed [15:0] sample_1,
@@ -23,7 +23,7 @@ module rxfe_timing_window (
 
     rxfe_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (beat | clear),
+        .enable      (token | clear),
         .test_enable (test_enable),
         .gated_clk   (gated_clk)
     );

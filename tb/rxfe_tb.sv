@@ -1711,7 +1711,7 @@ module rxfe_tb;
             pair_beat.delete();
             interpolant_odd = 1'b0;
             pair_seen = 1'b0;
-        end else if (dut.u_timing_recovery.beat) begin
+        end else if (dut.u_timing_recovery.token) begin
             back_beats++;
 
             // Close the loop of the oldest pair when the step takes a control word

@@ -4,9 +4,10 @@
 
 module delay_bounds_tb;
 
-    // The derotator takes the RTL's delayed word 3 beats after the model's leaving beat, behind
-    // the SRAM's input flops, its read and the output register.
-    localparam int LAG = 3;
+    // A token starts on the edge of the model's leaving beat, and its word is in delayed_word
+    // from the third edge after it, behind the SRAM's input flops, its read and the output
+    // register, whatever beats follow.
+    localparam int LAG_CYCLES = 3;
     localparam int MAX_WORDS = 4096;
     localparam logic [7:0] REG_DELAY = 8'h10;
     localparam logic [7:0] REG_STATUS = 8'hC0;
@@ -174,28 +175,37 @@ module delay_bounds_tb;
     int expected_count = 0;
     int delay_value = 200;
 
-    // Check the delay line's input and output on every beat edge
+    // Check the delay line's input on every beat edge and its output on the third edge after
+    // each token's start
     int beats_in = 0;
     int beats_out = 0;
+    bit start_valid [LAG_CYCLES];
+    int start_beat [LAG_CYCLES];
 
     always @(posedge clk_core) begin
+        if (start_valid[LAG_CYCLES-1]) begin
+            if (beats_out >= expected_count) begin
+                fail($sformatf("delayed beat %0d is beyond the model's %0d", beats_out, expected_count));
+            end else if (start_beat[LAG_CYCLES-1] != int'(expected[beats_out][63:32])
+                         || dut.u_pilot_path.u_delay_line.delayed_word != expected[beats_out][31:0]) begin
+                fail($sformatf("delayed beat %0d left as 0x%08h with beat %0d entering, model 0x%08h with beat %0d",
+                               beats_out, dut.u_pilot_path.u_delay_line.delayed_word, start_beat[LAG_CYCLES-1],
+                               expected[beats_out][31:0], expected[beats_out][63:32]));
+            end
+            beats_out++;
+        end
+        for (int stage = LAG_CYCLES - 1; stage > 0; stage--) begin
+            start_valid[stage] = start_valid[stage-1];
+            start_beat[stage] = start_beat[stage-1];
+        end
+        start_valid[0] = dut.u_pilot_path.u_delay_line.delayed_start;
+        start_beat[0] = beats_in;
         if (dut.u_pilot_path.u_delay_line.beat && !dut.u_pilot_path.u_delay_line.clear) begin
             if (beats_in >= word_count) begin
                 fail($sformatf("beat %0d entered after the last word", beats_in));
             end else if (dut.u_pilot_path.u_delay_line.word != words[beats_in]) begin
                 fail($sformatf("beat %0d entered as 0x%08h, word 0x%08h was sent", beats_in,
                                dut.u_pilot_path.u_delay_line.word, words[beats_in]));
-            end
-            if (dut.u_pilot_path.u_delay_line.delayed_valid) begin
-                if (beats_out >= expected_count) begin
-                    fail($sformatf("delayed beat %0d is beyond the model's %0d", beats_out, expected_count));
-                end else if (beats_in != int'(expected[beats_out][63:32]) + LAG
-                             || dut.u_pilot_path.u_delay_line.delayed_word != expected[beats_out][31:0]) begin
-                    fail($sformatf("delayed beat %0d left as 0x%08h with beat %0d entering, model 0x%08h with beat %0d",
-                                   beats_out, dut.u_pilot_path.u_delay_line.delayed_word, beats_in,
-                                   expected[beats_out][31:0], expected[beats_out][63:32]));
-                end
-                beats_out++;
             end
             beats_in++;
         end
@@ -274,9 +284,8 @@ module delay_bounds_tb;
         if (beats_in != word_count) begin
             fail($sformatf("%0d beats entered for %0d words", beats_in, word_count), 1'b1);
         end
-        if (beats_out != expected_count - LAG) begin
-            fail($sformatf("%0d delayed beats left, the model gives %0d less %0d in flight", beats_out,
-                           expected_count, LAG), 1'b1);
+        if (beats_out != expected_count) begin
+            fail($sformatf("%0d delayed beats left, the model gives %0d", beats_out, expected_count), 1'b1);
         end
         if (!data[2]) begin
             fail("STATUS does not show the delay line filled", 1'b1);

@@ -143,7 +143,7 @@ def main():
     log("Running DELAY 200 against a model stream 100 beats short, which must fail")
     outcome, text = simulate(binary, args.work, "short_200", 200,
                              args.work / "expected_short_200.hex", args.timeout)
-    caught = outcome == "fail" and "beyond the model" in text and "in flight" in text
+    caught = outcome == "fail" and "beyond the model" in text and "delayed beats left" in text
     log(f"short model stream: {outcome}, " + ("caught as expected" if caught else "not caught"))
     if not caught:
         failures.append(f"short model stream {outcome}")

@@ -29,7 +29,7 @@ fi
 for count in $stages; do
   copy=$build/extra_$count
 
-  # Delay the detector's error by beat-gated registers ahead of the loop filter
+  # Delay the detector's error by one cycle per stage ahead of the loop filter
   echo ""
   echo "Copy with $count extra stage(s) in rxfe_timing_loop_filter.sv"
   rm -rf "$copy/rtl"
@@ -50,15 +50,20 @@ stages = f"""    logic               extra_valid [{count + 1}];
     end
 
     for (genvar s = 1; s <= {count}; s++) begin : g_extra
-        always_ff @(posedge gated_clk) begin
+        always_ff @(posedge clk) begin
             extra_valid[s] <= clear ? 1'b0 : extra_valid[s-1];
-            extra_error[s] <= extra_error[s-1];
+            if (extra_valid[s-1]) begin
+                extra_error[s] <= extra_error[s-1];
+            end
         end
     end
 
 """
-edits = [("    assign error_wide = 32'(error);\n", stages + f"    assign error_wide = 32'(extra_error[{count}]);\n"),
-         ("            scaled_valid <= error_valid;\n", f"            scaled_valid <= extra_valid[{count}];\n")]
+first = "    // Move each error one stage per cycle, and clock a stage only when an error enters it\n"
+edits = [(first, stages + first),
+         ("            scaled_valid <= error_valid;\n", f"            scaled_valid <= extra_valid[{count}];\n"),
+         ("        .enable      (error_valid | clear),\n", f"        .enable      (extra_valid[{count}] | clear),\n"),
+         ("    assign error_wide = 32'(error);\n", f"    assign error_wide = 32'(extra_error[{count}]);\n")]
 for old, new in edits:
     if text.count(old) != 1:
         sys.exit(f"ERROR the line {old.strip()!r} is not in {path} exactly once")
@@ -77,10 +82,10 @@ PY
   sed 's/^/  /' "$copy/run.log"
   log=$copy/bench/workload.log
   [ -f "$log" ] || fail "the run on the copy left no log"
+  late=$(grep -c 'timing loop: no update 19 cycles after its pair' "$log" || true)
   beats=$(grep -c 'ERROR .*timing loop: the step of beat' "$log" || true)
-  cycles=$(grep -c 'ERROR .*timing loop: .* clk_core cycles' "$log" || true)
-  echo "  timing loop errors on the copy: $beats on the 20-beat latency, $cycles on the 24-cycle limit"
-  if [ "$status" -ne 0 ] && [ "$beats" -gt 0 ]; then
+  echo "  timing loop errors on the copy: $late from the RTL's 19-cycle assertion, $beats on the bench's 20-beat latency"
+  if [ "$status" -ne 0 ] && [ "$late" -gt 0 ]; then
     echo "PASS the timing loop check fails on the copy with $count extra stage(s)"
     passed=$((passed + 1))
   else

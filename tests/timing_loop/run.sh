@@ -47,10 +47,10 @@ for file in "${files[@]}"; do
   [ -f "$file" ] || fail "$file is missing"
 done
 
-# Build the bench with the probes
-echo "Building the bench on ${#files[@]} files with +define+RXFE_RTL_PROBES"
+# Build the bench with the probes and the RTL's assertions
+echo "Building the bench on ${#files[@]} files with +define+RXFE_RTL_PROBES and --assert"
 rm -rf "$build/obj"
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+if ! verilator --binary --assert --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= +define+RXFE_RTL_PROBES \
     --x-initial unique --x-assign unique -j "$jobs" --Mdir "$build/obj" --top-module rxfe_tb -o bench \
     "${files[@]}" > "$build/build.log" 2>&1; then
@@ -72,11 +72,14 @@ for test in $tests; do
   grep -E 'timing loop' "$log" | grep -m 5 ERROR | sed 's/^/  /' || true
   # Skip Verilator's closing statistics, which start with a dash
   last=$(grep -v '^- ' "$log" | tail -1)
-  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+  # An RTL assertion reports through Verilator, which the bench does not see
+  asserts=$(grep -c '%Error' "$log" || true)
+  [ "$asserts" -eq 0 ] || grep -m 5 '%Error' "$log" | sed 's/^/  /'
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log" && [ "$asserts" -eq 0 ]; then
     echo "PASS $test"
     passed=$((passed + 1))
   else
-    echo "FAIL $test (exit status $status, last line '$last'), see $log"
+    echo "FAIL $test (exit status $status, last line '$last', $asserts RTL assertion errors), see $log"
     failed=$((failed + 1))
   fi
 done
