@@ -168,8 +168,9 @@ loop's control word. On beat ``b`` sample ``2b`` is mixed with phase
 ``P(b)`` and sample ``2b + 1`` with ``P(b) + F(b)``, and
 ``P(b + 1) = P(b) + 2 F(b)``. ``P`` and ``C`` are 0 after a clear. The
 accumulator closes in one cycle. A ``PILOT_FREQ`` commit enters ``F`` at one
-beat, which is one of the first four beats after the commit, depending on
-the gaps between words and on the pilot loop's update beat.
+beat. While the words pause, that is the first beat after the commit. While
+they flow, it is one of the first four, the fourth when the commit falls in
+the cycle of a pilot loop update.
 
 Sine and cosine come from a 12-bit phase ``t`` (bits 31:20 of the phase)
 through ``S(t)``, a parabola with one correction term:
