@@ -264,7 +264,9 @@ it is overwritten. The sample of beat ``b`` leaves the delay line as beat
 
 The delayed stream is valid only once ``D`` beats have been written since the
 last clear. Before that, the back half sees no tokens at all, so old or
-random contents of the macros never reach it. When beat ``b + D`` enters,
+random contents of the macros never reach it after a clear. After a
+``DELAY`` commit without a clear, the delayed stream, old contents of the
+macros included, is not defined until the next clear (an ADC reset). When beat ``b + D`` enters,
 the sample of beat ``b`` and the ``theta`` in effect on beat ``b + D`` are
 known, and they start the token of delayed beat ``b``. From then on the
 token needs no further beat. It reaches timing recovery 9 ``clk_core``
@@ -409,7 +411,8 @@ beat ``j + 20`` uses it. Tokens enter at most one per cycle, so that token
 comes 20 cycles after the token of beat ``j`` at the earliest, and the
 latency holds at every word rate. The ``W`` that a beat uses is the one in
 effect on that beat, and ``W = TIMING_RATE`` until the first update after a
-clear.
+clear. A new ``TIMING_RATE`` reaches ``W`` at the loop's next update, or at
+once before the first update after a clear.
 
 Frame sync
 ~~~~~~~~~~
