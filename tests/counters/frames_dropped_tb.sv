@@ -27,7 +27,6 @@ module frames_dropped_tb;
         .clk             (clk),
         .rst             (rst),
         .clear           (clear),
-        .beat            (beat),
         .test_enable     (1'b0),
         .frame_valid     (frame_valid),
         .frame_position  (frame_position),

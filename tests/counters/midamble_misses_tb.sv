@@ -28,7 +28,6 @@ module midamble_misses_tb;
         .clk                 (clk),
         .rst                 (rst),
         .clear               (clear),
-        .beat                (beat),
         .test_enable         (1'b0),
         .symbol_valid        (symbol_valid),
         .symbol_i            (symbol_i),
