@@ -116,7 +116,7 @@ S1 to S5 from a second reading of the plan, done on paper only.
        reset, which steer the timing loop and can complete an old midamble.
      - high
      - The delayed stream is valid only once the programmed delay has been
-       filled since the clear. The back half sees no beats before that.
+       filled since the clear. The back half sees no tokens before that.
      - Testbench core-reset run, whose output after the restart must equal
        the model's for the new samples alone.
    * - S4

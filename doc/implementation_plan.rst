@@ -580,35 +580,32 @@ as follows.
 Timing loop
 -----------
 
-The timing loop, from the interpolators' input to the step ``W`` that it
-controls, is fixed at 20 beats by the specification. Its stages take the
-following planned number of beats.
+The timing loop is fixed at 20 beats by the specification. Its arithmetic
+runs on tokens, one pipeline stage a ``clk_core`` cycle, and takes these
+cycles from a token's pass through the timing NCO to the new step.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Beats
+     - Cycles
    * - Farrow interpolators
-     - 5
+     - 9
    * - Packer
      - 1
    * - Matched filter
-     - 7
+     - 4
    * - Gardner detector
      - 3
    * - Loop filter
      - 2
-   * - Timing NCO
-     - 2
    * - Total
-     - 20
+     - 19
 
-The limit is 24 ``clk_core`` cycles. At the ADC's full rate a beat arrives
-every 1.111 ns, so 20 beats span 22.2 ns. Each end of that span is seen at the
-first ``clk_core`` edge after its word has passed the synchroniser, which adds
-less than one cycle, so the loop takes at most 23 cycles, one under the limit.
-A budget of 23 beats would have taken 25 to 26 cycles (R1). When ``adc_valid``
-has gaps, the loop stretches in time but not in beats, and the arithmetic
-depends on beats alone. The testbench measures the loop in ``clk_core`` cycles
-on the steady 9-in-10 beat pattern.
+The NCO holds each update in one of 19 slots until token ``j + 19`` loads it
+at its end, so ``W`` is used from token ``j + 20``. Tokens enter at most one
+a cycle, so token ``j + 19`` passes the NCO no earlier than 19 cycles after
+token ``j`` and the update is never late. When the two meet in one cycle the
+update goes straight into the step register. An assertion in timing recovery
+requires every update exactly 19 cycles after its pair's token, and the
+directed timing-loop test must see it fire on one extra stage.

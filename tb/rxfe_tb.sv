@@ -829,19 +829,13 @@ module rxfe_tb;
             fail($sformatf("%s reads %h, expected %h", name, data, expected));
     endtask
 
-    // Accept the step of any of the last back-half beats, which the de-rotation pipeline may still hold
+    // Compare the step of the last delayed beat, which every token has passed once the words stop
     task automatic compare_step();
         logic [31:0] data;
-        logic        found;
         axi_read(REG_TIMING_STEP, data);
-        found = 1'b0;
-        for (int i = 0; i < STEP_ENTRIES; i++)
-            if (data == expected_steps[i][31:0])
-                found = 1'b1;
-        $display("[bench] TIMING_STEP 0x%h, expected one of the last %0d steps ending 0x%h", data, STEP_ENTRIES,
-                 expected_steps[STEP_ENTRIES-1][31:0]);
-        if (!found)
-            fail($sformatf("TIMING_STEP reads %h, not among the last %0d steps", data, STEP_ENTRIES));
+        $display("[bench] TIMING_STEP 0x%h, expected 0x%h", data, expected_steps[STEP_ENTRIES-1][31:0]);
+        if (data != expected_steps[STEP_ENTRIES-1][31:0])
+            fail($sformatf("TIMING_STEP reads %h, expected the last step %h", data, expected_steps[STEP_ENTRIES-1][31:0]));
     endtask
 
     task automatic check_status(input int sent_extra, input int dropped_extra);
