@@ -127,121 +127,191 @@ foreach net [$block getNets] {
 set routed [expr {$clock_nets > 0 && $routed_clock_nets == $clock_nets}]
 puts "clock_report: $routed_clock_nets of $clock_nets clock nets are routed"
 
-# Read the constraints with the tree built
-set ::env(SIGNOFF_MODE) $mode
-set ::clock_tree_built 1
-read_sdc $sdc_path
+# Time the design in one of two ways
+# "pin" leaves out every set_driving_cell and derate, so that each clock starts as an ideal
+# edge at its pin, which is how the integration notes count insertion. It reads the constraints
+# without the built tree's flag and propagates the clocks itself, because the port budgets'
+# reference pins would stop the second reading. "constrained" then clears the timer and reads
+# the constraints as they stand, with the ports' driving cell and the derates, since OpenSTA
+# cannot take a driving cell off a port.
+set skipped_drivers 0
+proc time_design {basis} {
+  global mode sdc_path spef_path platform_dir script_dir
+  set ::env(SIGNOFF_MODE) $mode
+  if {$basis eq "pin"} {
+    set ::clock_tree_built 0
+    rename set_driving_cell report_set_driving_cell
+    proc set_driving_cell {args} {
+      incr ::skipped_drivers
+    }
+  } else {
+    sta::clear_sta
+    set ::clock_tree_built 1
+  }
+  set failed [catch {read_sdc $sdc_path} message]
+  if {$basis eq "pin"} {
+    rename set_driving_cell {}
+    rename report_set_driving_cell set_driving_cell
+  }
+  if {$failed} {
+    result constraints 0 "reading $sdc_path: $message"
+    finish
+  }
+  if {$basis eq "pin"} {
+    unset_timing_derate
+    set_propagated_clock [all_clocks]
+    puts "clock_report: $::skipped_drivers set_driving_cell and every derate left out, an ideal edge at each clock pin"
+  }
 
-# Free scan_en while the shift trees are measured
-# With scan_en held at 1 on the clock gates' SE pins, OpenSTA passes no clock edge through the
-# gates and every gated register would read as unclocked. The gate's CLK to GCLK delay does
-# not depend on SE, so the insertion is the same.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  puts "clock_report: scan_en left free in shift so that scan_clk passes the clock gates"
+  # Free scan_en while the shift trees are measured
+  # With scan_en held at 1 on the clock gates' SE pins, OpenSTA passes no clock edge through the
+  # gates and every gated register would read as unclocked. The gate's CLK to GCLK delay does
+  # not depend on SE, so the insertion is the same.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    puts "clock_report: scan_en left free in shift so that scan_clk passes the clock gates"
+  }
+
+  if {$spef_path ne ""} {
+    read_spef $spef_path
+    puts "clock_report: parasitics from $spef_path"
+  } else {
+    set ::env(PLATFORM_DIR) $platform_dir
+    source [file join $script_dir .. flow cts_wire_rc.tcl]
+    estimate_parasitics -placement
+    puts "clock_report: parasitics estimated from placement"
+  }
+  report_worst_slack -max -digits 1
 }
-
-# Set the parasitics
-if {$spef_path ne ""} {
-  read_spef $spef_path
-  puts "clock_report: parasitics from $spef_path"
-} else {
-  set ::env(PLATFORM_DIR) $platform_dir
-  source [file join $script_dir .. flow cts_wire_rc.tcl]
-  estimate_parasitics -placement
-  puts "clock_report: parasitics estimated from placement"
-}
-
-# Time the design so that every pin has its arrivals
-report_worst_slack -max -digits 1
 
 # Collect the clock sinks
 # Registers come from the timer, and clock gates and macro clock pins from the cells.
-set sram_masters {fakeram7_256x32 fakeram_256x64 fakeregfile_32x46}
-set sinks {}
-foreach pin [all_registers -clock_pins] {
-  set cell [get_property [$pin instance] ref_name]
-  if {$cell in $sram_masters} {
-    continue
+proc clock_sinks {} {
+  set sram_masters {fakeram7_256x32 fakeram_256x64 fakeregfile_32x46}
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_property [$pin instance] ref_name]
+    if {$cell in $sram_masters} {
+      continue
+    }
+    lappend sinks [list [expr {[regexp {^(DLL|DHL)} $cell] ? "latch" : "flop"}] $pin $cell]
   }
-  lappend sinks [list [expr {[regexp {^(DLL|DHL)} $cell] ? "latch" : "flop"}] $pin $cell]
-}
-foreach inst [get_cells *] {
-  set cell [get_property $inst ref_name]
-  if {[string match ICG* $cell]} {
-    set kind gate
-  } elseif {$cell in $sram_masters} {
-    set kind sram
-  } else {
-    continue
-  }
-  foreach pin [get_pins -of_objects $inst] {
-    if {[regexp {^(CLK|clk|rclk|wclk)$} [get_property $pin lib_pin_name]]} {
-      lappend sinks [list $kind $pin $cell]
+  foreach inst [get_cells *] {
+    set cell [get_property $inst ref_name]
+    if {[string match ICG* $cell]} {
+      set kind gate
+    } elseif {$cell in $sram_masters} {
+      set kind sram
+    } else {
+      continue
+    }
+    foreach pin [get_pins -of_objects $inst] {
+      if {[regexp {^(CLK|clk|rclk|wclk)$} [get_property $pin lib_pin_name]]} {
+        lappend sinks [list $kind $pin $cell]
+      }
     }
   }
+  return $sinks
 }
+
+# Measure each sink's insertion
+# The insertion is the late arrival of each clock's rising source edge at the pin less the
+# edge's time. A pin reached through an inverted path counts the same edge. Returns a dict of
+# clock,pin to {kind cell insertion}, the unclocked sinks and the counts of ideal and unparsed
+# path tags.
+proc measure_sinks {sinks} {
+  set measured {}
+  set unclocked {}
+  set ideal 0
+  set unparsed 0
+  foreach sink $sinks {
+    lassign $sink kind pin cell
+    set found {}
+    foreach vertex [$pin vertices] {
+      foreach pin_edge {rise fall} {
+        set paths [$vertex path_iterator $pin_edge max]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          set tag [$path tag]
+          if {![regexp {\(clock (prop|ideal)\)} $tag -> kind_of_clock]} {
+            continue
+          }
+          if {![regexp {^\S+ \S+ [\^v](?:max|min) (\S+) ([\^v]) \(clock} $tag -> clock source_edge]} {
+            incr unparsed
+            continue
+          }
+          if {$kind_of_clock eq "ideal"} {
+            incr ideal
+          }
+          if {$source_edge ne "^"} {
+            continue
+          }
+          set insertion [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e12}]
+          if {![dict exists $found $clock] || $insertion > [dict get $found $clock]} {
+            dict set found $clock $insertion
+          }
+        }
+        $paths finish
+      }
+    }
+    if {[dict size $found] == 0} {
+      lappend unclocked "[get_full_name $pin] ($kind)"
+      continue
+    }
+    dict for {clock insertion} $found {
+      dict set measured $clock,[get_full_name $pin] [list $kind $cell $insertion]
+    }
+  }
+  return [list $measured $unclocked $ideal $unparsed]
+}
+
+# Measure from the pin, then as constrained
+time_design pin
+set sinks [clock_sinks]
 set kinds {}
 foreach sink $sinks {
   dict incr kinds [lindex $sink 0]
 }
 puts "clock_report: sinks $kinds"
+lassign [measure_sinks $sinks] from_pin unclocked ideal unparsed
+puts "clock_report: measured [dict size $from_pin] sink arrivals from the pin, [llength $unclocked] sinks reached by no clock"
 
-# Measure each sink's insertion
-# The insertion is the late arrival of each clock's rising source edge at the pin, derates
-# included, less the edge's time. A pin reached through an inverted path counts the same edge.
-set measured {}
-set unclocked {}
-set ideal 0
-set unparsed 0
-foreach sink $sinks {
-  lassign $sink kind pin cell
-  set found {}
-  foreach vertex [$pin vertices] {
-    foreach pin_edge {rise fall} {
-      set paths [$vertex path_iterator $pin_edge max]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        set tag [$path tag]
-        if {![regexp {\(clock (prop|ideal)\)} $tag -> kind_of_clock]} {
-          continue
-        }
-        if {![regexp {^\S+ \S+ [\^v](?:max|min) (\S+) ([\^v]) \(clock} $tag -> clock source_edge]} {
-          incr unparsed
-          continue
-        }
-        if {$kind_of_clock eq "ideal"} {
-          incr ideal
-        }
-        if {$source_edge ne "^"} {
-          continue
-        }
-        set insertion [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e12}]
-        if {![dict exists $found $clock] || $insertion > [dict get $found $clock]} {
-          dict set found $clock $insertion
-        }
-      }
-      $paths finish
-    }
-  }
-  if {[dict size $found] == 0} {
-    lappend unclocked "[get_full_name $pin] ($kind)"
-    continue
-  }
-  dict for {clock insertion} $found {
-    lappend measured [list $clock $kind [get_full_name $pin] $cell $insertion]
+time_design constrained
+lassign [measure_sinks $sinks] constrained constrained_unclocked constrained_ideal constrained_unparsed
+puts "clock_report: measured [dict size $constrained] sink arrivals as constrained, [llength $constrained_unclocked] sinks reached by no clock"
+incr ideal $constrained_ideal
+incr unparsed $constrained_unparsed
+foreach name $constrained_unclocked {
+  if {$name ni $unclocked} {
+    lappend unclocked $name
   }
 }
-puts "clock_report: measured [llength $measured] sink arrivals, [llength $unclocked] sinks reached by no clock"
+
+# Join the two figures of each sink
+set measured {}
+foreach key [lsort [dict keys $from_pin]] {
+  lassign [dict get $from_pin $key] kind cell insertion
+  set clock [lindex [split $key ,] 0]
+  set pin [join [lrange [split $key ,] 1 end] ,]
+  set as_constrained [expr {[dict exists $constrained $key] ? [lindex [dict get $constrained $key] 2] : ""}]
+  lappend measured [list $clock $kind $pin $cell $insertion $as_constrained]
+}
+foreach key [dict keys $constrained] {
+  set name "[join [lrange [split $key ,] 1 end] ,] ([lindex [dict get $constrained $key] 0])"
+  if {![dict exists $from_pin $key] && $name ni $unclocked} {
+    lappend unclocked $name
+  }
+}
 
 # Write the per-sink table
 file mkdir $out_dir
 set stem [file join $out_dir clock_[string tolower $corner]_$mode]
 set csv [open $stem.csv w]
-puts $csv "corner,mode,clock,kind,pin,cell,insertion_ps"
+puts $csv "corner,mode,clock,kind,pin,cell,insertion_ps,constrained_ps"
 foreach row [lsort -index 2 $measured] {
-  lassign $row clock kind pin cell insertion
-  puts $csv [join [list $corner $mode $clock $kind "\"$pin\"" $cell [format %.2f $insertion]] ,]
+  lassign $row clock kind pin cell insertion as_constrained
+  set as_constrained [expr {$as_constrained eq "" ? "" : [format %.2f $as_constrained]}]
+  puts $csv [join [list $corner $mode $clock $kind "\"$pin\"" $cell [format %.2f $insertion] $as_constrained] ,]
 }
 close $csv
 puts "clock_report: wrote $stem.csv"
@@ -258,11 +328,18 @@ proc statistics {values} {
   return [list [llength $values] $min [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $max [expr {$max - $min}]]
 }
 set groups {}
+set constrained_groups {}
 foreach row $measured {
-  lassign $row clock kind pin cell insertion
+  lassign $row clock kind pin cell insertion as_constrained
   dict lappend groups $clock,$kind $insertion
   if {$kind ne "gate"} {
     dict lappend groups $clock,all $insertion
+  }
+  if {$as_constrained ne ""} {
+    dict lappend constrained_groups $clock,$kind $as_constrained
+    if {$kind ne "gate"} {
+      dict lappend constrained_groups $clock,all $as_constrained
+    }
   }
 }
 set clocks [expr {$mode eq "func" ? {clk_core clk_cfg adc_dclk} : {scan_clk}}]
@@ -277,24 +354,30 @@ puts $summary "Parasitics: [expr {$spef_path eq "" ? "estimated from placement" 
 if {$spef_path ne "" && ![info exists ::env(SPEF_$corner)] && $corner ne "SS"} {
   puts $summary "The platform gives one RC corner, so $corner reads the same extraction as SS."
 }
-puts $summary ""
-puts $summary [format "%-9s %-6s %6s %9s %9s %9s %9s" clock kind count "min (ps)" "mean" "max" "spread"]
-foreach clock $clocks {
-  foreach kind {flop latch sram gate all} {
-    if {![dict exists $groups $clock,$kind]} {
-      continue
+foreach {title table} [list \
+    "From an ideal edge at the clock pin, no derate (the window)" $groups \
+    "As constrained, with the ports' driving cell and the derates (spread and clk_cfg match)" $constrained_groups] {
+  puts $summary ""
+  puts $summary $title
+  puts $summary [format "%-9s %-6s %6s %9s %9s %9s %9s" clock kind count "min (ps)" "mean" "max" "spread"]
+  foreach clock $clocks {
+    foreach kind {flop latch sram gate all} {
+      if {![dict exists $table $clock,$kind]} {
+        continue
+      }
+      set line [format "%-9s %-6s %6d %9.1f %9.1f %9.1f %9.1f" $clock $kind {*}[statistics [dict get $table $clock,$kind]]]
+      puts $summary $line
+      puts "clock_report: [expr {$table eq $groups ? "pin" : "constrained"}] $line"
     }
-    set line [format "%-9s %-6s %6d %9.1f %9.1f %9.1f %9.1f" $clock $kind {*}[statistics [dict get $groups $clock,$kind]]]
-    puts $summary $line
-    puts "clock_report: $line"
   }
 }
 puts $summary ""
-puts $summary "SRAM clock pins"
+puts $summary "SRAM clock pins, from the pin and as constrained"
 foreach row [lsort -index 2 $measured] {
-  lassign $row clock kind pin cell insertion
+  lassign $row clock kind pin cell insertion as_constrained
   if {$kind eq "sram"} {
-    puts $summary [format "  %-9s %-50s %-18s %7.1f ps" $clock $pin $cell $insertion]
+    puts $summary [format "  %-9s %-50s %-18s %7.1f ps %7s ps" $clock $pin $cell $insertion \
+      [expr {$as_constrained eq "" ? "-" : [format %.1f $as_constrained]}]]
   }
 }
 if {[llength $unclocked]} {
@@ -309,7 +392,7 @@ puts "clock_report: wrote $stem.txt"
 
 # Judge the trees
 # The insertion windows are planned at SS on the routed, extracted tree, so at TT and FF they
-# are reported only. Spread and the clk_cfg match are judged at every corner.
+# are reported only. Spread and the clk_cfg match are judged at every corner, as constrained.
 result propagated [expr {$ideal == 0 && $unparsed == 0}] "$ideal ideal clock arrivals, $unparsed unparsed path tags"
 set judged_unclocked {}
 foreach name $unclocked {
@@ -320,33 +403,57 @@ foreach name $unclocked {
 result clocked [expr {[llength $judged_unclocked] == 0}] \
   "[llength $judged_unclocked] registers or SRAM pins reached by no clock [lrange $judged_unclocked 0 4]"
 foreach clock [lrange $clocks 0 [expr {$mode eq "func" ? 2 : 0}]] {
-  if {[dict exists $groups $clock,all]} {
+  if {[dict exists $groups $clock,all] && [dict exists $constrained_groups $clock,all]} {
     set domain($clock) [statistics [dict get $groups $clock,all]]
+    set constrained_domain($clock) [statistics [dict get $constrained_groups $clock,all]]
   } else {
     set domain($clock) {}
+    set constrained_domain($clock) {}
     result $clock 0 "no register or SRAM pin of $clock was measured"
   }
 }
+
+# Judge a window on the insertion from the pin
 proc window {clock low high} {
-  global corner domain spef_path routed
+  global corner domain constrained_domain spef_path routed measured
   lassign $domain($clock) count min mean max spread
   if {$count eq ""} {
     return
   }
-  set detail [format "%d sinks %.1f to %.1f ps, window %s to %s ps" $count $min $max $low $high]
+  set under 0
+  set over 0
+  set earliest ""
+  foreach row $measured {
+    lassign $row row_clock kind pin cell insertion
+    if {$row_clock ne $clock || $kind eq "gate"} {
+      continue
+    }
+    if {$insertion < $low} {
+      incr under
+    }
+    if {$insertion > $high} {
+      incr over
+    }
+    if {$insertion == $min} {
+      set earliest $pin
+    }
+  }
+  lassign $constrained_domain($clock) constrained_count constrained_min constrained_mean constrained_max
+  set detail [format "%d sinks %.1f to %.1f ps from the pin (%.1f to %.1f ps as constrained), window %s to %s ps, %d under and %d over, earliest %s" \
+    $count $min $max $constrained_min $constrained_max $low $high $under $over $earliest]
   if {$corner ne "SS"} {
     puts "INFO ${clock}_window: $detail, judged at SS only"
   } elseif {$spef_path eq "" || !$routed} {
     result ${clock}_window 0 "$detail, not judged: the window needs the routed database and its extraction"
   } else {
-    result ${clock}_window [expr {$min >= $low && $max <= $high}] $detail
+    result ${clock}_window [expr {$under == 0 && $over == 0}] $detail
   }
 }
 proc spread {clock limit} {
-  global domain
-  lassign $domain($clock) count min mean max spread
+  global constrained_domain
+  lassign $constrained_domain($clock) count min mean max spread
   if {$count ne ""} {
-    result ${clock}_spread [expr {$spread <= $limit}] [format "%.1f ps across %d sinks, limit %d ps" $spread $count $limit]
+    result ${clock}_spread [expr {$spread <= $limit}] [format "%.1f ps across %d sinks as constrained, limit %d ps" $spread $count $limit]
   }
 }
 if {$mode eq "func"} {
@@ -354,17 +461,17 @@ if {$mode eq "func"} {
   spread clk_core 80
   if {[dict exists $groups clk_core,sram]} {
     lassign [statistics [dict get $groups clk_core,sram]] count min mean max
-    puts [format "INFO clk_core_sram: %d SRAM clock pins %.1f to %.1f ps, mean %.1f ps (planned about 270)" $count $min $max $mean]
+    puts [format "INFO clk_core_sram: %d SRAM clock pins %.1f to %.1f ps from the pin, mean %.1f ps" $count $min $max $mean]
   } else {
     result clk_core_sram 0 "no SRAM clock pin was measured on clk_core"
   }
   window clk_cfg 250 350
   spread clk_cfg 80
-  lassign $domain(clk_core) core_count core_min core_mean
-  lassign $domain(clk_cfg) cfg_count cfg_min cfg_mean
+  lassign $constrained_domain(clk_core) core_count core_min core_mean
+  lassign $constrained_domain(clk_cfg) cfg_count cfg_min cfg_mean
   if {$core_count ne "" && $cfg_count ne ""} {
     result clk_cfg_match [expr {abs($cfg_mean - $core_mean) <= 15.0}] \
-      [format "clk_cfg mean %.1f ps, clk_core mean %.1f ps, %.1f ps apart, limit 15 ps" $cfg_mean $core_mean \
+      [format "clk_cfg mean %.1f ps, clk_core mean %.1f ps as constrained, %.1f ps apart, limit 15 ps" $cfg_mean $core_mean \
         [expr {abs($cfg_mean - $core_mean)}]]
   }
   window adc_dclk 0 350

@@ -9,6 +9,7 @@ threads=${THREADS:-4}
 scripts=$root/scripts
 wrong=0
 checked=0
+reason=""
 
 if [[ ! -r $odb ]]; then
     echo "bad_inputs: FAIL, no database to start from at $odb (set ODB to a clock-tree or later database)"
@@ -26,7 +27,7 @@ expect_fail() {
     env "$@" OUT="$work/out" openroad -no_init -exit -threads "$threads" "$scripts/$script" >"$log" 2>&1
     local status=$?
     local verdict
-    verdict=$(grep -E '^FAIL ' "$log" | head -n 1)
+    verdict=$(grep -E "^FAIL ${reason:-}" "$log" | head -n 1)
     if [[ $status -ne 0 && -n $verdict ]]; then
         echo "rejected: $script on $label ($verdict)"
     else
@@ -106,6 +107,61 @@ if ! ODB=$odb OUT=$work/late_sink.odb openroad -no_init -exit "$work/late_sink.t
     exit 1
 fi
 grep '^late_sink:' "$work/late_sink.log"
+
+# The early sink is one clk_core flop taken off its leaf and hung on the root mux's output,
+# which puts it far under the 250 ps floor from the pin on any parasitics. Its name has no
+# brackets, so that it can stand in the expected failure's pattern.
+cat >"$work/early_sink.tcl" <<'TCL'
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set victim ""
+foreach inst [$block getInsts] {
+  if {[string match "u_pilot_path*" [$inst getName]] && [string match "SDFH*" [[$inst getMaster] getName]] &&
+      [regexp {^[A-Za-z0-9_/]+$} [string map {\\ ""} [$inst getName]]]} {
+    set victim $inst
+    break
+  }
+}
+if {$victim eq ""} {
+  puts "early_sink: no clk_core flop in $::env(ODB)"
+  exit 1
+}
+
+# Walk up the tree through its buffers and clock gates to the root
+set pin [$victim findITerm CLK]
+set net [$pin getNet]
+while {1} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    puts "early_sink: [$net getName] has no driving cell"
+    exit 1
+  }
+  set master [[$driver getMaster] getName]
+  if {[string match "BUF*" $master]} {
+    set net [[$driver findITerm A] getNet]
+  } elseif {[string match "ICG*" $master]} {
+    set net [[$driver findITerm CLK] getNet]
+  } else {
+    break
+  }
+}
+$pin disconnect
+$pin connect $net
+odb::write_db [ord::get_db] $::env(OUT)
+puts "early_sink: [$victim getName]/CLK now hangs on [$net getName], the output of [$driver getName] ($master)"
+puts "early_sink_pin: [string map {\\ ""} [$victim getName]]/CLK"
+TCL
+if ! ODB=$odb OUT=$work/early_sink.odb openroad -no_init -exit "$work/early_sink.tcl" >"$work/early_sink.log" 2>&1; then
+    echo "bad_inputs: FAIL, the early-sink database could not be written, see $work/early_sink.log"
+    exit 1
+fi
+grep '^early_sink:' "$work/early_sink.log"
+early_pin=$(sed -n 's/^early_sink_pin: //p' "$work/early_sink.log")
 expect_fail "a missing database" clock_report.tcl ODB="$missing"
 expect_fail "a corner without Liberty" clock_report.tcl ODB="$odb" CORNER=XX
 expect_fail "an unknown mode" clock_report.tcl ODB="$odb" MODE=scan
@@ -113,6 +169,11 @@ expect_fail "a missing SPEF" clock_report.tcl ODB="$odb" SPEF="$work/no_such.spe
 expect_fail "a missing TT SPEF" clock_report.tcl ODB="$odb" CORNER=TT SPEF_TT="$work/no_such.spef"
 expect_fail "estimated parasitics at SS" clock_report.tcl ODB="$odb" SPEF=
 expect_fail "a late clock sink" clock_report.tcl ODB="$work/late_sink.odb" SPEF="$spef"
+
+# The early sink must fail the clk_core window itself, named as its earliest sink
+reason="clk_core_window: .* [1-9][0-9]* under and [0-9]+ over, earliest $early_pin"
+expect_fail "an early clock sink" clock_report.tcl ODB="$work/early_sink.odb" SPEF="$spef"
+reason=""
 
 # Check the hold ledger
 expect_fail "a missing database" hold_ledger.tcl ODB="$missing"
