@@ -47,52 +47,65 @@ module rxfe_timing_loop_filter (
     // the shift is the carry of (G + 2^(ki-1)) >> ki. The gains and the rate are read here
     // alone, so a commit reaches every part of one update together.
     logic signed [31:0] error_wide;
-    logic signed [31:0] integral_step;
-    logic               integral_round;
-    logic signed [31:0] proportional;
-    logic signed [31:0] integral_min;
-    logic signed [31:0] integral_max;
-    logic        [17:0] scaled_rate;
+    logic signed [31:0] shifted_step;
+    logic               shifted_round;
+    logic signed [31:0] shifted_proportional;
+    logic signed [31:0] limit_min;
+    logic signed [31:0] limit_max;
+    logic signed [31:0] rounded_step;
 
     assign error_wide = 32'(error);
+    assign shifted_step = error_wide >>> cfg_timing_ki;
+    assign shifted_round = cfg_timing_ki != 5'd0 && error_wide[cfg_timing_ki-5'd1];
+    assign shifted_proportional = error_wide >>> cfg_timing_kp;
+    assign limit_min = 32'sh14000 - $signed({14'd0, cfg_timing_rate});
+    assign limit_max = 32'sh1C000 - $signed({14'd0, cfg_timing_rate});
+    assign rounded_step = shifted_step + 32'(shifted_round);
+
+    // Form every term that does not need the integral here, so that the next stage has one
+    // adder and one comparison side by side. The integral leaves its range exactly when it
+    // lies below min - step or above max - step, which equals comparing the sum with the limits.
+    logic signed [31:0] integral_step;
+    logic signed [31:0] control_step;
+    logic signed [31:0] integral_min;
+    logic signed [31:0] integral_max;
+    logic signed [31:0] control_min;
+    logic signed [31:0] control_max;
+    logic signed [33:0] lower_bound;
+    logic signed [33:0] upper_bound;
+    logic        [17:0] scaled_rate;
 
     always_ff @(posedge scale_clk) begin
         if (clear) begin
             integral_step <= '0;
-            integral_round <= 1'b0;
-            proportional <= '0;
+            control_step <= '0;
             integral_min <= '0;
             integral_max <= '0;
+            control_min <= '0;
+            control_max <= '0;
+            lower_bound <= '0;
+            upper_bound <= '0;
             scaled_rate <= '0;
         end else begin
-            integral_step <= error_wide >>> cfg_timing_ki;
-            integral_round <= cfg_timing_ki != 5'd0 && error_wide[cfg_timing_ki-5'd1];
-            proportional <= error_wide >>> cfg_timing_kp;
-            integral_min <= 32'sh14000 - $signed({14'd0, cfg_timing_rate});
-            integral_max <= 32'sh1C000 - $signed({14'd0, cfg_timing_rate});
+            integral_step <= rounded_step;
+            control_step <= rounded_step + shifted_proportional;
+            integral_min <= limit_min;
+            integral_max <= limit_max;
+            control_min <= limit_min + shifted_proportional;
+            control_max <= limit_max + shifted_proportional;
+            lower_bound <= 34'(limit_min) - 34'(shifted_step) - 34'($signed({1'b0, shifted_round}));
+            upper_bound <= 34'(limit_max) - 34'(shifted_step) - 34'($signed({1'b0, shifted_round}));
             scaled_rate <= cfg_timing_rate;
         end
     end
 
-    // Keep the integral where R + integ stays within 1.25 to 1.75. The limits are compared
-    // with the unclamped sum and every candidate control word is summed beside them, so
-    // the clamp adds only a select to the sum.
+    // Keep the integral where R + integ stays within 1.25 to 1.75
     logic signed [31:0] integral;
-    logic signed [33:0] integral_wide;
-    logic signed [33:0] below_margin;
-    logic signed [33:0] above_margin;
     logic               below_min;
     logic               above_max;
-    logic signed [31:0] integral_sum;
-    logic signed [31:0] control_sum;
 
-    assign integral_wide = 34'(integral) + 34'(integral_step) + 34'($signed({1'b0, integral_round}));
-    assign below_margin = integral_wide - 34'(integral_min);
-    assign above_margin = 34'(integral_max) - integral_wide;
-    assign below_min = below_margin[33];
-    assign above_max = above_margin[33];
-    assign integral_sum = integral + integral_step + 32'(integral_round);
-    assign control_sum = integral + integral_step + proportional + 32'(integral_round);
+    assign below_min = 34'(integral) < lower_bound;
+    assign above_max = 34'(integral) > upper_bound;
 
     // Integrate and add the proportional term
     always_ff @(posedge sum_clk) begin
@@ -103,13 +116,13 @@ module rxfe_timing_loop_filter (
         end else if (scaled_valid) begin
             if (below_min) begin
                 integral <= integral_min;
-                control <= integral_min + proportional;
+                control <= control_min;
             end else if (above_max) begin
                 integral <= integral_max;
-                control <= integral_max + proportional;
+                control <= control_max;
             end else begin
-                integral <= integral_sum;
-                control <= control_sum;
+                integral <= integral + integral_step;
+                control <= integral + control_step;
             end
             control_rate <= scaled_rate;
         end

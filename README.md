@@ -160,8 +160,7 @@ shows that check's supply-layer item failing on three bad copies of the
 database. The function lane runs the model tests, checks that the committed
 vectors regenerate unchanged, runs `signoff run signoff/rxfe.toml --only
 lock,design,bench,coverage,mutants` on `FUNCTION_JOBS` threads (default 4),
-then the design, bench, coverage and mutants checks of
-`signoff/rxfe_eco.toml` on the ECO's patched copy, and shows `make route` stopping on bad memory figures
+and shows `make route` stopping on bad memory figures
 (`tests/route/memory_guard.sh`). The third lane is `make directed`. Every
 step writes its output to `build/checks/STEP.log` and prints its time when
 it ends. A failing lane leaves the others running, and `make ci` ends with
@@ -184,18 +183,12 @@ Other targets:
 | Command | Result |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | one stage each, redone only when its inputs' content changes |
-| `make directed` | the directed tests and proofs (FIFO write-side reset, the status counters' limits on the patched RTL, `DELAY` bounds, CIC and NCO proofs, timing loop with an extra stage, delay-line enables), each with its bad inputs (the counters' is the frozen RTL), logged into `build/checks` |
+| `make directed` | the directed tests and proofs (FIFO write-side reset, the status counters' limits, `DELAY` bounds, CIC and NCO proofs, timing loop with an extra stage, delay-line enables), each with its bad inputs, logged into `build/checks` |
 | `make route-memory` | the check that `make route` and `make eco-route` make before the router starts: memory and swap together (`MemTotal` plus `SwapTotal` in `/proc/meminfo`) must reach the router's 48.9 GB peak of runs r15 and r18 (`ROUTE_PEAK_GB`, in kB over 10^6 as the run records count) and 4 GB of headroom (`ROUTE_HEADROOM_GB`), since r12 was ended at 49.0 GB on this machine's 49.5 GB without swap |
 | `tests/route/memory_guard.sh` | shows `make route` stopping before the router on seven bad memory inputs, this machine's memory without swap among them, in a scratch copy whose flow is replaced by `echo`; `make ci` runs it |
 | `make views`, `make views-commit` | the hand-off views from the routed database into `build/views`, and the committed ones into `views/` |
 | `make grt` | the flow to global routing, to read overflow and slack before detailed routing |
-| `make signoff` | release 1.1 from a clean checkout to GDS and views, then the ECO to its GDS and views, both `signoff run` configurations and both sets of own reports |
-| `make eco-src` | the patched copy `build/eco/src` (the tracked files with `eco/saturating_counters.patch` applied) and the ECO's design description `build/eco/design.json`, whose paths all lie in the copy |
-| `make eco-synth`, `make eco-patch` | the copy's synthesis with the flow's settings, and the cone copy into release 1.1's routed database (`build/eco/flow/eco_placed.odb`), which prints its estimate from the netlists first |
-| `make eco-timing`, `make eco-equiv` | the placed patch timed at SS on release 1.1's SPEF and placement estimates, and the proof that the copied cones equal the patched netlist's, with its failing case |
-| `make eco-route`, `make eco-final` | the ECO's incremental routing (needs the swap file), then the flow's final stage and GDS merge as the variant `eco` |
-| `make eco-views`, `make eco-views-commit` | release 1.2's views into `build/eco/views`, and the committed ones into `views/eco/` |
-| `make eco-reports`, `make eco-picture`, `make eco-frozen` | the own reports on the ECO's database, extraction, activity and patched RTL; the layout with the patch's cells marked; the generated frozen table `signoff/rxfe_eco.frozen.toml` |
+| `make signoff` | the block from a clean checkout to GDS, then its views, `signoff run signoff/rxfe.toml` and the own reports, logged to `build/signoff/signoff.log` |
 | `make reports` | the project's own reports on the final database, into `build/reports` |
 | `make reports-bad-inputs` | shows each own report failing on a bad input |
 | `tests/floorplan/bad_grid.sh` | shows the floorplan check's supply-layer item failing on three bad copies of the placed database (a 1.0 um M7 strap, M7 straps over a quarter of the core, a supply pin on M8); `make ci` runs it |
@@ -203,33 +196,16 @@ Other targets:
 | `python3 tests/model/test_model.py` | the model tests |
 
 `make signoff` from a clean checkout runs as one command at the default 8
-threads, with the swap file of Tools. It builds release 1.1 to its final
-stage, then patches, times, proves and routes the ECO on that database.
-Once the route is done, release 1.1's views, sign-off and own reports run
-beside the ECO's final stage, views, sign-off and own reports (4 and 8
-threads, `RELEASE_CORES` and `NUM_CORES`). Each side logs to
-`build/signoff/release-1.1.log` and `build/signoff/eco.log` and prints each
-step's verdict and time. Neither sign-off run can go beside a detailed
-route, since each needs up to 20 GB.
+threads, with the swap file of Tools. It builds the block to its final
+stage, then writes the views, runs the sign-off command on 8 threads and
+runs the own reports, each step logged to `build/signoff/signoff.log` with
+its verdict and time. A sign-off run needs up to 20 GB, so it cannot go
+beside a detailed route.
 
-Run r21 started `make signoff` from an empty build folder in a clean clone
-of b19f56d. Release 1.1's flow took 2:20:49 to its final GDS, and every
-database on the way was byte for byte r18's, the routed and final ones
-included. Run r20 ran the rest of the command, in a clean clone of 28bb126
-whose `build/flow` held r18's results, and passed in 2:28:29, with SIGNOFF
-PASS on both configurations and an ECO database byte for byte r19's:
-
-| Part | Time on the project's machine |
-|---|---|
-| Release 1.1's flow to its final GDS, 1:20 of it detailed routing (r21) | 2 h 21 min |
-| Patched copy and its synthesis (r20) | 7 min |
-| Patch, its timing and its proof (r20) | 4 min |
-| ECO routing on 8 threads, peak 48.8 GB (r20) | 54 min |
-| Release 1.1's views, sign-off and own reports, beside the next row (r20) | 81 min |
-| The ECO's final stage and views, sign-off and own reports (r20) | 70 min |
-
-The whole command therefore takes about 4 h 50 min from an empty build
-folder. It has not been run that way in one piece (`signoff/pending`).
+Release 1.2's loss-counter ECO (`eco/`) stays in the tree but is outside the
+build and CI, since its change is now part of the RTL. Its make files and
+scripts run at commit 83bc0d5, where `make signoff` rebuilds release 1.1 and
+then the ECO on its database (about 4 h 50 min, runs r20 and r21).
 
 `NUM_CORES` sets the thread count of every flow stage (default 8), and
 `ROUTE_CORES` that of detailed routing and the ECO (default 8).
