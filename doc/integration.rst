@@ -204,15 +204,16 @@ files that ``scripts/views/timing_model.tcl`` writes beside each model). They
 start from an ideal edge at the pin, and the range gives the earliest and the
 latest register. The models' own clock tree path at the ``clk_core`` pin,
 which counts clock gates and SRAM pins as well, spans 237.7 to 305.5 ps at
-SS, 183.9 to 242.8 ps at TT and 154.2 to 209.7 ps at FF. The project's clock
-report (``scripts/clock_report.tcl``), which drives each clock pin with a
-``BUFx4_ASAP7_75t_R`` as the block's constraints do, counts that cell's
-delay and slower edge in and applies the constraints' 5% late derate, read a
-``clk_core`` mean of 313.3 ps at SS and 237.8 ps at TT on r18, with SRAM
-clock pins included, and every sink between 289.6 and 346.3 ps at SS. In
-shift, ``scan_clk`` reached the registers at a mean of 377.6 ps at SS
-there. Those reports read every corner with the flow's one
-extraction.
+SS, 183.9 to 242.8 ps at TT and 154.2 to 209.7 ps at FF. The earliest of
+those pins lie up to 12 ps under the 250 ps floor that the block's
+requirements set for every ``clk_core`` sink at SS, so releases 1.1 and 1.2
+miss that floor on this definition. The project's clock report
+(``scripts/clock_report.tcl``) judges the window from an ideal edge at the
+pin. Beside it, it prints the figures as the block's constraints give them,
+with a ``BUFx4_ASAP7_75t_R`` driving each clock pin and the 5% late derate,
+which read every sink between 289.6 and 346.3 ps at SS on r18. In shift,
+``scan_clk`` reached the registers at a mean of 377.6 ps at SS there. Those
+reports read every corner with the flow's one extraction.
 
 Port timing
 -----------

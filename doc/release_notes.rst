@@ -1,6 +1,30 @@
 Topminnow-RXFE release notes
 ============================
 
+Next release (not laid out)
+---------------------------
+
+**State: in layout (run r22), not signed off.** The next release mends four
+defects of release 1.2. Each has a testbench run that fails on release
+1.2's RTL and passes on the present RTL.
+
+- The timing loop's integrator rounds its step to nearest and is held
+  within the range that keeps ``W`` between 1.25 and 1.75, so the loop
+  locks on weak signals and leaves the clamp when the signal returns
+  (``timing_lock``). The pilot loop's integrator rounds the same way above
+  a ``ki_shift`` of 16.
+- The back half drains without further words: a frame whose samples have
+  entered is written and starts to leave within 30 ``clk_core`` cycles of
+  the last beat's entry (``drain``).
+- A ``PILOT_FREQ`` commit reaches the pilot NCO at one beat at any word rate
+  (``commit_pause``).
+- The loss counters' saturation is part of the RTL instead of an ECO.
+
+The own clock report judges the ``clk_core`` window from an ideal edge at
+the clock pin. On that basis release 1.2 misses the floor by up to 12 ps
+(237.7 ps at SS on r18's timing models), which the next release's layout is
+to meet.
+
 Release 1.2
 -----------
 
@@ -43,7 +67,9 @@ both configurations passed again.
    * - Standard-cell area
      - 21,472.1 um2
    * - ``clk_core`` insertion at SS (project's clock report)
-     - 290.5 to 347.9 ps, window 250 to 350 ps
+     - 290.5 to 347.9 ps with the ports' driving cell and the 5% late
+       derate; from an ideal edge at the pin, r18's timing models give 237.7
+       to 305.5 ps, under the 250 ps floor
    * - ECO size
      - 269 cells added, 210 removed, 0 moved, 839 nets rerouted
 

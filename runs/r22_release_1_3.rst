@@ -1,0 +1,94 @@
+Run r22: the mended RTL from synthesis
+======================================
+
+Run r22 lays out the present tree from an empty build folder on 8 threads:
+the timing loop's rounded and clamped integrator, the back half that drains
+without further words, the ``PILOT_FREQ`` commit at one beat, and the
+loss-counter change that release 1.2 made as an ECO. The floorplan, grid,
+pins and flow settings are release 1.1's. The flow's clock-tree step is
+unchanged. The clock report now judges the ``clk_core`` window from an ideal
+edge at the clock pin.
+
+First form (commit 1459bf3 RTL)
+-------------------------------
+
+Synthesis gave 162,748 cells (148,292 logic, 15,193 flops, 20,522.9 um2),
+against 159,312 cells and 14,705 flops in r10. The back half's per-stage
+clock gates raise the gate count from 17 to 56 in the RTL (62 ICG cells with
+the tree's clones).
+
+::
+
+    u_timing_recovery  rxfe_timing_recovery  101468  92076  8034  0  12773.9
+    u_pilot_path       rxfe_pilot_path        49416  45305  4762  2   6221.5
+    u_frame_buffer     rxfe_frame_buffer       7142   6605  1437 16    930.7
+    Total                                    162748 148292 15193 19  20522.9
+
+Floorplan utilization was 55.3% (the check's band is 52 to 56%). Placement
+repair took setup from -54.1 ps (203 endpoints, a Farrow multiplier) to
++0.14 ps. ``signoff run --early`` on the placed database passed (lock,
+placement, sdc 23/23, constrained 19/19, exceptions 3/3).
+
+The tree's repair ended at -8.6 ps on six endpoints, all in the timing loop
+filter (``u_loop_filter/control[26]``), with 5,799 hold buffers. At global
+routing, with no overflow, setup read -42.9 ps on 809 endpoints before
+repair, and repair stalled at -36.8 ps on the loop filter's control word
+after 900 iterations. The run was stopped there by its process group id.
+
+Timing on the tree's database with placement estimates, grouped by
+endpoint (worst slack in ps):
+
+::
+
+    u_timing_recovery/u_loop_filter/control[*]   11  -10.7
+    u_timing_recovery/u_loop_filter/integral[*]   2   -1.8
+    u_pilot_path/u_mixer/u_sincos_odd              1   -1.4
+    u_timing_recovery/u_nco/pending_step[*]        3   -0.6
+
+The loop filter was the only group under -2 ps. Its integration stage added
+the integral, the rounded step and the rounding bit, then compared that sum
+with each limit, and then selected the new control word, so two carry
+chains ran in series. The second form forms every term that does not need
+the integral at the scaling stage (the rounded step, the step plus the
+proportional term, both limits plus that term and the limits less the
+step), which leaves one adder beside one comparison. The bench gave the same
+17 of 17 items on both forms.
+
+The clock report on the tree's database, placement estimates, SS, func:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - From the pin (ps)
+     - As constrained (ps)
+   * - ``clk_core`` flops (14,718)
+     - 331.6 to 392.5, mean 355.0
+     - 385.4 to 449.2
+   * - ``clk_core`` SRAM pins (19)
+     - 321.8 to 380.0
+     - 375.1 to 436.1
+   * - ``clk_cfg`` (344)
+     - 327.0 to 383.8
+     - 379.0 to 438.5
+   * - ``adc_dclk`` (134)
+     - 115.7 to 133.9
+     - 145.2 to 164.3
+
+The spread as constrained was 74.2 ps on ``clk_core`` (limit 80) and the
+``clk_cfg`` mean 25.9 ps below ``clk_core``'s, where the root padding aims
+(it stops 30 ps short on the estimates, which r14 to r18 closed to within
+15 ps once routed). The estimates ran 40 to 45 ps over the routed tree at
+the earliest sink in r17 and r18. The earliest sink here is an SRAM clock
+pin at 321.8 ps, so the floor is expected to hold without delay at the
+root. A root delay step for the tree (buffers ahead of the ``clk_core`` root
+mux until the earliest sink less 40 ps reaches 262 ps) was written and
+measured on release 1.2's RTL, where it added one ``BUFx2_ASAP7_75t_L`` and
+moved the estimated window from 301.0 to 350.1 ps to 322.8 to 371.9 ps. On
+this tree it would add none, so it is not in the flow. The upper end is the
+closer one: 392.5 ps on the estimates is about 340 to 350 ps routed.
+
+What was not run on the first form: detailed routing, sign-off and the own
+reports.
+
+.. image:: r22_first_placed.png

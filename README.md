@@ -11,64 +11,58 @@ is one flat level, `rxfe`, implemented in ASAP7 for 1.0 GHz at the SS corner
 (0.63 V, 100 C), with 19 SRAM macros and four clocks in two modes (`func`,
 `shift`).
 
-![Routed layout of run r18, M4 to M7](runs/r18_routed.png)
+![Routed layout of run r18, M4 to M7, release 1.1 and 1.2](runs/r18_routed.png)
 
-**Status: release 1.2, SIGNOFF PASS on run r19, with every target of the
-specification met.** Release 1.2 is release 1.1 (run r18) with one
-functional ECO, made as a script on r18's routed database: the loss
-counters `LOST_WORDS`, `FRAMES_DROPPED` and `MIDAMBLE_MISSES` stop at 0xFFFF
-instead of wrapping (`runs/r19_eco.rst`). The frozen RTL and flow stay as
-they are, so `make signoff` still rebuilds release 1.1, and the ECO's RTL,
-model, bench and document changes are one patch in `eco/` that make applies
-to a copy. The ECO added 269 cells, removed 210, moved none and rerouted 839
-nets, with 0 router violations. Sign-off on its GDS
-(`signoff/rxfe_eco.toml`) passed every check: setup +0.04 ps and hold
-+4.4 ps at worst over SS, TT and FF in both modes, clock-pin slew 58.7 ps at
-TT (limit 60), IR drop 1.36%, DRC, LVS, routing, `frozen` (ports, pins,
-outline, clock tree and placement kept), `equiv` against the resynthesized
-patched netlist and `rtl` against the patched RTL. The project's own reports
-on the ECO's database (`make eco-reports`) all pass, among them the
-`clk_core` window (290.5 to 347.9 ps at SS against 250 to 350).
-`signoff run signoff/rxfe_eco.toml --release` on 9eb8221 said **SIGNOFF
-PASS** (31 checks passed, `rebuilt` and `record` included), so r19 is
-**release 1.2** (`doc/release_notes.rst`). Release 1.1's own configuration,
-`signoff/rxfe.toml`, now with the settings it shares with the ECO in
-`signoff/rxfe.common.toml`, still says SIGNOFF PASS on r18's database at
-9eb8221 (29 checks passed, `record` 18 of 18 against release 1.1's figures).
+**Status: the present tree is not signed off.** Release 1.2 (commit
+9eb8221, run r19) is the last release that `signoff run --release` passed,
+and its figures fill the targets table below. The present tree changes the
+RTL for four defects of release 1.2, each shown by a testbench run that
+fails on release 1.2's RTL and passes now:
 
-What is closed and what is open, against the specification:
+- The timing loop's integrator rounds its step to nearest and stays within
+  the range that keeps the step between 1.25 and 1.75, so the loop locks on
+  weak signals and again after an outage (`timing_lock` run: a 3,000-word
+  dropout and a 12 LSB start-up). The pilot loop's integrator rounds the
+  same way above a `ki_shift` of 16.
+- The back half of the data path moves tokens one stage a `clk_core` cycle
+  instead of stepping on beats, so a frame whose samples have entered leaves
+  without further words (`drain` run: the header leaves 37 to 49 cycles
+  after the last word, where release 1.2 held it until 28 more words came).
+  The timing loop keeps its 20-beat latency.
+- A `PILOT_FREQ` commit reaches the pilot NCO at one beat whatever the word
+  rate (`commit_pause` run at two word rates).
+- The loss counters' saturation, release 1.2's ECO, is now part of the RTL.
 
-- Met on a routed block, sign-off (r19): setup and hold at SS, TT and FF in
-  both modes; clock-pin slew; data slew and capacitance; static IR drop;
-  DRC; LVS; routing; the equivalence, RTL match, structure and gate-level
-  checks; power; the size bar; the ECO's frozen table and goals.
-- Met on a routed block, the project's reports (r19): the `clk_core` and
-  `clk_cfg` windows, the `clk_cfg` match (3.7 ps), the spread in each
-  domain and `scan_clk`'s spread in shift (59.6 ps), hold cells, SLVT share,
-  multicycle hold, scan shift and the four-state reset run.
-- Met before layout: throughput, testbench, coverage, mutants, utilization.
-- Open (`signoff/pending`), neither a target nor a sign-off check: detailed
-  routing, the ECO's included, needs about 49 GB, so the machine needs a
-  swap file (see Tools), and `make signoff` has not been run from an empty
-  build folder in one piece (about 4 h 50 min; runs r21 and r20 ran its two
-  halves).
+The own clock report now judges the `clk_core` window from an ideal edge at
+the clock pin, as the integration notes define insertion. On that basis
+release 1.2 misses the window's floor: its timing models give 237.7 to
+305.5 ps at SS (registers 244.9 to 298.2 ps), up to 12 ps under 250 ps
+(`signoff/pending`, row `clock_window`). The earlier report's 290.5 to
+347.9 ps counted the ports' driving cell and the 5% late derate.
 
-## RTL freeze
+Run r22 lays the present tree out from synthesis (`runs/r22_release_1_3.rst`).
+Its first form met setup after placement (+0.1 ps) and reached global
+routing with no overflow, but its timing loop filter stalled at -36.8 ps
+there. The loop filter was restructured (one adder beside one comparison)
+and the run started again from synthesis. Until that layout is routed and
+signed off, the open items in `signoff/pending` are the layout of the
+present tree (`signoff_command`), the `clk_core` floor of release 1.2
+(`clock_window`) and the router's memory (`route_memory`).
 
-The RTL is frozen from commit 060f3ef, which split the CIC block sum and the
-NCO odd phase after run r06 missed setup there, and no RTL file has changed
-since. A later RTL change needs a reason from a report, a review row or a
-failing test (specification, RTL freeze). The frozen outline, from the
-synthesized area with scan flops and taps at 54% and 1.61:1, is a
-293.922 x 184.680 um die with a 289.602 x 180.360 um core (run r08).
+## RTL
 
-The frozen RTL met setup after placement (+0.8 ps, run r10). In release 1.1
-(run r18) it reached -5.2 ps after the clock tree's repair and -23.7 ps at
-global route with no overflow, still on the CIC. After detailed routing the
-ECO's extraction read -6.3 ps on two endpoints, and seven threshold swaps
-brought the block to setup +5.6 ps and hold +3.9 ps at sign-off. Every
-routed figure in the targets below comes from r19, the loss-counter ECO on
-r18's database, which changes the RTL only through the patch in `eco/`.
+The RTL was frozen from commit 060f3ef, which split the CIC block sum and
+the NCO odd phase after run r06 missed setup there, to release 1.2. A later
+RTL change needs a reason from a report, a review row or a failing test
+(specification, RTL freeze). The present tree's changes have the failing
+runs above as their reasons, and the loop filter's restructuring has r22's
+first global route. The frozen outline, from the synthesized area with scan
+flops and taps at 54% and 1.61:1, is a 293.922 x 184.680 um die with a
+289.602 x 180.360 um core (run r08). The present RTL fills 55.3% of it at
+the floorplan (r22).
+
+The figures in the targets below are release 1.2's (run r19, the
+loss-counter ECO on release 1.1's database r18) unless a row names r22.
 Coverage and mutants run in CI on every landing.
 
 ## Targets and results
@@ -85,7 +79,7 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | Setup at SS, placed | worst slack no worse than -50 ps | +0.8 ps after the placement repair; -0.2 ps after the tree; -26.7 ps at global route | r10 (99fe0db) | met placed |
 | Setup, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes, worst +0.04 ps at SS in func on a matched-filter multiplier path (r18: +5.6 ps) | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), sign-off `slack` | met |
 | Hold, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes; worst +4.4 ps at FF in shift (`s_axil_wdata[25]`), +5.5 ps in func; from a scan input +9.5 ps at SS in shift | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), sign-off `slack` | met |
-| `clk_core` insertion | 250 to 350 ps at every sink | 290.5 to 347.9 ps at SS, routed and extracted, with the 5% late derate and the ports' BUFx4 driving cell, SRAM clock pins included (r18: 289.6 to 346.3 ps); `clk_cfg` 303.8 to 316.8 ps | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), `scripts/clock_report.tcl` in its `make eco-reports` | met |
+| `clk_core` insertion | 250 to 350 ps at every sink, SRAM clock pins included, from an ideal edge at the clock pin | release 1.2: 237.7 to 305.5 ps at SS on r18's timing models (registers 244.9 to 298.2 ps), which r19 kept; as constrained, with the 5% late derate and the ports' BUFx4 driving cell, 290.5 to 347.9 ps. r22's tree: 321.8 to 392.5 ps from the pin on placement estimates, not yet routed | r18's Liberty models (release 1.1 and 1.2); r22's tree with `scripts/clock_report.tcl` | missed on release 1.2 (floor, `signoff/pending`) |
 | Skew | 80 ps within each domain; `clk_cfg` mean within 15 ps of `clk_core`'s | `clk_core` 57.5 ps, `clk_cfg` 13.0 ps, `adc_dclk` 21.1 ps at SS; `clk_cfg` mean 3.7 ps from `clk_core`'s; `scan_clk` in shift 59.6 ps (52.6 at TT, 51.2 at FF) | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), `scripts/clock_report.tcl` in its `make eco-reports` | met |
 | Clock-pin slew | 60 ps at TT | 58.7 ps, 0 of 14,707 pins over | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), sign-off `clocks` | met |
 | Hold buffers | under 10% of standard-cell area | 4,886 cells, 1.66% of the 21,472.1 um2 of standard cells, the area that sign-off reports, which leaves out macros, well taps, fillers and decaps; by origin: scan shift 3,548, SRAM pins 785, `clk_cfg` crossing 179, ADC bus 123, AXI4-Lite inputs 63, `m_axis_tready` 4, `adc_dclk` crossing 20, hold within one clock 164 | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), `scripts/hold_ledger.tcl` in its `make eco-reports` | met |
@@ -237,21 +231,22 @@ are not closed:
   timer after `replace_cell` amid path queries, and the second reading of
   the SPEF forces a full update. The ECO judges only the figure after that
   reading, which equalled sign-off's.
-- The `clk_core` window is met on r19 with 2.1 ps to spare at the latest
-  sink (290.5 to 347.9 ps at SS; r18 289.6 to 346.3 ps, with the constraints' 5% derate and the
-  ports' BUFx4 driving cell). Four earlier attempts missed it (r07 to r17;
-  r15's 381.7 ps was the best of them). What closed it is design review row
-  P17: the matched filter's clock gate split into four and the frame sync's
-  into three at their sink clusters before the tree, and SRAMs that share a
-  tree net fed from one branch buffer. The gates to split are a named list
-  in `flow/config.mk` (`CTS_GATE_CLONES`), not a general rule; splitting the
-  mixer's gate as well made the tree later on the estimates. A change of
-  placement that moves those clusters can open the window again. The
-  hand-off Liberty model of r18, written without the derate and the driving
-  cell, gives `clk_core`'s clock tree path as 237.7 to 305.5 ps at SS; the
-  target is judged on the report's figure. A planned tree (r11) was later
-  still and is kept beside its record, not in the flow.
-- Margins on r19 are narrow. Setup is +0.04 ps at SS in func, on a
+- Release 1.2's `clk_core` tree reaches its earliest sinks up to 12 ps
+  before the 250 ps floor, counted from an ideal edge at the clock pin
+  (237.7 ps at SS on r18's timing models, registers from 244.9 ps). The
+  earlier clock report counted the ports' `BUFx4_ASAP7_75t_R` driving cell
+  and the 5% late derate into each sink and read 290.5 to 347.9 ps, which
+  hid the miss. What closed the upper end in r18 is design review row P17:
+  the matched filter's clock gate split into four and the frame sync's into
+  three at their sink clusters before the tree (`CTS_GATE_CLONES` in
+  `flow/config.mk`), and SRAMs that share a tree net fed from one branch
+  buffer. The present RTL gates every back-half stage on its own, so those
+  named gates now clock the matched filter's first stage and frame sync's
+  tracking stage, and r22's tree on estimates reads 321.8 to 392.5 ps from
+  the pin: the floor is expected to hold and the upper end is the closer
+  one. A planned tree (r11) was later still and is kept beside its record,
+  not in the flow.
+- Margins on release 1.2 (r19) are narrow. Setup is +0.04 ps at SS in func, on a
   matched-filter multiplier path whose launching register lies among the
   ECO's new cells (r18: +5.6 ps on the same path). Every stage of that path
   is 0.1 to 0.6 ps slower than in r18, because its nets and the `clk_core`
@@ -262,16 +257,15 @@ are not closed:
   read. Hold is +4.4 ps at FF in shift. A new cell's input
   (`eco_sat_midamble_misses_cell23/B2`) has the worst data slew, 0.304 ns
   of 0.32 at SS.
-- The ECO's new cells for `FRAMES_DROPPED` and `MIDAMBLE_MISSES` lie along a
+- In release 1.2, the ECO's new cells for `FRAMES_DROPPED` and `MIDAMBLE_MISSES` lie along a
   line from x = 40 to 246 um (`runs/r19_eco_patch.png`), between the
   counters' registers and the sources of their enables, because each cell
   is aimed at the pins that it connects. Four repair buffers and two branch
   taps mend the slews that this gives on the estimates.
 - `make signoff` has not been run from an empty build folder in one piece
-  since the ECO joined it. It takes about 4 h 50 min. Run r21 ran it from an
-  empty build folder to release 1.1's final GDS (byte for byte r18's) and
-  was stopped there, and run r20 ran the rest from r18's results (2:28:29,
-  both configurations passed).
+  on the present tree, whose layout (r22) is not finished. Release 1.2's
+  command, at commit 83bc0d5, was run in two parts (r21 to release 1.1's
+  GDS, r20 the rest, about 4 h 50 min together).
 - The ECO's last step gives every port net its port's name (r14: 9 nets),
   a safety net for databases placed before the placement hook's fix of the
   scan output buffering. r14's full sign-off ran on a database that went
@@ -282,25 +276,32 @@ are not closed:
   on 8 threads, and every other check already runs beside them or reads
   their database side by side.
 
-- One mutant of the sign-off mutation runs (29 of 30, at 6f3125d and on the
-  patched RTL in r19) survives: the shadow registers' load in the first cycle of a core reset.
+- Three mutants of the sign-off mutation runs survive on the present RTL
+  (29 of 30 in all, 18 of 20 in control logic). The first is the shadow
+  registers' load in the first cycle of a core reset (also at 6f3125d and
+  in r19).
   It is not equivalent, since a `TIMING_STEP` read early in a core reset
   after an uncommitted `TIMING_RATE` write returns the old rate one cycle
   longer, but the specification leaves that read undefined (Resets), so no
   test judges it. The RTL shows an uncommitted `TIMING_RATE` in
   `TIMING_STEP` during a core reset, while the interface document says that
   configuration takes effect only on commit or as the core leaves reset.
+  The other two hold a back-half register's `if (valid)` at 1, in the
+  matched filter's interpolant history (`rxfe_matched_filter.sv`) and the
+  Gardner detector's held midpoint (`rxfe_gardner.sv`). Each of those
+  registers is clocked through a gate enabled by that same valid (or the
+  clear, which takes the branch before it), so the condition can differ
+  only while `scan_en` holds the gates open, which never happens in
+  functional mode and which no test drives on the RTL. They are equivalent
+  in every specified operation, and no test can catch them.
 - The delay line's enable check sees only an edge on which both macros are
   enabled. A stray enable of one macro while the other is idle is not seen.
-- The timing loop's measured check (20 beats, at most 24 `clk_core` cycles at
-  the full ADC rate) reaches inside the block, so it runs only in the RTL
-  build of `tests/timing_loop/run.sh` and not in sign-off's benches. The
-  assertion inside the timing recovery is unchanged and cannot fail under its
-  steady-traffic gate. A copy with one extra loop stage fails the check on
-  its 20-beat rule; the 24-cycle bound alone would not catch it (21 beats
-  peaked at exactly 24 cycles).
-- `TIMING_STEP` is compared against the last 16 back-half steps, since the
-  de-rotation pipeline holds a few beats.
+- The timing loop's latency is checked by an assertion inside timing
+  recovery, which requires every update exactly 19 cycles after its pair's
+  token, and by the bench's count of 20 beats a step. Both reach inside the
+  block, so they run only in the RTL build of `tests/timing_loop/run.sh`
+  (with `--assert`) and not in sign-off's benches. A copy with one extra
+  loop stage fails the assertion.
 - With random power-up state the snapshot's phase assertion can fire once
   before the `clk_cfg` reset reaches its toggle register (seen in 1 of 5 seeds
   of a unit bench). The sign-off benches start from a reset.
