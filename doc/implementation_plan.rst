@@ -157,9 +157,10 @@ about 160 ps shorter than the other two. To keep the scan sinks within the
 Clock trees
 -----------
 
-Each tree is built from its root mux with strong LVT clock buffers, routed on
-M5 and M6 with the clock wire RC. Insertion delay is measured at SS and
-reported at TT and FF as well. The targets below are planned.
+Each tree is built from its root mux with ``BUFx12_ASAP7_75t_SL`` clock
+buffers, routed on M5 and M6 with the clock wire RC. Insertion delay is
+measured at SS from an ideal edge at the clock pin, without the ports'
+driving cell and the derates, and reported at TT and FF as well. The targets below are planned.
 
 .. list-table::
    :header-rows: 1
