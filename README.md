@@ -106,8 +106,8 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | `constraints/` | The SDC for the `func`, `shift` and flow modes |
 | `flow/` | The flow's settings and Tcl scripts: synthesis, scan, floorplan, macros, pins, power grid, placement, clock tree |
 | `scripts/` | The project's own reports (clock insertion and skew, hold ledger, cell flavours, multicycle hold, floorplan and scan check, scan shift and four-state simulations) and the layout pictures |
-| `eco/` | The loss-counter ECO on release 1.1's database: its RTL, model, bench and document patch, the make targets and the scripts that synthesize the patched copy, copy the changed cones, route, and draw and prove the patch |
-| `signoff/` | The sign-off configurations of release 1.1 (`rxfe.toml`) and of the ECO (`rxfe_eco.toml`, with its generated frozen table), the settings they share, the specification's limits and the list of open items |
+| `eco/` | Release 1.2's loss-counter ECO on release 1.1's database: its patch, make files and scripts (synthesis of the patched copy, cone copy, routing, proof and picture). They are outside the build and CI, since the change is now in the RTL, and run at commit 83bc0d5 |
+| `signoff/` | The sign-off configuration of the block (`rxfe.toml`), release 1.2's ECO configuration (`rxfe_eco.toml`, with its generated frozen table, used at 83bc0d5 only), the settings they share, the specification's limits and the list of open items |
 | `doc/` | Specification, interface, implementation plan, integration notes and design review |
 | `runs/` | The table of runs and a record of each run that decided something |
 
@@ -131,10 +131,10 @@ Give the machine a swap file of 32 GB before `make route` or `make eco`:
     fallocate -l 32G /var/cache/swapfile && chmod 600 /var/cache/swapfile
     mkswap /var/cache/swapfile && swapon /var/cache/swapfile
 
-and run nothing else beside detailed routing. `make route` and the ECO's
-routing step run on `ROUTE_CORES` threads, pinned at 8 (r18: 1:40:46, peak
-48.9 GB with the swap file), and `make eco-route` on `ECO_SAT_ROUTE_CORES`,
-also 8 (r19: 57:59, peak 48.9 GB). A probe with 4 threads on r18's database
+and run nothing else beside detailed routing. `make route` and the flow's
+ECO stage route on `ROUTE_CORES` threads, pinned at 8 (r18: 1:40:46, peak
+48.9 GB with the swap file; release 1.2's ECO route r19: 57:59, peak
+48.9 GB). A probe with 4 threads on r18's database
 (`runs/r18_route_threads.rst`) held only 0.7 to 0.9 GB less than 8 threads
 at the same points of the first iteration, so fewer threads do not remove
 the need for the swap file.
@@ -169,8 +169,8 @@ a15c31a). The flow lane sets the time:
 | Lane | Steps, in seconds | Lane, in seconds |
 |---|---|---|
 | Flow | placement 1,084 (synthesis, floorplan and placement), then side by side the early sign-off run 139, the floorplan and scan check 120 and its bad copies 126 | about 1,223 |
-| Function | model tests 5, vectors 10, release 1.1's function checks 235 and the ECO's 243 on 4 threads, route memory guard under 1 | about 500 |
-| Directed | timing loop 113, delay-line enables 55, CIC and NCO proofs 33, `DELAY` bounds 8, counters on the patched and the frozen RTL 6 and 6, FIFO reset 4, threshold families under 1 | about 230 |
+| Function | model tests 9, vectors 10, the function checks about 530 on 4 threads (bench 94, coverage 98 and mutants 527 side by side, at 3c4d8c0 beside a flow run, not in a CI run), route memory guard under 1 | about 550 |
+| Directed | timing loop 113, delay-line enables 55, CIC and NCO proofs 33, `DELAY` bounds 8, counters 6, FIFO reset 4, threshold families under 1 | about 230 |
 
 Other targets:
 
@@ -178,7 +178,7 @@ Other targets:
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | one stage each, redone only when its inputs' content changes |
 | `make directed` | the directed tests and proofs (FIFO write-side reset, the status counters' limits, `DELAY` bounds, CIC and NCO proofs, timing loop with an extra stage, delay-line enables), each with its bad inputs, logged into `build/checks` |
-| `make route-memory` | the check that `make route` and `make eco-route` make before the router starts: memory and swap together (`MemTotal` plus `SwapTotal` in `/proc/meminfo`) must reach the router's 48.9 GB peak of runs r15 and r18 (`ROUTE_PEAK_GB`, in kB over 10^6 as the run records count) and 4 GB of headroom (`ROUTE_HEADROOM_GB`), since r12 was ended at 49.0 GB on this machine's 49.5 GB without swap |
+| `make route-memory` | the check that `make route` makes before the router starts: memory and swap together (`MemTotal` plus `SwapTotal` in `/proc/meminfo`) must reach the router's 48.9 GB peak of runs r15 and r18 (`ROUTE_PEAK_GB`, in kB over 10^6 as the run records count) and 4 GB of headroom (`ROUTE_HEADROOM_GB`), since r12 was ended at 49.0 GB on this machine's 49.5 GB without swap |
 | `tests/route/memory_guard.sh` | shows `make route` stopping before the router on seven bad memory inputs, this machine's memory without swap among them, in a scratch copy whose flow is replaced by `echo`; `make ci` runs it |
 | `make views`, `make views-commit` | the hand-off views from the routed database into `build/views`, and the committed ones into `views/` |
 | `make grt` | the flow to global routing, to read overflow and slack before detailed routing |
