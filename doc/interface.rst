@@ -169,7 +169,7 @@ Registers
 Configuration registers take effect in the core only when you write 1 to
 ``CONTROL.commit``, or when the core leaves reset. Every shadow register
 then loads at one ``clk_core`` edge. While words flow, each unit changes
-over at a beat of its own near that edge, and which beat that is is not
+over at a beat of its own near that edge. Which beat that is, is not
 defined. Status registers are read from the
 status snapshot. The four counters are 16 bits wide and are cleared by a
 ``clk_core`` reset. ``LOST_WORDS``, ``FRAMES_DROPPED`` and
