@@ -214,3 +214,12 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - not run to the end; 0.7 to 0.9 GB less memory than 8 threads at 10 to 40% of the first iteration
      - r18's
      - ``r18_route_threads.rst``
+   * - r22 first form
+     - the present RTL at 1459bf3 from synthesis in a build folder of its own, stopped by its process group id during the repair after global routing
+     - +0.14 after the placement repair; -8.6 after the tree's repair; -36.8 at global route after 900 repair iterations (loop filter)
+     - -12,000 (placement's reported figure), -18,184 at global route
+     - +15 margin met after the tree's repair (5,799 hold buffers)
+     - 0
+     - not run
+     - 20,522.9 at synthesis
+     - ``r22_release_1_3.rst``
