@@ -217,7 +217,7 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
    * - r22 first form
      - the present RTL at 1459bf3 from synthesis in a build folder of its own, stopped by its process group id during the repair after global routing
      - +0.14 after the placement repair; -8.6 after the tree's repair; -36.8 at global route after 900 repair iterations (loop filter)
-     - -12,000 (placement's reported figure), -18,184 at global route
+     - 0 after the placement repair; -5,355 (endpoint TNS) at global route when stopped
      - +15 margin met after the tree's repair (5,799 hold buffers)
      - 0
      - not run
