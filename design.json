@@ -104,7 +104,7 @@
       "+test=registers",
       "+test=phase_step,coefficients,impaired",
       "+test=scan_clock",
-      "+test=timing_lock",
+      "+test=timing_lock,timing_clamp",
       "+test=drain",
       "+test=commit_pause"
     ]

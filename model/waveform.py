@@ -40,7 +40,7 @@ class TestSignal:
                  snr_db=20.0, signal_rms=28.0, pilot_amplitude=9.0, pilot_freq=0x55555555,
                  frequency_offset=0.0, linewidth=0.0, phase_step=0.0, step_sample=None,
                  initial_phase=None, data_rotation=0, corrupt_frames=(), corrupt_symbols=16,
-                 roll_off=ROLL_OFF, signal_peak=None, noise_rms=None):
+                 roll_off=ROLL_OFF, signal_peak=None, noise_rms=None, alternating=False):
         random = numpy.random.RandomState(seed)
         samples = 2 * words
         self.words_count = words
@@ -53,6 +53,7 @@ class TestSignal:
         frame_count = (symbol_count - frame_offset) // FRAME_LENGTH + 1
         total = frame_offset + frame_count * FRAME_LENGTH
         bits = random.randint(0, 2, size=(total, 2))
+
         midamble = numpy.array(midamble_bits())
         self.frames = []
         for frame in range(frame_count):
@@ -65,6 +66,14 @@ class TestSignal:
                 first = start + MIDAMBLE_START
                 bits[first:first + corrupt_symbols] ^= 1
             self.frames.append(bits[start:start + FRAME_LENGTH].copy())
+
+        # Replace every symbol, midamble included, with one that alternates between (1 + j) and -(1 + j).
+        # This timing preamble leaves the Gardner detector no data-dependent jitter. The draw above
+        # still runs, so the noise does not change.
+        if alternating:
+            bits[:] = (numpy.arange(total) % 2)[:, None]
+            self.frames = [bits[start:start + FRAME_LENGTH].copy()
+                           for start in range(frame_offset, total, FRAME_LENGTH)]
         self.bits = bits
         symbols = ((1 - 2 * bits[:, 0]) + 1j * (1 - 2 * bits[:, 1])) / math.sqrt(2)
 

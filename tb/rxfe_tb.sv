@@ -1669,6 +1669,73 @@ module rxfe_tb;
         deadline_ns = $realtime + 3.0 * word_count * adc_period_ns + 200000.0;
     endtask
 
+    // Timing loop integrator on its limits
+    // Each case pauses the words at the counts in step_reads.hex and compares TIMING_STEP with the step that
+    // the model gives the last delayed beat, then sends the rest and compares the stream and the status.
+    localparam int MAX_STEP_READS = 64;
+    localparam int READ_SETTLE_CYCLES = 200;
+
+    logic [64:0] step_reads [MAX_STEP_READS];
+    int step_read_count = 0;
+
+    task automatic load_step_reads(input string name);
+        for (int i = 0; i < MAX_STEP_READS; i++)
+            step_reads[i] = {1'b1, 64'h0};
+        $readmemh({cases_dir, "/", name, "/step_reads.hex"}, step_reads);
+        step_read_count = 0;
+        while (step_read_count < MAX_STEP_READS && !step_reads[step_read_count][64])
+            step_read_count++;
+        if (step_read_count == 0)
+            fail($sformatf("case %s has no step reads", name));
+    endtask
+
+    task automatic run_clamp_case(input string name);
+        logic [31:0] data;
+        logic [31:0] expected;
+        int words;
+        int first;
+        int matched;
+        start_scenario(name);
+        load_step_reads(name);
+        monitor_exact(0, stream_count);
+
+        // Pause at each read and compare the step
+        first = 0;
+        matched = 0;
+        for (int read = 0; read < step_read_count; read++) begin
+            words = int'(step_reads[read][63:32]);
+            expected = step_reads[read][31:0];
+            if (words <= first || words > word_count) begin
+                fail($sformatf("%s: step read %0d after word %0d is out of order", name, read, words));
+                break;
+            end
+            send_words(first, words);
+            wait_words_sent();
+            repeat (READ_SETTLE_CYCLES) @(posedge core_clock);
+            axi_read(REG_TIMING_STEP, data);
+            $display("[bench] %s after word %0d: TIMING_STEP 0x%h, expected 0x%h", name, words, data, expected);
+            if (data == expected)
+                matched++;
+            else
+                fail($sformatf("%s: TIMING_STEP after word %0d reads %h, expected %h", name, words, data, expected));
+            first = words;
+        end
+        $display("[bench] %s: %0d of %0d step reads as expected", name, matched, step_read_count);
+
+        // Send the rest and compare the whole stream and the status
+        send_words(first, word_count);
+        wait_words_sent();
+        wait_stream_drained();
+        check_status(0, 0);
+    endtask
+
+    task automatic test_timing_clamp();
+        run_clamp_case("clamp_upper_1");
+        run_clamp_case("clamp_upper_2");
+        run_clamp_case("clamp_lower_1");
+        run_clamp_case("clamp_lower_2");
+    endtask
+
     // Timing loop acquisition and recovery
     // A locked loop holds the step near the signal's 3 samples per symbol, and frame sync then finds midambles
     // with at most two wrong symbols. Recovery is judged by the ADC word count at which each frame's header leaves.
@@ -2132,6 +2199,7 @@ module rxfe_tb;
             "impaired": test_impaired();
             "scan_clock": test_scan_clock();
             "timing_lock": test_timing_lock();
+            "timing_clamp": test_timing_clamp();
             "drain": test_drain();
             "commit_pause": test_commit_pause();
             default: fail($sformatf("unknown test %s", name));

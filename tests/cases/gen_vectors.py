@@ -125,6 +125,21 @@ COMMIT_CASES = {
 }
 
 
+# The timing loop's integrator on its limits. An alternating symbol pattern whose symbol clock
+# needs a step just beyond 1.75 (or below 1.25) holds the integrator on its limit for long
+# stretches. Each limit is run with two rates whose bits 3:0 are complements, and the step is read
+# at evenly spaced pauses.
+CLAMP_CASES = {
+    "clamp_upper_1": dict(seed=51, rate=0x1BF0D, gain=0x0D07, clock_ppm=166000.0, frames=2),
+    "clamp_upper_2": dict(seed=52, rate=0x1BF02, gain=0x0D07, clock_ppm=166000.0, frames=2),
+    "clamp_lower_1": dict(seed=53, rate=0x140F3, gain=0x0B06, clock_ppm=-164000.0, frames=2),
+    "clamp_lower_2": dict(seed=54, rate=0x140FC, gain=0x0B06, clock_ppm=-164000.0, frames=2),
+}
+CLAMP_READS = 40
+CLAMP_MIN_SHARE = 0.4
+CLAMP_MIN_STRETCH = 50
+
+
 def write_lines(folder, name, lines):
     with open(os.path.join(folder, name), "w") as handle:
         handle.write(GENERATED)
@@ -356,8 +371,104 @@ def build_commit(name, case):
         name, count, paused, case["block"], update_beat, reads))
 
 
+class LoopRecorder:
+
+    def __init__(self):
+        self.updates = []
+
+    def write(self, unit, *fields):
+        if unit == "gardner":
+            self.updates.append((fields[6], fields[4], fields[5]))
+
+    def close(self):
+        pass
+
+
+def build_clamp(name, case):
+    config = rxfe_model.Config(registers(MAIN_COEFFICIENTS, timing_gain=case["gain"],
+                                         timing_rate=case["rate"], sync=QUICK_SYNC))
+    upper = case["clock_ppm"] > 0
+    limit = (rxfe_model.W_MAX if upper else rxfe_model.W_MIN) - config.timing_rate
+
+    # size the run for the frames at the longest step
+    last_symbol = rxfe_model.MIDAMBLE_END + 1 + case["frames"] * rxfe_model.FRAME_LENGTH
+    count = int(last_symbol * MAX_WORDS_PER_SYMBOL) + config.delay + 4 * TRAILING_BEATS
+    signal = TestSignal(count, seed=case["seed"], frame_offset=0, timing_offset=0.37,
+                        clock_ppm=case["clock_ppm"], signal_rms=36.0, pilot_amplitude=8.0,
+                        snr_db=20.0, alternating=True)
+    recorder = LoopRecorder()
+    model = run_model(config, signal.words, recorder)
+    stored = [entry for entry in model.frame_log if entry[0] == "stored"]
+    if len(stored) < case["frames"]:
+        raise SystemExit("%s: only %d frames stored, log %s" % (name, len(stored), model.frame_log))
+    end = model.symbol_beats[stored[case["frames"] - 1][1]] + config.delay + TRAILING_BEATS
+
+    # end where no loop update lands on the next beat
+    while True:
+        model = run_model(config, signal.words[:end])
+        status = model.status()
+        if (model.next_control() == status["PILOT_CONTROL"]
+                and model.next_step() == status["TIMING_STEP"]):
+            break
+        end += 1
+    stream = model.drain()
+    status = model.status()
+    if status["FRAMES_SENT"] != case["frames"]:
+        raise SystemExit("%s: %d frames sent, expected %d" % (name, status["FRAMES_SENT"], case["frames"]))
+
+    # check that the integrator holds its limit, from the first update on it
+    updates = [update for update in recorder.updates if update[0] <= end - 1 - config.delay]
+    first = next(index for index, update in enumerate(updates) if update[1] == limit)
+    held = [update[1] == limit for update in updates[first:]]
+    stretch = longest = 0
+    for on_limit in held:
+        stretch = stretch + 1 if on_limit else 0
+        longest = max(longest, stretch)
+    share = sum(held) / len(held)
+    if share < CLAMP_MIN_SHARE or longest < CLAMP_MIN_STRETCH:
+        raise SystemExit("%s: the integrator holds its limit on %.0f%% of the updates, at most %d in a row"
+                         % (name, 100 * share, longest))
+
+    # Pause at evenly spaced counts from the first update on the limit on. Move each pause on by single
+    # words until no update takes effect on the next beat, as at the end of a case, because the step
+    # register already holds the next beat's step once the last token has passed.
+    def in_effect(beat):
+        made = [update for update in updates if update[0] <= beat]
+        return made[-1] if made else (0, 0, config.timing_rate)
+
+    first_words = updates[first][0] + config.delay + 1
+    last_words = end - TRAILING_BEATS
+    reads = []
+    for index in range(CLAMP_READS):
+        words = first_words + (last_words - first_words) * index // (CLAMP_READS - 1)
+        if reads:
+            words = max(words, reads[-1][0] + 1)
+        while in_effect(words - config.delay)[2] != in_effect(words - 1 - config.delay)[2]:
+            words += 1
+        update = in_effect(words - 1 - config.delay)
+        reads.append((words, update[2], update[1] == limit))
+
+    folder = os.path.join(HERE, name)
+    os.makedirs(folder, exist_ok=True)
+    write_lines(folder, "config.hex", ["%02x%08x" % item for item in config.writes()])
+    write_lines(folder, "adc_words.hex", ["%08x" % word for word in signal.words[:end]])
+    write_lines(folder, "expected_stream.hex",
+                ["%09x" % ((tuser << 33) | (tlast << 32) | data) for tuser, tlast, data in stream])
+    write_lines(folder, "expected_status.hex",
+                ["%08x" % status[key] for key in ("FRAMES_SENT", "FRAMES_DROPPED", "MIDAMBLE_MISSES",
+                                                  "PILOT_CONTROL", "TIMING_STEP")])
+    write_lines(folder, "expected_steps.hex",
+                ["%08x" % step for step in final_steps(config, signal.words[:end])])
+    write_lines(folder, "step_reads.hex", ["%08x%08x" % (words, step) for words, step, _ in reads])
+    inside = sum(1 for _, step, _ in reads if rxfe_model.W_MIN < step < rxfe_model.W_MAX)
+    print("%-15s %6d words  TIMING_RATE 0x%05x  integrator on its limit (%d) for %.0f%% of %d updates, "
+          "at most %d in a row  reads %d on the limit, %d with W inside its range" % (
+              name, end, config.timing_rate, limit, 100 * share, len(held), longest,
+              sum(1 for read in reads if read[2]), inside))
+
+
 BUILDERS = [(SCENARIOS, build), (OUTAGES, build_outages), (LOCK_CASES, build_lock),
-            (DRAIN_CASES, build_drain), (COMMIT_CASES, build_commit)]
+            (DRAIN_CASES, build_drain), (COMMIT_CASES, build_commit), (CLAMP_CASES, build_clamp)]
 
 
 def main():
