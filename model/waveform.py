@@ -53,7 +53,6 @@ class TestSignal:
         frame_count = (symbol_count - frame_offset) // FRAME_LENGTH + 1
         total = frame_offset + frame_count * FRAME_LENGTH
         bits = random.randint(0, 2, size=(total, 2))
-
         midamble = numpy.array(midamble_bits())
         self.frames = []
         for frame in range(frame_count):

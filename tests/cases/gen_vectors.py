@@ -126,9 +126,9 @@ COMMIT_CASES = {
 
 
 # The timing loop's integrator on its limits. An alternating symbol pattern whose symbol clock
-# needs a step just beyond 1.75 (or below 1.25) holds the integrator on its limit for long
-# stretches. Each limit is run with two rates whose bits 3:0 are complements, and the step is read
-# at evenly spaced pauses.
+# needs a step just inside 1.75 (or 1.25) holds the integrator on its limit for long stretches,
+# since the detector's noise pushes it there. Each limit is run with two rates whose bits 3:0 are
+# complements, and the step is read at evenly spaced pauses.
 CLAMP_CASES = {
     "clamp_upper_1": dict(seed=51, rate=0x1BF0D, gain=0x0D07, clock_ppm=166000.0, frames=2),
     "clamp_upper_2": dict(seed=52, rate=0x1BF02, gain=0x0D07, clock_ppm=166000.0, frames=2),
@@ -429,9 +429,9 @@ def build_clamp(name, case):
         raise SystemExit("%s: the integrator holds its limit on %.0f%% of the updates, at most %d in a row"
                          % (name, 100 * share, longest))
 
-    # Pause at evenly spaced counts from the first update on the limit on. Move each pause on by single
-    # words until no update takes effect on the next beat, as at the end of a case, because the step
-    # register already holds the next beat's step once the last token has passed.
+    # Space the pauses evenly from the first update on the limit to the end of the last frame. Move
+    # each one on by single words until no update takes effect on the next beat, as at the end of a
+    # case, because the step register already holds the next beat's step once the last token has passed.
     def in_effect(beat):
         made = [update for update in updates if update[0] <= beat]
         return made[-1] if made else (0, 0, config.timing_rate)
