@@ -275,8 +275,9 @@ issues the write of a symbol that it determines 29 cycles after that edge,
 and when that symbol completes a frame, the frame's unread flags are set
 30 cycles after that edge and the reader starts to send it. A frame whose
 last symbol comes from samples that have entered therefore leaves without
-further input. ``TIMING_STEP`` shows the step of the last token that has
-passed the timing NCO.
+further input. ``TIMING_STEP`` shows the step that the next token will use,
+which is that of the last token that has passed the timing NCO unless a loop
+update takes effect on the next beat.
 
 De-rotation
 ~~~~~~~~~~~
