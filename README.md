@@ -170,7 +170,7 @@ a15c31a). The flow lane sets the time:
 |---|---|---|
 | Flow | placement 1,084 (synthesis, floorplan and placement), then side by side the early sign-off run 139, the floorplan and scan check 120 and its bad copies 126 | about 1,223 |
 | Function | model tests 9, vectors 10, the function checks about 530 on 4 threads (bench 94, coverage 98 and mutants 527 side by side, at 3c4d8c0 beside a flow run, not in a CI run), route memory guard under 1 | about 550 |
-| Directed | timing loop 113, delay-line enables 55, CIC and NCO proofs 33, `DELAY` bounds 8, counters 6, FIFO reset 4, threshold families under 1 | about 230 |
+| Directed | timing loop 419, delay-line enables 229, CIC and NCO proofs 48, `DELAY` bounds 20, counters 6, FIFO reset 3, threshold families 1 (at 3c4d8c0's loop filter beside a flow run, not in a CI run) | about 730 |
 
 Other targets:
 
