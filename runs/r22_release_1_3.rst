@@ -85,8 +85,10 @@ root. A root delay step for the tree (buffers ahead of the ``clk_core`` root
 mux until the earliest sink less 40 ps reaches 262 ps) was written and
 measured on release 1.2's RTL, where it added one ``BUFx2_ASAP7_75t_L`` and
 moved the estimated window from 301.0 to 350.1 ps to 322.8 to 371.9 ps. On
-this tree it would add none, so it is not in the flow. The upper end is the
-closer one: 392.5 ps on the estimates is about 340 to 350 ps routed.
+this tree it would add none, so it is not in the flow. It is kept as
+``r22_clock_floor_step.patch``, a change of ``flow/cts_post.tcl`` against
+02f47f9, for a tree that needs it. The upper end is the closer one: 392.5 ps
+on the estimates is about 340 to 350 ps routed.
 
 What was not run on the first form: detailed routing, sign-off and the own
 reports.
