@@ -223,3 +223,12 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - not run
      - 20,522.9 at synthesis
      - ``r22_release_1_3.rst``
+   * - r22
+     - the present RTL at 3c4d8c0 from synthesis to the flow's threshold-swap stage, in the build folder of the first form; detailed route 1:41:11 on 8 threads, peak 48.95 GB with 5.7 GB of swap
+     - -0.08 after the placement repair; -12.1 after the tree's; -29.3 at global route; -14.3 routed and extracted; +5.4 after 21 threshold swaps (flow's ECO stage); sign-off not run
+     - -41.9 routed, 0 after the swaps
+     - +4.4 routed, +5.7 after the swaps (flow mode); sign-off not run
+     - 0
+     - 45,765, 5,187, 3,251, 74, 12, 9, 9 and 0 router violations in eight iterations; 14 pins over the 320 ps slew limit after the swaps (up to 328.9 ps)
+     - 20,551.0 at synthesis
+     - ``r22_release_1_3.rst``

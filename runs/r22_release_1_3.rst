@@ -122,4 +122,31 @@ by its process group id within seconds, and the stage results were touched
 to count as current, since the flow reads only the file list of design.json,
 which did not change.
 
+Detailed routing of the second form took 1:41:11 on 8 threads and ended
+with 0 violations after eight iterations (45,765, 5,187, 3,251, 74, 12, 9, 9
+and 0), at a peak of 48.95 GB with 5.7 GB of swap in use.
+
+The flow's ECO stage read the routed, extracted block and swapped
+thresholds:
+
+::
+
+    ECO before: setup WNS -14.3 ps, TNS -41.9 ps, hold WNS 4.4 ps
+    ECO: threshold setup: u_pilot_path/direction_reg SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_SL,
+         setup at u_pilot_path/status_control[31]_reg/D -14.3 -> 2.6 ps, hold through it 22.9 ps
+    ECO after threshold swaps, the extracted wires read again: setup WNS 5.4 ps, TNS 0.0 ps, hold WNS 5.7 ps
+    ECO: 21 cells changed flavour (17 swaps for setup, 2 for hold, 2 for slew and capacitance);
+         14 pins over a slew or capacitance limit
+
+The 14 pins are over the 320 ps data slew limit at SS by 0.1 to 8.9 ps, on
+``A2`` inputs of cells behind a few high-fanout nets (``_267185_/A2`` 328.9
+ps, ``place17732/A`` 325.3 ps). The stage keeps the wires unless
+``ECO_ROUTE_REPAIR`` is set, so they stand in the database and sign-off's
+``electrical`` check is expected to fail on them. They need a repair of
+those nets and a detailed route of the changed nets.
+
+Not run on r22: sign-off, the own reports and the views, for lack of time
+in the session. The clock window, the ``clk_cfg`` match, IR drop and the
+hold ledger are therefore not yet read on the routed tree.
+
 .. image:: r22_first_placed.png
