@@ -41,13 +41,17 @@ release 1.2 misses the window's floor: its timing models give 237.7 to
 347.9 ps counted the ports' driving cell and the 5% late derate.
 
 Run r22 lays the present tree out from synthesis (`runs/r22_release_1_3.rst`).
-Its first form met setup after placement (+0.1 ps) and reached global
-routing with no overflow, but its timing loop filter stalled at -36.8 ps
-there. The loop filter was restructured (one adder beside one comparison)
-and the run started again from synthesis. Until that layout is routed and
-signed off, the open items in `signoff/pending` are the layout of the
-present tree (`signoff_command`), the `clk_core` floor of release 1.2
-(`clock_window`) and the router's memory (`route_memory`).
+Its first form stalled at -36.8 ps on the timing loop filter at global
+routing. With the loop filter restructured (one adder beside one
+comparison), the second form reached global routing at -29.3 ps on 15
+endpoints with no overflow, routed to 0 violations in 1:41:11, read -14.3 ps
+setup and +4.4 ps hold routed and extracted, and +5.4 ps and +5.7 ps after
+the flow's 21 threshold swaps. Fourteen pins stay over the 320 ps data slew
+limit (by up to 8.9 ps), which the flow's ECO stage keeps without a repair.
+Sign-off, the own reports and the views have not been run on r22. Until they
+pass, the open items in `signoff/pending` are the present tree's sign-off
+(`signoff_command`), the `clk_core` floor of release 1.2 (`clock_window`)
+and the router's memory (`route_memory`).
 
 ## RTL
 
