@@ -145,8 +145,30 @@ ps, ``place17732/A`` 325.3 ps). The stage keeps the wires unless
 ``electrical`` check is expected to fail on them. They need a repair of
 those nets and a detailed route of the changed nets.
 
-Not run on r22: sign-off, the own reports and the views, for lack of time
-in the session. The clock window, the ``clk_cfg`` match, IR drop and the
-hold ledger are therefore not yet read on the routed tree.
+The clock report on the final database with its SPEF, SS, func:
+
+::
+
+    FAIL clk_core_window: 14868 sinks 197.5 to 348.8 ps from the pin (233.9 to 392.8 ps as constrained),
+         window 250 to 350 ps, 2 under and 0 over, earliest u_frame_buffer/u_banks/g_bank[8].u_sram/u_macro/clk
+    FAIL clk_core_spread: 158.9 ps across 14868 sinks as constrained, limit 80 ps
+    PASS clk_cfg_window: 344 sinks 300.7 to 317.7 ps from the pin
+    PASS clk_cfg_match: clk_cfg mean 348.7 ps, clk_core mean 358.7 ps as constrained, 10.1 ps apart, limit 15 ps
+    PASS adc_dclk_window: 134 sinks 97.4 to 117.6 ps from the pin
+
+The registers read 289.7 to 348.8 ps from the pin, so the floor holds for
+them with 39.7 ps to spare and the ceiling with 1.2 ps. Two SRAM clock pins,
+banks 8 and 9, read 197.5 and 197.8 ps, about 100 ps before the other banks
+(267.4 to 323.7 ps), and they alone break the floor and the spread. On the
+tree's placement estimates of the first form the earliest SRAM pin read
+321.8 ps, so those two pins were moved to an early branch after that point;
+where (the tree step's SRAM re-attachment, the repairs or the ECO stage)
+was not read. That is the next fix, before sign-off.
+
+Not run on r22: sign-off, the rest of the own reports and the views, for
+lack of time in the session. IR drop (the flow's own analysis read 2.17%)
+and the hold ledger are not yet read by the project's checks.
+
+.. image:: r22_routed.png
 
 .. image:: r22_first_placed.png

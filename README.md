@@ -48,7 +48,11 @@ endpoints with no overflow, routed to 0 violations in 1:41:11, read -14.3 ps
 setup and +4.4 ps hold routed and extracted, and +5.4 ps and +5.7 ps after
 the flow's 21 threshold swaps. Fourteen pins stay over the 320 ps data slew
 limit (by up to 8.9 ps), which the flow's ECO stage keeps without a repair.
-Sign-off, the own reports and the views have not been run on r22. Until they
+The clock report on r22's final database puts its registers at 289.7 to
+348.8 ps from the pin, but two SRAM clock pins (banks 8 and 9) at 197.5 ps,
+under the floor and 100 ps before the other banks, which also breaks the
+80 ps spread. Sign-off, the other own reports and the views have not been
+run on r22. Until they
 pass, the open items in `signoff/pending` are the present tree's sign-off
 (`signoff_command`), the `clk_core` floor of release 1.2 (`clock_window`)
 and the router's memory (`route_memory`).
@@ -83,7 +87,7 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | Setup at SS, placed | worst slack no worse than -50 ps | +0.8 ps after the placement repair; -0.2 ps after the tree; -26.7 ps at global route | r10 (99fe0db) | met placed |
 | Setup, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes, worst +0.04 ps at SS in func on a matched-filter multiplier path (r18: +5.6 ps) | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), sign-off `slack` | met |
 | Hold, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes; worst +4.4 ps at FF in shift (`s_axil_wdata[25]`), +5.5 ps in func; from a scan input +9.5 ps at SS in shift | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), sign-off `slack` | met |
-| `clk_core` insertion | 250 to 350 ps at every sink, SRAM clock pins included, from an ideal edge at the clock pin | release 1.2: 237.7 to 305.5 ps at SS on r18's timing models (registers 244.9 to 298.2 ps), which r19 kept; as constrained, with the 5% late derate and the ports' BUFx4 driving cell, 290.5 to 347.9 ps. r22's tree: 321.8 to 392.5 ps from the pin on placement estimates, not yet routed | r18's Liberty models (release 1.1 and 1.2); r22's tree with `scripts/clock_report.tcl` | missed on release 1.2 (floor, `signoff/pending`) |
+| `clk_core` insertion | 250 to 350 ps at every sink, SRAM clock pins included, from an ideal edge at the clock pin | release 1.2: 237.7 to 305.5 ps at SS on r18's timing models (registers 244.9 to 298.2 ps), which r19 kept; as constrained, with the 5% late derate and the ports' BUFx4 driving cell, 290.5 to 347.9 ps. r22 routed and extracted: registers 289.7 to 348.8 ps, SRAM pins of banks 8 and 9 at 197.5 and 197.8 ps (the other banks 267.4 to 323.7 ps) | r18's Liberty models (release 1.1 and 1.2); r22's final database with `scripts/clock_report.tcl` | missed on release 1.2 and on r22 (floor, `signoff/pending`) |
 | Skew | 80 ps within each domain; `clk_cfg` mean within 15 ps of `clk_core`'s | `clk_core` 57.5 ps, `clk_cfg` 13.0 ps, `adc_dclk` 21.1 ps at SS; `clk_cfg` mean 3.7 ps from `clk_core`'s; `scan_clk` in shift 59.6 ps (52.6 at TT, 51.2 at FF) | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), `scripts/clock_report.tcl` in its `make eco-reports` | met |
 | Clock-pin slew | 60 ps at TT | 58.7 ps, 0 of 14,707 pins over | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), sign-off `clocks` | met |
 | Hold buffers | under 10% of standard-cell area | 4,886 cells, 1.66% of the 21,472.1 um2 of standard cells, the area that sign-off reports, which leaves out macros, well taps, fillers and decaps; by origin: scan shift 3,548, SRAM pins 785, `clk_cfg` crossing 179, ADC bus 123, AXI4-Lite inputs 63, `m_axis_tready` 4, `adc_dclk` crossing 20, hold within one clock 164 | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), `scripts/hold_ledger.tcl` in its `make eco-reports` | met |
