@@ -171,6 +171,17 @@ def run_model(config, words, tracer=None):
     return model
 
 
+# Extend a run by single words until no loop update lands on the beat after its last
+def settled_run(config, words, end):
+    while True:
+        model = run_model(config, words[:end])
+        status = model.status()
+        if (model.next_control() == status["PILOT_CONTROL"]
+                and model.next_step() == status["TIMING_STEP"]):
+            return model, end
+        end += 1
+
+
 class StepRecorder:
 
     def __init__(self):
@@ -213,14 +224,7 @@ def build(name, scenario):
     last_symbol = stored[frames - 1][1]
     end = model.symbol_beats[last_symbol] + config.delay + TRAILING_BEATS
 
-    # end where no loop update lands on the next beat
-    while True:
-        model = run_model(config, signal.words[:end])
-        status = model.status()
-        if (model.next_control() == status["PILOT_CONTROL"]
-                and model.next_step() == status["TIMING_STEP"]):
-            break
-        end += 1
+    model, end = settled_run(config, signal.words, end)
     stream = model.drain()
     status = model.status()
     if status["FRAMES_SENT"] != frames:
@@ -321,15 +325,8 @@ def build_drain(name, case):
         completing = model.symbol_beats[stored[frame][1]] + config.delay
         pauses.append((frame, extra, completing + extra + 1))
 
-    # end where no loop update lands on the next beat
     end = pauses[-1][2] + TRAILING_BEATS
-    while True:
-        model = run_model(config, words[:end])
-        status = model.status()
-        if (model.next_control() == status["PILOT_CONTROL"]
-                and model.next_step() == status["TIMING_STEP"]):
-            break
-        end += 1
+    model, end = settled_run(config, words, end)
     stream = model.drain()
     status = model.status()
     if status["FRAMES_SENT"] != frames:
@@ -403,14 +400,7 @@ def build_clamp(name, case):
         raise SystemExit("%s: only %d frames stored, log %s" % (name, len(stored), model.frame_log))
     end = model.symbol_beats[stored[case["frames"] - 1][1]] + config.delay + TRAILING_BEATS
 
-    # end where no loop update lands on the next beat
-    while True:
-        model = run_model(config, signal.words[:end])
-        status = model.status()
-        if (model.next_control() == status["PILOT_CONTROL"]
-                and model.next_step() == status["TIMING_STEP"]):
-            break
-        end += 1
+    model, end = settled_run(config, signal.words, end)
     stream = model.drain()
     status = model.status()
     if status["FRAMES_SENT"] != case["frames"]:
