@@ -3,7 +3,11 @@
 set block [ord::get_db_block]
 
 # Find the clock buffers below a net
-# Returns a list of {buffer input_net drives_sinks} for the whole subtree.
+# Returns a list of {buffer input_net drives_registers} for the whole subtree. Only a register's
+# clock pin counts as a sink here: a buffer whose loads are clock gates (the back half's stage
+# gates, the split gates' copies) sits a gate and its subtree ahead of the registers. In run r22
+# such a buffer was the one nearest frame buffer banks 8 and 9, and their clock pins read
+# 197.5 ps from the pin, about 100 ps ahead of the other banks, once routed and extracted at SS.
 proc clock_tree_buffers { net } {
   set found {}
   set nets [list $net]
@@ -25,7 +29,9 @@ proc clock_tree_buffers { net } {
         }
         set sinks 0
         foreach load [$output getITerms] {
-          if { [$load isInputSignal] && ![string match "BUF*" [[[$load getInst] getMaster] getName]] } {
+          set load_master [[$load getInst] getMaster]
+          if { [$load isInputSignal] && ![regexp {^(BUF|ICG|CKINV)} [$load_master getName]] \
+                 && [$load_master getType] != "BLOCK" } {
             set sinks 1
             break
           }
@@ -58,8 +64,8 @@ proc add_clock_buffer { block master input_net name net_name x y iterms } {
 }
 
 # Hang each SRAM clock pin on the register tree
-# Each pin gets a buffer of its own at the pin, fed from the input net of the leaf buffer nearest
-# to it, so that the SRAM sits at the depth of the registers around it. Joined straight to a tree
+# Each pin gets a buffer of its own at the pin, fed from the input net of the register leaf buffer
+# nearest to it, so that the SRAM sits at the depth of the registers around it. Joined straight to a tree
 # net, several 25 fF pins slowed the leaf buffers below them by up to 300 ps.
 # The edits go through odb because insert_buffer stops with EST-0104 on the estimated tree.
 set sram_groups [dict create]
@@ -300,6 +306,29 @@ proc mean_insertion { clock } {
 # Hold scan_clk off for the measurements
 set_case_analysis 0 [get_ports scan_mode]
 
+# Print each SRAM clock pin's insertion beside the registers' range of its clock
+# A figure on the estimates at SS, for the record; the clock report judges the routed block.
+proc report_sram_insertions { when } {
+  foreach clock {clk_core adc_dclk} {
+    set arrivals [lsort -real [lmap sink [sink_insertions $clock] { lindex $sink 0 }]]
+    if { [llength $arrivals] > 0 } {
+      puts [format "%s: %s registers %.1f to %.1f ps on the estimates at SS" $when $clock \
+        [lindex $arrivals 0] [lindex $arrivals end]]
+    }
+  }
+  foreach entry $::sram_clock_pins {
+    lassign $entry name pin
+    set sta_pin [sta::find_pin "$name/$pin"]
+    if { $sta_pin == "" } {
+      error "SRAM clock $name/$pin is not in the timer"
+    }
+    set arrival [get_property $sta_pin arrival_max_rise]
+    puts [format "%s: SRAM clock %s/%s at %s ps" $when $name $pin \
+      [expr { $arrival == "" ? "no arrival" : [format %.1f $arrival] }]]
+  }
+}
+report_sram_insertions "Tree built"
+
 # Delay the early leaves of clk_core
 # The tree builder balances each clock gate's tree only roughly against the others, so a leaf
 # whose latest sink is more than 45 ps ahead of the 99th percentile gets a buffer in front of its
@@ -490,6 +519,9 @@ detailed_placement
 check_placement -verbose
 report_clock_skew
 estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_mode]
+report_sram_insertions "After repair"
+unset_case_analysis [get_ports scan_mode]
 lassign [clock_leaves_over 60] over worst_slew
 puts [format "After repair: %d clock leaves with a register clock pin over 60 ps at SS, worst %.1f ps" \
   [dict size $over] $worst_slew]
