@@ -128,10 +128,9 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 
 # The ECO repairs what the routed, extracted block still misses and writes 5_route.odb, which
 # the final stage reads. It runs in four sessions (flow/eco_*.tcl): extraction and the verdict,
-# repair, detailed routing of the changed nets and fill. A block that meets setup and hold is
-# kept as routed. The routing step runs again, at most three times, when the router stops on a
-# pin without an access point (see flow/eco_route.tcl). The flow's run target hides the tool's
-# exit status, so each step's log line is checked.
+# repair, detailed routing of the changed nets and fill. A block that meets setup, hold and the
+# slew and capacitance limits is kept as routed. The flow's run target hides the tool's exit
+# status, so each step's log line is checked.
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_$(1).tcl RUN_LOG_NAME_STEM=5_4_eco_$(1)
 ECO_CHECK = grep -q '^ECO: $(2)' $(LOGS)/5_4_eco_$(1).log || { echo "The ECO failed, see $(LOGS)/5_4_eco_$(1).log"; exit 1; }
 eco: $(RESULTS)/5_route.odb
@@ -140,15 +139,11 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.hash | $(RESULTS)/5_3_fillcell.odb
 	$(call ECO_RUN,extract)
 	@$(call ECO_CHECK,extract,the routed block needs)
 	@if grep -q '^clean' $(RESULTS)/5_4_eco_verdict.txt; then \
-		echo "The routed block meets setup and hold; it is kept as routed"; \
+		echo "The routed block meets setup, hold and the limits; it is kept as routed"; \
 		cp $(RESULTS)/5_3_fillcell.odb $@; \
 	else \
 		$(call ECO_RUN,repair) && $(call ECO_CHECK,repair,wrote 5_4_eco_repaired.odb) && \
-		for attempt in 1 2 3; do \
-			$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route; \
-			grep -q '^ECO: retry' $(LOGS)/5_4_eco_route.log || break; \
-			cp $(LOGS)/5_4_eco_route.log $(LOGS)/5_4_eco_route_$$attempt.log; \
-		done; \
+		$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route; \
 		$(call ECO_CHECK,route,wrote 5_4_eco_routed.odb) && \
 		$(call ECO_RUN,finish) && $(call ECO_CHECK,finish,wrote 5_route.odb) || { rm -f $@; exit 1; }; \
 	fi

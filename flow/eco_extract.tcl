@@ -1,5 +1,7 @@
 # ECO stage, step 1 of 4: extract the routed block and decide whether it needs repair
 #
+# It needs repair when setup, hold or a slew or capacitance limit is missed.
+#
 # The extraction runs in a session of its own. On a routed database the extractor rewrites the
 # nets' wires in memory, and a detailed router started in the same session then found nets open
 # that no edit had touched (DRT-0206, seen on the platform's small test design). The later steps
@@ -19,7 +21,12 @@ lassign [eco_report_slack "before"] setup hold
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
-set verdict [expr { $setup >= 0 && $hold >= 0 && ![env_var_equals ECO_FORCE 1] ? "clean" : "repair" }]
+# Slew and capacitance count as well: run r22's routed block met setup and hold after the
+# threshold swaps but kept 14 pins over the 320 ps slew limit.
+source [file join [file dirname [info script]] eco_threshold.tcl]
+set limits [eco_limit_count]
+puts "ECO: $limits pins over a slew or capacitance limit before repair"
+set verdict [expr { $setup >= 0 && $hold >= 0 && $limits == 0 && ![env_var_equals ECO_FORCE 1] ? "clean" : "repair" }]
 set stream [open $::env(RESULTS_DIR)/5_4_eco_verdict.txt w]
 puts $stream $verdict
 close $stream

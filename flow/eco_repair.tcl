@@ -66,17 +66,17 @@ if { ![env_var_equals ECO_SKIP_THRESHOLD 1] } {
     exit 0
   }
 
-  # Keep the wires unless rerouting is asked for
-  # Each routed ECO of runs r12 to r14 stopped the detailed router with DRT-1231 on pins that no
-  # edit had touched, at about an hour an attempt, so the repairs that need new wires run only
-  # with ECO_ROUTE_REPAIR = 1. Without it, what the swaps leave is reported and stays a miss.
-  if { ![env_var_equals ECO_ROUTE_REPAIR 1] } {
+  # Repair what the swaps leave with new wires, unless ECO_ROUTE_REPAIR = 0
+  # The routing step (flow/eco_route.tcl) routes the changed nets and every kept wire that meets
+  # a pin away from its access points, which is what stopped the ECO routes of runs r12 to r14
+  # with DRT-1231. With ECO_ROUTE_REPAIR = 0, what the swaps leave is reported and stays a miss.
+  if { [env_var_equals ECO_ROUTE_REPAIR 0] } {
     report_checks -path_delay max -group_path_count 5 -format end
     report_checks -path_delay min -group_path_count 5 -format end
     report_check_types -max_slew -max_capacitance -violators
     write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
     puts [format "ECO: threshold swaps leave setup %.1f ps, hold %.1f ps and %d pins over a limit;\
-      the wires are kept (ECO_ROUTE_REPAIR is not set)" $setup $hold $limits]
+      the wires are kept (ECO_ROUTE_REPAIR = 0)" $setup $hold $limits]
     puts "ECO: wrote 5_4_eco_repaired.odb"
     exit 0
   }
