@@ -95,3 +95,38 @@ proc eco_name_port_nets { block } {
   puts "ECO: gave $renamed port nets their port's name"
   return $renamed
 }
+
+# SRAM clock pins of a clock that arrive before the clock's earliest register
+# Returns the earliest register arrival and a list of {pin arrival} for those SRAM pins, late
+# arrivals as constrained, with scan_mode held at 0 so that scan_clk's arrival at the same pins
+# does not count. The tree step hangs each SRAM on the register tree; where the nearest register
+# buffer sits high in the tree, the SRAM is clocked ahead of every register (run r23's tree: banks
+# 9, 10 and 11 about 36 ps before the earliest register on the estimates at SS).
+proc eco_early_sram_clocks { clock } {
+  set_case_analysis 0 [get_ports scan_mode]
+  set floor ""
+  set srams {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $arrival == "" || $iterm == "NULL" } {
+      continue
+    }
+    if { [[[$iterm getInst] getMaster] getType] == "BLOCK" } {
+      lappend srams [list $pin $arrival]
+    } elseif { $floor == "" || $arrival < $floor } {
+      set floor $arrival
+    }
+  }
+  unset_case_analysis [get_ports scan_mode]
+  if { $floor == "" || [llength $srams] == 0 } {
+    error "ECO: $clock has no timed register or no timed SRAM clock pin"
+  }
+  set early {}
+  foreach sram $srams {
+    if { [lindex $sram 1] < $floor } {
+      lappend early $sram
+    }
+  }
+  return [list $floor $early]
+}

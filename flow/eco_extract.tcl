@@ -1,6 +1,7 @@
 # ECO stage, step 1 of 4: extract the routed block and decide whether it needs repair
 #
-# It needs repair when setup, hold or a slew or capacitance limit is missed.
+# It needs repair when setup, hold or a slew or capacitance limit is missed, or when an SRAM
+# clock pin of clk_core is clocked before the earliest register (flow/eco_common.tcl).
 #
 # The extraction runs in a session of its own. On a routed database the extractor rewrites the
 # nets' wires in memory, and a detailed router started in the same session then found nets open
@@ -26,7 +27,10 @@ report_checks -path_delay min -group_path_count 5 -format end
 source [file join [file dirname [info script]] eco_threshold.tcl]
 set limits [eco_limit_count]
 puts "ECO: $limits pins over a slew or capacitance limit before repair"
-set verdict [expr { $setup >= 0 && $hold >= 0 && $limits == 0 && ![env_var_equals ECO_FORCE 1] ? "clean" : "repair" }]
+lassign [eco_early_sram_clocks clk_core] floor early
+puts [format "ECO: %d clk_core SRAM clock pins before the earliest register (%.1f ps)" [llength $early] $floor]
+set verdict [expr { $setup >= 0 && $hold >= 0 && $limits == 0 && [llength $early] == 0 \
+  && ![env_var_equals ECO_FORCE 1] ? "clean" : "repair" }]
 set stream [open $::env(RESULTS_DIR)/5_4_eco_verdict.txt w]
 puts $stream $verdict
 close $stream

@@ -59,7 +59,8 @@ if { ![env_var_equals ECO_SKIP_THRESHOLD 1] } {
   set limits [llength [eco_limit_violators]]
   puts "ECO: $swapped cells changed flavour ($setup_swaps swaps for setup, $hold_swaps for hold,\
     $limit_swaps for slew and capacitance); $limits pins over a slew or capacitance limit"
-  if { $setup >= 0 && $hold >= 0 && $limits == 0 } {
+  set early_srams [llength [lindex [eco_early_sram_clocks clk_core] 1]]
+  if { $setup >= 0 && $hold >= 0 && $limits == 0 && $early_srams == 0 } {
     write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
     puts "ECO: threshold swaps alone meet setup, hold and the limits; the wires are kept"
     puts "ECO: wrote 5_4_eco_repaired.odb"
@@ -75,8 +76,9 @@ if { ![env_var_equals ECO_SKIP_THRESHOLD 1] } {
     report_checks -path_delay min -group_path_count 5 -format end
     report_check_types -max_slew -max_capacitance -violators
     write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
-    puts [format "ECO: threshold swaps leave setup %.1f ps, hold %.1f ps and %d pins over a limit;\
-      the wires are kept (ECO_ROUTE_REPAIR = 0)" $setup $hold $limits]
+    puts [format "ECO: threshold swaps leave setup %.1f ps, hold %.1f ps, %d pins over a limit and\
+      %d SRAM clock pins before the earliest register; the wires are kept (ECO_ROUTE_REPAIR = 0)" \
+      $setup $hold $limits $early_srams]
     puts "ECO: wrote 5_4_eco_repaired.odb"
     exit 0
   }
@@ -88,6 +90,46 @@ estimate_parasitics -placement
 eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 remove_fillers
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# Delay the SRAM clock pins that arrive before the earliest clk_core register
+# Each pass puts one ECO_SRAM_CLOCK_DELAY_CELL (BUFx2_ASAP7_75t_R unless set) ahead of the buffer
+# that drives each such pin, up to four passes, so that the SRAMs sit inside the registers' range
+# of insertion. The tree step gives every SRAM clock pin a buffer of its own at the pin, so only
+# that pin moves. Setup and hold of the SRAMs' paths are repaired below with the rest.
+set sram_delay_cell [expr { [env_var_exists_and_non_empty ECO_SRAM_CLOCK_DELAY_CELL] ? \
+  $::env(ECO_SRAM_CLOCK_DELAY_CELL) : "BUFx2_ASAP7_75t_R" }]
+set sram_delays 0
+for { set pass 0 } { $pass < 5 } { incr pass } {
+  lassign [eco_early_sram_clocks clk_core] floor early
+  puts [format "ECO: SRAM clock pass %d: %d clk_core SRAM clock pins before the earliest register at %.1f ps%s" \
+    $pass [llength $early] $floor [join [lmap entry $early { format ", %s %.1f ps" [get_full_name [lindex $entry 0]] [lindex $entry 1] }] ""]]
+  if { [llength $early] == 0 || $pass == 4 } {
+    break
+  }
+  foreach entry $early {
+    set iterm [sta::sta_to_db_pin [lindex $entry 0]]
+    set driver NULL
+    set loads 0
+    foreach net_iterm [[$iterm getNet] getITerms] {
+      if { [$net_iterm isOutputSignal] } {
+        set driver [$net_iterm getInst]
+      } elseif { [$net_iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $driver == "NULL" || ![string match "BUF*" [[$driver getMaster] getName]] || $loads != 1 } {
+      error "ECO: SRAM clock [get_full_name [lindex $entry 0]] is not driven by a buffer of its own"
+    }
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell $sram_delay_cell -load_pins [list [sta::find_pin "[$driver getName]/A"]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_sram_clock_delay_$sram_delays -net_name eco_sram_clock_net_$sram_delays
+    incr sram_delays
+  }
+  estimate_parasitics -placement
+  eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
+puts "ECO: put $sram_delays delay buffers ahead of SRAM clock pins"
 
 # Repair slew and capacitance on the extracted wires
 # r12's routed block read 0.396 ns of data slew at SS on 81 pins (limit 0.32 ns), most of them
