@@ -127,10 +127,11 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_3_fillcell do-5_route.sdc
 
 # The ECO repairs what the routed, extracted block still misses and writes 5_route.odb, which
-# the final stage reads. It runs in four sessions (flow/eco_*.tcl): extraction and the verdict,
-# repair, detailed routing of the changed nets and fill. A block that meets setup, hold and the
-# slew and capacitance limits is kept as routed. The flow's run target hides the tool's exit
-# status, so each step's log line is checked.
+# the final stage reads. It runs in five sessions (flow/eco_*.tcl): extraction and the verdict,
+# repair, detailed routing of the changed nets, fill with a new extraction, and threshold swaps
+# where the new wires leave setup or hold missed. A block that meets setup, hold, the slew and
+# capacitance limits and the SRAM clock check is kept as routed. The flow's run target hides
+# the tool's exit status, so each step's log line is checked.
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_$(1).tcl RUN_LOG_NAME_STEM=5_4_eco_$(1)
 ECO_CHECK = grep -q '^ECO: $(2)' $(LOGS)/5_4_eco_$(1).log || { echo "The ECO failed, see $(LOGS)/5_4_eco_$(1).log"; exit 1; }
 eco: $(RESULTS)/5_route.odb
@@ -145,7 +146,8 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.hash | $(RESULTS)/5_3_fillcell.odb
 		$(call ECO_RUN,repair) && $(call ECO_CHECK,repair,wrote 5_4_eco_repaired.odb) && \
 		$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route; \
 		$(call ECO_CHECK,route,wrote 5_4_eco_routed.odb) && \
-		$(call ECO_RUN,finish) && $(call ECO_CHECK,finish,wrote 5_route.odb) || { rm -f $@; exit 1; }; \
+		$(call ECO_RUN,finish) && $(call ECO_CHECK,finish,wrote 5_route.odb) && \
+		$(call ECO_RUN,swap) && $(call ECO_CHECK,swap,swap step done) || { rm -f $@; exit 1; }; \
 	fi
 
 final gds: $(RESULTS)/6_final.gds

@@ -1,4 +1,4 @@
-# ECO stage, step 1 of 4: extract the routed block and decide whether it needs repair
+# ECO stage, step 1 of 5: extract the routed block and decide whether it needs repair
 #
 # It needs repair when setup, hold or a slew or capacitance limit is missed, or when an SRAM
 # clock pin of clk_core is clocked before the earliest register (flow/eco_common.tcl).

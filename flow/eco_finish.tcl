@@ -1,4 +1,4 @@
-# ECO stage, step 4 of 4: fill the rows, write the database and report the slack on new wires
+# ECO stage, step 4 of 5: fill the rows, write the database and report the slack on new wires
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_common.tcl]

@@ -1,4 +1,4 @@
-# ECO stage, step 2 of 4: repair timing on the extracted wires and clear the changed nets
+# ECO stage, step 2 of 5: repair timing on the extracted wires and clear the changed nets
 #
 # The database is read again from its file (see step 1). Every net keeps its extracted
 # parasitics; a net that the resizer changes is estimated again from placement. The global

@@ -1,4 +1,4 @@
-# ECO stage, step 3 of 4: route the cleared nets
+# ECO stage, step 3 of 5: route the cleared nets
 #
 # Only the database is read: the detailed router needs no timing views, and this keeps the
 # session's memory to the router's own. The nets to route are the signal nets that the repair
