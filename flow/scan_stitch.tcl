@@ -223,27 +223,36 @@ proc scan_stitch::serpentine { part microns } {
 set microns [$block getDbUnitsPerMicron]
 set ordered_chains {}
 foreach chain $chains {
+  # Keep a first stage off the end of each domain's part
+  # The part's last flop drives the lockup latch of the next part or the scan output, which would
+  # become a second load of the synchroniser's first flop. Run r23 (placement of r22) ended chain
+  # 1's adc_dclk part on g_read_pointer_sync[2]'s first stage, ahead of a lockup latch, and
+  # sign-off's crossings check failed on it; this rule had covered only the chain's end. The
+  # last flop of a part that is not a first stage is moved to the part's end.
   set ordered {}
   foreach domain $domain_order {
     set part [lsearch -all -inline -index 1 $chain $domain]
-    if { [llength $part] > 0 } {
-      lappend ordered {*}[scan_stitch::serpentine $part $microns]
+    if { [llength $part] == 0 } {
+      continue
     }
-  }
-
-  # Keep a first stage off the chain end
-  # The scan output would become a second load of the synchroniser's first flop.
-  set last [expr { [llength $ordered] - 1 }]
-  if { [dict exists $first_stages [lindex $ordered $last 0]] } {
-    for { set index [expr { $last - 1 }] } { $index >= 0 } { incr index -1 } {
-      set candidate [lindex $ordered $index]
-      if { ![dict exists $first_stages [lindex $candidate 0]]
-           && [lindex $candidate 1] == [lindex $ordered $last 1] } {
-        set ordered [lreplace $ordered $index $index]
-        lappend ordered $candidate
-        break
+    set part [scan_stitch::serpentine $part $microns]
+    set last [expr { [llength $part] - 1 }]
+    if { [dict exists $first_stages [lindex $part $last 0]] } {
+      set moved 0
+      for { set index [expr { $last - 1 }] } { $index >= 0 } { incr index -1 } {
+        set candidate [lindex $part $index]
+        if { ![dict exists $first_stages [lindex $candidate 0]] } {
+          set part [lreplace $part $index $index]
+          lappend part $candidate
+          set moved 1
+          break
+        }
+      }
+      if { !$moved } {
+        error "Scan stitch: every flop of a $domain part is a synchroniser's first stage"
       }
     }
+    lappend ordered {*}$part
   }
   lappend ordered_chains $ordered
 }
