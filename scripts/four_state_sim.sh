@@ -44,6 +44,16 @@ for source in "${sources[@]}"; do
     echo "Compiling a copy of rxfe_cordic.sv with its angle table as a variable"
     file=$build/patched/rxfe_cordic.sv
   fi
+  # Icarus 13 also rejects the assignment of a whole unpacked array, so the timing NCO's held
+  # steps are copied one slot at a time in the compiled copy.
+  if [ "$(basename "$file")" = rxfe_timing_nco.sv ]; then
+    sed 's/^\( *\)pending_step <= next_step;$/\1for (int k = 0; k < SLOTS; k++) pending_step[k] <= next_step[k];/' \
+      "$file" > "$build/patched/rxfe_timing_nco.sv"
+    grep -q 'for (int k = 0; k < SLOTS; k++) pending_step\[k\] <= next_step\[k\];' "$build/patched/rxfe_timing_nco.sv" \
+      || fail "the held steps in rxfe_timing_nco.sv have changed and the patch no longer applies"
+    echo "Compiling a copy of rxfe_timing_nco.sv that copies its held steps one slot at a time"
+    file=$build/patched/rxfe_timing_nco.sv
+  fi
   files+=("$file")
 done
 macros=("$rtl"/macro_models/*.sv)
