@@ -8,14 +8,27 @@ edge. Signals route on M2 to M7 inside the block. M7 also carries supply
 straps across the whole core, and M8 and M9 carry the power grid. Signal pins lie on M4 on the west and east edges and on M5 on the
 north and south edges. The supply pins are the block's M9 straps.
 
-The figures below name the run that produced them. The clock insertion comes
-from run r18, the frozen RTL routed on the frozen 293.922 x 184.680 um
-outline from a clean clone, after its threshold-swap ECO, which is also the
-database that the committed views of release 1.1 were written from and on
-which sign-off said SIGNOFF PASS. The pin positions, straps, current and
-drop below come from run r14, whose floorplan, pins and grid r18 shares.
-Sign-off read the same drop on both (1.36% on ``VDD``, 0.99% on ``VSS``),
-and 160.09 mW on r14 against 158.71 mW on r18.
+The figures below name the run that produced them. The clock insertion and
+the scan chains come from run r23, the present RTL's layout, whose views
+are committed under ``views/`` but whose database has not passed sign-off
+(Release 1.3 below). The pin positions, straps, current and drop come from
+run r14, whose floorplan, pins and grid r18 and r23 share. Sign-off read the
+same drop on r14 and r18 (1.36% on ``VDD``, 0.99% on ``VSS``), and 160.09 mW
+on r14 against 158.71 mW on r18.
+
+Release 1.3
+-----------
+
+Release 1.3 is the present RTL laid out again (run r23, not signed off).
+For the integrator it changes the timing loop, which now locks on weak
+signals and again after an outage, the back half, which sends a frame whose
+samples have all entered without waiting for further ADC words, and a
+``PILOT_FREQ`` commit, which reaches the pilot NCO at one beat whatever the
+word rate (specification, Beats, Delay line and Gardner detector and timing
+loop). The loss counters stop at 0xFFFF as in release 1.2. The ports, pins,
+outline and power grid are those of releases 1.1 and 1.2; the clock tree,
+its insertion and the scan chains are new. Until it passes sign-off, use
+release 1.2's views under ``views/eco/``.
 
 Release 1.2
 -----------
@@ -31,12 +44,11 @@ can lose that many words at once, it needs another way to detect the outage.
 
 The ECO changed cells inside the block only. The ports, pins, outline,
 power grid and clock tree are those of release 1.1, and every kept cell is
-in its old place. Its views are written by ``make eco-views`` from run r19
-and committed under ``views/eco/``, with the same names as those of release
-1.1 under ``views/``. Use ``views/eco/`` for release 1.2. The figures in
-the sections below are release 1.1's. On r19 the project's clock report
-reads ``clk_core`` at 290.5 to 347.9 ps at SS (r18: 289.6 to 346.3 ps), and
-sign-off reads 158.7 mW and the same drop as on r18.
+in its old place. Its views were written from run r19 at commit 83bc0d5
+and are committed under ``views/eco/``. On r19 the project's clock report
+read ``clk_core`` at 290.5 to 347.9 ps at SS as constrained (237.7 to
+305.5 ps from the pin on r18's models), and sign-off read 158.7 mW and the
+same drop as on r18.
 
 Views
 -----
@@ -184,36 +196,39 @@ counted from the edge at the clock pin. SRAM clock pins are not in the mean.
      - FF (ps)
      - Registers
    * - ``clk_core``
-     - 267.0 (244.9 to 298.2)
-     - 207.8 (188.8 to 237.3)
-     - 175.5 (158.0 to 205.2)
-     - 14,230
+     - 310.7 (289.3 to 340.0)
+     - 241.9 (224.4 to 266.0)
+     - 204.2 (188.7 to 226.1)
+     - 14,849
    * - ``clk_cfg``
-     - 262.5 (256.1 to 301.9)
-     - 202.5 (197.2 to 225.4)
-     - 169.5 (164.7 to 184.4)
+     - 302.4 (295.4 to 346.0)
+     - 232.3 (226.3 to 251.8)
+     - 193.6 (187.9 to 203.0)
      - 344
    * - ``adc_dclk``
-     - 99.8 (96.2 to 120.6)
-     - 76.6 (73.1 to 94.3)
-     - 64.3 (60.8 to 80.5)
+     - 99.1 (93.6 to 120.4)
+     - 75.7 (70.1 to 93.5)
+     - 63.1 (57.4 to 79.3)
      - 133
 
-These figures are those of the Liberty models of run r18 (the insertion
-files that ``scripts/views/timing_model.tcl`` writes beside each model). They
-start from an ideal edge at the pin, and the range gives the earliest and the
-latest register. The models' own clock tree path at the ``clk_core`` pin,
-which counts clock gates and SRAM pins as well, spans 237.7 to 305.5 ps at
-SS, 183.9 to 242.8 ps at TT and 154.2 to 209.7 ps at FF. The earliest of
-those pins lie up to 12 ps under the 250 ps floor that the block's
-requirements set for every ``clk_core`` sink at SS, so releases 1.1 and 1.2
-miss that floor on this definition. The project's clock report
-(``scripts/clock_report.tcl``) judges the window from an ideal edge at the
-pin. Beside it, it prints the figures as the block's constraints give them,
-with a ``BUFx4_ASAP7_75t_R`` driving each clock pin and the 5% late derate,
-which read every sink between 289.6 and 346.3 ps at SS on r18. In shift,
-``scan_clk`` reached the registers at a mean of 377.6 ps at SS there. Those
-reports read every corner with the flow's one extraction.
+These figures are those of the Liberty models of run r23 (the insertion
+files that ``scripts/views/timing_model.tcl`` writes beside each model),
+whose database has not passed sign-off (Release 1.3). They start from
+an ideal edge at the pin, and the range gives the earliest and the latest
+register. The models' own clock tree path at the ``clk_core`` pin, which
+counts clock gates and SRAM pins as well, spans 281.7 to 348.1 ps at SS,
+219.1 to 271.8 ps at TT and 184.5 to 230.8 ps at FF, read at the smallest
+input slew of each table. The block's requirements set 250 to 350 ps for
+every ``clk_core`` sink at SS. The project's clock report
+(``scripts/clock_report.tcl``) judges that window from an ideal edge at the
+pin on the final database and its extraction, and read 296.2 to 348.1 ps
+there for r23 (SRAM clock pins 305.4 to 323.0 ps). Beside it, it prints the
+figures as the block's constraints give them, with a ``BUFx4_ASAP7_75t_R``
+driving each clock pin and the 5% late derate (336.5 to 391.0 ps). In
+shift, ``scan_clk`` reached the registers at a mean of 376.9 ps at SS from
+the pin. Those reports read every corner with the flow's one extraction.
+Release 1.1 and 1.2's tree (r18) missed the floor on this definition:
+237.7 to 305.5 ps at SS on r18's models.
 
 Port timing
 -----------
@@ -457,8 +472,8 @@ Scan
 
 Hold ``scan_mode`` at 1 for the whole test, which switches the root of each
 clock tree to ``scan_clk``, and hold ``scan_en`` at 1 to shift. The 16 chains
-run from ``scan_in[N]`` to ``scan_out[N]`` and hold 919 or 920 flops each, so
-a full load or unload takes 920 ``scan_clk`` cycles. The scan description
+run from ``scan_in[N]`` to ``scan_out[N]`` and hold 957 or 958 flops each
+(run r23), so a full load or unload takes 958 ``scan_clk`` cycles. The scan description
 view (rxfe scan chains) lists each chain's sections, trees,
 lockup latches and polarity. In functional mode, tie ``scan_mode`` and
 ``scan_en`` to 0.

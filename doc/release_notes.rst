@@ -1,10 +1,10 @@
 Topminnow-RXFE release notes
 ============================
 
-Next release (not laid out)
----------------------------
+Next release, 1.3 (laid out, not signed off)
+--------------------------------------------
 
-**State: in layout (run r22), not signed off.** The next release mends four
+**State: laid out (run r23), not signed off.** Release 1.3 mends four
 defects of release 1.2. Each has a testbench run that fails on release
 1.2's RTL and passes on the present RTL.
 
@@ -22,8 +22,27 @@ defects of release 1.2. Each has a testbench run that fails on release
 
 The own clock report judges the ``clk_core`` window from an ideal edge at
 the clock pin. On that basis release 1.2 misses the floor by up to 12 ps
-(237.7 ps at SS on r18's timing models), which the next release's layout is
-to meet.
+(237.7 ps at SS on r18's timing models). Run r23's final database meets it:
+296.2 to 348.1 ps at SS from the pin, SRAM clock pins 305.4 to 323.0 ps.
+
+Run r23 (``runs/r23_release_1_3.rst``) is r22's synthesis and placement of
+the present RTL taken again through the clock tree, routing, the ECO stage
+and the final stage. Sign-off on it failed one check, ``crossings``: a
+scan chain ends a clock domain's part on a synchroniser's first stage. Every
+other check that ran passed, and every own report passed. The scan stitch
+is mended for the next layout, which must start from placement.
+
+Changes of the flow in release 1.3:
+
+- The tree step hangs each SRAM clock pin on a buffer that drives register
+  clock pins; a buffer that drives only clock gates no longer counts.
+- The ECO stage repairs a slew or capacitance miss and delays any
+  ``clk_core`` SRAM clock pin that arrives before the earliest register;
+  it repairs with new wires by default and routes the changed nets with
+  every kept wire that meets a pin off its access points; a last step swaps
+  threshold flavours where the new wires leave setup or hold missed.
+- The scan stitch keeps a synchroniser's first stage off the end of every
+  clock domain's part of a chain (not yet laid out).
 
 Release 1.2
 -----------

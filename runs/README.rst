@@ -232,3 +232,12 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - 45,765, 5,187, 3,251, 74, 12, 9, 9 and 0 router violations in eight iterations; 14 pins over the 320 ps slew limit after the swaps (up to 328.9 ps)
      - 20,551.0 at synthesis
      - ``r22_release_1_3.rst``
+   * - r23
+     - r22's synthesis and placement (3c4d8c0 RTL) through the tree (5b6ddc3), routing, the ECO stage (b1eafcf, 5949e9f; its last step, da8ddd3, by hand), the final stage and views on 8 threads; detailed route 1:38:25, peak 48.97 GB; sign-off failed ``crossings`` only
+     - -12.1 after the tree's repair; -29.4 at global route; -14.1 routed and extracted; +8.1 after the ECO stage (flow mode); sign-off ``slack`` 36 of 36 items passed
+     - -33.6 routed, 0 after the ECO stage
+     - +4.9 routed, -0.5 after the ECO's reroute, +5.5 after its last swaps (flow mode); sign-off ``slack`` passed
+     - 0
+     - 28,068, 4,315, 2,994, 70, 3, 3 and 0 router violations in seven iterations; the ECO's 483 nets 1,935 to 0 in seven; 0 pins over the slew limit (sign-off ``electrical`` passed)
+     - 20,551.0 at synthesis (r22's)
+     - ``r23_release_1_3.rst``

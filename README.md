@@ -11,11 +11,12 @@ is one flat level, `rxfe`, implemented in ASAP7 for 1.0 GHz at the SS corner
 (0.63 V, 100 C), with 19 SRAM macros and four clocks in two modes (`func`,
 `shift`).
 
-![Routed layout of run r18, M4 to M7, release 1.1 and 1.2](runs/r18_routed.png)
+![Routed layout of run r23, M4 to M7, with the ECO's six SRAM clock delay buffers in red](runs/r23_routed.png)
 
 **Status: the present tree is not signed off.** Release 1.2 (commit
-9eb8221, run r19) is the last release that `signoff run --release` passed,
-and its figures fill the targets table below. The present tree changes the
+9eb8221, run r19) is the last release that `signoff run --release` passed.
+The targets table below gives the present tree's layout, run r23, where it
+was measured, and names the run in each row. The present tree changes the
 RTL for four defects of release 1.2, each shown by a testbench run that
 fails on release 1.2's RTL and passes now:
 
@@ -40,22 +41,34 @@ release 1.2 misses the window's floor: its timing models give 237.7 to
 (`signoff/pending`, row `clock_window`). The earlier report's 290.5 to
 347.9 ps counted the ports' driving cell and the 5% late derate.
 
-Run r22 lays the present tree out from synthesis (`runs/r22_release_1_3.rst`).
-Its first form stalled at -36.8 ps on the timing loop filter at global
-routing. With the loop filter restructured (one adder beside one
-comparison), the second form reached global routing at -29.3 ps on 15
-endpoints with no overflow, routed to 0 violations in 1:41:11, read -14.3 ps
-setup and +4.4 ps hold routed and extracted, and +5.4 ps and +5.7 ps after
-the flow's 21 threshold swaps. Fourteen pins stay over the 320 ps data slew
-limit (by up to 8.9 ps), which the flow's ECO stage keeps without a repair.
-The clock report on r22's final database puts its registers at 289.7 to
-348.8 ps from the pin, but two SRAM clock pins (banks 8 and 9) at 197.5 ps,
-under the floor and 100 ps before the other banks, which also breaks the
-80 ps spread. Sign-off, the other own reports and the views have not been
-run on r22. Until they
-pass, the open items in `signoff/pending` are the present tree's sign-off
-(`signoff_command`), the `clk_core` floor of release 1.2 (`clock_window`)
-and the router's memory (`route_memory`).
+Run r22 laid the present tree out from synthesis (`runs/r22_release_1_3.rst`)
+and routed it, but two SRAM clock pins (banks 8 and 9) came out 100 ps before
+the other banks, under the window's floor, and 14 pins stayed over the data
+slew limit. Run r23 (`runs/r23_release_1_3.rst`) took r22's placement through
+the clock tree, routing, the ECO stage and the final stage again with three
+changes of the flow: the tree step hangs each SRAM clock pin on a buffer that
+drives register clock pins, not one that drives only clock gates; the ECO
+stage repairs slew and delays any `clk_core` SRAM clock pin that arrives
+before the earliest register, routing the changed nets together with every
+kept wire that meets a pin off its access points; and a last ECO step swaps
+threshold flavours where the new wires leave setup or hold missed. r23 routed
+to 0 violations in 1:38:25 (peak 48.97 GB), read -14.1 ps setup and +4.9 ps
+hold routed and extracted, and after the ECO stage (17 threshold swaps, six
+SRAM clock delay buffers, 182 cells changed, 483 nets rerouted, three more
+swaps) +8.1 ps setup and +5.5 ps hold in flow mode. `signoff run signoff/rxfe.toml` on r23
+failed one check, `crossings`: chain 1's `adc_dclk` part ends on a
+synchroniser's first stage ahead of a lockup latch, so that stage has a
+second load (`signoff/pending`, `scan_chain_crossing`). Every other check
+that ran passed, among them `slack` (36 of 36 items, setup and hold at SS,
+TT and FF in both modes), `clocks`, `electrical`, `drc`, `lvs`, `ir`,
+`rebuilt` and `mutants`. The scan stitch now keeps a first stage off the
+end of every domain's part, which needs the block laid out again from
+placement. Every own report on r23 passed, and the `clk_core` window now
+holds at every sink (296.2 to 348.1 ps at SS from the pin). Until sign-off
+passes, the open items in `signoff/pending` are the scan chain
+(`scan_chain_crossing`), the present tree's sign-off (`signoff_command`),
+the `clk_core` floor of release 1.2 (`clock_window`) and the router's
+memory (`route_memory`).
 
 ## RTL
 
@@ -69,9 +82,10 @@ flops and taps at 54% and 1.61:1, is a 293.922 x 184.680 um die with a
 289.602 x 180.360 um core (run r08). The present RTL fills 55.3% of it at
 the floorplan (r22).
 
-The figures in the targets below are release 1.2's (run r19, the
-loss-counter ECO on release 1.1's database r18) unless a row names r22.
-Coverage and mutants run in CI on every landing.
+Each row of the targets below names its run: r23 for the present tree's
+layout, r19 (release 1.2, the loss-counter ECO on release 1.1's database
+r18) where r23 was not measured. Coverage and mutants run in CI on every
+landing.
 
 ## Targets and results
 
@@ -83,17 +97,17 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | Testbench | every run passes on the RTL | 11 runs, 17 of 17 items, on the present RTL, among them `timing_lock`, `drain` and `commit_pause`, which fail on release 1.2's RTL, and `timing_clamp`, which holds the timing loop's integrator on each limit; release 1.2: 12 of 12 | sign-off `bench` at 3c4d8c0 (present tree); r19 (release 1.2 at 9eb8221) | met |
 | Coverage | 90% of lines and branches | 98.4% of lines, 96.2% of branches on the present RTL; release 1.2: 98.6% of lines, 97.6% of branches | sign-off `coverage` at 3c4d8c0; r19 | met |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 (96.7%), 18 of 20 in control logic (90%) on the present RTL, the survivors listed below; release 1.2: 29 of 30, 20 of 20 | sign-off `mutants` with the `timing_clamp` test at 54c3607 (28 of 30 at 3c4d8c0 without it); r19 | met |
-| Size | bar: 300,000 cells | 162,748 cells, 148,292 logic cells, 15,193 flops | r22 synthesis (first form, 1459bf3 RTL) | met |
+| Size | bar: 300,000 cells | 162,927 cells, 148,431 logic cells, 15,324 flops; sign-off `size`: 148,431 of the 300,000 cells planned | r22 synthesis (second form, 3c4d8c0 RTL), which r23 shares; sign-off `size` on r23 | met |
 | Setup at SS, placed | worst slack no worse than -50 ps | +0.8 ps after the placement repair; -0.2 ps after the tree; -26.7 ps at global route | r10 (99fe0db) | met placed |
 | Setup, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes, worst +0.04 ps at SS in func on a matched-filter multiplier path (r18: +5.6 ps) | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), sign-off `slack` | met |
 | Hold, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes; worst +4.4 ps at FF in shift (`s_axil_wdata[25]`), +5.5 ps in func; from a scan input +9.5 ps at SS in shift | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), sign-off `slack` | met |
-| `clk_core` insertion | 250 to 350 ps at every sink, SRAM clock pins included, from an ideal edge at the clock pin | release 1.2: 237.7 to 305.5 ps at SS on r18's timing models (registers 244.9 to 298.2 ps), which r19 kept; as constrained, with the 5% late derate and the ports' BUFx4 driving cell, 290.5 to 347.9 ps. r22 routed and extracted: registers 289.7 to 348.8 ps, SRAM pins of banks 8 and 9 at 197.5 and 197.8 ps (the other banks 267.4 to 323.7 ps) | r18's Liberty models (release 1.1 and 1.2); r22's final database with `scripts/clock_report.tcl` | missed on release 1.2 and on r22 (floor, `signoff/pending`) |
-| Skew | 80 ps within each domain; `clk_cfg` mean within 15 ps of `clk_core`'s | `clk_core` 57.5 ps, `clk_cfg` 13.0 ps, `adc_dclk` 21.1 ps at SS; `clk_cfg` mean 3.7 ps from `clk_core`'s; `scan_clk` in shift 59.6 ps (52.6 at TT, 51.2 at FF) | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), `scripts/clock_report.tcl` in its `make eco-reports` | met |
+| `clk_core` insertion | 250 to 350 ps at every sink, SRAM clock pins included, from an ideal edge at the clock pin | 296.2 to 348.1 ps at SS (SRAM clock pins 305.4 to 323.0 ps); 336.5 to 391.0 ps as constrained, with the 5% late derate and the ports' BUFx4 driving cell. Release 1.2: 237.7 to 305.5 ps on r18's timing models | r23's final database and SPEF, `scripts/clock_report.tcl` in `make reports`; r18's Liberty models | met on r23, which is not signed off; missed on release 1.2 (`signoff/pending`, `clock_window`) |
+| Skew | 80 ps within each domain; `clk_cfg` mean within 15 ps of `clk_core`'s | `clk_core` 54.5 ps, `clk_cfg` 16.8 ps, `adc_dclk` 23.4 ps at SS; `clk_cfg` mean 12.4 ps from `clk_core`'s; `scan_clk` in shift 54.5 ps (44.6 at TT, 43.2 at FF) | r23, `scripts/clock_report.tcl` in `make reports` | met |
 | Clock-pin slew | 60 ps at TT | 58.7 ps, 0 of 14,707 pins over | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), sign-off `clocks` | met |
-| Hold buffers | under 10% of standard-cell area | 4,886 cells, 1.66% of the 21,472.1 um2 of standard cells, the area that sign-off reports, which leaves out macros, well taps, fillers and decaps; by origin: scan shift 3,548, SRAM pins 785, `clk_cfg` crossing 179, ADC bus 123, AXI4-Lite inputs 63, `m_axis_tready` 4, `adc_dclk` crossing 20, hold within one clock 164 | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), `scripts/hold_ledger.tcl` in its `make eco-reports` | met |
-| SLVT share | at most 35% of cells | 7.52% of cells (7.00% of area) | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), `scripts/cell_mix.tcl` in its `make eco-reports` | met |
+| Hold buffers | under 10% of standard-cell area | 6,321 cells, 2.07% of the 22,281.6 um2 of standard cells, the area that sign-off reports, which leaves out macros, well taps, fillers and decaps; by origin: scan shift 4,193, SRAM pins 879, one domain 709, `clk_cfg` crossing 267, register ports 131, ADC bus 95, other 26, `adc_dclk` crossing 18, `m_axis_tready` 3 | r23, `scripts/hold_ledger.tcl` in `make reports` | met |
+| SLVT share | at most 35% of cells | 8.12% of cells (7.62% of area) | r23, `scripts/cell_mix.tcl` in `make reports` | met |
 | Utilization | 54% at global placement, 1.6:1 outline, 52 to 56% of the frozen outline at synthesis | 53.76% at global placement, 54.5% at synthesis, core 289.6 x 180.4 um (1.61:1) | r10 (99fe0db); r18's placement (flow as at e0d004c) is the same database and `scripts/check_floorplan.tcl` in its `make reports` read 53.76% | met |
-| Multicycle hold | a hold check beside each multicycle exception | the status snapshot's setup 2 / hold 1 pair: hold +61.9 ps at SS, +39.7 ps at TT, +28.1 ps at FF; setup +1,540.0 ps at SS; the snapshot's own assertion checks that it changes only at coincident edges | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), `scripts/multicycle_hold.tcl` in its `make eco-reports` | met |
+| Multicycle hold | a hold check beside each multicycle exception | the status snapshot's setup 2 / hold 1 pair: hold +92.3 ps at SS, +62.6 ps at TT, +45.8 ps at FF; setup +1,564.8 ps at SS; the snapshot's own assertion checks that it changes only at coincident edges | r23, `scripts/multicycle_hold.tcl` in `make reports` | met |
 | Routing | no overflow, no marker | the ECO's 483 cleared nets and 73 kept nets that met a pin off its access points rerouted to 0 violations in 4 iterations (57:59 on 8 threads); sign-off `routing` 6 of 6 items, 0 opens of 159,867 nets | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), `eco/eco_route.tcl` and sign-off `routing` | met |
 | Data slew and load | 0.32 ns slew at every corner, the Liberty load limits | 0 pins over; worst slew 0.304 ns at SS on a new cell's pin (`eco_sat_midamble_misses_cell23/B2`) | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), sign-off `electrical` | met |
 | Static IR drop | 3% per rail | 1.36% on VDD, 0.99% on VSS | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), sign-off `ir` | met |
@@ -220,16 +234,18 @@ are not closed:
 - Detailed routing needs more than the machine's 48 GB (see Tools). Run r12's
   router was ended by the kernel at 49.0 GB in its first iteration and
   finished only with a swap file.
-- Release 1.1's own ECO stage (`flow/eco_extract.tcl`, `eco_repair.tcl`,
-  `eco_route.tcl`, `eco_finish.tcl`) keeps its threshold swaps by default,
-  and its rerouting repair (`ECO_ROUTE_REPAIR=1`) still retries on DRT-1231
-  instead of avoiding it, because any edit of `flow/eco*.tcl` would change
-  that stage's stamp and move release 1.1's database. The cause of DRT-1231
-  is now known (`runs/r19_eco.rst`): a kept wire that the last routing pass
-  split at a worker's edge can end on an M2 pin bar of a scan flop beyond
-  the pin's access points. `eco/eco_route.tcl` finds such wires and routes
-  their nets again, and the loss-counter ECO routed with it to 0 violations
-  without a stop. Release 1.1's stage has not been run with that step.
+- The flow's ECO stage (`flow/eco_*.tcl`) repairs with new wires unless
+  `ECO_ROUTE_REPAIR=0`, and its routing step routes every kept wire that
+  meets a pin off its access points with the changed nets, the step that
+  `eco/eco_route.tcl` made for the loss-counter ECO. Those lines are written
+  twice, in `flow/eco_route.tcl` and `eco/eco_route.tcl`, since `eco/` runs
+  only at commit 83bc0d5.
+- The tree step leaves SRAM clock pins ahead of its early-leaf delay, so on
+  r23's tree banks 9, 10 and 11 sat 36 ps before the earliest register on
+  the estimates (`runs/r23_release_1_3.rst`). The ECO stage now delays any
+  `clk_core` SRAM clock pin that arrives before the earliest register on the
+  extracted block. A tree step that delays those pins with the leaves has
+  not been written; it needs a new tree.
 - Release 1.1's ECO printed a setup figure of about -4,000 ps after its
   threshold swaps, before it read the SPEF again (r15, r16 and r18). A replay
   of its sequence on r18's database gave -4,032.4 ps again, while
@@ -244,16 +260,11 @@ are not closed:
   (237.7 ps at SS on r18's timing models, registers from 244.9 ps). The
   earlier clock report counted the ports' `BUFx4_ASAP7_75t_R` driving cell
   and the 5% late derate into each sink and read 290.5 to 347.9 ps, which
-  hid the miss. What closed the upper end in r18 is design review row P17:
-  the matched filter's clock gate split into four and the frame sync's into
-  three at their sink clusters before the tree (`CTS_GATE_CLONES` in
-  `flow/config.mk`), and SRAMs that share a tree net fed from one branch
-  buffer. The present RTL gates every back-half stage on its own, so those
-  named gates now clock the matched filter's first stage and frame sync's
-  tracking stage, and r22's tree on estimates reads 321.8 to 392.5 ps from
-  the pin: the floor is expected to hold and the upper end is the closer
-  one. A planned tree (r11) was later still and is kept beside its record,
-  not in the flow.
+  hid the miss. The present tree's layout r23 meets the window (296.2 to
+  348.1 ps at SS from the pin), with 1.9 ps to spare at the ceiling, but is
+  not signed off. `CTS_GATE_CLONES` in `flow/config.mk` still splits the
+  matched filter's and frame sync's `u_clock_gate`, which since the
+  back-half change clock only those units' first stages.
 - Margins on release 1.2 (r19) are narrow. Setup is +0.04 ps at SS in func, on a
   matched-filter multiplier path whose launching register lies among the
   ECO's new cells (r18: +5.6 ps on the same path). Every stage of that path
@@ -271,9 +282,14 @@ are not closed:
   is aimed at the pins that it connects. Four repair buffers and two branch
   taps mend the slews that this gives on the estimates.
 - `make signoff` has not been run from an empty build folder in one piece
-  on the present tree, whose layout (r22) is not finished. Release 1.2's
-  command, at commit 83bc0d5, was run in two parts (r21 to release 1.1's
-  GDS, r20 the rest, about 4 h 50 min together).
+  on the present tree. Run r23 ran its stages one by one from r22's
+  placement, with the ECO stage's last step run by hand, and sign-off on it
+  failed `crossings` (`signoff/pending`, row `scan_chain_crossing`): the
+  scan stitch kept a synchroniser's first stage off a chain's end but not
+  off the end of a clock domain's part ahead of a lockup latch. The stitch
+  now covers both, and has not been laid out. With the ECO stage's reroute
+  (1:10 in r23), the whole command from an empty folder is estimated at
+  about 6 hours from r21's and r23's stage times; it has not been timed.
 - The ECO's last step gives every port net its port's name (r14: 9 nets),
   a safety net for databases placed before the placement hook's fix of the
   scan output buffering. r14's full sign-off ran on a database that went
