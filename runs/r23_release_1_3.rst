@@ -220,3 +220,51 @@ copies the held steps one slot at a time (commit 04ffa68), and run
 alone on the present RTL it passed 13 of 13 checks (the status snapshot's
 phase assertion fired once, as listed in the README); a copy whose line no
 longer matches fails the script's patch guard.
+
+Sign-off
+--------
+
+``signoff run signoff/rxfe.toml -j 8 --out build/signoff/rxfe`` on the
+final database, beside the own reports, took 44 minutes (03:10 to 03:54 by
+its log's times):
+
+::
+
+    SIGNOFF FAIL rxfe (not signed off): 28 passed; failed: crossings, record;
+      not applicable: frozen, antenna, levels, faults
+    FAIL  crossings    4 of 5 items passed
+      fail synchroniser/u_sample_fifo.capture.hold_reg: ...g_read_pointer_sync[2].pointer_sync.data_in_reg to
+           ...g_read_pointer_sync[2].pointer_sync.sync_stage[0]_reg: stage 1 of 2 must feed one flip-flop of its
+           own clock and nothing else, and feeds scan_lockup_1_132, ...pointer_sync.data_out_reg
+    FAIL  record       14 of 18 items passed
+      fail cell_area_um2: 22282, recorded as 21466 (within 429)
+      fail synth_cells: 1.6295e+05, recorded as 1.5933e+05 (within 3.19e+03)
+      fail timed_endpoints: 63356, recorded as 60806 (within 1.22e+03)
+      fail wire_length_um: 7.5516e+05, recorded as 7.3946e+05 (within 1.48e+04)
+
+Every other check passed: ``rebuilt`` 7 of 7 (the views just committed),
+``slack`` 36 of 36 (setup +8.1 ps at SS in func, +265.3 ps at TT, +348.0 ps
+at FF; hold +5.9 ps at FF in func and in shift, +32.6 ps at SS in func),
+``clocks`` 16 of 16 (clock-pin slew 54.9 ps at TT), ``electrical`` 13 of 13
+(worst data slew 0.256 ns at FF), ``routing`` 6 of 6 (0 opens of 165,835
+nets), ``drc`` 3 of 3, ``lvs`` 7 of 7, ``ir`` (1.36% on ``VDD``, 0.99% on
+``VSS``), ``power`` (157.7 mW at TT), ``mutants`` (29 of 30, 18 of 20 in
+control), ``coverage`` (98.6% of lines, 96.4% of branches), ``bench`` 17
+of 17, ``equiv``, ``rtl``, ``gatesim`` and the constraint checks.
+
+The crossing: chain 1's ``adc_dclk`` part ends on the first stage of a
+read-pointer synchroniser, and the scan stitch (``flow/scan_stitch.tcl``)
+kept a first stage off a chain's end only, not off the end of a clock
+domain's part ahead of a lockup latch. The tree step's reorder keeps each
+part's last flop last, so the stitch decides it. r22 shares the placement
+and had the same chain; release 1.1's placement ended that part elsewhere.
+The stitch now keeps a first stage off the end of every part. A placement
+of the present tree in a scratch clone with that change (synthesis,
+floorplan and global placement on 4 threads, stopped by its process group
+id after the stitch) ended chain 1's ``adc_dclk`` part on
+``u_sample_fifo/write_control/reset_cycles[1]_reg``; the change has not
+been routed.
+
+The record: ``runs/signoff.csv`` holds release 1.1's figures, and the
+present RTL moves four of them past 2%. The file is to be renewed with
+``--record`` on the run that signs off, not on this one.

@@ -56,17 +56,21 @@ to 0 violations in 1:38:25 (peak 48.97 GB), read -14.1 ps setup and +4.9 ps
 hold routed and extracted, and after the ECO stage (17 threshold swaps, six
 SRAM clock delay buffers, 182 cells changed, 483 nets rerouted, three more
 swaps) +8.1 ps setup and +5.5 ps hold in flow mode. `signoff run signoff/rxfe.toml` on r23
-failed one check, `crossings`: chain 1's `adc_dclk` part ends on a
-synchroniser's first stage ahead of a lockup latch, so that stage has a
-second load (`signoff/pending`, `scan_chain_crossing`). Every other check
-that ran passed, among them `slack` (36 of 36 items, setup and hold at SS,
+said SIGNOFF FAIL with 28 checks passed and two failed. `crossings`:
+chain 1's `adc_dclk` part ends on a synchroniser's first stage ahead of a
+lockup latch, so that stage has a second load (`signoff/pending`,
+`scan_chain_crossing`). `record`: four main figures moved more than 2% from
+`runs/signoff.csv`, release 1.1's (cells 162,949 against 159,334, cell area
+22,281.6 against 21,466.3 um2, timed endpoints and wire length), as the RTL
+change makes them; the file is renewed with `--record` on the run that
+signs off (`signoff_record`). Every other check passed, among them `slack` (36 of 36 items, setup and hold at SS,
 TT and FF in both modes), `clocks`, `electrical`, `drc`, `lvs`, `ir`,
 `rebuilt` and `mutants`. The scan stitch now keeps a first stage off the
 end of every domain's part, which needs the block laid out again from
 placement. Every own report on r23 passed, and the `clk_core` window now
 holds at every sink (296.2 to 348.1 ps at SS from the pin). Until sign-off
 passes, the open items in `signoff/pending` are the scan chain
-(`scan_chain_crossing`), the present tree's sign-off (`signoff_command`),
+(`scan_chain_crossing`), the record (`signoff_record`), the present tree's sign-off (`signoff_command`),
 the `clk_core` floor of release 1.2 (`clock_window`) and the router's
 memory (`route_memory`).
 
@@ -93,29 +97,29 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput | at least 0.600 symbols per `clk_core` cycle | 0.600 | sign-off `bench` (`workload` run) at 060f3ef | met |
-| Testbench | every run passes on the RTL | 11 runs, 17 of 17 items, on the present RTL, among them `timing_lock`, `drain` and `commit_pause`, which fail on release 1.2's RTL, and `timing_clamp`, which holds the timing loop's integrator on each limit; release 1.2: 12 of 12 | sign-off `bench` at 3c4d8c0 (present tree); r19 (release 1.2 at 9eb8221) | met |
-| Coverage | 90% of lines and branches | 98.4% of lines, 96.2% of branches on the present RTL; release 1.2: 98.6% of lines, 97.6% of branches | sign-off `coverage` at 3c4d8c0; r19 | met |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 (96.7%), 18 of 20 in control logic (90%) on the present RTL, the survivors listed below; release 1.2: 29 of 30, 20 of 20 | sign-off `mutants` with the `timing_clamp` test at 54c3607 (28 of 30 at 3c4d8c0 without it); r19 | met |
+| Throughput | at least 0.600 symbols per `clk_core` cycle | 0.600 | sign-off `bench` (`workload` run) on r23 | met |
+| Testbench | every run passes on the RTL | 11 runs, 17 of 17 items, on the present RTL, among them `timing_lock`, `drain` and `commit_pause`, which fail on release 1.2's RTL, and `timing_clamp`, which holds the timing loop's integrator on each limit | sign-off `bench` on r23 | met |
+| Coverage | 90% of lines and branches | 98.6% of lines, 96.4% of branches | sign-off `coverage` on r23 | met |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 (96.7%), 18 of 20 in control logic (90%), the survivors listed below | sign-off `mutants` on r23 | met |
 | Size | bar: 300,000 cells | 162,927 cells, 148,431 logic cells, 15,324 flops; sign-off `size`: 148,431 of the 300,000 cells planned | r22 synthesis (second form, 3c4d8c0 RTL), which r23 shares; sign-off `size` on r23 | met |
-| Setup at SS, placed | worst slack no worse than -50 ps | +0.8 ps after the placement repair; -0.2 ps after the tree; -26.7 ps at global route | r10 (99fe0db) | met placed |
-| Setup, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes, worst +0.04 ps at SS in func on a matched-filter multiplier path (r18: +5.6 ps) | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), sign-off `slack` | met |
-| Hold, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes; worst +4.4 ps at FF in shift (`s_axil_wdata[25]`), +5.5 ps in func; from a scan input +9.5 ps at SS in shift | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), sign-off `slack` | met |
+| Setup at SS, placed | worst slack no worse than -50 ps | -0.08 ps after the placement repair; -12.1 ps after the tree; -29.4 ps at global route | r22's placement; r23's tree and global route | met placed |
+| Setup, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes, worst +8.1 ps at SS in func (+265.3 ps at TT, +348.0 ps at FF) | r23, sign-off on its final database (not signed off: `crossings` and `record` failed), `slack` 36 of 36 items | met |
+| Hold, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes; worst +5.9 ps at FF in func and in shift, +32.6 ps at SS in func | r23, sign-off on its final database (not signed off: `crossings` and `record` failed), `slack` | met |
 | `clk_core` insertion | 250 to 350 ps at every sink, SRAM clock pins included, from an ideal edge at the clock pin | 296.2 to 348.1 ps at SS (SRAM clock pins 305.4 to 323.0 ps); 336.5 to 391.0 ps as constrained, with the 5% late derate and the ports' BUFx4 driving cell. Release 1.2: 237.7 to 305.5 ps on r18's timing models | r23's final database and SPEF, `scripts/clock_report.tcl` in `make reports`; r18's Liberty models | met on r23, which is not signed off; missed on release 1.2 (`signoff/pending`, `clock_window`) |
 | Skew | 80 ps within each domain; `clk_cfg` mean within 15 ps of `clk_core`'s | `clk_core` 54.5 ps, `clk_cfg` 16.8 ps, `adc_dclk` 23.4 ps at SS; `clk_cfg` mean 12.4 ps from `clk_core`'s; `scan_clk` in shift 54.5 ps (44.6 at TT, 43.2 at FF) | r23, `scripts/clock_report.tcl` in `make reports` | met |
-| Clock-pin slew | 60 ps at TT | 58.7 ps, 0 of 14,707 pins over | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), sign-off `clocks` | met |
+| Clock-pin slew | 60 ps at TT | 54.9 ps, 0 of 15,326 pins over | r23, sign-off on its final database (not signed off: `crossings` and `record` failed), `clocks` | met |
 | Hold buffers | under 10% of standard-cell area | 6,321 cells, 2.07% of the 22,281.6 um2 of standard cells, the area that sign-off reports, which leaves out macros, well taps, fillers and decaps; by origin: scan shift 4,193, SRAM pins 879, one domain 709, `clk_cfg` crossing 267, register ports 131, ADC bus 95, other 26, `adc_dclk` crossing 18, `m_axis_tready` 3 | r23, `scripts/hold_ledger.tcl` in `make reports` | met |
 | SLVT share | at most 35% of cells | 8.12% of cells (7.62% of area) | r23, `scripts/cell_mix.tcl` in `make reports` | met |
-| Utilization | 54% at global placement, 1.6:1 outline, 52 to 56% of the frozen outline at synthesis | 53.76% at global placement, 54.5% at synthesis, core 289.6 x 180.4 um (1.61:1) | r10 (99fe0db); r18's placement (flow as at e0d004c) is the same database and `scripts/check_floorplan.tcl` in its `make reports` read 53.76% | met |
+| Utilization | 54% at global placement, 1.6:1 outline, 52 to 56% of the frozen outline at synthesis | 55.4% at the floorplan (r22); 56.5% placed and routed on r23 as sign-off counts it; core 289.6 x 180.4 um (1.61:1); `scripts/check_floorplan.tcl` passed on r22's placement | r22's floorplan and placement, which r23 shares; sign-off `placement` on r23 | met |
 | Multicycle hold | a hold check beside each multicycle exception | the status snapshot's setup 2 / hold 1 pair: hold +92.3 ps at SS, +62.6 ps at TT, +45.8 ps at FF; setup +1,564.8 ps at SS; the snapshot's own assertion checks that it changes only at coincident edges | r23, `scripts/multicycle_hold.tcl` in `make reports` | met |
-| Routing | no overflow, no marker | the ECO's 483 cleared nets and 73 kept nets that met a pin off its access points rerouted to 0 violations in 4 iterations (57:59 on 8 threads); sign-off `routing` 6 of 6 items, 0 opens of 159,867 nets | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), `eco/eco_route.tcl` and sign-off `routing` | met |
-| Data slew and load | 0.32 ns slew at every corner, the Liberty load limits | 0 pins over; worst slew 0.304 ns at SS on a new cell's pin (`eco_sat_midamble_misses_cell23/B2`) | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), sign-off `electrical` | met |
-| Static IR drop | 3% per rail | 1.36% on VDD, 0.99% on VSS | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), sign-off `ir` | met |
-| DRC | no class beyond a stock block's | passed (3 of 3 items) | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), sign-off `drc` | met |
-| LVS | every pin on its net | passed (7 of 7 items) | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), sign-off `lvs` | met |
-| Power | reported | 158.7 mW on the workload at TT (sign-off); the own split reads 158.7 mW: macros 94.4, combinational 32.0, sequential 21.9, clock 10.4, with 2.7 mW of leakage across the groups | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), sign-off `power` and `scripts/power_split.tcl` | met |
-| Scan | every chain shifts | 16 of 16 chains on the final netlist (919 or 920 flops each) | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), `scripts/scan_shift_sim.sh` in its `make eco-reports` | met |
-| Reset | no unknown control output after reset | 13 of 13 checks on the patched RTL | r19, the loss-counter ECO on r18's database (release 1.2 at 9eb8221), `scripts/four_state_sim.sh` in its `make eco-reports` | met |
+| Routing | no overflow, no marker | global route 18.33% of resources, no overflow; detailed route 0 violations in seven iterations; the ECO's 483 nets (408 changed, 75 kept wires off their access points) rerouted to 0 in seven; sign-off `routing` 6 of 6 items, 0 opens of 165,835 nets | r23 and r23, sign-off on its final database (not signed off: `crossings` and `record` failed) | met |
+| Data slew and load | 0.32 ns slew at every corner, the Liberty load limits | 0 pins over; worst slew 0.256 ns at FF (`_250285_/A1`), 0.253 ns at SS | r23, sign-off on its final database (not signed off: `crossings` and `record` failed), `electrical` | met |
+| Static IR drop | 3% per rail | 1.36% on VDD, 0.99% on VSS | r23, sign-off on its final database (not signed off: `crossings` and `record` failed), `ir` | met |
+| DRC | no class beyond a stock block's | passed (3 of 3 items, 258 rules run) | r23, sign-off on its final database (not signed off: `crossings` and `record` failed), `drc` | met |
+| LVS | every pin on its net | passed (7 of 7 items) | r23, sign-off on its final database (not signed off: `crossings` and `record` failed), `lvs` | met |
+| Power | reported | 157.7 mW on the workload at TT (sign-off); the own split reads 157.7 mW: macros 94.4, combinational 30.4, sequential 19.6, clock 13.3, with 2.7 mW of leakage across the groups | r23, sign-off on its final database (not signed off: `crossings` and `record` failed), `power`; `scripts/power_split.tcl` in `make reports` | met |
+| Scan | every chain shifts | 16 of 16 chains on the final netlist (957 or 958 flops each); sign-off `crossings` failed on chain 1, whose `adc_dclk` part ends on a synchroniser's first stage | r23, `scripts/scan_shift_sim.sh` in `make reports`; r23, sign-off on its final database (not signed off: `crossings` and `record` failed) | shifts; crossing missed (`signoff/pending`) |
+| Reset | no unknown control output after reset | 13 of 13 checks on the present RTL, run alone after `make reports` failed to compile it (see the r23 record) | r23, `scripts/four_state_sim.sh` | met |
 
 ## Repository
 
