@@ -27,10 +27,13 @@ the clock pin. On that basis release 1.2 misses the floor by up to 12 ps
 
 Run r23 (``runs/r23_release_1_3.rst``) is r22's synthesis and placement of
 the present RTL taken again through the clock tree, routing, the ECO stage
-and the final stage. Sign-off on it failed one check, ``crossings``: a
-scan chain ends a clock domain's part on a synchroniser's first stage. Every
-other check that ran passed, and every own report passed. The scan stitch
-is mended for the next layout, which must start from placement.
+and the final stage. Sign-off on it said SIGNOFF FAIL with 28 checks
+passed. ``crossings`` failed because a scan chain ends a clock domain's
+part on a synchroniser's first stage, and ``record`` because the RTL change
+moves four main figures more than 2% from release 1.1's record. Every other
+check passed (setup +8.1 ps at SS, hold +5.9 ps at FF, clock-pin slew 54.9
+ps, 1.36% drop, 157.7 mW), and every own report passed. The scan stitch is
+mended for the next layout, which must start from placement.
 
 Changes of the flow in release 1.3:
 

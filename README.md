@@ -370,7 +370,9 @@ are not closed:
   times and sign-off's shift mode does not, so the share overstates what
   shift mode alone needs.
 - The four-state run compiles a copy of the CORDIC in which its angle table
-  is a variable, since Icarus 13 rejects unpacked array parameters. The status
+  is a variable, since Icarus 13 rejects unpacked array parameters, and a
+  copy of the timing NCO that copies its held steps one slot at a time,
+  since Icarus 13 rejects the assignment of a whole unpacked array. The status
   snapshot's phase assertion fires once in that run, before the `clk_cfg`
   reset reaches its toggle register (the known gap above).
 - The scan shift simulation uses the kit's RVT cell models for every
