@@ -67,8 +67,10 @@ signs off (`signoff_record`). Every other check passed, among them `slack` (36 o
 TT and FF in both modes), `clocks`, `electrical`, `drc`, `lvs`, `ir`,
 `rebuilt` and `mutants`. The scan stitch now keeps a first stage off the
 end of every domain's part, which needs the block laid out again from
-placement. Every own report on r23 passed, and the `clk_core` window now
-holds at every sink (296.2 to 348.1 ps at SS from the pin). Until sign-off
+placement. Every own report on r23 passed, the four-state reset run once
+its script compiled the present RTL (it failed to compile in `make reports`,
+see the record), and the `clk_core` window now holds at every sink (296.2
+to 348.1 ps at SS from the pin). Until sign-off
 passes, the open items in `signoff/pending` are the scan chain
 (`scan_chain_crossing`), the record (`signoff_record`), the present tree's sign-off (`signoff_command`),
 the `clk_core` floor of release 1.2 (`clock_window`) and the router's
