@@ -248,10 +248,16 @@ side_step = start=$$(date +%s); echo "$(1): $(2) started"; \
 		echo "$(1): $(2) FAILED after $$(( ($$(date +%s) - start) / 60 )) min, see build/signoff/$(1).log"; status=1; \
 	fi
 
+# RENEW=1 is for the first run after a change that moves the layout: its views step writes the
+# committed views too (views-commit) and its sign-off run renews runs/signoff.csv (--record).
+# Both are then committed with the change. Without it, the committed views and the record
+# must hold for the build.
+SIGNOFF_VIEWS = $(if $(filter 1,$(RENEW)),$(MAKE) --no-print-directory views-commit,$(WRITE_VIEWS))
+SIGNOFF_RECORD = $(if $(filter 1,$(RENEW)),--record)
 signoff: final
 	@mkdir -p build/signoff; rm -f build/signoff/signoff.log; start=$$(date +%s); status=0; \
-	$(call side_step,signoff,views,$(WRITE_VIEWS)); \
-	$(call side_step,signoff,sign-off,signoff run signoff/rxfe.toml -j $(NUM_CORES) --out build/signoff/rxfe); \
+	$(call side_step,signoff,views,$(SIGNOFF_VIEWS)); \
+	$(call side_step,signoff,sign-off,signoff run signoff/rxfe.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out build/signoff/rxfe); \
 	$(call side_step,signoff,own reports,$(MAKE) --no-print-directory reports); \
 	echo "signoff: $$([ $$status -eq 0 ] && echo passed || echo 'did not pass') in $$(( ($$(date +%s) - start) / 60 )) min"; \
 	exit $$status
