@@ -513,7 +513,18 @@ set_input_delay {*}$scan_in_reference -min [expr { -$scan_in_hold_margin }] [get
 puts "Scan inputs' hold budget moved $scan_in_hold_margin ps early for the repair ($scan_in_reference)"
 
 # Repair setup and hold
+# Where the repair leaves a path failing on the skew between two leaves, the launching leaf loses
+# its last early-leaf delay or the capturing leaf gains one (cts_undelay.tcl), and the repair
+# then runs again.
 repair_timing_helper
+source [file join [file dirname [info script]] cts_undelay.tcl]
+set_case_analysis 0 [get_ports scan_mode]
+set skew_changes [undelay_early_leaves $block]
+incr skew_changes [delay_late_captures $block]
+unset_case_analysis [get_ports scan_mode]
+if { $skew_changes > 0 } {
+  repair_timing_helper
+}
 set_input_delay {*}$scan_in_reference -min 0 [get_ports {scan_in[*]}]
 detailed_placement
 check_placement -verbose
