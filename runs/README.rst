@@ -233,7 +233,7 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - 20,551.0 at synthesis
      - ``r22_release_1_3.rst``
    * - r23
-     - r22's synthesis and placement (3c4d8c0 RTL) through the tree (5b6ddc3), routing, the ECO stage (b1eafcf, 5949e9f; its last step, da8ddd3, by hand), the final stage and views on 8 threads; detailed route 1:38:25, peak 48.97 GB; sign-off failed ``crossings`` only
+     - r22's synthesis and placement (3c4d8c0 RTL) through the tree (5b6ddc3), routing, the ECO stage (b1eafcf, 5949e9f; its last step, da8ddd3, by hand), the final stage and views on 8 threads; detailed route 1:38:25, peak 48.97 GB; sign-off failed ``crossings`` and ``record``
      - -12.1 after the tree's repair; -29.4 at global route; -14.1 routed and extracted; +8.1 after the ECO stage (flow mode); sign-off ``slack`` 36 of 36 items passed
      - -33.6 routed, 0 after the ECO stage
      - +4.9 routed, -0.5 after the ECO's reroute, +5.5 after its last swaps (flow mode); sign-off ``slack`` passed
@@ -241,3 +241,12 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - 28,068, 4,315, 2,994, 70, 3, 3 and 0 router violations in seven iterations; the ECO's 483 nets 1,935 to 0 in seven; 0 pins over the slew limit (sign-off ``electrical`` passed)
      - 20,551.0 at synthesis (r22's)
      - ``r23_release_1_3.rst``
+   * - r24
+     - ``make signoff RENEW=1`` at cb1fae3 from an empty build folder on 8 threads, stopped by its process group in global routing's repair (2:00:09); synthesis's figures and the placement repair's slack equal r22's
+     - -0.08 placed; -19.6 after the tree's repair; -47.2 in global routing's repair when stopped, on a path whose launch clock came 61.6 ps after its capture through two early-leaf delays
+     - -42.4 after the tree's repair (endpoint total)
+     - 6,263 hold buffers at the tree
+     - 0
+     - not run
+     - 20,551.0 at synthesis (r22's)
+     - ``r24_from_empty.rst``

@@ -210,7 +210,7 @@ Other targets:
 | `tests/route/memory_guard.sh` | shows `make route` stopping before the router on seven bad memory inputs, this machine's memory without swap among them, in a scratch copy whose flow is replaced by `echo`; `make ci` runs it |
 | `make views`, `make views-commit` | the hand-off views from the routed database into `build/views`, and the committed ones into `views/` |
 | `make grt` | the flow to global routing, to read overflow and slack before detailed routing |
-| `make signoff` | the block from a clean checkout to GDS, then its views, `signoff run signoff/rxfe.toml` and the own reports, logged to `build/signoff/signoff.log` |
+| `make signoff` | the block from a clean checkout to GDS, then its views, `signoff run signoff/rxfe.toml` and the own reports, logged to `build/signoff/signoff.log`; with `RENEW=1`, the committed views and `runs/signoff.csv` are written from the run |
 | `make reports` | the project's own reports on the final database, into `build/reports` |
 | `make reports-bad-inputs` | shows each own report failing on a bad input |
 | `tests/floorplan/bad_grid.sh` | shows the floorplan check's supply-layer item failing on three bad copies of the placed database (a 1.0 um M7 strap, M7 straps over a quarter of the core, a supply pin on M8); `make ci` runs it |
@@ -221,7 +221,11 @@ Other targets:
 threads, with the swap file of Tools. It builds the block to its final
 stage, then writes the views, runs the sign-off command on 8 threads and
 runs the own reports, each step logged to `build/signoff/signoff.log` with
-its verdict and time. A sign-off run needs up to 20 GB, so it cannot go
+its verdict and time. After a change that moves the layout, `make signoff
+RENEW=1` also copies the views into `views/` before sign-off and runs it
+with `--record`, which rewrites `runs/signoff.csv` from that run; both are
+then committed with the change. The sign-off command writes the file even
+when other checks fail, so a failing run's file is not committed. A sign-off run needs up to 20 GB, so it cannot go
 beside a detailed route.
 
 Release 1.2's loss-counter ECO (`eco/`) stays in the tree but is outside the
