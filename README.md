@@ -252,7 +252,8 @@ are not closed:
   only at commit 83bc0d5.
 - The tree step leaves SRAM clock pins ahead of its early-leaf delay, so on
   r23's tree banks 9, 10 and 11 sat 36 ps before the earliest register on
-  the estimates (`runs/r23_release_1_3.rst`). The ECO stage now delays any
+  the estimates (`runs/r23_release_1_3.rst`); on r24's tree no SRAM pin
+  came before the earliest register. The ECO stage now delays any
   `clk_core` SRAM clock pin that arrives before the earliest register on the
   extracted block. A tree step that delays those pins with the leaves has
   not been written; it needs a new tree.
@@ -292,14 +293,19 @@ are not closed:
   is aimed at the pins that it connects. Four repair buffers and two branch
   taps mend the slews that this gives on the estimates.
 - `make signoff` has not been run from an empty build folder in one piece
-  on the present tree. Run r23 ran its stages one by one from r22's
+  on the present tree. Run r24 started it at cb1fae3 and was stopped in
+  global routing at -47.2 ps, where a path failed on two early-leaf delays
+  of its launching leaf (`runs/r24_from_empty.rst`); it took 1:18:18 to
+  the end of the tree. Run r23 ran its stages one by one from r22's
   placement, with the ECO stage's last step run by hand, and sign-off on it
   failed `crossings` (`signoff/pending`, row `scan_chain_crossing`): the
   scan stitch kept a synchroniser's first stage off a chain's end but not
   off the end of a clock domain's part ahead of a lockup latch. The stitch
-  now covers both, and has not been laid out. With the ECO stage's reroute
-  (1:10 in r23), the whole command from an empty folder is estimated at
-  about 6 hours from r21's and r23's stage times; it has not been timed.
+  now covers both; sign-off's `crossings` passed on a placement of cb1fae3
+  (the CI run's, see r24's record), and
+  no routed block has it yet. With the ECO stage's reroute (1:10 in r23),
+  the whole command from an empty folder is estimated at about 6 hours
+  from r23's and r24's stage times; it has not been timed.
 - The ECO's last step gives every port net its port's name (r14: 9 nets),
   a safety net for databases placed before the placement hook's fix of the
   scan output buffering. r14's full sign-off ran on a database that went
