@@ -199,6 +199,17 @@ bus may change 150 ps after the clock at the pin, and a long tree would need
 hold delay on all 33 inputs. Insertion, skew and SRAM pin latency are measured
 on the routed database by the project's skew script.
 
+As built, the SRAM clock pins are not taken off early: each hangs from the
+nearest tree buffer that drives register clock pins, since the window
+holds for SRAM pins too and an early pin can fall under its floor (run
+r22: banks 8 and 9 at 197.5 ps from the pin), and the ECO stage delays any
+``clk_core`` SRAM pin that still arrives before the earliest register. The tree builder balances gated
+branches only roughly, so the tree step delays each ``clk_core`` leaf that
+is more than 45 ps ahead of the 99th percentile, before the timing repair.
+After the repair, a path that fails on the skew between its two leaves gets
+it back: the launching leaf loses a delay, or the capturing leaf gains one,
+within the 80 ps spread and under the latest sink (run r24).
+
 Memories
 --------
 
