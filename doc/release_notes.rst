@@ -4,7 +4,7 @@ Topminnow-RXFE release notes
 Next release, 1.3 (laid out, not signed off)
 --------------------------------------------
 
-**State: laid out (run r23), not signed off.** Release 1.3 mends four
+**State: not signed off; run r23 is the last layout that sign-off judged.** Release 1.3 mends four
 defects of release 1.2. Each has a testbench run that fails on release
 1.2's RTL and passes on the present RTL.
 
@@ -35,6 +35,11 @@ check passed (setup +8.1 ps at SS, hold +5.9 ps at FF, clock-pin slew 54.9
 ps, 1.36% drop, 157.7 mW), and every own report passed. The scan stitch is
 mended for the next layout, which must start from placement.
 
+Run r24 (``runs/r24_from_empty.rst``) ran ``make signoff`` from an empty
+build folder with the mended stitch and was stopped in global routing at
+-47.2 ps, on a path whose launching leaf the tree step had delayed twice.
+The tree step now gives such skew back after its repair. @@R25REL@@
+
 Changes of the flow in release 1.3:
 
 - The tree step hangs each SRAM clock pin on a buffer that drives register
@@ -45,7 +50,12 @@ Changes of the flow in release 1.3:
   every kept wire that meets a pin off its access points; a last step swaps
   threshold flavours where the new wires leave setup or hold missed.
 - The scan stitch keeps a synchroniser's first stage off the end of every
-  clock domain's part of a chain (not yet laid out).
+  clock domain's part of a chain (sign-off's ``crossings`` passed on a
+  placement with it; no routed block has it yet).
+- After its timing repair, the tree step takes an early-leaf delay off a
+  leaf that launches a failing path, or puts one on the leaf that captures
+  it, within the 80 ps spread and under the latest ``clk_core`` sink, and
+  repairs again.
 
 Release 1.2
 -----------

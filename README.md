@@ -41,40 +41,22 @@ release 1.2 misses the window's floor: its timing models give 237.7 to
 (`signoff/pending`, row `clock_window`). The earlier report's 290.5 to
 347.9 ps counted the ports' driving cell and the 5% late derate.
 
-Run r22 laid the present tree out from synthesis (`runs/r22_release_1_3.rst`)
-and routed it, but two SRAM clock pins (banks 8 and 9) came out 100 ps before
-the other banks, under the window's floor, and 14 pins stayed over the data
-slew limit. Run r23 (`runs/r23_release_1_3.rst`) took r22's placement through
-the clock tree, routing, the ECO stage and the final stage again with three
-changes of the flow: the tree step hangs each SRAM clock pin on a buffer that
-drives register clock pins, not one that drives only clock gates; the ECO
-stage repairs slew and delays any `clk_core` SRAM clock pin that arrives
-before the earliest register, routing the changed nets together with every
-kept wire that meets a pin off its access points; and a last ECO step swaps
-threshold flavours where the new wires leave setup or hold missed. r23 routed
-to 0 violations in 1:38:25 (peak 48.97 GB), read -14.1 ps setup and +4.9 ps
-hold routed and extracted, and after the ECO stage (17 threshold swaps, six
-SRAM clock delay buffers, 182 cells changed, 483 nets rerouted, three more
-swaps) +8.1 ps setup and +5.5 ps hold in flow mode. `signoff run signoff/rxfe.toml` on r23
-said SIGNOFF FAIL with 28 checks passed and two failed. `crossings`:
-chain 1's `adc_dclk` part ends on a synchroniser's first stage ahead of a
-lockup latch, so that stage has a second load (`signoff/pending`,
-`scan_chain_crossing`). `record`: four main figures moved more than 2% from
-`runs/signoff.csv`, release 1.1's (cells 162,949 against 159,334, cell area
-22,281.6 against 21,466.3 um2, timed endpoints and wire length), as the RTL
-change makes them; the file is renewed with `--record` on the run that
-signs off (`signoff_record`). Every other check passed, among them `slack` (36 of 36 items, setup and hold at SS,
-TT and FF in both modes), `clocks`, `electrical`, `drc`, `lvs`, `ir`,
-`rebuilt` and `mutants`. The scan stitch now keeps a first stage off the
-end of every domain's part, which needs the block laid out again from
-placement. Every own report on r23 passed, the four-state reset run once
-its script compiled the present RTL (it failed to compile in `make reports`,
-see the record), and the `clk_core` window now holds at every sink (296.2
-to 348.1 ps at SS from the pin). Until sign-off
-passes, the open items in `signoff/pending` are the scan chain
-(`scan_chain_crossing`), the record (`signoff_record`), the present tree's sign-off (`signoff_command`),
-the `clk_core` floor of release 1.2 (`clock_window`) and the router's
-memory (`route_memory`).
+The last layout that sign-off judged is run r23
+(`runs/r23_release_1_3.rst`): SIGNOFF FAIL with 28 checks passed.
+`crossings` failed because chain 1's `adc_dclk` part ended on a
+synchroniser's first stage ahead of a lockup latch, and `record` because
+`runs/signoff.csv` holds release 1.1's figures, which the RTL change moves
+by more than 2%. Every other check passed on r23, and so did every own
+report, the four-state run once its script compiled the present RTL; the
+targets table gives its figures. Since r23, the scan stitch keeps a
+first stage off the end of every clock domain's part (sign-off's
+`crossings` passed on a placement of it), and the tree step gives back
+clock skew that leaves a path failing after its repair (run r24, from an
+empty build folder, was stopped in global routing at -47.2 ps without it,
+`runs/r24_from_empty.rst`). @@R25@@ The open items are in `signoff/pending`:
+the scan chain (`scan_chain_crossing`), the record (`signoff_record`), the
+present tree's sign-off (`signoff_command`), the `clk_core` window
+(`clock_window`) and the router's memory (`route_memory`).
 
 ## RTL
 
