@@ -38,7 +38,7 @@ mended for the next layout, which must start from placement.
 Run r24 (``runs/r24_from_empty.rst``) ran ``make signoff`` from an empty
 build folder with the mended stitch and was stopped in global routing at
 -47.2 ps, on a path whose launching leaf the tree step had delayed twice.
-The tree step now gives such skew back after its repair: run r25 (``runs/r25_tree_undelay.rst``) took r24's placement through the new tree and global routing at -27.0 ps, and is not yet routed in detail.
+The tree step now gives such skew back after its repair: run r25 (``runs/r25_tree_undelay.rst``) took r24's placement through the new tree and global routing at -27.0 ps; its detailed routing was stopped in its second iteration, so no routed block of the present tree has the new stitch or tree.
 
 Changes of the flow in release 1.3:
 

@@ -251,11 +251,11 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - 20,551.0 at synthesis (r22's)
      - ``r24_from_empty.rst``
    * - r25
-     - ``make signoff RENEW=1`` at 7d6d8a6 in r24's build folder: r24's placement through the tree with its skew give-back (37:46) and global routing on 8 threads
+     - ``make signoff RENEW=1`` at 7d6d8a6 in r24's build folder: r24's placement through the tree with its skew give-back (37:46) and global routing on 8 threads; detailed routing stopped in its second iteration (1:24 in, router peak 47.80 GB)
      - -19.6 after the tree's first repair, +0.002 after its second; -27.0 at global route (17 endpoints)
      - -200.8 at global route (endpoint total)
      - 6,263 and 3 hold buffers at the tree, 217 at global route
      - 0
-     - not run
+     - 45,611 router violations after the first iteration; stopped
      - 20,551.0 at synthesis (r22's)
      - ``r25_tree_undelay.rst``

@@ -50,4 +50,14 @@ stage. Detailed routing started at 08:14 UTC.
 Detailed route
 --------------
 
-Not ended when this section was written.
+Detailed routing on 8 threads started at 08:14 UTC with pin access and
+track assignment; its first iteration ended after 1:04:48 with 45,611
+violations (r23: 28,068; r22: 45,765, which routed to 0 in eight
+iterations), at a router peak of 47.80 GB; the machine's memory and swap
+in use reached 49.1 GB by a 30-second sampler. The second iteration was
+10% in when the run was stopped by its process group at 09:38 UTC, so
+that the session could land within its time: the second iteration had
+taken 5:50 for its first 10%. The block therefore has no routed database.
+Global route's result (5_1_grt.odb) stays in the build folder, and
+``make signoff RENEW=1`` in that folder goes on from detailed routing.
+No routed picture was drawn, since the block reached no routed state.

@@ -53,7 +53,7 @@ first stage off the end of every clock domain's part (sign-off's
 `crossings` passed on a placement of it), and the tree step gives back
 clock skew that leaves a path failing after its repair (run r24, from an
 empty build folder, was stopped in global routing at -47.2 ps without it,
-`runs/r24_from_empty.rst`). Run r25 (`runs/r25_tree_undelay.rst`) took r24's placement through the new tree, which left no failing setup endpoint on the estimates after its second repair, and through global routing (-27.0 ps, no overflow; r23: -29.4 ps); its detailed routing, ECO stage, final stage and sign-off are the next steps. The open items are in `signoff/pending`:
+`runs/r24_from_empty.rst`). Run r25 (`runs/r25_tree_undelay.rst`) took r24's placement through the new tree, which left no failing setup endpoint on the estimates after its second repair, and through global routing (-27.0 ps, no overflow; r23: -29.4 ps). Its detailed routing was stopped in its second iteration, so no routed block has the present scan stitch and tree step; detailed routing, the ECO stage, the final stage and sign-off are the next steps. The open items are in `signoff/pending`:
 the scan chain (`scan_chain_crossing`), the record (`signoff_record`), the
 present tree's sign-off (`signoff_command`), the `clk_core` window
 (`clock_window`) and the router's memory (`route_memory`).
