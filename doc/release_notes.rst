@@ -1,8 +1,8 @@
 Topminnow-RXFE release notes
 ============================
 
-Next release, 1.3 (laid out, not signed off)
---------------------------------------------
+Next release, 1.3 (not signed off)
+----------------------------------
 
 **State: not signed off; run r23 is the last layout that sign-off judged.** Release 1.3 mends four
 defects of release 1.2. Each has a testbench run that fails on release
