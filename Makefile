@@ -33,7 +33,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth.hash $(wildcard flow/floorplan*.tcl flow/macr
 PLACE_INPUTS = $(STAMPS)/floorplan.hash $(wildcard flow/placement*.tcl flow/scan_stitch*.tcl)
 CTS_INPUTS = $(STAMPS)/place.hash $(wildcard flow/cts*.tcl flow/scan_reorder*.tcl)
 ROUTE_INPUTS = $(STAMPS)/cts.hash $(wildcard flow/route*.tcl)
-ECO_INPUTS = $(STAMPS)/route.hash $(wildcard flow/eco*.tcl)
+ECO_INPUTS = $(STAMPS)/route.hash $(wildcard flow/eco*.tcl) scripts/clock_report.tcl
 FINAL_INPUTS = $(STAMPS)/eco.hash
 
 STAGE_SETTINGS = MF_TAPS=$(MF_TAPS) DONT_USE_CELLS=$(DONT_USE_CELLS)
@@ -129,21 +129,38 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 # The ECO repairs what the routed, extracted block still misses and writes 5_route.odb, which
 # the final stage reads. It runs in five sessions (flow/eco_*.tcl): extraction and the verdict,
 # repair, detailed routing of the changed nets, fill with a new extraction, and threshold swaps
-# where the new wires leave setup or hold missed. A block that meets setup, hold, the slew and
-# capacitance limits and the SRAM clock check is kept as routed. The flow's run target hides
-# the tool's exit status, so each step's log line is checked.
+# where the new wires leave setup or hold missed. Between the first two, the clock report
+# (scripts/clock_report.tcl) measures the routed tree on the extraction at SS in func. A block
+# that meets setup, hold, the slew and capacitance limits, the SRAM clock check and the
+# clk_core ceiling is kept as routed. The flow's run target hides the tool's exit status, so
+# each step's log line is checked; the clock report fails when a window is missed, so its last
+# line and its table are checked instead of its status.
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_$(1).tcl RUN_LOG_NAME_STEM=5_4_eco_$(1)
 ECO_CHECK = grep -q '^ECO: $(2)' $(LOGS)/5_4_eco_$(1).log || { echo "The ECO failed, see $(LOGS)/5_4_eco_$(1).log"; exit 1; }
+ECO_CLOCK_CEILING := 350
+ECO_CLOCK = $(RESULTS)/5_4_eco_clock
+ECO_CLOCK_HEADER := corner,mode,clock,kind,pin,cell,insertion_ps,constrained_ps
+ECO_LATE_COUNT = awk -F, -v ceiling=$(ECO_CLOCK_CEILING) -v header='$(ECO_CLOCK_HEADER)' \
+	'NR == 1 { bad = $$0 != header; next } \
+	$$3 == "clk_core" { if ($$(NF - 1) !~ /^-?[0-9.]+$$/) bad = 1; \
+		if ($$4 == "flop" || $$4 == "latch") registers++; if ($$(NF - 1) + 0 > ceiling) late++ } \
+	END { if (bad || registers == 0) exit 1; print late + 0 }' $(ECO_CLOCK)/clock_ss_func.csv
 eco: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.hash | $(RESULTS)/5_3_fillcell.odb
-	rm -f $@ $(RESULTS)/5_4_eco_*
+	rm -rf $@ $(RESULTS)/5_4_eco_*
 	$(call ECO_RUN,extract)
 	@$(call ECO_CHECK,extract,the routed block needs)
-	@if grep -q '^clean' $(RESULTS)/5_4_eco_verdict.txt; then \
-		echo "The routed block meets setup, hold and the limits; it is kept as routed"; \
+	ODB=$(RESULTS)/5_3_fillcell.odb SPEF=$(RESULTS)/5_4_eco_before.spef CORNER=SS MODE=func \
+		OUT=$(ECO_CLOCK) $(OPENROAD_OWN) scripts/clock_report.tcl > $(LOGS)/5_4_eco_clock.log 2>&1; \
+	grep -q '^clock_report: \(PASS\|FAIL\) at SS in func' $(LOGS)/5_4_eco_clock.log \
+		|| { echo "The ECO's clock report did not finish, see $(LOGS)/5_4_eco_clock.log"; exit 1; }
+	@late=$$($(ECO_LATE_COUNT)) || { echo "The ECO's clock report table cannot be read: $(ECO_CLOCK)/clock_ss_func.csv"; exit 1; }; \
+	echo "ECO: $$late clk_core clock pins over $(ECO_CLOCK_CEILING) ps from the pin"; \
+	if [ "$$late" -eq 0 ] && grep -q '^clean' $(RESULTS)/5_4_eco_verdict.txt; then \
+		echo "The routed block meets setup, hold, the limits and the clk_core ceiling; it is kept as routed"; \
 		cp $(RESULTS)/5_3_fillcell.odb $@; \
 	else \
-		$(call ECO_RUN,repair) && $(call ECO_CHECK,repair,wrote 5_4_eco_repaired.odb) && \
+		ECO_CLOCK_CEILING=$(ECO_CLOCK_CEILING) $(call ECO_RUN,repair) && $(call ECO_CHECK,repair,wrote 5_4_eco_repaired.odb) && \
 		$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route; \
 		$(call ECO_CHECK,route,wrote 5_4_eco_routed.odb) && \
 		$(call ECO_RUN,finish) && $(call ECO_CHECK,finish,wrote 5_route.odb) && \

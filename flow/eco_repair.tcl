@@ -8,9 +8,14 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] eco_clock.tcl]
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set ::eco_clock_table $::env(RESULTS_DIR)/5_4_eco_clock/clock_ss_func.csv
+if { ![env_var_exists_and_non_empty ECO_CLOCK_CEILING] } {
+  error "ECO: ECO_CLOCK_CEILING is not set"
+}
 
 eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 eco_report_slack "before, on the extracted wires"
@@ -60,9 +65,10 @@ if { ![env_var_equals ECO_SKIP_THRESHOLD 1] } {
   puts "ECO: $swapped cells changed flavour ($setup_swaps swaps for setup, $hold_swaps for hold,\
     $limit_swaps for slew and capacitance); $limits pins over a slew or capacitance limit"
   set early_srams [llength [lindex [eco_early_sram_clocks clk_core] 1]]
-  if { $setup >= 0 && $hold >= 0 && $limits == 0 && $early_srams == 0 } {
+  set late_pins [llength [eco_late_sinks $::eco_clock_table $::env(ECO_CLOCK_CEILING)]]
+  if { $setup >= 0 && $hold >= 0 && $limits == 0 && $early_srams == 0 && $late_pins == 0 } {
     write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
-    puts "ECO: threshold swaps alone meet setup, hold and the limits; the wires are kept"
+    puts "ECO: threshold swaps alone meet setup, hold, the limits and the clock checks; the wires are kept"
     puts "ECO: wrote 5_4_eco_repaired.odb"
     exit 0
   }
@@ -76,9 +82,9 @@ if { ![env_var_equals ECO_SKIP_THRESHOLD 1] } {
     report_checks -path_delay min -group_path_count 5 -format end
     report_check_types -max_slew -max_capacitance -violators
     write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
-    puts [format "ECO: threshold swaps leave setup %.1f ps, hold %.1f ps, %d pins over a limit and\
-      %d SRAM clock pins before the earliest register; the wires are kept (ECO_ROUTE_REPAIR = 0)" \
-      $setup $hold $limits $early_srams]
+    puts [format "ECO: threshold swaps leave setup %.1f ps, hold %.1f ps, %d pins over a limit,\
+      %d SRAM clock pins before the earliest register and %d clk_core clock pins over the ceiling;\
+      the wires are kept (ECO_ROUTE_REPAIR = 0)" $setup $hold $limits $early_srams $late_pins]
     puts "ECO: wrote 5_4_eco_repaired.odb"
     exit 0
   }
@@ -130,6 +136,14 @@ for { set pass 0 } { $pass < 5 } { incr pass } {
   eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
 puts "ECO: put $sram_delays delay buffers ahead of SRAM clock pins"
+
+# Move the registers over the clk_core ceiling to earlier leaves (flow/eco_clock.tcl)
+# The leaf nets that they leave lose a pin, so their wires are cleared with the changed cells'.
+set late_leaves [eco_move_late_sinks $block $::eco_clock_table]
+if { [llength $late_leaves] > 0 } {
+  estimate_parasitics -placement
+  eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
 
 # Repair slew and capacitance on the extracted wires
 # r12's routed block read 0.396 ns of data slew at SS on 81 pins (limit 0.32 ns), most of them
@@ -194,6 +208,9 @@ foreach inst [$block getInsts] {
 # Clear the wires of every net that meets a changed cell
 # The resizer has already cleared the wires of the nets that it rebuilt.
 set cleared 0
+foreach name $late_leaves {
+  incr cleared [eco_clear_wire [$block findNet $name]]
+}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     incr cleared [eco_clear_wire [$iterm getNet]]
