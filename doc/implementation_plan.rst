@@ -208,7 +208,14 @@ branches only roughly, so the tree step delays each ``clk_core`` leaf that
 is more than 45 ps ahead of the 99th percentile, before the timing repair.
 After the repair, a path that fails on the skew between its two leaves gets
 it back: the launching leaf loses a delay, or the capturing leaf gains one,
-within the 80 ps spread and under the latest sink (run r24).
+within the 80 ps spread and under the latest sink (run r24). On the
+routed block the ECO stage runs the clock report on the extraction. When
+a ``clk_core`` clock pin is over the 350 ps ceiling, or the block needs
+repair for another reason, each register later than 346 ps from the pin
+moves to a leaf of the same root mux or clock gate within 30 um whose
+registers arrive early enough, where setup at the register and hold from
+it allow. Clock gates, SRAM pins and registers whose whole gated branch is
+late cannot move this way; the stage's log lists them.
 
 Memories
 --------
