@@ -28,7 +28,11 @@ fails on release 1.2's RTL and passes now:
 - The back half of the data path moves tokens one stage a `clk_core` cycle
   instead of stepping on beats, so a frame whose samples have entered leaves
   without further words (`drain` run: the header leaves 37 to 49 cycles
-  after the last word, where release 1.2 held it until 28 more words came).
+  after the bench's last word, where release 1.2 held it until 28 more words
+  came; the release notes' 30 cycles are the specification's, from the edge
+  on which the frame's last beat enters the delay line to the frame's
+  unread flags, so they leave out the sample FIFO's crossing, the reader's
+  start and the up to 11 words sent after that beat).
   The timing loop keeps its 20-beat latency.
 - A `PILOT_FREQ` commit reaches the pilot NCO at one beat whatever the word
   rate (`commit_pause` run at two word rates).
