@@ -31,8 +31,9 @@ fails on release 1.2's RTL and passes now:
   after the bench's last word, where release 1.2 held it until 28 more words
   came; the release notes' 30 cycles are the specification's, from the edge
   on which the frame's last beat enters the delay line to the frame's
-  unread flags, so they leave out the sample FIFO's crossing, the reader's
-  start and the up to 11 words sent after that beat).
+  unread flags, so they leave out the sample FIFO's crossing and the up to
+  11 words sent after that beat, and end at the flags, not at the header on
+  the port; the two figures were not reconciled cycle by cycle).
   The timing loop keeps its 20-beat latency.
 - A `PILOT_FREQ` commit reaches the pilot NCO at one beat whatever the word
   rate (`commit_pause` run at two word rates).
