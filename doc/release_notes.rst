@@ -38,7 +38,12 @@ mended for the next layout, which must start from placement.
 Run r24 (``runs/r24_from_empty.rst``) ran ``make signoff`` from an empty
 build folder with the mended stitch and was stopped in global routing at
 -47.2 ps, on a path whose launching leaf the tree step had delayed twice.
-The tree step now gives such skew back after its repair: run r25 (``runs/r25_tree_undelay.rst``) took r24's placement through the new tree and global routing at -27.0 ps; its detailed routing was stopped in its second iteration, so no routed block of the present tree has the new stitch or tree.
+The tree step now gives such skew back after its repair: run r25 (``runs/r25_tree_undelay.rst``) took r24's placement through the new tree and global routing at -27.0 ps; its detailed routing was stopped in its second iteration. Run r26
+(``runs/r26_routed_clock_ceiling.rst``) routed that global route to 0
+violations; extracted, its ``clk_core`` tree read 297.2 to 351.9 ps from
+the pin, nine registers over the ceiling, and the ECO stage's new clock
+step moved them to earlier leaves. r26 was stopped in the ECO stage, so no
+routed block of the present tree has been through sign-off.
 
 Changes of the flow in release 1.3:
 
@@ -56,6 +61,11 @@ Changes of the flow in release 1.3:
   leaf that launches a failing path, or puts one on the leaf that captures
   it, within the 80 ps spread and under the latest ``clk_core`` sink, and
   repairs again.
+- The ECO stage runs the clock report on the routed block's extraction; a
+  ``clk_core`` clock pin over the 350 ps ceiling sends the block to repair,
+  where each register over 346 ps moves to a leaf of its clock source
+  within 30 um that arrives early enough, when setup at it and hold from it
+  allow.
 
 Release 1.2
 -----------

@@ -259,3 +259,12 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - 45,611 router violations after the first iteration; stopped
      - 20,551.0 at synthesis (r22's)
      - ``r25_tree_undelay.rst``
+   * - r26
+     - ``make signoff RENEW=1`` in r25's build folder at 7d20e9e: r25's global route through detailed routing on 8 threads (3:48:01, router peak 47.79 GB); stopped at the ECO stage's start and started again at 3bd3a2a, whose ECO stage has the clock step; stopped in the ECO stage's routing (its first iteration 60% through)
+     - -7.0 routed and extracted; +5.5 after the ECO's threshold swaps; +9.1 after its repair on estimates for the changed nets
+     - -18.9 routed
+     - +4.7 routed; 13 hold buffers in the ECO's repair
+     - 0
+     - 45,611, 5,237, 3,279, 68, 2, 2 and 0 router violations in seven iterations; 38 pins over a slew or capacitance limit routed; ``clk_core`` 297.2 to 351.9 ps from the pin routed, 9 over the ceiling, all 9 moved by the ECO's clock step
+     - 20,551.0 at synthesis (r22's)
+     - ``r26_routed_clock_ceiling.rst``

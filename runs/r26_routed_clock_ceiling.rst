@@ -1,0 +1,145 @@
+Run r26: r25's global route through detailed routing and into the ECO stage
+===========================================================================
+
+Run r26 is ``make signoff RENEW=1`` in the clone and build folder of runs
+r24 and r25, on 8 threads. The clone was first brought to commit 7d20e9e,
+whose changes since r25's 7d6d8a6 are documents only, so every stage's
+stamp up to routing held and the run started at detailed routing, from
+r25's global-route database, at 10:50 UTC.
+
+Detailed route
+--------------
+
+Detailed routing took 3:48:01 by the make's clock (pin access 13:30, then
+seven iterations of 1:09:46, 1:09:19, 48:13, 20:06, 0:35, 0:00 and 1:46)
+to 0 violations:
+
+::
+
+    Number of violations = 45611, 5237, 3279, 68, 2, 2, 0
+    peak = 47792.86 (MB)
+    Elapsed time: 3:48:01 ... Peak memory: 48939892KB
+
+The first iteration repeated r25's (1:09:46 against 1:04:48, 45,611
+violations both times), as a fixed thread count should. r23 routed in
+1:38:25 from 28,068 violations on the machine of its session; how much of
+the difference is the machine was not measured. A 60-second sampler read
+up to 48.3 GB of memory and 4.0 GB of swap in use. Beside the router ran
+only probes on r25's global-route database between 10:53 and 11:25 UTC,
+during pin access and the start of the first iteration: the clock report,
+two clock paths, a name lookup and four tries of the ECO's new clock
+step (below).
+
+The ECO stage: stopped and started again with its clock step
+------------------------------------------------------------
+
+The run's make then started the ECO stage with the scripts of 7d20e9e.
+While the router ran, the ECO stage had gained a clock step (commit
+231642e): the clock report measures the routed block on its extraction,
+and ``clk_core`` registers over the 350 ps ceiling move to earlier leaves
+(``flow/eco_clock.tcl``). So the make was stopped by its process group at
+14:37:00 UTC, when the stage's extraction had just started, the clone was
+brought to commit 3bd3a2a, and ``make signoff RENEW=1`` started again at
+14:37:30. Its ECO stamp had changed, so it began at the ECO stage.
+
+The routed block, extracted (SS, flow mode):
+
+::
+
+    ECO before: setup WNS -7.0 ps, TNS -18.9 ps, hold WNS 4.7 ps
+    ECO: 38 pins over a slew or capacitance limit before repair
+    ECO: 0 clk_core SRAM clock pins before the earliest register (338.7 ps)
+
+    u_pilot_path/u_cic/g_component[0].comb1[30]_reg/D     -7.04 (VIOLATED)
+    u_pilot_path/u_cic/g_component[0].comb_sum[30]_reg/D  -5.51 (VIOLATED)
+    u_pilot_path/status_control[31]_reg/D                 -2.81 (VIOLATED)
+    u_timing_recovery/u_matched_filter/g_output[3].g_tap[6].u_multiplier/sum_row[16]_reg/D  -1.96 (VIOLATED)
+    u_pilot_path/u_cic/g_component[0].comb_sum[31]_reg/D  -1.28 (VIOLATED)
+
+The clock report on the routed block and its extraction, SS, func (the
+stage's own run, ``5_4_eco_clock.log``):
+
+::
+
+    FAIL clk_core_window: 14868 sinks 297.2 to 351.9 ps from the pin (338.7 to 396.1 ps as constrained),
+         window 250 to 350 ps, 0 under and 9 over
+    PASS clk_core_spread: 57.4 ps across 14868 sinks as constrained, limit 80 ps
+    INFO clk_core_sram: 19 SRAM clock pins 309.2 to 342.5 ps from the pin, mean 330.4 ps
+    PASS clk_cfg_window: 344 sinks 303.6 to 316.5 ps from the pin
+    PASS clk_cfg_match: clk_cfg mean 350.6 ps, clk_core mean 363.0 ps as constrained, 12.4 ps apart, limit 15 ps
+    PASS adc_dclk_window: 134 sinks 96.0 to 115.6 ps from the pin
+
+The extracted tree reads 30.5 ps under its placement estimates at the
+latest sink (382.4 ps on r25's tree database), where r23's read 26.6 ps
+under. Nine registers passed the ceiling: six of the configuration
+shadow's matched-filter coefficients (350.8 to 351.9 ps) and three bank
+address registers (350.1 to 350.2 ps), all on ``clknet_leaf_33_core_clock_regs``
+of the ungated register tree. ``clk_cfg``'s match, which read 17.3 ps on
+the estimates, reads 12.4 ps.
+
+The repair step's threshold swaps (16 cells changed flavour: 14 for
+setup, 1 for hold, 1 for a slew) took setup to +5.5 ps and hold to +6.3 ps
+on the extracted wires, leaving the 38 pins over a limit. The clock step
+then read 84 ``clk_core`` clock pins over 346 ps and moved 48 of them,
+every one of the nine over the ceiling among them:
+
+::
+
+    ECO: late register u_config_shadow\/cfg_mf_coef\[13\]_reg/CLK (351.9 ps from the pin) moved
+         from clknet_leaf_33_core_clock_regs to clknet_leaf_34_core_clock_regs, 10.2 ps earlier as constrained
+    ...
+    ECO: late register u_frame_buffer\/u_banks\/bank_address\[72\]_reg/CLK (350.1 ps from the pin) moved
+         from clknet_leaf_33_core_clock_regs to clknet_leaf_25_core_clock_regs, 9.1 ps earlier as constrained
+    ECO: moved 48 of 84 late clk_core clock pins to earlier leaves, 36 kept
+
+The 36 kept read 346.1 to 349.9 ps; for each, the nearest leaf of its
+source with the gain lay 30.1 to 92.4 um away, past the 30 um radius.
+Design repair then buffered 2 nets, and hold read -16.8 ps on the
+estimates of the changed nets before the setup and hold repairs. The hold
+repair inserted 13 buffers for 46 endpoints; the setup repair reported
+that it could not mend every path within its 10 ps margin:
+
+::
+
+    ECO after repair, on estimates for the changed nets: setup WNS 9.1 ps, TNS 0.0 ps, hold WNS 10.1 ps
+    ECO: 230 new, resized, moved or reconnected cells; cleared the wires of 530 more nets; 569 nets to route
+
+The step's routing of the 569 nets started at 15:03 UTC (r23's 483 nets
+took 1:10:12).
+
+The clock step, tried first on r25's global-route database
+----------------------------------------------------------
+
+Before the routed block existed, the step was run on r25's global-route
+database with its placement estimates at SS (a probe outside the flow,
+constraints read in func), with the threshold at 372 ps to stand in for the
+routed figure: it moved 52 of 183 registers, every matched-filter
+coefficient and bank-address register over 376 ps among them. 64 of those
+it kept had no leaf of their clock source with the gain at any distance:
+the pilot path's gated output registers, whose whole gated branch is late.
+The first tries failed on the step's own faults, mended before commit
+231642e: the clock report's pin names lack the database's escapes before
+brackets, and a path end's slack read with the object's own method printed
+as 0.0 ps for every hold path (the step now reads it with ``get_property``,
+in the timer's units; the last try read hold slacks of 41.9 to 103.2 ps from the
+registers that it kept).
+
+Not reached
+-----------
+
+The ECO's routing step ran pin access (14 min 19 s), found 86 kept wires that
+met a pin off its access points, routed the 655 nets globally, ran pin
+access again (15 min 28 s) and started its first detailed iteration at about
+15:38 UTC. At 16:03 it was 60% through that iteration with 1,049
+violations and 47.3 GB of router memory, and at 16:08 UTC the make was
+stopped by its process group so that the session could land within its
+time. The ECO stage therefore wrote no ``5_route.odb``, and the final
+stage, the views, sign-off and the own reports did not run on r26.
+
+The block after the clock step has not been measured: whether the 48
+moved registers, and the 36 kept at up to 349.9 ps, stay under 350 ps
+once rerouted and extracted is open. No picture was drawn, since the flow
+draws the routed picture from the final GDS (``scripts/gds_picture.py``).
+The build folder keeps r26's routed database (``5_3_fillcell.odb``);
+``make signoff RENEW=1`` there starts again at the ECO stage, whose recipe
+clears the stage's own files first.

@@ -58,7 +58,18 @@ first stage off the end of every clock domain's part (sign-off's
 `crossings` passed on a placement of it), and the tree step gives back
 clock skew that leaves a path failing after its repair (run r24, from an
 empty build folder, was stopped in global routing at -47.2 ps without it,
-`runs/r24_from_empty.rst`). Run r25 (`runs/r25_tree_undelay.rst`) took r24's placement through the new tree, which left no failing setup endpoint on the estimates after its second repair, and through global routing (-27.0 ps, no overflow; r23: -29.4 ps). Its detailed routing was stopped in its second iteration, so no routed block has the present scan stitch and tree step; detailed routing, the ECO stage, the final stage and sign-off are the next steps. The open items are in `signoff/pending`:
+`runs/r24_from_empty.rst`). Run r25 (`runs/r25_tree_undelay.rst`) took r24's placement through the new tree, which left no failing setup endpoint on the estimates after its second repair, and through global routing (-27.0 ps, no overflow; r23: -29.4 ps). Its detailed routing was stopped in its second iteration. Run r26
+(`runs/r26_routed_clock_ceiling.rst`) routed r25's global route in the same
+build folder to 0 violations (3:48:01). Extracted, the routed block read
+setup -7.0 ps and hold +4.7 ps in flow mode with 38 pins over a slew or
+capacitance limit, and the clock report read `clk_core` at 297.2 to
+351.9 ps from the pin: nine registers over the ceiling, by up to 1.9 ps.
+The ECO stage now runs the clock report on the routed block and moves
+`clk_core` registers over 346 ps to earlier leaves of their clock source
+(`flow/eco_clock.tcl`); on r26 it moved all nine and 39 more. r26 was
+stopped in the ECO stage, so no routed block of the present tree has
+been through the ECO, the final stage and sign-off; those are the next
+steps. The open items are in `signoff/pending`:
 the scan chain (`scan_chain_crossing`), the record (`signoff_record`), the
 present tree's sign-off (`signoff_command`), the `clk_core` window
 (`clock_window`) and the router's memory (`route_memory`).
@@ -260,7 +271,12 @@ are not closed:
   and the 5% late derate into each sink and read 290.5 to 347.9 ps, which
   hid the miss. The present tree's layout r23 meets the window (296.2 to
   348.1 ps at SS from the pin), with 1.9 ps to spare at the ceiling, but is
-  not signed off. `CTS_GATE_CLONES` in `flow/config.mk` still splits the
+  not signed off. The present tree's routed block r26 passes the ceiling
+  at nine registers (up to 351.9 ps); the ECO stage's clock step moves such
+  registers to earlier leaves of their own clock source within 30 um, but
+  it cannot move a clock gate, an SRAM pin or a register whose whole gated
+  branch is late, and r26 kept 36 registers at 346.1 to 349.9 ps whose
+  nearest early leaf lay 30 to 92 um away. `CTS_GATE_CLONES` in `flow/config.mk` still splits the
   matched filter's and frame sync's `u_clock_gate`, which since the
   back-half change clock only those units' first stages.
 - Margins on release 1.2 (r19) are narrow. Setup is +0.04 ps at SS in func, on a
