@@ -96,8 +96,9 @@ The 36 kept read 346.1 to 349.9 ps; for each, the nearest leaf of its
 source with the gain lay 30.1 to 92.4 um away, past the 30 um radius.
 Design repair then buffered 2 nets, and hold read -16.8 ps on the
 estimates of the changed nets before the setup and hold repairs. The hold
-repair inserted 13 buffers for 46 endpoints; the setup repair reported
-that it could not mend every path within its 10 ps margin:
+repair inserted 13 buffers for 46 endpoints; the setup repair, which aims
+at a 10 ps margin, ended with ``RSZ-0062 Unable to repair all setup
+violations``:
 
 ::
 
@@ -113,10 +114,13 @@ The clock step, tried first on r25's global-route database
 Before the routed block existed, the step was run on r25's global-route
 database with its placement estimates at SS (a probe outside the flow,
 constraints read in func), with the threshold at 372 ps to stand in for the
-routed figure: it moved 52 of 183 registers, every matched-filter
-coefficient and bank-address register over 376 ps among them. 64 of those
-it kept had no leaf of their clock source with the gain at any distance:
-the pilot path's gated output registers, whose whole gated branch is late.
+routed figure: it moved 52 of 183 registers, among them the six
+matched-filter coefficient registers over 376 ps and 6 of the 10
+bank-address registers over it (the other four had the nearest leaf with
+the gain 34 to 53 um away). 64 of those it kept had no leaf of their clock
+source with the gain at any distance: the pilot path's output registers
+``out_i0``, ``out_i1``, ``out_q0`` and ``out_q1``; which gate or root their
+branch hangs from was not read.
 The first tries failed on the step's own faults, mended before commit
 231642e: the clock report's pin names lack the database's escapes before
 brackets, and a path end's slack read with the object's own method printed

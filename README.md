@@ -93,7 +93,7 @@ landing.
 
 ## Targets and results
 
-Each figure names the run that produced it. Runs are recorded in `runs/`.
+Each figure names the run that produced it. Runs are recorded in `runs/`, whose table gives the commit of each run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -105,7 +105,7 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | Setup at SS, placed | worst slack no worse than -50 ps | -0.08 ps after the placement repair; -12.1 ps after the tree; -29.4 ps at global route | r22's placement; r23's tree and global route | met placed |
 | Setup, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes, worst +8.1 ps at SS in func (+265.3 ps at TT, +348.0 ps at FF) | r23, sign-off on its final database (not signed off: `crossings` and `record` failed), `slack` 36 of 36 items | met |
 | Hold, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes; worst +5.9 ps at FF in func and in shift, +32.6 ps at SS in func | r23, sign-off on its final database (not signed off: `crossings` and `record` failed), `slack` | met |
-| `clk_core` insertion | 250 to 350 ps at every sink, SRAM clock pins included, from an ideal edge at the clock pin | 296.2 to 348.1 ps at SS (SRAM clock pins 305.4 to 323.0 ps); 336.5 to 391.0 ps as constrained, with the 5% late derate and the ports' BUFx4 driving cell. Release 1.2: 237.7 to 305.5 ps on r18's timing models | r23's final database and SPEF, `scripts/clock_report.tcl` in `make reports`; r18's Liberty models | met on r23, which is not signed off; missed on release 1.2 (`signoff/pending`, `clock_window`) |
+| `clk_core` insertion | 250 to 350 ps at every sink, SRAM clock pins included, from an ideal edge at the clock pin | 296.2 to 348.1 ps at SS (SRAM clock pins 305.4 to 323.0 ps); 336.5 to 391.0 ps as constrained, with the 5% late derate and the ports' BUFx4 driving cell. Release 1.2: 237.7 to 305.5 ps on r18's timing models | r23's final database and SPEF, `scripts/clock_report.tcl` in `make reports`; r18's Liberty models | met on r23, which is not signed off; missed on release 1.2 and on the present tree's routed block r26 before its ECO stage (297.2 to 351.9 ps, 9 registers over the ceiling, `runs/r26_routed_clock_ceiling.rst`), whose clock step moved them but whose ECO was not finished (`signoff/pending`, `clock_window`) |
 | Skew | 80 ps within each domain; `clk_cfg` mean within 15 ps of `clk_core`'s | `clk_core` 54.5 ps, `clk_cfg` 16.8 ps, `adc_dclk` 23.4 ps at SS; `clk_cfg` mean 12.4 ps from `clk_core`'s; `scan_clk` in shift 54.5 ps (44.6 at TT, 43.2 at FF) | r23, `scripts/clock_report.tcl` in `make reports` | met |
 | Clock-pin slew | 60 ps at TT | 54.9 ps, 0 of 15,326 pins over | r23, sign-off on its final database (not signed off: `crossings` and `record` failed), `clocks` | met |
 | Hold buffers | under 10% of standard-cell area | 6,321 cells, 2.07% of the 22,281.6 um2 of standard cells, the area that sign-off reports, which leaves out macros, well taps, fillers and decaps; by origin: scan shift 4,193, SRAM pins 879, one domain 709, `clk_cfg` crossing 267, register ports 131, ADC bus 95, other 26, `adc_dclk` crossing 18, `m_axis_tready` 3 | r23, `scripts/hold_ledger.tcl` in `make reports` | met |
