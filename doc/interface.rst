@@ -223,7 +223,9 @@ nothing and one of 18,000 words adds 1,616.
      - RW
      - 0x0001_8000
      - bits 17:0, nominal step ``W`` (16 fraction bits). It must lie from
-       0x14000 to 0x1C000 (1.25 to 1.75).
+       0x14000 to 0x1C000 (1.25 to 1.75). The loop locks on a signal whose
+       step lies at least 0.01 inside that range (1.26 to 1.74 at the reset
+       gains), with ``TIMING_RATE`` set to that step.
    * - 0x1C
      - ``SYNC``
      - RW
