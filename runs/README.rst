@@ -260,11 +260,11 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - 20,551.0 at synthesis (r22's)
      - ``r25_tree_undelay.rst``
    * - r26
-     - ``make signoff RENEW=1`` in r25's build folder at 7d20e9e: r25's global route through detailed routing on 8 threads (3:48:01, router peak 47.79 GB); stopped at the ECO stage's start and started again at 3bd3a2a, whose ECO stage has the clock step; stopped in the ECO stage's routing (its first iteration 60% through)
-     - -7.0 routed and extracted; +5.5 after the ECO's threshold swaps; +9.1 after its repair on estimates for the changed nets
-     - -18.9 routed
-     - +4.7 routed; 13 hold buffers in the ECO's repair
+     - ``make signoff RENEW=1`` in r25's build folder at 7d20e9e: r25's global route through detailed routing on 8 threads (3:48:01, router peak 47.79 GB); stopped at the ECO stage's start and started again at 3bd3a2a, whose ECO stage has the clock step, and stopped in the ECO's routing; started again at 77b5bf4 (the same flow) and run to its end: ECO, final stage, views, sign-off (SIGNOFF PASS, 28 checks) and the own reports
+     - -7.0 routed and extracted; +8.4 after the ECO (flow's extraction); +8.4 at sign-off (SS, func)
+     - -18.9 routed; 0 after the ECO
+     - +4.7 routed; 13 hold buffers in the ECO's repair; +6.2 at sign-off (FF, shift)
      - 0
-     - 45,611, 5,237, 3,279, 68, 2, 2 and 0 router violations in seven iterations; 38 pins over a slew or capacitance limit routed; ``clk_core`` 297.2 to 351.9 ps from the pin routed, 9 over the ceiling, all 9 moved by the ECO's clock step
-     - 20,551.0 at synthesis (r22's)
+     - detailed route 0 in seven iterations; the ECO's 655 nets 0 in four (2,515, 689, 595, 0); sign-off ``drc`` and ``routing`` passed; ``clk_core`` 297.4 to 347.4 ps from the pin after the ECO (351.9 before it)
+     - 22,310.1 (sign-off)
      - ``r26_routed_clock_ceiling.rst``

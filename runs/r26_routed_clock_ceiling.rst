@@ -1,5 +1,5 @@
-Run r26: r25's global route through detailed routing and into the ECO stage
-===========================================================================
+Run r26: r25's global route through detailed routing, the ECO stage and sign-off
+================================================================================
 
 Run r26 is ``make signoff RENEW=1`` in the clone and build folder of runs
 r24 and r25, on 8 threads. The clone was first brought to commit 7d20e9e,
@@ -128,22 +128,96 @@ as 0.0 ps for every hold path (the step now reads it with ``get_property``,
 in the timer's units; the last try read hold slacks of 41.9 to 103.2 ps from the
 registers that it kept).
 
-Not reached
------------
+The first ECO routing, stopped
+------------------------------
 
-The ECO's routing step ran pin access (14 min 19 s), found 86 kept wires that
-met a pin off its access points, routed the 655 nets globally, ran pin
-access again (15 min 28 s) and started its first detailed iteration at about
-15:38 UTC. At 16:03 it was 60% through that iteration with 1,049
+The ECO's routing step ran pin access (14 min 19 s), found 86 kept wires
+that met a pin off its access points, routed the 655 nets globally, ran
+pin access again (15 min 28 s) and started its first detailed iteration at
+about 15:38 UTC. At 16:03 it was 60% through that iteration with 1,049
 violations and 47.3 GB of router memory, and at 16:08 UTC the make was
 stopped by its process group so that the session could land within its
-time. The ECO stage therefore wrote no ``5_route.odb``, and the final
-stage, the views, sign-off and the own reports did not run on r26.
+time. The build folder kept the routed database (``5_3_fillcell.odb``).
 
-The block after the clock step has not been measured: whether the 48
-moved registers, and the 36 kept at up to 349.9 ps, stay under 350 ps
-once rerouted and extracted is open. No picture was drawn, since the flow
-draws the routed picture from the final GDS (``scripts/gds_picture.py``).
-The build folder keeps r26's routed database (``5_3_fillcell.odb``);
-``make signoff RENEW=1`` there starts again at the ECO stage, whose recipe
-clears the stage's own files first.
+The ECO stage, run again to its end
+-----------------------------------
+
+``make signoff RENEW=1`` started again in the same clone and build folder
+at 17:40 UTC, with the clone at commit 77b5bf4, whose flow, ECO scripts
+and clock report equal 3bd3a2a's (its changes since are documents). The
+ECO recipe cleared the stage's own files and began at its extraction; the
+stamps of the stages before it held. Each step repeated the first try's
+figures: setup -7.0 ps and hold +4.7 ps on the extracted wires, nine
+``clk_core`` pins over 350 ps, the same 16 threshold swaps, 48 of 84 late
+pins moved and 36 kept, design repair, 13 hold buffers, and 569 nets to
+route (repaired database at 18:08).
+
+The ECO's routing found the same 86 kept wires off their access points,
+routed 655 nets globally and then in detail to 0 violations in four
+iterations (2,515, 689, 595 and 0; 48:58, 50:28, 13:44 and 9:39), 2:02:52
+of detailed routing and 2:36 from the repaired database to the routed one
+(20:44), router peak 47.8 GB; no DRT-1231 stop and no antenna round. The
+fill step's extraction read, in flow mode at SS:
+
+::
+
+    ECO after: setup WNS 8.4 ps, TNS 0.0 ps, hold WNS 6.3 ps
+    ECO: the routed block meets setup and hold; no swap
+
+    u_timing_recovery/u_matched_filter/g_output[2].g_tap[7].product[31]_reg/D   8.36 (MET)
+    u_frame_buffer/u_banks/g_bank[9].u_sram/u_macro/addr_in[6] (hold)          6.27 (MET)
+
+The clock report on the final database and its SPEF, SS, func (run by
+hand beside the make as soon as the SPEF was written, the same script and
+inputs as ``make reports``):
+
+::
+
+    PASS clk_core_window: 14868 sinks 297.4 to 347.4 ps from the pin (338.9 to 391.4 ps as constrained),
+         window 250 to 350 ps, 0 under and 0 over
+    PASS clk_core_spread: 52.5 ps across 14868 sinks as constrained, limit 80 ps
+    INFO clk_core_sram: 19 SRAM clock pins 309.3 to 342.6 ps from the pin, mean 330.7 ps
+    PASS clk_cfg_window: 344 sinks 304.0 to 316.9 ps from the pin
+    PASS clk_cfg_match: clk_cfg mean 351.0 ps, clk_core mean 363.4 ps as constrained, 12.4 ps apart, limit 15 ps
+    PASS adc_dclk_window: 134 sinks 97.1 to 115.7 ps from the pin
+
+The latest ``clk_core`` sink came down from 351.9 to 347.4 ps, with 2.6 ps
+to spare at the ceiling, and the spread from 57.4 to 52.5 ps.
+
+Final stage, views and sign-off
+-------------------------------
+
+The final stage wrote the GDS at 21:04 UTC; the views step (``make
+views-commit``, one session a Liberty corner) took 21 minutes and wrote the
+committed views. ``signoff run signoff/rxfe.toml -j 8 --record --out
+build/signoff/rxfe`` then took 65 minutes (21:28 to 22:34 UTC):
+
+::
+
+    SIGNOFF PASS rxfe: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+``lock`` had nothing to compare in the clone, which lies outside the
+project's own folder; ``record`` wrote its 16 figures to
+``runs/signoff.csv`` (committed with this record) and compared none.
+Figures from its report:
+
+::
+
+    slack        setup +8.4 ps at SS in func (+254.7 ps at TT, +344.4 ps at FF);
+                 hold +6.2 ps at FF in shift, +6.3 ps at FF in func, +28.3 ps at SS in func
+    crossings    5 of 5 items (the chain part that failed r23 no longer ends on a first stage)
+    clocks       clock-pin slew 52.6 ps at TT (u_config_shadow/cfg_mf_coef[15]_reg/CLK), 0 of 15,326 over 60;
+                 port skew clk_core 25.0 ps at SS (limit 50)
+    electrical   0 pins over; worst data slew 0.2595 ns at SS (place17199/A), 0.2572 ns at FF
+    routing      0 of 166,155 signal nets open, 0 violations, 755,851 um of wire
+    drc, lvs     3 of 3, 7 of 7
+    ir           1.36% on VDD, 0.99% on VSS
+    power        157.5 mW on the workload at TT (macros 94.4, combinational 30.5, sequential 19.6, clock 13.0,
+                 leakage 2.7)
+    mutants      29 of 30, 18 of 20 in control; coverage 98.6% of lines, 96.4% of branches; bench 17 of 17
+    size         162,949 cells after synthesis, 148,431 logic cells, 15,324 registers; 56.6% utilisation
+
+.. image:: r26_routed.png
+
+The picture shows M4 to M7 of the final GDS (``scripts/gds_picture.py``),
+without markers.
