@@ -1,12 +1,13 @@
 Topminnow-RXFE release notes
 ============================
 
-Next release, 1.3 (not signed off)
-----------------------------------
+Next release, 1.3 (signed off, not yet cut)
+-------------------------------------------
 
-**State: not signed off; run r23 is the last layout that sign-off judged.** Release 1.3 mends four
-defects of release 1.2. Each has a testbench run that fails on release
-1.2's RTL and passes on the present RTL.
+**State: run r26 is signed off (SIGNOFF PASS, 28 checks); the release has
+not been cut and ``signoff run --release`` has not been run.** Release 1.3
+mends four defects of release 1.2. Each has a testbench run that fails on
+release 1.2's RTL and passes on the present RTL.
 
 - The timing loop's integrator rounds its step to nearest and is held
   within the range that keeps ``W`` between 1.25 and 1.75, so the loop
@@ -22,28 +23,24 @@ defects of release 1.2. Each has a testbench run that fails on release
 
 The own clock report judges the ``clk_core`` window from an ideal edge at
 the clock pin. On that basis release 1.2 misses the floor by up to 12 ps
-(237.7 ps at SS on r18's timing models). Run r23's final database meets it:
-296.2 to 348.1 ps at SS from the pin, SRAM clock pins 305.4 to 323.0 ps.
+(237.7 ps at SS on r18's timing models). Run r26's final database meets
+it: 297.4 to 347.4 ps at SS from the pin, SRAM clock pins 309.3 to
+342.6 ps.
 
-Run r23 (``runs/r23_release_1_3.rst``) is r22's synthesis and placement of
-the present RTL taken again through the clock tree, routing, the ECO stage
-and the final stage. Sign-off on it said SIGNOFF FAIL with 28 checks
-passed. ``crossings`` failed because a scan chain ends a clock domain's
-part on a synchroniser's first stage, and ``record`` because the RTL change
-moves four main figures more than 2% from release 1.1's record. Every other
-check passed (setup +8.1 ps at SS, hold +5.9 ps at FF, clock-pin slew 54.9
-ps, 1.36% drop, 157.7 mW), and every own report passed. The scan stitch is
-mended for the next layout, which must start from placement.
-
-Run r24 (``runs/r24_from_empty.rst``) ran ``make signoff`` from an empty
-build folder with the mended stitch and was stopped in global routing at
--47.2 ps, on a path whose launching leaf the tree step had delayed twice.
-The tree step now gives such skew back after its repair: run r25 (``runs/r25_tree_undelay.rst``) took r24's placement through the new tree and global routing at -27.0 ps; its detailed routing was stopped in its second iteration. Run r26
-(``runs/r26_routed_clock_ceiling.rst``) routed that global route to 0
-violations; extracted, its ``clk_core`` tree read 297.2 to 351.9 ps from
-the pin, nine registers over the ceiling, and the ECO stage's new clock
-step moved them to earlier leaves. r26 was stopped in the ECO stage, so no
-routed block of the present tree has been through sign-off.
+Run r26 (``runs/r26_routed_clock_ceiling.rst``) is the layout of release
+1.3: r24's synthesis and placement from an empty build folder, with the
+scan stitch that keeps a synchroniser's first stage off the end of every
+clock domain's part (``runs/r24_from_empty.rst``); r25's tree step, which
+gives back clock skew after its repair, and global route at -27.0 ps
+(``runs/r25_tree_undelay.rst``); then detailed routing to 0 violations, the
+ECO stage, whose clock step moved 48 late ``clk_core`` registers to earlier
+leaves (nine had stood over the 350 ps ceiling, up to 351.9 ps), the final
+stage, the views and sign-off. Sign-off said SIGNOFF PASS: setup +8.4 ps at
+SS, hold +6.2 ps at FF, clock-pin slew 52.6 ps, 1.36% drop, 157.5 mW,
+``crossings`` 5 of 5, and its record renewed. The layout was built over
+several starts of ``make signoff RENEW=1`` in one build folder; the command
+has not run from an empty folder in one piece. Run r23, the layout before
+it, failed ``crossings`` and ``record``.
 
 Changes of the flow in release 1.3:
 
@@ -55,8 +52,7 @@ Changes of the flow in release 1.3:
   every kept wire that meets a pin off its access points; a last step swaps
   threshold flavours where the new wires leave setup or hold missed.
 - The scan stitch keeps a synchroniser's first stage off the end of every
-  clock domain's part of a chain (sign-off's ``crossings`` passed on a
-  placement with it; no routed block has it yet).
+  clock domain's part of a chain (sign-off's ``crossings`` passed on r26).
 - After its timing repair, the tree step takes an early-leaf delay off a
   leaf that launches a failing path, or puts one on the leaf that captures
   it, within the 80 ps spread and under the latest ``clk_core`` sink, and

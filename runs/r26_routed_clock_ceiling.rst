@@ -217,6 +217,28 @@ Figures from its report:
     mutants      29 of 30, 18 of 20 in control; coverage 98.6% of lines, 96.4% of branches; bench 17 of 17
     size         162,949 cells after synthesis, 148,431 logic cells, 15,324 registers; 56.6% utilisation
 
+Own reports
+-----------
+
+``make reports`` ran after sign-off inside the make. The hold ledger, cell
+mix, power split, scan shift and four-state run were also run by hand on
+the same final database, SPEF and activity into a side folder while the
+make's clock reports ran, so that their figures were read earlier; the
+hold ledger and cell mix of both runs were compared and are the same.
+
+::
+
+    clock_report  PASS at SS, TT and FF in func and shift; spread at SS: clk_core 52.5 ps, clk_cfg 13.5 ps,
+                  adc_dclk 19.6 ps, scan_clk 52.5 ps (46.7 at TT, 46.0 at FF); clk_cfg match 12.4 ps
+    multicycle    status snapshot hold +95.5 ps at SS, +64.0 ps at TT, +46.9 ps at FF; setup +1,548.2 ps at SS
+    hold_ledger   6,520 hold cells, 476.4 um2, 2.14% of 22,310.1 um2 (scan shift 4,176, SRAM pins 911,
+                  one domain 897, clk_cfg crossing 335, register ports 103, ADC bus 81, adc_dclk crossing 13,
+                  stream ready 4)
+    cell_mix      SLVT 8.17% of cells, 7.65% of area
+    power_split   157.5 mW at TT: macros 94.4, combinational 30.5, sequential 19.6, clock 13.0
+    scan_shift    16 of 16 chains shift on the final netlist
+    four_state    13 of 13 checks (the status snapshot's phase assertion fired once)
+
 .. image:: r26_routed.png
 
 The picture shows M4 to M7 of the final GDS (``scripts/gds_picture.py``),

@@ -11,14 +11,15 @@ is one flat level, `rxfe`, implemented in ASAP7 for 1.0 GHz at the SS corner
 (0.63 V, 100 C), with 19 SRAM macros and four clocks in two modes (`func`,
 `shift`).
 
-![Routed layout of run r23, M4 to M7, with the ECO's six SRAM clock delay buffers in red](runs/r23_routed.png)
+![Routed layout of run r26, M4 to M7](runs/r26_routed.png)
 
-**Status: the present tree is not signed off.** Release 1.2 (commit
-9eb8221, run r19) is the last release that `signoff run --release` passed.
-The targets table below gives the present tree's layout, run r23, where it
-was measured, and names the run in each row. The present tree changes the
-RTL for four defects of release 1.2, each shown by a testbench run that
-fails on release 1.2's RTL and passes now:
+**Status: the present tree's layout, run r26, is signed off** (SIGNOFF PASS,
+28 checks, `runs/r26_routed_clock_ceiling.rst`); no release has been cut
+from it, and `signoff run --release` has not been run on it. Release 1.2
+(commit 9eb8221, run r19) is the last release that `signoff run --release`
+passed. The targets table below gives r26's figures. The present tree
+changes the RTL for four defects of release 1.2, each shown by a testbench
+run that fails on release 1.2's RTL and passes now:
 
 - The timing loop's integrator rounds its step to nearest and stays within
   the range that keeps the step between 1.25 and 1.75, so the loop locks on
@@ -42,37 +43,27 @@ fails on release 1.2's RTL and passes now:
 The own clock report now judges the `clk_core` window from an ideal edge at
 the clock pin, as the integration notes define insertion. On that basis
 release 1.2 misses the window's floor: its timing models give 237.7 to
-305.5 ps at SS (registers 244.9 to 298.2 ps), up to 12 ps under 250 ps
-(`signoff/pending`, row `clock_window`). The earlier report's 290.5 to
-347.9 ps counted the ports' driving cell and the 5% late derate.
+305.5 ps at SS (registers 244.9 to 298.2 ps), up to 12 ps under 250 ps,
+while the present tree's layout r26 meets it. The earlier report's 290.5
+to 347.9 ps counted the ports' driving cell and the 5% late derate.
 
-The last layout that sign-off judged is run r23
-(`runs/r23_release_1_3.rst`): SIGNOFF FAIL with 28 checks passed.
-`crossings` failed because chain 1's `adc_dclk` part ended on a
-synchroniser's first stage ahead of a lockup latch, and `record` because
-`runs/signoff.csv` holds release 1.1's figures, which the RTL change moves
-by more than 2%. Every other check passed on r23, and so did every own
-report, the four-state run once its script compiled the present RTL; the
-targets table gives its figures. Since r23, the scan stitch keeps a
-first stage off the end of every clock domain's part (sign-off's
-`crossings` passed on a placement of it), and the tree step gives back
-clock skew that leaves a path failing after its repair (run r24, from an
-empty build folder, was stopped in global routing at -47.2 ps without it,
-`runs/r24_from_empty.rst`). Run r25 (`runs/r25_tree_undelay.rst`) took r24's placement through the new tree, which left no failing setup endpoint on the estimates after its second repair, and through global routing (-27.0 ps, no overflow; r23: -29.4 ps). Its detailed routing was stopped in its second iteration. Run r26
-(`runs/r26_routed_clock_ceiling.rst`) routed r25's global route in the same
-build folder to 0 violations (3:48:01). Extracted, the routed block read
-setup -7.0 ps and hold +4.7 ps in flow mode with 38 pins over a slew or
-capacitance limit, and the clock report read `clk_core` at 297.2 to
-351.9 ps from the pin: nine registers over the ceiling, by up to 1.9 ps.
-The ECO stage now runs the clock report on the routed block and moves
-`clk_core` registers over 346 ps to earlier leaves of their clock source
-(`flow/eco_clock.tcl`); on r26 it moved all nine and 39 more. r26 was
-stopped in the ECO stage, so no routed block of the present tree has
-been through the ECO, the final stage and sign-off; those are the next
-steps. The open items are in `signoff/pending`:
-the scan chain (`scan_chain_crossing`), the record (`signoff_record`), the
-present tree's sign-off (`signoff_command`), the `clk_core` window
-(`clock_window`) and the router's memory (`route_memory`).
+Run r26 is the present tree's layout. It was built in pieces in one build
+folder: run r24 ran `make signoff RENEW=1` from an empty folder through
+synthesis, placement (with the scan stitch that keeps a synchroniser's
+first stage off the end of every clock domain's part) and the tree, and was
+stopped in global routing (`runs/r24_from_empty.rst`); run r25 took its
+placement through the tree step that gives back clock skew after its
+repair, and global routing (-27.0 ps, `runs/r25_tree_undelay.rst`); r26
+routed that to 0 violations (3:48:01), and its ECO stage measured the
+routed block's `clk_core` tree at up to 351.9 ps from the pin (nine
+registers over the ceiling), moved 48 late registers to earlier leaves of
+their clock source (`flow/eco_clock.tcl`), repaired, and rerouted 655 nets
+to 0 violations. After the ECO, the clock report reads `clk_core` at 297.4
+to 347.4 ps from the pin, and sign-off passed every check that applies:
+setup +8.4 ps at SS, hold +6.2 ps at FF, `crossings` 5 of 5, and the record
+renewed in `runs/signoff.csv`. `make signoff` has not been run from an
+empty folder in one piece (`signoff/pending`, row `signoff_command`), and
+the router's memory (`route_memory`) stays open.
 
 ## RTL
 
@@ -86,10 +77,9 @@ flops and taps at 54% and 1.61:1, is a 293.922 x 184.680 um die with a
 289.602 x 180.360 um core (run r08). The present RTL fills 55.3% of it at
 the floorplan (r22).
 
-Each row of the targets below names its run: r23 for the present tree's
-layout, r19 (release 1.2, the loss-counter ECO on release 1.1's database
-r18) where r23 was not measured. Coverage and mutants run in CI on every
-landing.
+Each row of the targets below names its run: r26 for the present tree's
+layout, with the earlier runs whose stages it shares. Coverage and mutants
+run in CI on every landing.
 
 ## Targets and results
 
@@ -97,29 +87,29 @@ Each figure names the run that produced it. Runs are recorded in `runs/`, whose 
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput | at least 0.600 symbols per `clk_core` cycle | 0.600 | sign-off `bench` (`workload` run) on r23 | met |
-| Testbench | every run passes on the RTL | 11 runs, 17 of 17 items, on the present RTL, among them `timing_lock`, `drain` and `commit_pause`, which fail on release 1.2's RTL, and `timing_clamp`, which holds the timing loop's integrator on each limit | sign-off `bench` on r23 | met |
-| Coverage | 90% of lines and branches | 98.6% of lines, 96.4% of branches | sign-off `coverage` on r23 | met |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 (96.7%), 18 of 20 in control logic (90%), the survivors listed below | sign-off `mutants` on r23 | met |
-| Size | bar: 300,000 cells | 162,927 cells, 148,431 logic cells, 15,324 flops; sign-off `size`: 148,431 of the 300,000 cells planned | r22 synthesis (second form, 3c4d8c0 RTL), which r23 shares; sign-off `size` on r23 | met |
-| Setup at SS, placed | worst slack no worse than -50 ps | -0.08 ps after the placement repair; -12.1 ps after the tree; -29.4 ps at global route | r22's placement; r23's tree and global route | met placed |
-| Setup, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes, worst +8.1 ps at SS in func (+265.3 ps at TT, +348.0 ps at FF) | r23, sign-off on its final database (not signed off: `crossings` and `record` failed), `slack` 36 of 36 items | met |
-| Hold, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes; worst +5.9 ps at FF in func and in shift, +32.6 ps at SS in func | r23, sign-off on its final database (not signed off: `crossings` and `record` failed), `slack` | met |
-| `clk_core` insertion | 250 to 350 ps at every sink, SRAM clock pins included, from an ideal edge at the clock pin | 296.2 to 348.1 ps at SS (SRAM clock pins 305.4 to 323.0 ps); 336.5 to 391.0 ps as constrained, with the 5% late derate and the ports' BUFx4 driving cell. Release 1.2: 237.7 to 305.5 ps on r18's timing models | r23's final database and SPEF, `scripts/clock_report.tcl` in `make reports`; r18's Liberty models | met on r23, which is not signed off; missed on release 1.2 and on the present tree's routed block r26 before its ECO stage (297.2 to 351.9 ps, 9 registers over the ceiling, `runs/r26_routed_clock_ceiling.rst`), whose clock step moved them but whose ECO was not finished (`signoff/pending`, `clock_window`) |
-| Skew | 80 ps within each domain; `clk_cfg` mean within 15 ps of `clk_core`'s | `clk_core` 54.5 ps, `clk_cfg` 16.8 ps, `adc_dclk` 23.4 ps at SS; `clk_cfg` mean 12.4 ps from `clk_core`'s; `scan_clk` in shift 54.5 ps (44.6 at TT, 43.2 at FF) | r23, `scripts/clock_report.tcl` in `make reports` | met |
-| Clock-pin slew | 60 ps at TT | 54.9 ps, 0 of 15,326 pins over | r23, sign-off on its final database (not signed off: `crossings` and `record` failed), `clocks` | met |
-| Hold buffers | under 10% of standard-cell area | 6,321 cells, 2.07% of the 22,281.6 um2 of standard cells, the area that sign-off reports, which leaves out macros, well taps, fillers and decaps; by origin: scan shift 4,193, SRAM pins 879, one domain 709, `clk_cfg` crossing 267, register ports 131, ADC bus 95, other 26, `adc_dclk` crossing 18, `m_axis_tready` 3 | r23, `scripts/hold_ledger.tcl` in `make reports` | met |
-| SLVT share | at most 35% of cells | 8.12% of cells (7.62% of area) | r23, `scripts/cell_mix.tcl` in `make reports` | met |
-| Utilization | 54% at global placement, 1.6:1 outline, 52 to 56% of the frozen outline at synthesis | 55.4% at the floorplan (r22); 56.5% placed and routed on r23 as sign-off counts it; core 289.6 x 180.4 um (1.61:1); `scripts/check_floorplan.tcl` passed on r22's placement | r22's floorplan and placement, which r23 shares; sign-off `placement` on r23 | met |
-| Multicycle hold | a hold check beside each multicycle exception | the status snapshot's setup 2 / hold 1 pair: hold +92.3 ps at SS, +62.6 ps at TT, +45.8 ps at FF; setup +1,564.8 ps at SS; the snapshot's own assertion checks that it changes only at coincident edges | r23, `scripts/multicycle_hold.tcl` in `make reports` | met |
-| Routing | no overflow, no marker | global route 18.33% of resources, no overflow; detailed route 0 violations in seven iterations; the ECO's 483 nets (408 changed, 75 kept wires off their access points) rerouted to 0 in seven; sign-off `routing` 6 of 6 items, 0 opens of 165,835 nets | r23 and r23, sign-off on its final database (not signed off: `crossings` and `record` failed) | met |
-| Data slew and load | 0.32 ns slew at every corner, the Liberty load limits | 0 pins over; worst slew 0.256 ns at FF (`_250285_/A1`), 0.253 ns at SS | r23, sign-off on its final database (not signed off: `crossings` and `record` failed), `electrical` | met |
-| Static IR drop | 3% per rail | 1.36% on VDD, 0.99% on VSS | r23, sign-off on its final database (not signed off: `crossings` and `record` failed), `ir` | met |
-| DRC | no class beyond a stock block's | passed (3 of 3 items, 258 rules run) | r23, sign-off on its final database (not signed off: `crossings` and `record` failed), `drc` | met |
-| LVS | every pin on its net | passed (7 of 7 items) | r23, sign-off on its final database (not signed off: `crossings` and `record` failed), `lvs` | met |
-| Power | reported | 157.7 mW on the workload at TT (sign-off); the own split reads 157.7 mW: macros 94.4, combinational 30.4, sequential 19.6, clock 13.3, with 2.7 mW of leakage across the groups | r23, sign-off on its final database (not signed off: `crossings` and `record` failed), `power`; `scripts/power_split.tcl` in `make reports` | met |
-| Scan | every chain shifts | 16 of 16 chains on the final netlist (957 or 958 flops each); sign-off `crossings` failed on chain 1, whose `adc_dclk` part ends on a synchroniser's first stage | r23, `scripts/scan_shift_sim.sh` in `make reports`; r23, sign-off on its final database (not signed off: `crossings` and `record` failed) | shifts; crossing missed (`signoff/pending`) |
-| Reset | no unknown control output after reset | 13 of 13 checks on the present RTL, run alone after `make reports` failed to compile it (see the r23 record) | r23, `scripts/four_state_sim.sh` | met |
+| Throughput | at least 0.600 symbols per `clk_core` cycle | 0.600 | sign-off `bench` (`workload` run) on r26 | met |
+| Testbench | every run passes on the RTL | 11 runs, 17 of 17 items, on the present RTL, among them `timing_lock`, `drain` and `commit_pause`, which fail on release 1.2's RTL, and `timing_clamp`, which holds the timing loop's integrator on each limit | sign-off `bench` on r26 | met |
+| Coverage | 90% of lines and branches | 98.6% of lines, 96.4% of branches | sign-off `coverage` on r26 | met |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 (96.7%), 18 of 20 in control logic (90%), the survivors listed below | sign-off `mutants` on r26 | met |
+| Size | bar: 300,000 cells | 162,949 cells, 148,431 logic cells, 15,324 flops; sign-off `size`: 148,431 of the 300,000 cells planned | sign-off `size` on r26 (r24's synthesis, from an empty build folder) | met |
+| Setup at SS, placed | worst slack no worse than -50 ps | -0.08 ps after the placement repair; no failing endpoint on the estimates after the tree step's second repair; -27.0 ps at global route | r24's placement; r25's tree and global route | met placed |
+| Setup, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes, worst +8.4 ps at SS in func (+254.7 ps at TT, +344.4 ps at FF) | r26, sign-off on its final database (SIGNOFF PASS), `slack` 36 of 36 items | met |
+| Hold, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes; worst +6.2 ps at FF in shift, +6.3 ps at FF in func, +28.3 ps at SS in func | r26, sign-off on its final database (SIGNOFF PASS), `slack` | met |
+| `clk_core` insertion | 250 to 350 ps at every sink, SRAM clock pins included, from an ideal edge at the clock pin | 297.4 to 347.4 ps at SS (SRAM clock pins 309.3 to 342.6 ps); 338.9 to 391.4 ps as constrained, with the 5% late derate and the ports' BUFx4 driving cell; routed before the ECO stage's clock step, 297.2 to 351.9 ps (nine registers over). Release 1.2: 237.7 to 305.5 ps on r18's timing models | r26's final database and SPEF, `scripts/clock_report.tcl` in `make reports`; r18's Liberty models | met on r26; missed on release 1.2 |
+| Skew | 80 ps within each domain; `clk_cfg` mean within 15 ps of `clk_core`'s | `clk_core` 52.5 ps, `clk_cfg` 13.5 ps, `adc_dclk` 19.6 ps at SS; `clk_cfg` mean 12.4 ps from `clk_core`'s; `scan_clk` in shift 52.5 ps (46.7 at TT, 46.0 at FF) | r26, `scripts/clock_report.tcl` in `make reports` | met |
+| Clock-pin slew | 60 ps at TT | 52.6 ps, 0 of 15,326 pins over | r26, sign-off on its final database (SIGNOFF PASS), `clocks` | met |
+| Hold buffers | under 10% of standard-cell area | 6,520 cells, 2.14% of the 22,310.1 um2 of standard cells, the area that sign-off reports, which leaves out macros, well taps, fillers and decaps; by origin: scan shift 4,176, SRAM pins 911, one domain 897, `clk_cfg` crossing 335, register ports 103, ADC bus 81, `adc_dclk` crossing 13, `m_axis_tready` 4, other 0 | r26, `scripts/hold_ledger.tcl` | met |
+| SLVT share | at most 35% of cells | 8.17% of cells (7.65% of area) | r26, `scripts/cell_mix.tcl` | met |
+| Utilization | 54% at global placement, 1.6:1 outline, 52 to 56% of the frozen outline at synthesis | 55.4% at the floorplan (r22; r24's synthesis has the same 162,927 cells); 56.6% placed and routed on r26 as sign-off counts it; core 289.6 x 180.4 um (1.61:1) | r22's floorplan; sign-off `placement` on r26 | met |
+| Multicycle hold | a hold check beside each multicycle exception | the status snapshot's setup 2 / hold 1 pair: hold +95.5 ps at SS, +64.0 ps at TT, +46.9 ps at FF; setup +1,548.2 ps at SS; the snapshot's own assertion checks that it changes only at coincident edges | r26, `scripts/multicycle_hold.tcl` in `make reports` | met |
+| Routing | no overflow, no marker | global route 18.33% of resources, no overflow (r25); detailed route 0 violations in seven iterations; the ECO's 655 nets (569 changed, 86 kept wires off their access points) rerouted to 0 in four; sign-off `routing` 6 of 6 items, 0 opens of 166,155 nets | r25 (global route); r26 (detailed route, ECO, sign-off on its final database: SIGNOFF PASS) | met |
+| Data slew and load | 0.32 ns slew at every corner, the Liberty load limits | 0 pins over; worst slew 0.260 ns at SS (`place17199/A`), 0.257 ns at FF | r26, sign-off on its final database (SIGNOFF PASS), `electrical` | met |
+| Static IR drop | 3% per rail | 1.36% on VDD, 0.99% on VSS | r26, sign-off on its final database (SIGNOFF PASS), `ir` | met |
+| DRC | no class beyond a stock block's | passed (3 of 3 items; the deck ran on 114 of the die's 570 windows) | r26, sign-off on its final database (SIGNOFF PASS), `drc` | met |
+| LVS | every pin on its net | passed (7 of 7 items) | r26, sign-off on its final database (SIGNOFF PASS), `lvs` | met |
+| Power | reported | 157.5 mW on the workload at TT (sign-off); the own split reads 157.5 mW: macros 94.4, combinational 30.5, sequential 19.6, clock 13.0, with 2.7 mW of leakage across the groups | r26, sign-off on its final database (SIGNOFF PASS), `power`; `scripts/power_split.tcl` | met |
+| Scan | every chain shifts | 16 of 16 chains on the final netlist (957 or 958 flops each); sign-off `crossings` 5 of 5 items | r26, `scripts/scan_shift_sim.sh`; r26, sign-off on its final database (SIGNOFF PASS) | met |
+| Reset | no unknown control output after reset | 13 of 13 checks on the present RTL (the status snapshot's phase assertion fired once, as listed below) | the present RTL, `scripts/four_state_sim.sh` in r26's `make reports` | met |
 
 ## Repository
 
@@ -269,16 +259,18 @@ are not closed:
   (237.7 ps at SS on r18's timing models, registers from 244.9 ps). The
   earlier clock report counted the ports' `BUFx4_ASAP7_75t_R` driving cell
   and the 5% late derate into each sink and read 290.5 to 347.9 ps, which
-  hid the miss. The present tree's layout r23 meets the window (296.2 to
-  348.1 ps at SS from the pin), with 1.9 ps to spare at the ceiling, but is
-  not signed off. The present tree's routed block r26 passes the ceiling
-  at nine registers (up to 351.9 ps); the ECO stage's clock step moves such
-  registers to earlier leaves of their own clock source within 30 um, but
-  it cannot move a clock gate, an SRAM pin or a register whose whole gated
-  branch is late, and r26 kept 36 registers at 346.1 to 349.9 ps whose
-  nearest early leaf lay 30 to 92 um away. `CTS_GATE_CLONES` in `flow/config.mk` still splits the
-  matched filter's and frame sync's `u_clock_gate`, which since the
-  back-half change clock only those units' first stages.
+  hid the miss. The present tree's layout r26 meets the window (297.4 to
+  347.4 ps at SS from the pin) with 2.6 ps to spare at the ceiling, and
+  only because the ECO stage's clock step moved 48 registers off late
+  leaves: routed, before the ECO, nine registers stood over it (up to
+  351.9 ps). The step moves a register only to an earlier leaf of its own
+  clock source within 30 um; it cannot move a clock gate, an SRAM pin or a
+  register whose whole gated branch is late, and r26 kept 36 registers
+  that read 346.1 to 349.9 ps before the ECO, whose nearest early leaf lay
+  30 to 92 um away. The tree step itself still builds a tree whose latest
+  sinks land near the ceiling. `CTS_GATE_CLONES` in `flow/config.mk` still
+  splits the matched filter's and frame sync's `u_clock_gate`, which since
+  the back-half change clock only those units' first stages.
 - Margins on release 1.2 (r19) are narrow. Setup is +0.04 ps at SS in func, on a
   matched-filter multiplier path whose launching register lies among the
   ECO's new cells (r18: +5.6 ps on the same path). Every stage of that path
@@ -296,19 +288,16 @@ are not closed:
   is aimed at the pins that it connects. Four repair buffers and two branch
   taps mend the slews that this gives on the estimates.
 - `make signoff` has not been run from an empty build folder in one piece
-  on the present tree. Run r24 started it at cb1fae3 and was stopped in
-  global routing at -47.2 ps, where a path failed on two early-leaf delays
-  of its launching leaf (`runs/r24_from_empty.rst`); it took 1:18:18 to
-  the end of the tree. Run r23 ran its stages one by one from r22's
-  placement, with the ECO stage's last step run by hand, and sign-off on it
-  failed `crossings` (`signoff/pending`, row `scan_chain_crossing`): the
-  scan stitch kept a synchroniser's first stage off a chain's end but not
-  off the end of a clock domain's part ahead of a lockup latch. The stitch
-  now covers both; sign-off's `crossings` passed on a placement of cb1fae3
-  (the CI run's, see r24's record), and
-  no routed block has it yet. With the ECO stage's reroute (1:10 in r23),
-  the whole command from an empty folder is estimated at about 6 hours
-  from r23's and r24's stage times; it has not been timed.
+  on the present tree (`signoff/pending`, row `signoff_command`). Its
+  signed-off layout r26 was built in one build folder over several starts
+  of `make signoff RENEW=1`, each resuming from the stamps of the stages
+  before it: r24 from empty to global routing (stopped there, with an
+  older tree step), r25 from r24's placement through the new tree step and
+  global routing, and r26 through detailed routing, the ECO stage, the
+  final stage, views, sign-off and the own reports. From those runs' stage
+  times the whole command would take about 11 hours on this machine
+  (detailed routing 3:48 and the ECO stage 3:12 of it); it has not been
+  timed in one piece.
 - The ECO's last step gives every port net its port's name (r14: 9 nets),
   a safety net for databases placed before the placement hook's fix of the
   scan output buffering. r14's full sign-off ran on a database that went
