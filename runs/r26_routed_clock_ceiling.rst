@@ -220,11 +220,14 @@ Figures from its report:
 Own reports
 -----------
 
-``make reports`` ran after sign-off inside the make. The hold ledger, cell
+``make reports`` ran after sign-off inside the make (43 minutes, to 23:15
+UTC; every script's verdict passed, and the make ended with its verdict
+passed). The hold ledger, cell
 mix, power split, scan shift and four-state run were also run by hand on
 the same final database, SPEF and activity into a side folder while the
 make's clock reports ran, so that their figures were read earlier; the
-hold ledger and cell mix of both runs were compared and are the same.
+hold ledger, cell mix and power split of both runs were compared and are
+the same.
 
 ::
 

@@ -100,7 +100,7 @@ Each figure names the run that produced it. Runs are recorded in `runs/`, whose 
 | Clock-pin slew | 60 ps at TT | 52.6 ps, 0 of 15,326 pins over | r26, sign-off on its final database (SIGNOFF PASS), `clocks` | met |
 | Hold buffers | under 10% of standard-cell area | 6,520 cells, 2.14% of the 22,310.1 um2 of standard cells, the area that sign-off reports, which leaves out macros, well taps, fillers and decaps; by origin: scan shift 4,176, SRAM pins 911, one domain 897, `clk_cfg` crossing 335, register ports 103, ADC bus 81, `adc_dclk` crossing 13, `m_axis_tready` 4, other 0 | r26, `scripts/hold_ledger.tcl` | met |
 | SLVT share | at most 35% of cells | 8.17% of cells (7.65% of area) | r26, `scripts/cell_mix.tcl` | met |
-| Utilization | 54% at global placement, 1.6:1 outline, 52 to 56% of the frozen outline at synthesis | 55.4% at the floorplan (r22; r24's synthesis has the same 162,927 cells); 56.6% placed and routed on r26 as sign-off counts it; core 289.6 x 180.4 um (1.61:1) | r22's floorplan; sign-off `placement` on r26 | met |
+| Utilization | 54% at global placement, 1.6:1 outline, 52 to 56% of the frozen outline at synthesis | 55.4% at the floorplan (r22; r24's synthesis has the same 162,927 cells); 56.6% placed and routed on r26 as sign-off counts it; core 289.6 x 180.4 um (1.61:1); `scripts/check_floorplan.tcl` passed on r24's placement (0 failed) | r22's floorplan; r24's placement in r26's `make reports`; sign-off `placement` on r26 | met |
 | Multicycle hold | a hold check beside each multicycle exception | the status snapshot's setup 2 / hold 1 pair: hold +95.5 ps at SS, +64.0 ps at TT, +46.9 ps at FF; setup +1,548.2 ps at SS; the snapshot's own assertion checks that it changes only at coincident edges | r26, `scripts/multicycle_hold.tcl` in `make reports` | met |
 | Routing | no overflow, no marker | global route 18.33% of resources, no overflow (r25); detailed route 0 violations in seven iterations; the ECO's 655 nets (569 changed, 86 kept wires off their access points) rerouted to 0 in four; sign-off `routing` 6 of 6 items, 0 opens of 166,155 nets | r25 (global route); r26 (detailed route, ECO, sign-off on its final database: SIGNOFF PASS) | met |
 | Data slew and load | 0.32 ns slew at every corner, the Liberty load limits | 0 pins over; worst slew 0.260 ns at SS (`place17199/A`), 0.257 ns at FF | r26, sign-off on its final database (SIGNOFF PASS), `electrical` | met |
