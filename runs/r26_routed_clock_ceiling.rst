@@ -199,13 +199,23 @@ build/signoff/rxfe`` then took 65 minutes (21:28 to 22:34 UTC):
 ``lock`` had nothing to compare in the clone, which lies outside the
 project's own folder; ``record`` wrote its 16 figures to
 ``runs/signoff.csv`` (committed with this record) and compared none.
-Figures from its report:
+The worst setup and hold items, as its report (``report.json``) gives them:
+
+::
+
+    setup/func/SS 0.008363 ns (at least 0), u_timing_recovery/u_matched_filter/g_output[2].g_tap[7].u_multiplier/sum_row[5]_reg/QN
+        to u_timing_recovery/u_matched_filter/g_output[2].g_tap[7].product[31]_reg/D
+    hold/shift/FF 0.00623 ns (at least 0), s_axil_wdata[0] to u_regfile/write_data[0]_reg/D
+    hold/func/SS 0.028262 ns (at least 0), u_timing_recovery/g_farrow[0].u_farrow/valid[3]_reg/QN
+        to u_timing_recovery/g_farrow[1].u_farrow/g_component[1].u_multiplier_3/carry_row[23]_reg/SI
+
+Other figures from the same report, summarised here (not the tool's lines):
 
 ::
 
     slack        setup +8.4 ps at SS in func (+254.7 ps at TT, +344.4 ps at FF);
                  hold +6.2 ps at FF in shift, +6.3 ps at FF in func, +28.3 ps at SS in func
-    crossings    5 of 5 items (the chain part that failed r23 no longer ends on a first stage)
+    crossings    5 of 5 items (the synchroniser item that failed on r23 passed)
     clocks       clock-pin slew 52.6 ps at TT (u_config_shadow/cfg_mf_coef[15]_reg/CLK), 0 of 15,326 over 60;
                  port skew clk_core 25.0 ps at SS (limit 50)
     electrical   0 pins over; worst data slew 0.2595 ns at SS (place17199/A), 0.2572 ns at FF
