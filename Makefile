@@ -272,11 +272,11 @@ side_step = start=$$(date +%s); echo "$(1): $(2) started"; \
 SIGNOFF_VIEWS = $(if $(filter 1,$(RENEW)),$(MAKE) --no-print-directory views-commit,$(WRITE_VIEWS))
 SIGNOFF_RECORD = $(if $(filter 1,$(RENEW)),--record)
 signoff: final
-	@mkdir -p build/signoff; rm -f build/signoff/signoff.log; start=$$(date +%s); status=0; \
+	@mkdir -p build/signoff; rm -f build/signoff/signoff.log; total_start=$$(date +%s); status=0; \
 	$(call side_step,signoff,views,$(SIGNOFF_VIEWS)); \
 	$(call side_step,signoff,sign-off,signoff run signoff/rxfe.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out build/signoff/rxfe); \
 	$(call side_step,signoff,own reports,$(MAKE) --no-print-directory reports); \
-	echo "signoff: $$([ $$status -eq 0 ] && echo passed || echo 'did not pass') in $$(( ($$(date +%s) - start) / 60 )) min"; \
+	echo "signoff: $$([ $$status -eq 0 ] && echo passed || echo 'did not pass') in $$(( ($$(date +%s) - total_start) / 60 )) min"; \
 	exit $$status
 
 # Own reports
