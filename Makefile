@@ -32,7 +32,8 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth.hash $(wildcard flow/floorplan*.tcl flow/macr
 	flow/pin_placement*.tcl flow/pdn*.tcl flow/scan_insert*.tcl flow/cts_wire_rc.tcl)
 PLACE_INPUTS = $(STAMPS)/floorplan.hash $(wildcard flow/placement*.tcl flow/scan_stitch*.tcl)
 CTS_INPUTS = $(STAMPS)/place.hash $(wildcard flow/cts*.tcl flow/scan_reorder*.tcl)
-ROUTE_INPUTS = $(STAMPS)/cts.hash $(wildcard flow/route*.tcl)
+GRT_INPUTS = $(STAMPS)/cts.hash $(wildcard flow/route_pre*.tcl)
+ROUTE_INPUTS = $(STAMPS)/grt.hash $(wildcard flow/route_detail*.tcl flow/route_steps*.tcl)
 ECO_INPUTS = $(STAMPS)/route.hash $(wildcard flow/eco*.tcl) scripts/clock_report.tcl
 FINAL_INPUTS = $(STAMPS)/eco.hash
 
@@ -51,14 +52,16 @@ define stamp
 endef
 
 $(STAMPS)/synth.hash: FORCE
-	$(call stamp,$(SYNTH_INPUTS),Floorplan|Placement|Corners|Clock tree|Routing)
+	$(call stamp,$(SYNTH_INPUTS),Floorplan|Placement|Corners|Clock tree|Routing|Detailed routing)
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
-	$(call stamp,$(FLOORPLAN_INPUTS),Clock tree|Routing)
+	$(call stamp,$(FLOORPLAN_INPUTS),Clock tree|Routing|Detailed routing)
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
-	$(call stamp,$(PLACE_INPUTS),Clock tree|Routing)
+	$(call stamp,$(PLACE_INPUTS),Clock tree|Routing|Detailed routing)
 $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
-	$(call stamp,$(CTS_INPUTS),Routing)
-$(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
+	$(call stamp,$(CTS_INPUTS),Routing|Detailed routing)
+$(STAMPS)/grt.hash: $(STAMPS)/cts.hash FORCE
+	$(call stamp,$(GRT_INPUTS),Detailed routing)
+$(STAMPS)/route.hash: $(STAMPS)/grt.hash FORCE
 	$(call stamp,$(ROUTE_INPUTS),-)
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
 	$(call stamp,$(ECO_INPUTS),-)
@@ -88,20 +91,20 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash | $(RESULTS)/3_place.odb
 # Global route is a target of its own, so that overflow and slack can be read before the
 # detailed router starts.
 grt: $(RESULTS)/5_1_grt.odb
-$(RESULTS)/5_1_grt.odb: $(STAMPS)/route.hash | $(RESULTS)/4_cts.odb
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.hash | $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 
 # Detailed routing runs on ROUTE_CORES threads, pinned at 8 so that a rerun repeats. Its memory
-# follows the die's area, not the thread count: r14 on 6 threads took 2:42 with a peak of 48.95 GB
-# and r15 on 8 took 2:00 with 48.9 GB, both with a swap file (see the README).
+# follows the regions that the router holds at once, not the thread count: it routes in steps
+# (flow/route_steps.tcl) whose passes over every region use regions of ROUTE_ALL_SIZE gcells.
 ROUTE_CORES ?= 8
 
 # Memory guard
 # Routing stops before the router starts when memory and swap together are under the router's
-# peak and a headroom, since the kernel would otherwise end it about an hour in. The peak is that
-# of runs r15 and r18, in the kB of /proc/meminfo over 10^6. The headroom is for the system and
-# the page cache: r12 was ended at 49.0 GB on a machine of 49.5 GB without swap.
-ROUTE_PEAK_GB := 48.9
+# peak and a headroom, since the kernel would otherwise end it part of the way in. The peak is
+# that of run r27's detailed route in steps, in the kB of /proc/meminfo over 10^6. The headroom
+# is for the system and the page cache.
+ROUTE_PEAK_GB := 28.3
 ROUTE_HEADROOM_GB := 4
 MEMINFO ?= /proc/meminfo
 ROUTE_MEMORY_CHECK = test -r $(MEMINFO) || { echo "Routing stopped: $(MEMINFO) cannot be read"; exit 1; }; \
@@ -121,7 +124,7 @@ route-memory:
 	@$(ROUTE_MEMORY_CHECK)
 
 route: $(RESULTS)/5_3_fillcell.odb
-$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.hash | $(RESULTS)/5_1_grt.odb
 	@$(ROUTE_MEMORY_CHECK)
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	$(ORFS) do-5_3_fillcell do-5_route.sdc
@@ -147,6 +150,7 @@ ECO_LATE_COUNT = awk -F, -v ceiling=$(ECO_CLOCK_CEILING) -v header='$(ECO_CLOCK_
 	END { if (bad || registers == 0) exit 1; print late + 0 }' $(ECO_CLOCK)/clock_ss_func.csv
 eco: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.hash | $(RESULTS)/5_3_fillcell.odb
+	@$(ROUTE_MEMORY_CHECK)
 	rm -rf $@ $(RESULTS)/5_4_eco_*
 	$(call ECO_RUN,extract)
 	@$(call ECO_CHECK,extract,the routed block needs)

@@ -112,5 +112,12 @@ export MIN_CLK_ROUTING_LAYER = M5
 $(call hook,PRE_GLOBAL_ROUTE_TCL,route_pre.tcl)
 export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Detailed routing
+# The router runs in steps (flow/route_detail.tcl, flow/route_steps.tcl): its passes that route
+# every region use regions of ROUTE_ALL_SIZE gcells instead of its own 7, so that its memory
+# stays within the machine's. The ECO stage's route runs the same steps.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 64
+export ROUTE_ALL_SIZE = 14
+$(call hook,PRE_DETAIL_ROUTE_TCL,route_detail.tcl)

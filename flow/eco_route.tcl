@@ -15,6 +15,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] route_steps.tcl]
 set repaired $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 read_db $repaired
 set_thread_count $::env(NUM_CORES)
@@ -188,12 +189,14 @@ if { [llength $unguided] > 0 } {
 }
 puts "ECO: cleared $cleared kept wires; [expr { [llength $held] / 2 }] nets routed globally"
 
-# Route in detail, then repair antennas as the flow's routing stage does
+# Route in detail, then repair antennas as the flow's routing stage does, each route in steps
+# as in the routing stage (flow/route_steps.tcl): the block holds its wires, so the router's
+# first passes are incremental but still visit every region of the die
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$route_args
+route_in_steps {*}$route_args
 set rounds [expr { [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] ? \
   $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 5 }]
 set round 0
@@ -204,7 +207,7 @@ while { [check_antennas] > 0 } {
   if { [repair_antennas] == 0 } {
     error "ECO: antenna violations left and no diode inserted"
   }
-  detailed_route {*}$route_args
+  route_in_steps {*}$route_args
 }
 set violations [drt::detailed_route_num_drvs]
 if { $violations > 0 } {

@@ -42,7 +42,8 @@ meminfo() {
 meminfo 49490100 33554424 >"$work/with_swap"
 meminfo 49490100 0 | sed 's/^Swap.*/SwapTotal:      unknown kB/' >"$work/unparsed"
 meminfo 16000000 0 >"$work/small"
-meminfo 49500000 0 >"$work/no_swap"
+meminfo 24000000 0 >"$work/half"
+meminfo 49487516 0 >"$work/no_swap"
 grep -v '^SwapTotal' "$work/with_swap" >"$work/no_swap_line"
 
 # Run make route and look for the router's command
@@ -71,18 +72,24 @@ expect_stop() {
     fi
 }
 
-# Show routing starting with enough memory and swap
-run_route "memory and swap of 83.0 GB" MEMINFO="$work/with_swap"
-if [[ $status -eq 0 && $started -eq 1 ]]; then
-    echo "baseline: make route reaches the router with memory and swap of 83.0 GB ($message)"
-else
-    echo "memory_guard: FAIL, make route did not reach the router with 83.0 GB (exit $status), see $work/memory_and_swap_of_83.0_GB.log"
-    exit 1
-fi
+# Show routing starting with enough memory: the project's machine without swap, and with swap
+baseline() {
+    local label=$1
+    shift
+    run_route "$label" "$@"
+    if [[ $status -eq 0 && $started -eq 1 ]]; then
+        echo "baseline: make route reaches the router with $label ($message)"
+    else
+        echo "memory_guard: FAIL, make route did not reach the router with $label (exit $status), see $work/${label// /_}.log"
+        exit 1
+    fi
+}
+baseline "49.5 GB and no swap" MEMINFO="$work/no_swap"
+baseline "memory and swap of 83.0 GB" MEMINFO="$work/with_swap"
 
 # Check the bad inputs
 expect_stop "16.0 GB and no swap" MEMINFO="$work/small"
-expect_stop "49.5 GB and no swap, where r12 was ended" MEMINFO="$work/no_swap"
+expect_stop "24.0 GB and no swap" MEMINFO="$work/half"
 expect_stop "a missing meminfo" MEMINFO="$work/no_such_meminfo"
 expect_stop "no SwapTotal line" MEMINFO="$work/no_swap_line"
 expect_stop "an unparsed SwapTotal" MEMINFO="$work/unparsed"
