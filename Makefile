@@ -247,8 +247,9 @@ ci-bad-grid: ci-place
 # Directed tests and proofs
 # The FIFO's write-side reset, the status counters' limits, the DELAY bounds against the model,
 # the proofs that the restructured CIC and NCO equal their earlier form, the timing loop's length
-# and the delay-line enables, and the routed-block ECO's check that threshold flavours share their
-# geometry. Each also runs its bad inputs.
+# and the delay-line enables, the routed-block ECO's check that threshold flavours share their
+# geometry, and the stepped detailed route against the router's own loop on the platform's gcd.
+# Each also runs its bad inputs.
 directed:
 	$(call step,bad_family,FLOW_HOME=$(FLOW_HOME) tests/eco/bad_family.sh)
 	$(call step,fifo_reset,python3 tests/fifo/run_fifo_reset.py)
@@ -257,6 +258,7 @@ directed:
 	$(call step,equiv,python3 tests/equiv/run_equiv.py --self-test --jobs 2)
 	$(call step,timing_loop,STAGES=1 tests/timing_loop/extra_stage.sh)
 	$(call step,stuck_enable,tests/delay_line/stuck_enable.sh)
+	$(call step,route_steps,THREADS=2 FLOW_HOME=$(FLOW_HOME) tests/route/route_steps.sh)
 
 # Sign-off from the routed database
 # The block is built to its final stage, and its views, the sign-off run and the own reports
