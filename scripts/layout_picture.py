@@ -16,15 +16,28 @@ layout = view.active_cellview().layout()
 shown = [("OUTLINE", 0x808080, 0x303030, 1), ("M1.PIN", 0x4080ff, 0x4080ff, 0),
          ("M4.OBS", 0xff9020, 0xff9020, 5), ("PLACEMENT_BLK", 0xff3030, 0xff3030, 1),
          ("M4.PIN", 0xffff40, 0xffff40, 0), ("M5.PIN", 0xffff40, 0xffff40, 0)]
+# A routed block's picture names the metal layers to show instead (-rd metals="M4 M5 M6 M7"),
+# each in its own colour over the outline
+if "metals" in globals():
+    palette = [0x4080ff, 0x40c040, 0xff9020, 0xff40ff, 0xffff40, 0x40ffff]
+    shown = [("OUTLINE", 0x808080, 0x303030, 1)] + [
+        (name, palette[index % len(palette)], palette[index % len(palette)], 0)
+        for index, name in enumerate(metals.split())]
+found = set()
 for name, frame, fill, pattern in shown:
     for index in layout.layer_indexes():
         if layout.get_info(index).name == name:
+            found.add(name)
             node = pya.LayerPropertiesNode()
             node.source_layer_index = index
             node.frame_color = frame
             node.fill_color = fill
             node.dither_pattern = pattern
             view.insert_layer(view.end_layers(), node)
+if "metals" in globals():
+    missing = [name for name in metals.split() if name not in found]
+    if missing:
+        raise RuntimeError(f"layout_picture: no layer {', '.join(missing)} in {def_file}")
 view.max_hier()
 view.zoom_fit()
 die = view.active_cellview().cell.bbox()
