@@ -104,7 +104,7 @@ ROUTE_CORES ?= 8
 # peak and a headroom, since the kernel would otherwise end it part of the way in. The peak is
 # that of run r27's detailed route in steps, in the kB of /proc/meminfo over 10^6. The headroom
 # is for the system and the page cache.
-ROUTE_PEAK_GB := 28.3
+ROUTE_PEAK_GB := 35.9
 ROUTE_HEADROOM_GB := 4
 MEMINFO ?= /proc/meminfo
 ROUTE_MEMORY_CHECK = test -r $(MEMINFO) || { echo "Routing stopped: $(MEMINFO) cannot be read"; exit 1; }; \
