@@ -1,11 +1,13 @@
 Topminnow-RXFE release notes
 ============================
 
-Next release, 1.3 (signed off, not yet cut)
--------------------------------------------
+Next release, 1.3 (not signed off on the present tree, not yet cut)
+-------------------------------------------------------------------
 
-**State: run r26 is signed off (SIGNOFF PASS, 28 checks); the release has
-not been cut and ``signoff run --release`` has not been run.** Release 1.3
+**State: run r26 is signed off (SIGNOFF PASS, 28 checks), but the present
+tree routes in steps and its layout, run r27, has been routed and not
+signed off; the release has not been cut and ``signoff run --release`` has
+not been run.** Release 1.3
 mends four defects of release 1.2. Each has a testbench run that fails on
 release 1.2's RTL and passes on the present RTL.
 
@@ -27,8 +29,8 @@ the clock pin. On that basis release 1.2 misses the floor by up to 12 ps
 it: 297.4 to 347.4 ps at SS from the pin, SRAM clock pins 309.3 to
 342.6 ps.
 
-Run r26 (``runs/r26_routed_clock_ceiling.rst``) is the layout of release
-1.3: r24's synthesis and placement from an empty build folder, with the
+Run r26 (``runs/r26_routed_clock_ceiling.rst``) is the last signed-off
+layout of release 1.3, routed by the router's own schedule: r24's synthesis and placement from an empty build folder, with the
 scan stitch that keeps a synchroniser's first stage off the end of every
 clock domain's part (``runs/r24_from_empty.rst``); r25's tree step, which
 gives back clock skew after its repair, and global route at -27.0 ps
@@ -40,7 +42,9 @@ SS, hold +6.2 ps at FF, clock-pin slew 52.6 ps, 1.36% drop, 157.5 mW,
 ``crossings`` 5 of 5, and its record renewed. The layout was built over
 several starts of ``make signoff RENEW=1`` in one build folder; the command
 has not run from an empty folder in one piece. Run r23, the layout before
-it, failed ``crossings`` and ``record``.
+it, failed ``crossings`` and ``record``. The present flow routes in steps
+(below), so it no longer rebuilds r26; its own layout, run r27, is routed
+and has not been through the ECO stage, the final stage or sign-off.
 
 Changes of the flow in release 1.3:
 
@@ -62,6 +66,14 @@ Changes of the flow in release 1.3:
   where each register over 346 ps moves to a leaf of its clock source
   within 30 um that arrives early enough, when setup at it and hold from it
   allow.
+- Detailed routing runs in steps (``flow/route_steps.tcl``), in the routing
+  stage and the ECO stage: the passes that rip up every net use regions of
+  14 gcells instead of the router's 7, so that the router holds fewer
+  regions at once. Run r27 routed the block so to 0 violations without
+  swap, at a peak of 35.9 GB against r26's 48.94 GB with swap
+  (``runs/r27_route_memory.rst``). The memory guard of ``make route`` and
+  ``make eco`` asks for that peak and 4 GB of headroom. r27 has not been
+  through the ECO stage or sign-off.
 
 Release 1.2
 -----------

@@ -268,3 +268,12 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - detailed route 0 in seven iterations; the ECO's 655 nets 0 in four (2,515, 689, 595, 0); sign-off ``drc`` and ``routing`` passed; ``clk_core`` 297.4 to 347.4 ps from the pin after the ECO (351.9 before it)
      - 22,310.1 (sign-off)
      - ``r26_routed_clock_ceiling.rst``
+   * - r27
+     - ``make grt`` and ``make route`` from an empty build folder on 8 threads without swap, at 4a7ddb9 with d578211's changes (to global route) and 074e333 (detailed route); detailed routing in steps with regions of 14 gcells in the passes that rip up every net (2:21:51, 2:21:51 to 0 violations at a peak of 35.9 GB by the make's clock (router 35.1 GB, in its fourth iteration, a pass over the violations' regions at the router's own size; 26.3 and 28.3 GB in the passes over every region)); not taken through the ECO stage or sign-off
+     - -26.97 at global route (16 endpoints)
+     - -200.4 at global route (endpoint total)
+     - 6,263 and 3 hold buffers at the tree, 220 at global route
+     - 0
+     - 29,071, 5,500, 5,267, 106, 2, 2 and 0 router violations in seven iterations; 0 antenna violations
+     - not measured
+     - ``r27_route_memory.rst``

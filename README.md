@@ -13,13 +13,20 @@ is one flat level, `rxfe`, implemented in ASAP7 for 1.0 GHz at the SS corner
 
 ![Routed layout of run r26, M4 to M7](runs/r26_routed.png)
 
-**Status: the present tree's layout, run r26, is signed off** (SIGNOFF PASS,
-28 checks, `runs/r26_routed_clock_ceiling.rst`); no release has been cut
-from it, and `signoff run --release` has not been run on it. Release 1.2
-(commit 9eb8221, run r19) is the last release that `signoff run --release`
-passed. The targets table below gives r26's figures. The present tree
-changes the RTL for four defects of release 1.2, each shown by a testbench
-run that fails on release 1.2's RTL and passes now:
+**Status: the present tree is not signed off.** Its RTL and its stages up
+to global routing are those of run r26, which is signed off (SIGNOFF PASS,
+28 checks, `runs/r26_routed_clock_ceiling.rst`), and gave near-equal
+figures from an empty build folder in run r27, but r26 was routed
+by the router's own region schedule, which needs more memory than this
+machine has without swap. The present flow routes in steps (see Tools),
+and its layout, run r27, is routed to 0 violations
+(`runs/r27_route_memory.rst`) but has not been through the ECO stage, the
+final stage or sign-off. No release has been cut from r26, and `signoff
+run --release` has not been run on it. Release 1.2 (commit 9eb8221, run
+r19) is the last release that `signoff run --release` passed. The targets
+table below gives r26's figures. The present tree changes the RTL for four
+defects of release 1.2, each shown by a testbench run that fails on
+release 1.2's RTL and passes now:
 
 - The timing loop's integrator rounds its step to nearest and stays within
   the range that keeps the step between 1.25 and 1.75, so the loop locks on
@@ -44,10 +51,10 @@ The own clock report now judges the `clk_core` window from an ideal edge at
 the clock pin, as the integration notes define insertion. On that basis
 release 1.2 misses the window's floor: its timing models give 237.7 to
 305.5 ps at SS (registers 244.9 to 298.2 ps), up to 12 ps under 250 ps,
-while the present tree's layout r26 meets it. The earlier report's 290.5
+while r26's layout meets it. The earlier report's 290.5
 to 347.9 ps counted the ports' driving cell and the 5% late derate.
 
-Run r26 is the present tree's layout. It was built in pieces in one build
+Run r26 is the last signed-off layout. It was built in pieces in one build
 folder: run r24 ran `make signoff RENEW=1` from an empty folder through
 synthesis, placement (with the scan stitch that keeps a synchroniser's
 first stage off the end of every clock domain's part) and the tree, and was
@@ -61,9 +68,10 @@ their clock source (`flow/eco_clock.tcl`), repaired, and rerouted 655 nets
 to 0 violations. After the ECO, the clock report reads `clk_core` at 297.4
 to 347.4 ps from the pin, and sign-off passed every check that applies:
 setup +8.4 ps at SS, hold +6.2 ps at FF, `crossings` 5 of 5, and the record
-renewed in `runs/signoff.csv`. `make signoff` has not been run from an
-empty folder in one piece (`signoff/pending`, row `signoff_command`), and
-the router's memory (`route_memory`) stays open.
+renewed in `runs/signoff.csv`. Its detailed route and its ECO's route
+each peaked at 47.8 GB in the router, with swap in use. `make signoff` has
+not been run from an empty folder in one piece (`signoff/pending`, row
+`signoff_command`).
 
 ## RTL
 
@@ -77,7 +85,7 @@ flops and taps at 54% and 1.61:1, is a 293.922 x 184.680 um die with a
 289.602 x 180.360 um core (run r08). The present RTL fills 55.3% of it at
 the floorplan (r22).
 
-Each row of the targets below names its run: r26 for the present tree's
+Each row of the targets below names its run: r26 for the last signed-off
 layout, with the earlier runs whose stages it shares. Coverage and mutants
 run in CI on every landing.
 
@@ -118,7 +126,7 @@ Each figure names the run that produced it. Runs are recorded in `runs/`, whose 
 | `rtl/` | SystemVerilog RTL, one module per file, and the project's own SRAM models in `rtl/macro_models/` |
 | `tb/` | The self-checking top-level testbench |
 | `model/` | The bit-exact Python reference model and the test-signal generator |
-| `tests/` | Model tests (`tests/model/`), the generated test vectors with their generator (`tests/cases/`), the unit benches of the status counters' limits (`tests/counters/`), the memory guard's bad inputs (`tests/route/`) and the bad-input tests of the own reports (`tests/scripts/`, `tests/scan/`, `tests/four_state/`) |
+| `tests/` | Model tests (`tests/model/`), the generated test vectors with their generator (`tests/cases/`), the unit benches of the status counters' limits (`tests/counters/`), the memory guard's bad inputs and the stepped route's test (`tests/route/`) and the bad-input tests of the own reports (`tests/scripts/`, `tests/scan/`, `tests/four_state/`) |
 | `constraints/` | The SDC for the `func`, `shift` and flow modes |
 | `flow/` | The flow's settings and Tcl scripts: synthesis, scan, floorplan, macros, pins, power grid, placement, clock tree |
 | `scripts/` | The project's own reports (clock insertion and skew, hold ledger, cell flavours, multicycle hold, floorplan and scan check, scan shift and four-state simulations) and the layout pictures |
@@ -135,25 +143,21 @@ with the ASAP7 platform, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with 
 installed `signoff` command, which is the project's sign-off. No check that
 `signoff` makes is copied or rewritten here.
 
-A routed run needs more memory than the machine's 48 GB. The detailed router
-keeps every region that it has finished in a checkerboard group until the
-whole group is written back, so its memory grows with the die's area, not
-with its thread count: run r12 on 6 threads held 4.5 GB after track
-assignment, grew by about 6 GB a minute to about 40 GB in the first
-iteration, was ended by the kernel at 49.0 GB, and with a swap file
-finished at a peak of 47.8 GB (r06 peaked at 47.5 GB on 8 threads).
-Give the machine a swap file of 32 GB before `make route` or `make eco`:
-
-    fallocate -l 32G /var/cache/swapfile && chmod 600 /var/cache/swapfile
-    mkswap /var/cache/swapfile && swapon /var/cache/swapfile
-
-and run nothing else beside detailed routing. `make route` and the flow's
-ECO stage route on `ROUTE_CORES` threads, pinned at 8 (r18: 1:40:46, peak
-48.9 GB with the swap file; release 1.2's ECO route r19: 57:59, peak
-48.9 GB). A probe with 4 threads on r18's database
-(`runs/r18_route_threads.rst`) held only 0.7 to 0.9 GB less than 8 threads
-at the same points of the first iteration, so fewer threads do not remove
-the need for the swap file.
+Detailed routing is the flow's largest use of memory. The router routes
+square regions in four checkerboard groups and keeps each finished region
+until its batch is written back, so its memory follows the regions that it
+holds at once, not its thread count. With its own regions of 7 gcells it
+held a quarter of the die's regions at once and peaked at 47.8 to 48.97 GB
+(runs r12 to r26, `signoff/pending`, row `route_memory`), more than this
+machine's 49.5 GB allow beside the system without swap. The flow therefore
+routes in steps (`flow/route_steps.tcl`): the passes that rip up every net
+use regions of `ROUTE_ALL_SIZE` gcells (14), the others keep the router's
+table. Run r27 routed the block so to 0 violations on 8 threads without
+swap, at a peak of 35.9 GB (`runs/r27_route_memory.rst`). `make route`
+and `make eco` stop before the router starts when memory and swap together
+are under that peak and 4 GB of headroom (`make route-memory`), and
+nothing else should run beside detailed routing. `make route` and the
+flow's ECO stage route on `ROUTE_CORES` threads, pinned at 8.
 
 ## Use
 
@@ -186,16 +190,17 @@ a15c31a). The flow lane sets the time:
 |---|---|---|
 | Flow | placement 1,084 (synthesis, floorplan and placement), then side by side the early sign-off run 139, the floorplan and scan check 120 and its bad copies 126 | about 1,223 |
 | Function | model tests 9, vectors 10, the function checks about 530 on 4 threads (bench 94, coverage 98 and mutants 527 side by side, at 3c4d8c0 beside a flow run, not in a CI run), route memory guard under 1 | about 550 |
-| Directed | timing loop 419, delay-line enables 229, CIC and NCO proofs 48, `DELAY` bounds 20, counters 6, FIFO reset 3, threshold families 1 (at 3c4d8c0's loop filter beside a flow run, not in a CI run) | about 730 |
+| Directed | timing loop 419, delay-line enables 229, CIC and NCO proofs 48, `DELAY` bounds 20, counters 6, FIFO reset 3, threshold families 1 (at 3c4d8c0's loop filter beside a flow run, not in a CI run); the stepped route's test 332 (alone on 2 threads, not in a CI run) | about 1,060 |
 
 Other targets:
 
 | Command | Result |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | one stage each, redone only when its inputs' content changes |
-| `make directed` | the directed tests and proofs (FIFO write-side reset, the status counters' limits, `DELAY` bounds, CIC and NCO proofs, timing loop with an extra stage, delay-line enables), each with its bad inputs, logged into `build/checks` |
-| `make route-memory` | the check that `make route` makes before the router starts: memory and swap together (`MemTotal` plus `SwapTotal` in `/proc/meminfo`) must reach the router's 48.9 GB peak of runs r15 and r18 (`ROUTE_PEAK_GB`, in kB over 10^6 as the run records count) and 4 GB of headroom (`ROUTE_HEADROOM_GB`), since r12 was ended at 49.0 GB on this machine's 49.5 GB without swap |
-| `tests/route/memory_guard.sh` | shows `make route` stopping before the router on seven bad memory inputs, this machine's memory without swap among them, in a scratch copy whose flow is replaced by `echo`; `make ci` runs it |
+| `make directed` | the directed tests and proofs (FIFO write-side reset, the status counters' limits, `DELAY` bounds, CIC and NCO proofs, timing loop with an extra stage, delay-line enables, threshold families, the stepped route), each with its bad inputs, logged into `build/checks` |
+| `make route-memory` | the check that `make route` and `make eco` make before the router starts: memory and swap together (`MemTotal` plus `SwapTotal` in `/proc/meminfo`) must reach the router's 35.9 GB peak of run r27 (`ROUTE_PEAK_GB`, in kB over 10^6 as the run records count) and 4 GB of headroom (`ROUTE_HEADROOM_GB`) |
+| `tests/route/memory_guard.sh` | shows `make route` reaching the router with this machine's 49.5 GB without swap and with 83.0 GB of memory and swap, and stopping before it on seven bad memory inputs (16.0 and 24.0 GB without swap among them), in a scratch copy whose flow is replaced by `echo`; `make ci` runs it |
+| `tests/route/route_steps.sh` | routes the platform's gcd from its global route by the router's own loop and in steps with `ROUTE_ALL_SIZE=7` (equal DEFs) and 14 (no violation), reroutes every fifth net of it both ways as the ECO stage does (equal DEFs), and shows seven bad settings refused; `make directed` runs it |
 | `make views`, `make views-commit` | the hand-off views from the routed database into `build/views`, and the committed ones into `views/` |
 | `make grt` | the flow to global routing, to read overflow and slack before detailed routing |
 | `make signoff` | the block from a clean checkout to GDS, then its views, `signoff run signoff/rxfe.toml` and the own reports, logged to `build/signoff/signoff.log`; with `RENEW=1`, the committed views and `runs/signoff.csv` are written from the run |
@@ -206,7 +211,7 @@ Other targets:
 | `python3 tests/model/test_model.py` | the model tests |
 
 `make signoff` from a clean checkout runs as one command at the default 8
-threads, with the swap file of Tools. It builds the block to its final
+threads. It builds the block to its final
 stage, then writes the views, runs the sign-off command on 8 threads and
 runs the own reports, each step logged to `build/signoff/signoff.log` with
 its verdict and time. After a change that moves the layout, `make signoff
@@ -219,7 +224,10 @@ beside a detailed route.
 Release 1.2's loss-counter ECO (`eco/`) stays in the tree but is outside the
 build and CI, since its change is now part of the RTL. Its make files and
 scripts run at commit 83bc0d5, where `make signoff` rebuilds release 1.1 and
-then the ECO on its database (about 4 h 50 min, runs r20 and r21).
+then the ECO on its database (about 4 h 50 min, runs r20 and r21). The
+present `make signoff` signs off `rxfe` only, so `runs/signoff.csv` holds
+only `rxfe`'s figures; release 1.2's figures for `rxfe-eco` stand in that
+file at commit 9eb8221.
 
 `NUM_CORES` sets the thread count of every flow stage (default 8), and
 `ROUTE_CORES` that of detailed routing and the ECO (default 8).
@@ -229,9 +237,16 @@ then the ECO on its database (about 4 h 50 min, runs r20 and r21).
 These were found by the sign-off command, the unit benches or by reading, and
 are not closed:
 
-- Detailed routing needs more than the machine's 48 GB (see Tools). Run r12's
-  router was ended by the kernel at 49.0 GB in its first iteration and
-  finished only with a swap file.
+- Detailed routing in steps (`flow/route_steps.tcl`) keeps the router's
+  table but not two parts of its loop: the widening of later regions after
+  an iteration in which a region was congested, a state that the router
+  does not report, and routing every pass incrementally when a net is
+  marked fixed, which the flow never does. On the platform's gcd the steps
+  with the router's own size equal its loop (`tests/route/route_steps.sh`);
+  on this block, r27's route in steps left 29,071, 5,500, 5,267, 106, 2, 2 and 0 violations in seven iterations (r26's own loop: 45,611, 5,237, 3,279, 68, 2, 2 and 0), and its memory peaked in the fourth, a pass over the violations' regions at the router's own size, not in the passes over every region. The ECO stage's route in
+  steps has run only on gcd, not on this block, so its memory here is not
+  measured; r26's ECO route of 655 nets with the router's own schedule
+  peaked at 47.8 GB.
 - The flow's ECO stage (`flow/eco_*.tcl`) repairs with new wires unless
   `ECO_ROUTE_REPAIR=0`, and its routing step routes every kept wire that
   meets a pin off its access points with the changed nets, the step that
@@ -259,7 +274,7 @@ are not closed:
   (237.7 ps at SS on r18's timing models, registers from 244.9 ps). The
   earlier clock report counted the ports' `BUFx4_ASAP7_75t_R` driving cell
   and the 5% late derate into each sink and read 290.5 to 347.9 ps, which
-  hid the miss. The present tree's layout r26 meets the window (297.4 to
+  hid the miss. Run r26's layout meets the window (297.4 to
   347.4 ps at SS from the pin) with 2.6 ps to spare at the ceiling, and
   only because the ECO stage's clock step moved 48 registers off late
   leaves: routed, before the ECO, nine registers stood over it (up to
@@ -288,16 +303,21 @@ are not closed:
   is aimed at the pins that it connects. Four repair buffers and two branch
   taps mend the slews that this gives on the estimates.
 - `make signoff` has not been run from an empty build folder in one piece
-  on the present tree (`signoff/pending`, row `signoff_command`). Its
-  signed-off layout r26 was built in one build folder over several starts
-  of `make signoff RENEW=1`, each resuming from the stamps of the stages
-  before it: r24 from empty to global routing (stopped there, with an
-  older tree step), r25 from r24's placement through the new tree step and
-  global routing, and r26 through detailed routing, the ECO stage, the
-  final stage, views, sign-off and the own reports. From those runs' stage
-  times the whole command would take about 11 hours on this machine
-  (detailed routing 3:48 and the ECO stage 3:12 of it); it has not been
-  timed in one piece.
+  on the present tree (`signoff/pending`, row `signoff_command`), and the
+  present tree's layout is not signed off. Run r27 ran `make grt` and
+  `make route` from an empty build folder (global route 43:52, detailed route in steps 2:21:51 at a peak of 35.9 GB without swap); the ECO stage,
+  the final stage, the views, sign-off and the own reports have not run on
+  it. The committed views and `runs/signoff.csv` are r26's, routed by the
+  router's own schedule, which the present flow no longer rebuilds, so
+  sign-off's `rebuilt` and `record` checks may fail on the present tree's
+  first `make signoff` until it runs with `RENEW=1`. The signed-off layout
+  r26 was built in one build folder over several starts of `make signoff
+  RENEW=1`, each resuming from the stamps of the stages before it: r24
+  from empty to global routing, r25 from r24's placement through the new
+  tree step and global routing, and r26 through detailed routing, the ECO
+  stage, the final stage, views, sign-off and the own reports. From those
+  runs' and r27's stage times the whole command would take about
+  10 hours (to global route about 2:00, detailed route 2:22, the ECO stage 3:12 in r26 with the router's own schedule, final stage, views, sign-off and own reports about 2:10) on this machine; it has not been timed in one piece.
 - The ECO's last step gives every port net its port's name (r14: 9 nets),
   a safety net for databases placed before the placement hook's fix of the
   scan output buffering. r14's full sign-off ran on a database that went
