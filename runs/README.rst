@@ -269,7 +269,7 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - 22,310.1 (sign-off)
      - ``r26_routed_clock_ceiling.rst``
    * - r27
-     - ``make grt`` and ``make route`` from an empty build folder on 8 threads without swap, at 4a7ddb9 with d578211's changes (to global route) and 074e333 (detailed route); detailed routing in steps with regions of 14 gcells in the passes that rip up every net (2:21:51, 2:21:51 to 0 violations at a peak of 35.9 GB by the make's clock (router 35.1 GB, in its fourth iteration, a pass over the violations' regions at the router's own size; 26.3 and 28.3 GB in the passes over every region)); not taken through the ECO stage or sign-off
+     - ``make grt`` and ``make route`` from an empty build folder on 8 threads without swap, at 4a7ddb9 with d578211's changes (to global route) and 074e333 (detailed route); detailed routing in steps with regions of 14 gcells in the passes that rip up every net (2:21:51 to 0 violations at a peak of 35.9 GB by the make's clock (router 35.1 GB, in its fourth iteration, a pass over the violations' regions at the router's own size; 26.3 and 28.3 GB in the passes over every region)); not taken through the ECO stage or sign-off
      - -26.97 at global route (16 endpoints)
      - -200.4 at global route (endpoint total)
      - 6,263 and 3 hold buffers at the tree, 220 at global route

@@ -76,7 +76,7 @@ of ``scripts/layout_picture.py`` also used (commit 074e333 renamed it).
 The placement stage was then finished by the flow's own steps
 (``do-3_5_place_dp do-3_place do-3_place.sdc``) from the kept results of
 its first four steps, and ``make grt`` went on from there. From 08:43 to
-09:38 UTC a ``.ci/run`` of a clean clone ran beside it (it passed in
+09:18 UTC a ``.ci/run`` of a clean clone ran beside it (it passed in
 2,110 s).
 
 Synthesis to global route

@@ -15,8 +15,8 @@ is one flat level, `rxfe`, implemented in ASAP7 for 1.0 GHz at the SS corner
 
 **Status: the present tree is not signed off.** Its RTL and its stages up
 to global routing are those of run r26, which is signed off (SIGNOFF PASS,
-28 checks, `runs/r26_routed_clock_ceiling.rst`), and gave near-equal
-figures from an empty build folder in run r27, but r26 was routed
+28 checks, `runs/r26_routed_clock_ceiling.rst`); run r27 rebuilt them
+from an empty build folder to near-equal figures. But r26 was routed
 by the router's own region schedule, which needs more memory than this
 machine has without swap. The present flow routes in steps (see Tools),
 and its layout, run r27, is routed to 0 violations
@@ -190,7 +190,7 @@ a15c31a). The flow lane sets the time:
 |---|---|---|
 | Flow | placement 1,084 (synthesis, floorplan and placement), then side by side the early sign-off run 139, the floorplan and scan check 120 and its bad copies 126 | about 1,223 |
 | Function | model tests 9, vectors 10, the function checks about 530 on 4 threads (bench 94, coverage 98 and mutants 527 side by side, at 3c4d8c0 beside a flow run, not in a CI run), route memory guard under 1 | about 550 |
-| Directed | timing loop 419, delay-line enables 229, CIC and NCO proofs 48, `DELAY` bounds 20, counters 6, FIFO reset 3, threshold families 1 (at 3c4d8c0's loop filter beside a flow run, not in a CI run); the stepped route's test 332 (alone on 2 threads, not in a CI run) | about 1,060 |
+| Directed | timing loop 419, delay-line enables 229, CIC and NCO proofs 48, `DELAY` bounds 20, counters 6, FIFO reset 3, threshold families 1 (at 3c4d8c0's loop filter beside a flow run, not in a CI run); the stepped route's test 334 (in a `.ci/run` of 074e333 beside a flow run) | about 1,060 |
 
 Other targets:
 
