@@ -269,11 +269,11 @@ reports and the reasoning. Slack is setup at the SS corner in ps.
      - 22,310.1 (sign-off)
      - ``r26_routed_clock_ceiling.rst``
    * - r27
-     - ``make grt`` and ``make route`` from an empty build folder on 8 threads without swap, at 4a7ddb9 with d578211's changes (to global route) and 074e333 (detailed route); detailed routing in steps with regions of 14 gcells in the passes that rip up every net (2:21:51 to 0 violations at a peak of 35.9 GB by the make's clock (router 35.1 GB, in its fourth iteration, a pass over the violations' regions at the router's own size; 26.3 and 28.3 GB in the passes over every region)); not taken through the ECO stage or sign-off
-     - -26.97 at global route (16 endpoints)
-     - -200.4 at global route (endpoint total)
-     - 6,263 and 3 hold buffers at the tree, 220 at global route
+     - ``make grt`` and ``make route`` from an empty build folder on 8 threads without swap, at 4a7ddb9 with d578211's changes (to global route) and 074e333 (detailed route); detailed routing in steps with regions of 14 gcells in the passes that rip up every net (2:21:51 to 0 violations at a peak of 35.9 GB by the make's clock (router 35.1 GB, in its fourth iteration, a pass over the violations' regions at the router's own size; 26.3 and 28.3 GB in the passes over every region)); in the next session, at 3ae4fb5, ``make eco`` (1:22:26, peak 29.7 GB, no swap) and ``make signoff RENEW=1``: final stage, views, sign-off (SIGNOFF PASS, 29 checks) and the own reports
+     - -26.97 at global route (16 endpoints); -6.0 routed and extracted; +9.5 after the ECO (flow's extraction) and at sign-off (SS, func)
+     - -200.4 at global route (endpoint total); -17.7 routed; 0 after the ECO
+     - 6,263 and 3 hold buffers at the tree, 220 at global route; +2.7 routed; 4 hold buffers in the ECO's repair; +5.6 at sign-off (FF, shift)
      - 0
-     - 29,071, 5,500, 5,267, 106, 2, 2 and 0 router violations in seven iterations; 0 antenna violations
-     - not measured
+     - 29,071, 5,500, 5,267, 106, 2, 2 and 0 router violations in seven iterations; 0 antenna violations; the ECO's 334 nets 0 in five (988, 483, 478, 1, 0); sign-off ``drc`` and ``routing`` passed; ``clk_core`` 296.7 to 345.7 ps from the pin after the ECO (350.8 before it)
+     - 22,307.8 (sign-off)
      - ``r27_route_memory.rst``
