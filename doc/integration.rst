@@ -9,17 +9,17 @@ straps across the whole core, and M8 and M9 carry the power grid. Signal pins li
 north and south edges. The supply pins are the block's M9 straps.
 
 The figures below name the run that produced them. The clock insertion and
-the scan chains come from run r26, the present RTL's layout, whose views
+the scan chains come from run r27, the present RTL's layout, whose views
 are committed under ``views/`` and whose database passed sign-off (Release
 1.3 below). The pin positions, straps, current and drop come from run r14,
-whose floorplan, pins and grid r18 and r26 share. Sign-off read the
+whose floorplan, pins and grid r18 and r27 share. Sign-off read the
 same drop on r14 and r18 (1.36% on ``VDD``, 0.99% on ``VSS``), and 160.09 mW
 on r14 against 158.71 mW on r18.
 
 Release 1.3
 -----------
 
-Release 1.3 is the present RTL laid out again (run r26, signed off; no
+Release 1.3 is the present RTL laid out again (run r27, signed off; no
 release has been cut from it yet).
 For the integrator it changes the timing loop, which now locks on weak
 signals and again after an outage, the back half, which sends a frame whose
@@ -29,7 +29,7 @@ word rate (specification, Beats, Delay line and Gardner detector and timing
 loop). The loss counters stop at 0xFFFF as in release 1.2. The ports, pins,
 outline and power grid are those of releases 1.1 and 1.2; the clock tree,
 its insertion and the scan chains are new. Its views under ``views/``
-passed sign-off with run r26; release 1.2's views stay under ``views/eco/``
+passed sign-off with run r27; release 1.2's views stay under ``views/eco/``
 until release 1.3 is cut.
 
 Release 1.2
@@ -198,36 +198,35 @@ counted from the edge at the clock pin. SRAM clock pins are not in the mean.
      - FF (ps)
      - Registers
    * - ``clk_core``
-     - 313.5 (289.9 to 340.7)
-     - 244.3 (225.2 to 270.0)
-     - 206.2 (189.3 to 231.5)
+     - 313.1 (289.1 to 339.0)
+     - 243.9 (224.5 to 268.5)
+     - 205.8 (189.0 to 230.2)
      - 14,849
    * - ``clk_cfg``
-     - 304.8 (299.0 to 349.1)
-     - 234.1 (228.6 to 254.4)
-     - 195.2 (189.3 to 204.3)
+     - 303.9 (297.7 to 347.1)
+     - 233.4 (227.6 to 252.6)
+     - 194.6 (188.6 to 202.6)
      - 344
    * - ``adc_dclk``
-     - 100.0 (94.1 to 117.6)
-     - 76.6 (70.5 to 90.8)
-     - 64.1 (57.9 to 76.6)
+     - 101.0 (95.1 to 119.3)
+     - 77.5 (71.6 to 92.7)
+     - 65.2 (59.1 to 78.7)
      - 133
 
-These figures are those of the Liberty models of run r26 (the insertion
+These figures are those of the Liberty models of run r27 (the insertion
 files that ``scripts/views/timing_model.tcl`` writes beside each model),
 whose database passed sign-off (Release 1.3). They start from
 an ideal edge at the pin, and the range gives the earliest and the latest
 register. The models' own clock tree path at the ``clk_core`` pin, which
-counts clock gates and SRAM pins as well, spans 281.6 to 347.4 ps at SS,
-219.5 to 274.9 ps at TT and 184.8 to 235.4 ps at FF, read at the smallest
-input slew of each table. The block's requirements set 250 to 350 ps for
+counts clock gates and SRAM pins as well, spans 280.7 to 345.7 ps at SS,
+218.7 to 273.4 ps at TT and 184.6 to 234.2 ps at FF (rising edge). The block's requirements set 250 to 350 ps for
 every ``clk_core`` sink at SS. The project's clock report
 (``scripts/clock_report.tcl``) judges that window from an ideal edge at the
-pin on the final database and its extraction, and read 297.4 to 347.4 ps
-there for r26 (SRAM clock pins 309.3 to 342.6 ps). Beside it, it prints the
+pin on the final database and its extraction, and read 296.7 to 345.7 ps
+there for r27 (SRAM clock pins 310.0 to 340.5 ps). Beside it, it prints the
 figures as the block's constraints give them, with a ``BUFx4_ASAP7_75t_R``
-driving each clock pin and the 5% late derate (338.9 to 391.4 ps). In
-shift, ``scan_clk`` reached the registers at a mean of 375.2 ps at SS from
+driving each clock pin and the 5% late derate (338.3 to 389.7 ps). In
+shift, ``scan_clk`` reached the registers at a mean of 375.1 ps at SS from
 the pin. Those reports read every corner with the flow's one extraction.
 Release 1.1 and 1.2's tree (r18) missed the floor on this definition:
 237.7 to 305.5 ps at SS on r18's models.
@@ -475,7 +474,7 @@ Scan
 Hold ``scan_mode`` at 1 for the whole test, which switches the root of each
 clock tree to ``scan_clk``, and hold ``scan_en`` at 1 to shift. The 16 chains
 run from ``scan_in[N]`` to ``scan_out[N]`` and hold 957 or 958 flops each
-(run r26), so a full load or unload takes 958 ``scan_clk`` cycles. The scan description
+(run r27), so a full load or unload takes 958 ``scan_clk`` cycles. The scan description
 view (rxfe scan chains) lists each chain's sections, trees,
 lockup latches and polarity. In functional mode, tie ``scan_mode`` and
 ``scan_en`` to 0.

@@ -1,13 +1,12 @@
 Topminnow-RXFE release notes
 ============================
 
-Next release, 1.3 (not signed off on the present tree, not yet cut)
--------------------------------------------------------------------
+Next release, 1.3 (signed off on run r27, not yet cut)
+------------------------------------------------------
 
-**State: run r26 is signed off (SIGNOFF PASS, 28 checks), but the present
-tree routes in steps and its layout, run r27, has been routed and not
-signed off; the release has not been cut and ``signoff run --release`` has
-not been run.** Release 1.3
+**State: run r27, the present tree's layout, is signed off (SIGNOFF PASS,
+29 checks); the release has not been cut and ``signoff run --release``
+has not been run.** Release 1.3
 mends four defects of release 1.2. Each has a testbench run that fails on
 release 1.2's RTL and passes on the present RTL.
 
@@ -25,26 +24,27 @@ release 1.2's RTL and passes on the present RTL.
 
 The own clock report judges the ``clk_core`` window from an ideal edge at
 the clock pin. On that basis release 1.2 misses the floor by up to 12 ps
-(237.7 ps at SS on r18's timing models). Run r26's final database meets
-it: 297.4 to 347.4 ps at SS from the pin, SRAM clock pins 309.3 to
-342.6 ps.
+(237.7 ps at SS on r18's timing models). Run r27's final database meets
+it: 296.7 to 345.7 ps at SS from the pin, SRAM clock pins 310.0 to
+340.5 ps.
 
-Run r26 (``runs/r26_routed_clock_ceiling.rst``) is the last signed-off
-layout of release 1.3, routed by the router's own schedule: r24's synthesis and placement from an empty build folder, with the
-scan stitch that keeps a synchroniser's first stage off the end of every
-clock domain's part (``runs/r24_from_empty.rst``); r25's tree step, which
-gives back clock skew after its repair, and global route at -27.0 ps
-(``runs/r25_tree_undelay.rst``); then detailed routing to 0 violations, the
-ECO stage, whose clock step moved 48 late ``clk_core`` registers to earlier
-leaves (nine had stood over the 350 ps ceiling, up to 351.9 ps), the final
-stage, the views and sign-off. Sign-off said SIGNOFF PASS: setup +8.4 ps at
-SS, hold +6.2 ps at FF, clock-pin slew 52.6 ps, 1.36% drop, 157.5 mW,
-``crossings`` 5 of 5, and its record renewed. The layout was built over
-several starts of ``make signoff RENEW=1`` in one build folder; the command
-has not run from an empty folder in one piece. Run r23, the layout before
-it, failed ``crossings`` and ``record``. The present flow routes in steps
-(below), so it no longer rebuilds r26; its own layout, run r27, is routed
-and has not been through the ECO stage, the final stage or sign-off.
+Run r27 (``runs/r27_route_memory.rst``) is the signed-off layout of
+release 1.3: synthesis, placement (with the scan stitch that keeps a
+synchroniser's first stage off the end of every clock domain's part), the
+tree step, which gives back clock skew after its repair, and global route
+at -26.97 ps from an empty build folder; detailed routing in steps to 0
+violations; the ECO stage, whose clock step moved 33 late ``clk_core``
+registers to earlier leaves (four had stood over the 350 ps ceiling, up to
+350.8 ps); the final stage, the views and sign-off. Sign-off said SIGNOFF
+PASS: setup +9.5 ps at SS, hold +5.6 ps at FF, clock-pin slew 51.1 ps,
+1.36% drop, 157.5 mW, ``crossings`` 5 of 5, and its record renewed. The
+layout was built in three makes over two sessions (``make grt``, ``make
+route``, then ``make eco`` and ``make signoff RENEW=1``); the command has
+not run from an empty folder in one piece. Run r26
+(``runs/r26_routed_clock_ceiling.rst``), signed off before it on the same
+RTL, was routed by the router's own schedule with swap in use; the
+present flow no longer rebuilds it. Run r23, the layout before r26,
+failed ``crossings`` and ``record``.
 
 Changes of the flow in release 1.3:
 
@@ -71,9 +71,9 @@ Changes of the flow in release 1.3:
   14 gcells instead of the router's 7, so that the router holds fewer
   regions at once. Run r27 routed the block so to 0 violations without
   swap, at a peak of 35.9 GB against r26's 48.94 GB with swap
-  (``runs/r27_route_memory.rst``). The memory guard of ``make route`` and
-  ``make eco`` asks for that peak and 4 GB of headroom. r27 has not been
-  through the ECO stage or sign-off.
+  (``runs/r27_route_memory.rst``), and its ECO stage rerouted 334 nets
+  so at a peak of 29.7 GB. The memory guard of ``make route`` and ``make
+  eco`` asks for the routing stage's peak and 4 GB of headroom.
 
 Release 1.2
 -----------

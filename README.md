@@ -11,22 +11,18 @@ is one flat level, `rxfe`, implemented in ASAP7 for 1.0 GHz at the SS corner
 (0.63 V, 100 C), with 19 SRAM macros and four clocks in two modes (`func`,
 `shift`).
 
-![Routed layout of run r26, M4 to M7](runs/r26_routed.png)
+![Routed layout of run r27, M4 to M7](runs/r27_final_routed.png)
 
-**Status: the present tree is not signed off.** Its RTL and its stages up
-to global routing are those of run r26, which is signed off (SIGNOFF PASS,
-28 checks, `runs/r26_routed_clock_ceiling.rst`); run r27 rebuilt them
-from an empty build folder to near-equal figures. But r26 was routed
-by the router's own region schedule, which needs more memory than this
-machine has without swap. The present flow routes in steps (see Tools),
-and its layout, run r27, is routed to 0 violations
-(`runs/r27_route_memory.rst`) but has not been through the ECO stage, the
-final stage or sign-off. No release has been cut from r26, and `signoff
-run --release` has not been run on it. Release 1.2 (commit 9eb8221, run
-r19) is the last release that `signoff run --release` passed. The targets
-table below gives r26's figures. The present tree changes the RTL for four
-defects of release 1.2, each shown by a testbench run that fails on
-release 1.2's RTL and passes now:
+**Status: the present tree is signed off on run r27 (SIGNOFF PASS, 29
+checks, `runs/r27_route_memory.rst`); no release has been cut from it,
+and `signoff run --release` has not been run on it.** Run r27 built the
+block from an empty build folder on 8 threads without swap, with detailed
+routing in steps (see Tools), in three makes over two sessions, not in one
+`make signoff` (`signoff/pending`, row `signoff_command`). Release 1.2
+(commit 9eb8221, run r19) is the last release that `signoff run
+--release` passed. The targets table below gives r27's figures. The
+present tree changes the RTL for four defects of release 1.2, each shown
+by a testbench run that fails on release 1.2's RTL and passes now:
 
 - The timing loop's integrator rounds its step to nearest and stays within
   the range that keeps the step between 1.25 and 1.75, so the loop locks on
@@ -51,27 +47,28 @@ The own clock report now judges the `clk_core` window from an ideal edge at
 the clock pin, as the integration notes define insertion. On that basis
 release 1.2 misses the window's floor: its timing models give 237.7 to
 305.5 ps at SS (registers 244.9 to 298.2 ps), up to 12 ps under 250 ps,
-while r26's layout meets it. The earlier report's 290.5
+while r27's layout meets it. The earlier report's 290.5
 to 347.9 ps counted the ports' driving cell and the 5% late derate.
 
-Run r26 is the last signed-off layout. It was built in pieces in one build
-folder: run r24 ran `make signoff RENEW=1` from an empty folder through
-synthesis, placement (with the scan stitch that keeps a synchroniser's
-first stage off the end of every clock domain's part) and the tree, and was
-stopped in global routing (`runs/r24_from_empty.rst`); run r25 took its
-placement through the tree step that gives back clock skew after its
-repair, and global routing (-27.0 ps, `runs/r25_tree_undelay.rst`); r26
-routed that to 0 violations (3:48:01), and its ECO stage measured the
-routed block's `clk_core` tree at up to 351.9 ps from the pin (nine
-registers over the ceiling), moved 48 late registers to earlier leaves of
-their clock source (`flow/eco_clock.tcl`), repaired, and rerouted 655 nets
-to 0 violations. After the ECO, the clock report reads `clk_core` at 297.4
-to 347.4 ps from the pin, and sign-off passed every check that applies:
-setup +8.4 ps at SS, hold +6.2 ps at FF, `crossings` 5 of 5, and the record
-renewed in `runs/signoff.csv`. Its detailed route and its ECO's route
-each peaked at 47.8 GB in the router, with swap in use. `make signoff` has
-not been run from an empty folder in one piece (`signoff/pending`, row
-`signoff_command`).
+Run r27 is the signed-off layout. `make grt` built it from an empty build
+folder through synthesis, placement (with the scan stitch that keeps a
+synchroniser's first stage off the end of every clock domain's part), the
+tree step that gives back clock skew after its repair, and global routing
+(-26.97 ps on 16 endpoints); `make route` routed it in steps to 0
+violations (2:21:51, peak 35.9 GB). In the next session `make eco` read
+the routed block at -6.0 ps setup and +2.7 ps hold, with four `clk_core`
+registers over the 350 ps ceiling (up to 350.8 ps from the pin); its
+clock step moved 33 late registers to earlier leaves of their clock
+source (`flow/eco_clock.tcl`), it repaired, and rerouted 334 nets in
+steps to 0 violations (1:22:26 for the stage, peak 29.7 GB). `make
+signoff RENEW=1` then ran the final stage, the views, sign-off and the
+own reports. After the ECO, the clock report reads `clk_core` at 296.7 to
+345.7 ps from the pin, and sign-off passed every check that applies:
+setup +9.5 ps at SS, hold +5.6 ps at FF in shift, `crossings` 5 of 5, and
+the record renewed in `runs/signoff.csv`. Run r26, signed off before it
+on the same RTL and flow up to global routing, was routed by the
+router's own schedule with swap in use; the present flow no longer
+rebuilds it.
 
 ## RTL
 
@@ -85,9 +82,9 @@ flops and taps at 54% and 1.61:1, is a 293.922 x 184.680 um die with a
 289.602 x 180.360 um core (run r08). The present RTL fills 55.3% of it at
 the floorplan (r22).
 
-Each row of the targets below names its run: r26 for the last signed-off
-layout, with the earlier runs whose stages it shares. Coverage and mutants
-run in CI on every landing.
+Each row of the targets below names its run: r27 for the signed-off
+layout, built from an empty build folder. Coverage and mutants run in CI
+on every landing.
 
 ## Targets and results
 
@@ -95,29 +92,29 @@ Each figure names the run that produced it. Runs are recorded in `runs/`, whose 
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput | at least 0.600 symbols per `clk_core` cycle | 0.600 | sign-off `bench` (`workload` run) on r26 | met |
-| Testbench | every run passes on the RTL | 11 runs, 17 of 17 items, on the present RTL, among them `timing_lock`, `drain` and `commit_pause`, which fail on release 1.2's RTL, and `timing_clamp`, which holds the timing loop's integrator on each limit | sign-off `bench` on r26 | met |
-| Coverage | 90% of lines and branches | 98.6% of lines, 96.4% of branches | sign-off `coverage` on r26 | met |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 (96.7%), 18 of 20 in control logic (90%), the survivors listed below | sign-off `mutants` on r26 | met |
-| Size | bar: 300,000 cells | 162,949 cells, 148,431 logic cells, 15,324 flops; sign-off `size`: 148,431 of the 300,000 cells planned | sign-off `size` on r26 (r24's synthesis, from an empty build folder) | met |
-| Setup at SS, placed | worst slack no worse than -50 ps | -0.08 ps after the placement repair; no failing endpoint on the estimates after the tree step's second repair; -27.0 ps at global route | r24's placement; r25's tree and global route | met placed |
-| Setup, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes, worst +8.4 ps at SS in func (+254.7 ps at TT, +344.4 ps at FF) | r26, sign-off on its final database (SIGNOFF PASS), `slack` 36 of 36 items | met |
-| Hold, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes; worst +6.2 ps at FF in shift, +6.3 ps at FF in func, +28.3 ps at SS in func | r26, sign-off on its final database (SIGNOFF PASS), `slack` | met |
-| `clk_core` insertion | 250 to 350 ps at every sink, SRAM clock pins included, from an ideal edge at the clock pin | 297.4 to 347.4 ps at SS (SRAM clock pins 309.3 to 342.6 ps); 338.9 to 391.4 ps as constrained, with the 5% late derate and the ports' BUFx4 driving cell; routed before the ECO stage's clock step, 297.2 to 351.9 ps (nine registers over). Release 1.2: 237.7 to 305.5 ps on r18's timing models | r26's final database and SPEF, `scripts/clock_report.tcl` in `make reports`; r18's Liberty models | met on r26; missed on release 1.2 |
-| Skew | 80 ps within each domain; `clk_cfg` mean within 15 ps of `clk_core`'s | `clk_core` 52.5 ps, `clk_cfg` 13.5 ps, `adc_dclk` 19.6 ps at SS; `clk_cfg` mean 12.4 ps from `clk_core`'s; `scan_clk` in shift 52.5 ps (46.7 at TT, 46.0 at FF) | r26, `scripts/clock_report.tcl` in `make reports` | met |
-| Clock-pin slew | 60 ps at TT | 52.6 ps, 0 of 15,326 pins over | r26, sign-off on its final database (SIGNOFF PASS), `clocks` | met |
-| Hold buffers | under 10% of standard-cell area | 6,520 cells, 2.14% of the 22,310.1 um2 of standard cells, the area that sign-off reports, which leaves out macros, well taps, fillers and decaps; by origin: scan shift 4,176, SRAM pins 911, one domain 897, `clk_cfg` crossing 335, register ports 103, ADC bus 81, `adc_dclk` crossing 13, `m_axis_tready` 4, other 0 | r26, `scripts/hold_ledger.tcl` | met |
-| SLVT share | at most 35% of cells | 8.17% of cells (7.65% of area) | r26, `scripts/cell_mix.tcl` | met |
-| Utilization | 54% at global placement, 1.6:1 outline, 52 to 56% of the frozen outline at synthesis | 55.4% at the floorplan (r22; r24's synthesis has the same 162,927 cells); 56.6% placed and routed on r26 as sign-off counts it; core 289.6 x 180.4 um (1.61:1); `scripts/check_floorplan.tcl` passed on r24's placement (0 failed) | r22's floorplan; r24's placement in r26's `make reports`; sign-off `placement` on r26 | met |
-| Multicycle hold | a hold check beside each multicycle exception | the status snapshot's setup 2 / hold 1 pair: hold +95.5 ps at SS, +64.0 ps at TT, +46.9 ps at FF; setup +1,548.2 ps at SS; the snapshot's own assertion checks that it changes only at coincident edges | r26, `scripts/multicycle_hold.tcl` in `make reports` | met |
-| Routing | no overflow, no marker | global route 18.33% of resources, no overflow (r25); detailed route 0 violations in seven iterations; the ECO's 655 nets (569 changed, 86 kept wires off their access points) rerouted to 0 in four; sign-off `routing` 6 of 6 items, 0 opens of 166,155 nets | r25 (global route); r26 (detailed route, ECO, sign-off on its final database: SIGNOFF PASS) | met |
-| Data slew and load | 0.32 ns slew at every corner, the Liberty load limits | 0 pins over; worst slew 0.260 ns at SS (`place17199/A`), 0.257 ns at FF | r26, sign-off on its final database (SIGNOFF PASS), `electrical` | met |
-| Static IR drop | 3% per rail | 1.36% on VDD, 0.99% on VSS | r26, sign-off on its final database (SIGNOFF PASS), `ir` | met |
-| DRC | no class beyond a stock block's | passed (3 of 3 items; the deck ran on 114 of the die's 570 windows) | r26, sign-off on its final database (SIGNOFF PASS), `drc` | met |
-| LVS | every pin on its net | passed (7 of 7 items) | r26, sign-off on its final database (SIGNOFF PASS), `lvs` | met |
-| Power | reported | 157.5 mW on the workload at TT (sign-off); the own split reads 157.5 mW: macros 94.4, combinational 30.5, sequential 19.6, clock 13.0, with 2.7 mW of leakage across the groups | r26, sign-off on its final database (SIGNOFF PASS), `power`; `scripts/power_split.tcl` | met |
-| Scan | every chain shifts | 16 of 16 chains on the final netlist (957 or 958 flops each); sign-off `crossings` 5 of 5 items | r26, `scripts/scan_shift_sim.sh`; r26, sign-off on its final database (SIGNOFF PASS) | met |
-| Reset | no unknown control output after reset | 13 of 13 checks on the present RTL (the status snapshot's phase assertion fired once, as listed below) | the present RTL, `scripts/four_state_sim.sh` in r26's `make reports` | met |
+| Throughput | at least 0.600 symbols per `clk_core` cycle | 0.600 | sign-off `bench` (`workload` run) on r27 | met |
+| Testbench | every run passes on the RTL | 11 runs, 17 of 17 items, on the present RTL, among them `timing_lock`, `drain` and `commit_pause`, which fail on release 1.2's RTL, and `timing_clamp`, which holds the timing loop's integrator on each limit | sign-off `bench` on r27 | met |
+| Coverage | 90% of lines and branches | 98.6% of lines, 96.4% of branches | sign-off `coverage` on r27 | met |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 (96.7%), 18 of 20 in control logic (90%), the survivors listed below | sign-off `mutants` on r27 | met |
+| Size | bar: 300,000 cells | 162,949 cells, 148,431 logic cells, 15,324 flops; sign-off `size`: 148,431 of the 300,000 cells planned | sign-off `size` on r27 (its synthesis, from an empty build folder) | met |
+| Setup at SS, placed | worst slack no worse than -50 ps | -0.08 ps after the placement repair; no failing endpoint on the estimates after the tree step's second repair (-19.6 ps after its first); -26.97 ps at global route (16 endpoints) | r27's placement, tree and global route | met placed |
+| Setup, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes, worst +9.5 ps at SS in func (+268.7 ps at TT, +345.2 ps at FF); -6.0 ps routed and extracted before the ECO stage | r27, sign-off on its final database (SIGNOFF PASS), `slack` 36 of 36 items | met |
+| Hold, routed, SS/TT/FF | no negative slack | met at SS, TT and FF in both modes; worst +5.6 ps at FF in shift (`adc_data[6]`), +8.9 ps at FF in func, +29.6 ps at SS in func | r27, sign-off on its final database (SIGNOFF PASS), `slack` | met |
+| `clk_core` insertion | 250 to 350 ps at every sink, SRAM clock pins included, from an ideal edge at the clock pin | 296.7 to 345.7 ps at SS (SRAM clock pins 310.0 to 340.5 ps); 338.3 to 389.7 ps as constrained, with the 5% late derate and the ports' BUFx4 driving cell; routed before the ECO stage's clock step, 296.8 to 350.8 ps (four registers over). Release 1.2: 237.7 to 305.5 ps on r18's timing models | r27's final database and SPEF, `scripts/clock_report.tcl` in `make reports`; r18's Liberty models | met on r27; missed on release 1.2 |
+| Skew | 80 ps within each domain; `clk_cfg` mean within 15 ps of `clk_core`'s | `clk_core` 51.5 ps, `clk_cfg` 14.0 ps, `adc_dclk` 20.0 ps at SS; `clk_cfg` mean 13.7 ps from `clk_core`'s; `scan_clk` in shift 51.5 ps (46.0 at TT, 43.3 at FF) | r27, `scripts/clock_report.tcl` in `make reports` | met |
+| Clock-pin slew | 60 ps at TT | 51.1 ps, 0 of 15,326 pins over | r27, sign-off on its final database (SIGNOFF PASS), `clocks` | met |
+| Hold buffers | under 10% of standard-cell area | 6,513 cells, 2.13% of the 22,307.8 um2 of standard cells, the area that sign-off reports, which leaves out macros, well taps, fillers and decaps; by origin: scan shift 4,172, SRAM pins 911, one domain 890, `clk_cfg` crossing 338, register ports 104, ADC bus 81, `adc_dclk` crossing 13, `m_axis_tready` 4, other 0 | r27, `scripts/hold_ledger.tcl` | met |
+| SLVT share | at most 35% of cells | 8.19% of cells (7.68% of area) | r27, `scripts/cell_mix.tcl` | met |
+| Utilization | 54% at global placement, 1.6:1 outline, 52 to 56% of the frozen outline at synthesis | 55.4% at the floorplan; 56.6% placed and routed as sign-off counts it; core 289.6 x 180.4 um (1.61:1); `scripts/check_floorplan.tcl` passed on the placement (0 failed) | r27's floorplan and placement, the latter in its `make reports`; sign-off `placement` on r27 | met |
+| Multicycle hold | a hold check beside each multicycle exception | the status snapshot's setup 2 / hold 1 pair: hold +94.2 ps at SS, +62.5 ps at TT, +45.2 ps at FF; setup +1,544.7 ps at SS; the snapshot's own assertion checks that it changes only at coincident edges | r27, `scripts/multicycle_hold.tcl` in `make reports` | met |
+| Routing | no overflow, no marker | global route 18.33% of resources, no overflow; detailed route in steps 0 violations in seven iterations; the ECO's 334 nets (314 changed, 20 kept wires off their access points) rerouted to 0 in five; sign-off `routing` 6 of 6 items, 0 opens of 166,146 nets | r27 (global and detailed route, ECO, sign-off on its final database: SIGNOFF PASS) | met |
+| Data slew and load | 0.32 ns slew at every corner, the Liberty load limits | 0 pins over; worst slew 0.258 ns at SS (`place17199/A`), 0.269 ns at FF | r27, sign-off on its final database (SIGNOFF PASS), `electrical` | met |
+| Static IR drop | 3% per rail | 1.36% on VDD, 0.99% on VSS | r27, sign-off on its final database (SIGNOFF PASS), `ir` | met |
+| DRC | no class beyond a stock block's | passed (3 of 3 items; the deck ran on 114 of the die's 570 windows) | r27, sign-off on its final database (SIGNOFF PASS), `drc` | met |
+| LVS | every pin on its net | passed (7 of 7 items) | r27, sign-off on its final database (SIGNOFF PASS), `lvs` | met |
+| Power | reported | 157.5 mW on the workload at TT (sign-off); the own split reads 157.4 mW: macros 94.4, combinational 30.4, sequential 19.6, clock 13.0, with 2.7 mW of leakage across the groups | r27, sign-off on its final database (SIGNOFF PASS), `power`; `scripts/power_split.tcl` | met |
+| Scan | every chain shifts | 16 of 16 chains on the final netlist (957 or 958 flops each); sign-off `crossings` 5 of 5 items | r27, `scripts/scan_shift_sim.sh`; r27, sign-off on its final database (SIGNOFF PASS) | met |
+| Reset | no unknown control output after reset | 13 of 13 checks on the present RTL (the status snapshot's phase assertion fired once, as listed below) | the present RTL, `scripts/four_state_sim.sh` in r27's `make reports` | met |
 
 ## Repository
 
@@ -148,12 +145,13 @@ square regions in four checkerboard groups and keeps each finished region
 until its batch is written back, so its memory follows the regions that it
 holds at once, not its thread count. With its own regions of 7 gcells it
 held a quarter of the die's regions at once and peaked at 47.8 to 48.97 GB
-(runs r12 to r26, `signoff/pending`, row `route_memory`), more than this
+(runs r12 to r26), more than this
 machine's 49.5 GB allow beside the system without swap. The flow therefore
 routes in steps (`flow/route_steps.tcl`): the passes that rip up every net
 use regions of `ROUTE_ALL_SIZE` gcells (14), the others keep the router's
 table. Run r27 routed the block so to 0 violations on 8 threads without
-swap, at a peak of 35.9 GB (`runs/r27_route_memory.rst`). `make route`
+swap, at a peak of 35.9 GB, and its ECO stage rerouted 334 nets so at a
+peak of 29.7 GB (`runs/r27_route_memory.rst`). `make route`
 and `make eco` stop before the router starts when memory and swap together
 are under that peak and 4 GB of headroom (`make route-memory`), and
 nothing else should run beside detailed routing. `make route` and the
@@ -243,10 +241,15 @@ are not closed:
   does not report, and routing every pass incrementally when a net is
   marked fixed, which the flow never does. On the platform's gcd the steps
   with the router's own size equal its loop (`tests/route/route_steps.sh`);
-  on this block, r27's route in steps left 29,071, 5,500, 5,267, 106, 2, 2 and 0 violations in seven iterations (r26's own loop: 45,611, 5,237, 3,279, 68, 2, 2 and 0), and its memory peaked in the fourth, a pass over the violations' regions at the router's own size, not in the passes over every region. The ECO stage's route in
-  steps has run only on gcd, not on this block, so its memory here is not
-  measured; r26's ECO route of 655 nets with the router's own schedule
-  peaked at 47.8 GB.
+  on this block, r27's route in steps left 29,071, 5,500, 5,267, 106, 2,
+  2 and 0 violations in seven iterations (r26's own loop: 45,611, 5,237,
+  3,279, 68, 2, 2 and 0), and its memory peaked in the fourth, a pass over
+  the violations' regions at the router's own size, not in the passes over
+  every region; why that pass holds more was not read, so a layout that
+  leaves more violations after those passes may need more than the 35.9 GB
+  that the memory guard asks for. r27's ECO stage rerouted 334 nets in
+  steps to 0 violations in five iterations at a peak of 29.7 GB (r26's ECO
+  route of 655 nets with the router's own schedule: 47.8 GB).
 - The flow's ECO stage (`flow/eco_*.tcl`) repairs with new wires unless
   `ECO_ROUTE_REPAIR=0`, and its routing step routes every kept wire that
   meets a pin off its access points with the changed nets, the step that
@@ -274,15 +277,15 @@ are not closed:
   (237.7 ps at SS on r18's timing models, registers from 244.9 ps). The
   earlier clock report counted the ports' `BUFx4_ASAP7_75t_R` driving cell
   and the 5% late derate into each sink and read 290.5 to 347.9 ps, which
-  hid the miss. Run r26's layout meets the window (297.4 to
-  347.4 ps at SS from the pin) with 2.6 ps to spare at the ceiling, and
-  only because the ECO stage's clock step moved 48 registers off late
-  leaves: routed, before the ECO, nine registers stood over it (up to
-  351.9 ps). The step moves a register only to an earlier leaf of its own
-  clock source within 30 um; it cannot move a clock gate, an SRAM pin or a
-  register whose whole gated branch is late, and r26 kept 36 registers
-  that read 346.1 to 349.9 ps before the ECO, whose nearest early leaf lay
-  30 to 92 um away. The tree step itself still builds a tree whose latest
+  hid the miss. Run r27's layout meets the window (296.7 to
+  345.7 ps at SS from the pin) with 4.3 ps to spare at the ceiling, and
+  only because the ECO stage's clock step moved 33 registers off late
+  leaves: routed, before the ECO, four registers stood over it (up to
+  350.8 ps; r26: nine, up to 351.9 ps). The step moves a register only to
+  an earlier leaf of its own clock source within 30 um; it cannot move a
+  clock gate, an SRAM pin or a register whose whole gated branch is late,
+  and r27 kept 16 registers that read 346.0 to 347.9 ps before the ECO,
+  whose nearest leaf with the gain lay 32 to 93 um away. The tree step itself still builds a tree whose latest
   sinks land near the ceiling. `CTS_GATE_CLONES` in `flow/config.mk` still
   splits the matched filter's and frame sync's `u_clock_gate`, which since
   the back-half change clock only those units' first stages.
@@ -303,21 +306,20 @@ are not closed:
   is aimed at the pins that it connects. Four repair buffers and two branch
   taps mend the slews that this gives on the estimates.
 - `make signoff` has not been run from an empty build folder in one piece
-  on the present tree (`signoff/pending`, row `signoff_command`), and the
-  present tree's layout is not signed off. Run r27 ran `make grt` and
-  `make route` from an empty build folder (global route 43:52, detailed route in steps 2:21:51 at a peak of 35.9 GB without swap); the ECO stage,
-  the final stage, the views, sign-off and the own reports have not run on
-  it. The committed views and `runs/signoff.csv` are r26's, routed by the
-  router's own schedule, which the present flow no longer rebuilds, so
-  sign-off's `rebuilt` and `record` checks may fail on the present tree's
-  first `make signoff` until it runs with `RENEW=1`. The signed-off layout
-  r26 was built in one build folder over several starts of `make signoff
-  RENEW=1`, each resuming from the stamps of the stages before it: r24
-  from empty to global routing, r25 from r24's placement through the new
-  tree step and global routing, and r26 through detailed routing, the ECO
-  stage, the final stage, views, sign-off and the own reports. From those
-  runs' and r27's stage times the whole command would take about
-  10 hours (to global route about 2:00, detailed route 2:22, the ECO stage 3:12 in r26 with the router's own schedule, final stage, views, sign-off and own reports about 2:10) on this machine; it has not been timed in one piece.
+  (`signoff/pending`, row `signoff_command`). The signed-off layout r27 was
+  built from an empty build folder in one checkout and build folder by
+  three makes over two sessions, each resuming from the stamps of the
+  stages before it: `make grt` and `make route`, then `make eco` and `make
+  signoff RENEW=1`. By r27's stage times the whole command takes about 7
+  hours 10 minutes on this machine on 8 threads (to global route 1:45,
+  detailed route 2:22, the ECO stage 1:22, then final stage, views,
+  sign-off and own reports 1:42); it has not been timed in one piece.
+- Margins on r27 are narrow. Hold is +5.6 ps at FF in shift, from the ADC
+  bus input `adc_data[6]` to its capture register, and +8.9 ps at FF in
+  func into an SRAM address pin; setup is +9.5 ps at SS in func, on a
+  matched-filter multiplier path. Before the ECO stage the routed block
+  missed setup by 6.0 ps on the CIC's `comb1[30]`, and the stage's 15
+  threshold swaps and repair made up the difference.
 - The ECO's last step gives every port net its port's name (r14: 9 nets),
   a safety net for databases placed before the placement hook's fix of the
   scan output buffering. r14's full sign-off ran on a database that went
