@@ -265,7 +265,7 @@ The latest ``clk_core`` sink came down from 350.8 ps before the ECO to
 Own reports
 -----------
 
-``make reports`` ran after sign-off inside the make (32 minutes, to 19:24
+``make reports`` ran after sign-off inside the make (32 minutes, to 19:18
 UTC); every script's verdict passed, and ``make signoff RENEW=1`` ended
 with ``signoff: passed in 92 min`` (1:41:53 by ``time`` with the final
 stage). From their output:
