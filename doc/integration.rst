@@ -219,8 +219,9 @@ whose database passed sign-off (Release 1.3). They start from
 an ideal edge at the pin, and the range gives the earliest and the latest
 register. The models' own clock tree path at the ``clk_core`` pin, which
 counts clock gates and SRAM pins as well, spans 280.7 to 345.7 ps at SS,
-218.7 to 273.4 ps at TT and 184.6 to 234.2 ps at FF (rising edge). The block's requirements set 250 to 350 ps for
-every ``clk_core`` sink at SS. The project's clock report
+218.7 to 273.4 ps at TT and 184.6 to 234.2 ps at FF (rising edge). The
+block's requirements set 250 to 350 ps for every ``clk_core`` sink at SS.
+The project's clock report
 (``scripts/clock_report.tcl``) judges that window from an ideal edge at the
 pin on the final database and its extraction, and read 296.7 to 345.7 ps
 there for r27 (SRAM clock pins 310.0 to 340.5 ps). Beside it, it prints the
