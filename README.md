@@ -285,8 +285,8 @@ are not closed:
   an earlier leaf of its own clock source within 30 um; it cannot move a
   clock gate, an SRAM pin or a register whose whole gated branch is late,
   and r27 kept 16 registers that read 346.0 to 347.9 ps before the ECO,
-  whose nearest leaf with the gain lay 32 to 93 um away. The tree step itself still builds a tree whose latest
-  sinks land near the ceiling. `CTS_GATE_CLONES` in `flow/config.mk` still
+  whose nearest leaf with the gain lay 32 to 93 um away. The tree step
+  itself still builds a tree whose latest sinks land near the ceiling. `CTS_GATE_CLONES` in `flow/config.mk` still
   splits the matched filter's and frame sync's `u_clock_gate`, which since
   the back-half change clock only those units' first stages.
 - Margins on release 1.2 (r19) are narrow. Setup is +0.04 ps at SS in func, on a
@@ -307,9 +307,8 @@ are not closed:
   taps mend the slews that this gives on the estimates.
 - `make signoff` has not been run from an empty build folder in one piece
   (`signoff/pending`, row `signoff_command`). The signed-off layout r27 was
-  built from an empty build folder in one checkout and build folder by
-  three makes over two sessions, each resuming from the stamps of the
-  stages before it: `make grt` and `make route`, then `make eco` and `make
+  built from an empty build folder, in one checkout, by three makes over
+  two sessions, each resuming from the stamps of the stages before it: `make grt` and `make route`, then `make eco` and `make
   signoff RENEW=1`. By r27's stage times the whole command takes about 7
   hours 10 minutes on this machine on 8 threads (to global route 1:45,
   detailed route 2:22, the ECO stage 1:22, then final stage, views,
